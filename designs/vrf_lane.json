@@ -73,7 +73,7 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=errors",
-      "+test=random +seed=1"
+      "+test=random +seed=1", "+test=test_mode", "+test=reset_short"
     ]
   },
   "spec": "doc/plan.rst",

@@ -87,6 +87,8 @@ module vrf_tb;
   logic [3:0] pin_wb_row [4] = '{4'd0, 4'd0, 4'd0, 4'd0};
   logic [127:0] pin_wb_data [4] = '{128'd0, 128'd0, 128'd0, 128'd0};
   logic [15:0] pin_wb_parity [4] = '{16'd0, 16'd0, 16'd0, 16'd0};
+  logic test_mode = 1'b0;
+  logic pin_test_mode = 1'b0;
 
   always @(negedge core_clk) begin
     pin_issue_valid = issue_valid;
@@ -101,6 +103,7 @@ module vrf_tb;
     pin_wb_row = wb_row;
     pin_wb_data = wb_data;
     pin_wb_parity = wb_parity;
+    pin_test_mode = test_mode;
   end
 
   always @(negedge ring_clk) begin
@@ -201,7 +204,7 @@ module vrf_tb;
     .lane3_wb_data(pin_wb_data[3]),
     .lane3_wb_parity(pin_wb_parity[3]),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(pin_test_mode),
     .scan_in(80'd0),
     .scan_out(scan_out)
   );
@@ -1030,7 +1033,9 @@ module vrf_tb;
     end
   endtask
 
-  // reset windows: closed from the edge a reset is seen until two edges after it ends
+  // reset windows: closed from the edge a reset is seen until three edges after it ends,
+  // where the lanes' copy of the internal reset acts; after a pulse shorter than a cycle
+  // the port gates open an edge earlier, while the lanes still run
   int core_open_edges = 0;
   bit core_flushed = 1'b0;
   bit issue_force = 1'b0;
@@ -1093,7 +1098,7 @@ module vrf_tb;
       if (!core_flushed) flush_core();
       core_flushed = 1'b1;
       for (int k = 0; k < lanes; k++) quiet[k] = 0;
-    end else if (core_open_edges < 2) begin
+    end else if (core_open_edges < 3) begin
       core_open_edges++;
       if (checks_on) check_closed();
     end else if (checks_on) begin
@@ -1329,7 +1334,7 @@ module vrf_tb;
         $display("BENCH FAIL");
         $finish;
       end
-    end while (!(pin_issue_valid && pin_issue_cmd == cmd && issue_ready === 1'b1 && core_rst_n && core_open_edges >= 2));
+    end while (!(pin_issue_valid && pin_issue_cmd == cmd && issue_ready === 1'b1 && core_rst_n && core_open_edges >= 3));
     accepted = cyc;
     issue_valid <= 1'b0;
     issue_cmd <= {$urandom, $urandom};
@@ -1813,7 +1818,7 @@ module vrf_tb;
   logic [63:0] case_commands [20];
 
   task automatic test_permute();
-    int groups [9], index, slot, t [4], accepted [4], first, gap, worst;
+    int groups [9], index, slot, t [4], accepted [4], first, gap, worst, mask_slot;
     int sources [13];
     int source_count = 13;
     bit compare;
@@ -1888,6 +1893,28 @@ module vrf_tb;
     settle();
     read(33, 34, 31, 7, 1'b0, 0, t[0], first);
     check_counters();
+
+    // a read that writes the mask of a byte compress queued behind another compress leaves
+    // the queue only after the mask's last row is read; that slot starts at X + 7, so the
+    // read's first operand comes at most a cycle before the slot start
+    preload(37, 9);
+    settle();
+    for (int eew = 0; eew < 3; eew++) begin
+      run(OP_COMPRESS, 35, 1, 2, eew, 0, first);
+      slot = slot_start(command(OP_COMPRESS, 35, 1, 2, 0, 0, 0, eew), first, '0, -1);
+      run(OP_COMPRESS, 36, 3, 37, 0, 0, first);
+      read(5, 6, 7, 7, 1'b1, 37, t[0], first);
+      read(36, 0, 0, 1, 1'b0, 0, t[1], first);
+      wait_tag(t[0]);
+      wait_tag(t[1]);
+      mask_slot = tag_start[t[1]][0] - 45;
+      if (mask_slot <= slot + 32)
+        fail($sformatf("byte compress behind a compress of eew %0d: slot at %0d, not after the mask", eew, mask_slot));
+      else if (tag_start[t[0]][0] < mask_slot - 1)
+        fail($sformatf("byte compress behind a compress of eew %0d: its mask rewritten by a read from cycle %0d, slot at %0d", eew,
+                       tag_start[t[0]][0], mask_slot));
+      settle();
+    end
 
     // illegal commands are counted and not executed
     run(OP_SLIDE_UP, 1, 1, 0, 0, 1, first);
@@ -2054,6 +2081,34 @@ module vrf_tb;
     end
   endtask
 
+  // a pulse shorter than a cycle resets the block for one cycle; every word lane 0 reads
+  // here is corrected, and a read that the pulse cuts off must leave no count
+  task automatic test_reset_short();
+    int t, accepted;
+    for (int r = 1; r <= 8; r++) preload(r, 6);
+    preload(63, 6);
+    settle();
+    set_inject(0, 32'h0001_0000, 7'd0, 3, 2);
+    inject_settled(0, 32'h0001_0000, 7'd0, 3, 2);
+    for (int r = 21; r <= 23; r++) preload(r, 6);
+    settle();
+    set_inject(0, 32'd0, 7'd0, 0, 0);
+    inject_settled(0, 32'd0, 7'd0, 0, 0);
+    check_counters();
+    for (int f = 0; f < 4; f++) begin
+      read(21, 22, 23, 7, 1'b0, 0, t, accepted);
+      cycles(3 + 3 * f);
+      #(0.6 * period_ns);
+      core_rst_n = 1'b0;
+      @(posedge core_clk);
+      #(0.3 * period_ns);
+      core_rst_n = 1'b1;
+      settle();
+      check_kept();
+      check_counters();
+    end
+  endtask
+
   task automatic test_reset_ring();
     real fractions [3];
     int t, accepted, id;
@@ -2090,6 +2145,52 @@ module vrf_tb;
       ring_wait(id);
       ring_cycles(20);
       check_kept();
+      check_counters();
+    end
+
+    // lane 0 keeps injecting through a ring reset, and its registers read back after it
+    set_inject(0, 32'h0000_0100, 7'd0, 1, 2);
+    inject_settled(0, 32'h0000_0100, 7'd0, 1, 2);
+    preload(10, 9);
+    @(posedge ring_clk);
+    #(0.3 * 4.0);
+    ring_rst_n = 1'b0;
+    preload(11, 9);
+    settle();
+    @(posedge ring_clk);
+    #(0.6 * 4.0);
+    ring_rst_n = 1'b1;
+    ring_cycles(20);
+    preload(12, 9);
+    settle();
+    ring_expect(1, 7, 32'h0000_0100, "INJECT_DATA after a ring reset");
+    ring_expect(1, 8, {20'd0, 2'd2, 2'd1, 8'd0}, "INJECT_CTRL after a ring reset");
+    set_inject(0, 32'd0, 7'd0, 0, 0);
+    inject_settled(0, 32'd0, 7'd0, 0, 0);
+    read(10, 11, 12, 7, 1'b0, 0, t, accepted);
+    check_counters();
+
+    // counts of a read that meets a ring reset are all kept; the reset comes a few cycles
+    // after the first operand, and each round moves it a ring cycle against the refresh
+    for (int k = 0; k < lanes; k++) set_inject(k, 32'h0000_0004, 7'd0, 2, 2);
+    for (int k = 0; k < lanes; k++) inject_settled(k, 32'h0000_0004, 7'd0, 2, 2);
+    preload(20, 9);
+    settle();
+    for (int k = 0; k < lanes; k++) set_inject(k, 32'd0, 7'd0, 0, 0);
+    for (int k = 0; k < lanes; k++) inject_settled(k, 32'd0, 7'd0, 0, 0);
+    check_counters();
+    for (int round = 0; round < 8; round++) begin
+      ring_cycles(round);
+      read(20, 20, 20, 7, 1'b0, 0, t, accepted);
+      while (!(tag_start[t][0] > accepted)) @(posedge core_clk);
+      cycles(2);
+      #(0.2 * period_ns);
+      ring_rst_n = 1'b0;
+      ring_cycles(3);
+      @(posedge ring_clk);
+      #(0.5 * 4.0);
+      ring_rst_n = 1'b1;
+      ring_cycles(20);
       check_counters();
     end
   endtask
@@ -2298,6 +2399,104 @@ module vrf_tb;
     check_counters();
   endtask
 
+  // in test mode a bank's read data register takes the bank's write data, folded with its
+  // controls, in the cycle after the read; an idle bank carries the head of the lane's
+  // writeback queue, so every queue entry is filled first
+  logic [31:0] saved_data [2][64][4];
+  logic [6:0] saved_check [2][64][4];
+  bit saved_unknown [2][64][4];
+
+  task automatic fill_write_data(logic [31:0] word);
+    for (int n = 0; n < 16; n++) push_row(62, n, {4{word}}, parity16({4{word}}));
+    settle();
+  endtask
+
+  task automatic save_register(int slot, int r);
+    for (int n = 0; n < rows; n++) begin
+      for (int w = 0; w < words; w++) begin
+        saved_data[slot][n][w] = ref_data[r][n][w];
+        saved_check[slot][n][w] = ref_check[r][n][w];
+        saved_unknown[slot][n][w] = ref_unknown[r][n][w];
+      end
+    end
+  endtask
+
+  task automatic restore_register(int slot, int r);
+    for (int n = 0; n < rows; n++) begin
+      for (int w = 0; w < words; w++) begin
+        ref_data[r][n][w] = saved_data[slot][n][w];
+        ref_check[r][n][w] = saved_check[slot][n][w];
+        ref_unknown[r][n][w] = saved_unknown[slot][n][w];
+      end
+    end
+  endtask
+
+  // rows of r as the fold delivers them; next is the register read from the same bank in
+  // the following cycle, or negative when that bank is idle
+  task automatic fold_register(int r, int next, logic [31:0] word);
+    logic [7:0] address;
+    for (int n = 0; n < rows; n++) begin
+      for (int w = 0; w < words; w++) begin
+        ref_data[r][n][w] = word;
+        ref_check[r][n][w] = encode(word);
+        ref_unknown[r][n][w] = 1'b0;
+      end
+      if (next < 0) continue;
+      address = 8'(4 * next + n / 16);
+      ref_data[r][n][0] ^= {22'd0, 1'b0, 1'b1, address};
+      ref_check[r][n][0] ^= address[6:0];
+      ref_check[r][n][1] ^= {4'd0, 1'b0, 1'b1, address[7]};
+    end
+  endtask
+
+  task automatic test_test_mode();
+    logic [31:0] patterns [3];
+    int pairs [2][2];
+    int t, accepted;
+
+    // all data bits low, all high, and check bits 6 to 2 high (encode(FFFFFFFF) is 03)
+    patterns = '{32'h0000_0000, 32'hFFFF_FFFF, 32'hBFFF_FF7E};
+    pairs = '{'{2, 6}, '{40, 44}};
+    for (int r = 1; r <= 8; r++) preload(r, 14);
+    preload(40, 14);
+    preload(44, 14);
+    settle();
+    check_counters();
+    foreach (patterns[i]) begin
+      fill_write_data(patterns[i]);
+      test_mode = 1'b1;
+      cycles(4);
+
+      // a lone stream finds each bank idle in the next cycle
+      save_register(0, 1);
+      fold_register(1, -1, patterns[i]);
+      read(1, 0, 0, 1, 1'b0, 0, t, accepted);
+      read(0, 0, 1, 4, 1'b0, 0, t, accepted);
+      settle();
+      restore_register(0, 1);
+
+      // two streams on one bank offset: port 1 follows port 0 a cycle later in each bank
+      foreach (pairs[j]) begin
+        save_register(0, pairs[j][0]);
+        save_register(1, pairs[j][1]);
+        fold_register(pairs[j][0], pairs[j][1], patterns[i]);
+        fold_register(pairs[j][1], -1, patterns[i]);
+        read(pairs[j][0], pairs[j][1], 0, 3, 1'b0, 0, t, accepted);
+        settle();
+        restore_register(0, pairs[j][0]);
+        restore_register(1, pairs[j][1]);
+      end
+      test_mode = 1'b0;
+      cycles(4);
+      check_counters();
+
+      // the macros kept their contents
+      read(1, 2, 6, 7, 1'b0, 0, t, accepted);
+      read(40, 44, 3, 7, 1'b0, 0, t, accepted);
+      check_counters();
+    end
+  endtask
+
   // a random mix against the reference
   task automatic test_random();
     int t, accepted, op, vd, regs [16], count;
@@ -2390,8 +2589,10 @@ module vrf_tb;
       "order": test_order();
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
+      "reset_short": test_reset_short();
       "errors": test_errors();
       "random": test_random();
+      "test_mode": test_test_mode();
       default: fail({"no test named ", test_name});
     endcase
     settle();
