@@ -111,6 +111,10 @@ module vrf_top
   logic                   core_srst_q;
   logic                   core_open;
   logic                   memory_gate;
+  logic                   issue_srst_q;
+  logic                   memory_srst_q;
+  logic                   issue_open;
+  logic                   memory_open;
   logic                   ring_gate;
   logic                   ring_srst_n;
   logic                   ring_srst_q;
@@ -240,6 +244,18 @@ module vrf_top
 
   assign core_open = core_gate & core_srst_q;
 
+  // The ready and valid gates also take private copies of the internal
+  // reset, so that a pulse shorter than the synchronizers' delay, which the
+  // gates let through, still keeps every port closed on the edge where the
+  // internal reset acts.
+  always_ff @(posedge core_clk) begin
+    issue_srst_q <= core_srst_n;
+    memory_srst_q <= core_srst_n;
+  end
+
+  assign issue_open = core_gate & issue_srst_q;
+  assign memory_open = memory_gate & memory_srst_q;
+
   // scan chains are stitched after synthesis
   assign scan_out[111:80] = '0;
 
@@ -249,7 +265,7 @@ module vrf_top
   vrf_issue u_issue (
     .clk            (core_clk),
     .srst_n         (core_srst_q),
-    .port_open      (core_gate),
+    .port_open      (issue_open),
     .issue_valid    (issue_valid),
     .issue_ready    (issue_ready),
     .issue_cmd      (issue_cmd[47:0]),
@@ -304,7 +320,7 @@ module vrf_top
     .store_pop      (store_pop)
   );
 
-  assign load_ready = load_ready_q & memory_gate;
+  assign load_ready = load_ready_q & memory_open;
 
   vrf_spine_xbar u_xbar (
     .clk            (core_clk),
@@ -357,7 +373,7 @@ module vrf_top
     .srst_n            (core_srst_q),
     .scan_en           (scan_en),
     .port_open         (core_open),
-    .port_gate         (memory_gate),
+    .port_gate         (memory_open),
     .load_take         (load_take),
     .load_group        (load_group),
     .load_vd           (load_vd),
