@@ -191,14 +191,16 @@ check-bad-inputs:
 signoff-lane-early: $(LANE)/6_detail.odb
 	signoff run signoff/vrf_lane.toml --early $(LANE)/6_detail.def
 
-signoff-top-early: $(TOP)/1_synth.v views
+# the top is judged on the lane's final views
+signoff-top-early: $(TOP)/1_synth.v $(LANE)/final.gds $(LANE)/final/vrf_lane.lef $(LANE)/final/vrf_lane_ss.lib \
+  $(LANE)/final/vrf_lane_tt.lib $(LANE)/final/vrf_lane_ff.lib
 	signoff run signoff/vrf_top.toml --early $<
 
 signoff-lane-sources:
-	signoff run signoff/vrf_lane.toml --only lock,design,bench,mutants
+	signoff run signoff/vrf_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD_ROOT)/flow/sources_lane
 
 signoff-top-sources:
-	signoff run signoff/vrf_top.toml --only lock,design,bench,mutants
+	signoff run signoff/vrf_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD_ROOT)/flow/sources_top
 
 model-tests:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -279,9 +281,17 @@ $(LANE)/9_route.odb: $(LANE)/9_route.stamp $(LANE)/8_global_route.odb
 $(LANE)/10_final.stamp: $(LANE)/9_route.stamp FORCE
 	@$(stamp) $< flow/finish.tcl
 
-$(LANE)/final.def: $(LANE)/10_final.stamp $(LANE)/9_route.odb
+$(LANE)/10_final.odb: $(LANE)/10_final.stamp $(LANE)/9_route.odb
 	@echo vrf_lane $(notdir $@)
 	@$(call stage_env,vrf_lane) $(corner_env) $(call pnr_stage,flow/finish.tcl,$(LANE)/10_final.log)
+
+# eco on the routed layout, final layout
+$(LANE)/11_eco.stamp: $(LANE)/10_final.stamp FORCE
+	@$(stamp) $< flow/eco.tcl
+
+$(LANE)/final.def: $(LANE)/11_eco.stamp $(LANE)/10_final.odb
+	@echo vrf_lane $(notdir $@)
+	@$(call stage_env,vrf_lane) $(corner_env) $(call pnr_stage,flow/eco.tcl,$(LANE)/11_eco.log)
 
 $(LANE)/final.gds: $(LANE)/final.def flow/gds.py
 	@echo vrf_lane $(notdir $@)
@@ -304,7 +314,7 @@ $(LANE)/final/vrf_lane_%.lib: $(LANE)/final.def flow/lane_final_views.tcl
 	  $(call run_pnr,flow/lane_final_views.tcl,$(LANE)/final_views_$*.log)
 
 signoff-lane-routed: $(LANE)/final.gds
-	signoff run signoff/vrf_lane.toml --only slack,electrical,clocks
+	signoff run signoff/vrf_lane.toml --only slack,electrical,clocks --out $(BUILD_ROOT)/flow/signoff_lane
 
 # top from the clock tree to the final layout, on the lane's final views
 .PHONY: top-finish signoff-top-routed
@@ -353,9 +363,17 @@ $(TOP)/9_route.odb: $(TOP)/9_route.stamp $(TOP)/8_global_route.odb
 $(TOP)/10_final.stamp: $(TOP)/9_route.stamp FORCE
 	@$(stamp) $< flow/finish.tcl
 
-$(TOP)/final.def: $(TOP)/10_final.stamp $(TOP)/9_route.odb
+$(TOP)/10_final.odb: $(TOP)/10_final.stamp $(TOP)/9_route.odb
 	@echo vrf_top $(notdir $@)
 	@$(top_env) $(call pnr_stage,flow/finish.tcl,$(TOP)/10_final.log)
+
+# eco on the routed layout, final layout
+$(TOP)/11_eco.stamp: $(TOP)/10_final.stamp FORCE
+	@$(stamp) $< flow/eco.tcl
+
+$(TOP)/final.def: $(TOP)/11_eco.stamp $(TOP)/10_final.odb
+	@echo vrf_top $(notdir $@)
+	@$(top_env) $(call pnr_stage,flow/eco.tcl,$(TOP)/11_eco.log)
 
 # the lane comes in as its own layout
 $(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds flow/gds.py
@@ -367,3 +385,54 @@ $(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds flow/gds.py
 
 signoff-top-routed: $(TOP)/final.gds
 	signoff run signoff/vrf_top.toml --only slack,clocks,electrical --out $(BUILD_ROOT)/flow/signoff_top
+
+# project checks on the final layouts and the sign-off runs' netlists
+include flow/flat.mk
+include flow/layout.mk
+include flow/sim.mk
+
+# the committed source points match what the generator gives on the final layouts
+sources-current: power-sources
+	@python3 flow/sources_current.py signoff/vrf_lane.toml $(LAYOUT_BUILD)/vrf_lane_sources.toml
+	@python3 flow/sources_current.py signoff/vrf_top.toml $(LAYOUT_BUILD)/vrf_top_sources.toml
+
+# the project's own checks, each beside the case that shows it failing
+PROJECT_CHECKS := check-layout check-layout-bad sources-current power-sources-bad \
+  sim-models sim-models-bad scan-sim scan-sim-bad reset-sim reset-sim-bad flat-timing flat-timing-bad
+
+# both levels from the sources to GDS, sign-off on each, lane first, then the project's checks
+SIGNOFF_LOGS := $(BUILD_ROOT)/flow/signoff_logs
+.PHONY: signoff project-checks sources-current
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory finish top-finish
+	@status=0; \
+	signoff run signoff/vrf_lane.toml -j $(THREADS) > $(SIGNOFF_LOGS)/vrf_lane.log 2>&1 || status=1; \
+	tail -1 $(SIGNOFF_LOGS)/vrf_lane.log; \
+	signoff run signoff/vrf_top.toml -j $(THREADS) > $(SIGNOFF_LOGS)/vrf_top.log 2>&1 || status=1; \
+	tail -1 $(SIGNOFF_LOGS)/vrf_top.log; \
+	$(MAKE) --no-print-directory project-checks > $(SIGNOFF_LOGS)/project.log 2>&1 || status=1; \
+	cat $(SIGNOFF_LOGS)/project.txt; \
+	exit $$status
+
+project-checks:
+	@rm -f $(SIGNOFF_LOGS)/project.txt && mkdir -p $(SIGNOFF_LOGS)
+	@status=0; for check in $(PROJECT_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; \
+	  then echo "$$check passed"; else echo "$$check failed"; status=1; fi | tee -a $(SIGNOFF_LOGS)/project.txt; \
+	done; \
+	! grep -q ' failed$$' $(SIGNOFF_LOGS)/project.txt
+
+# pictures of the final layouts, signal routing shown, supplies left out
+.PHONY: final-pictures
+final-pictures: $(LANE)/final.png $(TOP)/final.png
+	cp $(LANE)/final.png doc/images/vrf_lane_final.png
+	cp $(TOP)/final.png doc/images/vrf_top_final.png
+
+$(LANE)/final.png: $(LANE)/final.def flow/picture.tcl
+	@TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
+	  DEF=$< PICTURE=$@ PICTURE_WIDTH=800 $(call run_viewer,flow/picture.tcl,$(LANE)/final_picture.log)
+
+$(TOP)/final.png: $(TOP)/final.def flow/picture.tcl
+	@TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS) $(LANE_FINAL)/vrf_lane.lef" \
+	  DEF=$< PICTURE=$@ PICTURE_WIDTH=1600 $(call run_viewer,flow/picture.tcl,$(TOP)/final_picture.log)

@@ -49,9 +49,16 @@ set_output_delay {*}$core -min 0 [get_ports wb_ready]
 # spine edge, core_clk
 set spine_in 700
 set spine_out 650
-set spine_inputs [get_ports {core_srst_n opreq_valid opreq_src* opreq_tag* upreq_* down_*}]
+set spine_inputs [get_ports {core_srst_n opreq_valid opreq_src* opreq_tag* upreq_*}]
 set_input_delay {*}$core -max $spine_in $spine_inputs
 set_input_delay {*}$core -min 0 $spine_inputs
+
+# the down bus leaves registers in the spine, and down_valid also enables the
+# clock gate of the lane's down buffer, whose enable is checked at the gate
+set down_in 600
+set down_inputs [get_ports {down_*}]
+set_input_delay {*}$core -max $down_in $down_inputs
+set_input_delay {*}$core -min 0 $down_inputs
 set spine_outputs [get_ports {opreq_credit opreq_done up_* wr_done wb_done*}]
 set_output_delay {*}$core -max $spine_out $spine_outputs
 set_output_delay {*}$core -min 0 $spine_outputs

@@ -98,10 +98,11 @@ foreach {clock period chains} [list $core $core_period $core_chains $ring $ring_
   set_output_delay {*}$clock -min 0 $scan_outputs
 }
 # scan_en and test_mode are static in functional mode, and the layout flow
-# leaves them free only so that hold repair sees the chains. A tenth of the
-# cycle at each level leaves the top room for its buffers to the lanes.
+# leaves them free only so that hold repair sees the chains. The lanes take
+# them a tenth of the cycle after the clock, so the top's pins are taken at
+# the clock edge and the top's buffers to the lanes fit in that tenth.
 if {[info exists ::env(SCAN_FREE)]} {
-  set_input_delay {*}$core -max [expr {0.1 * $core_period}] [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
   set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 }
 

@@ -141,8 +141,8 @@ op_ready, wb_valid, wb_reg, wb_row,          in   core_clk  445 ps
 wb_data, wb_parity
 wb_ready                                     out  core_clk  445 ps
 core_srst_n, opreq_valid, opreq_src_en,      in   core_clk  700 ps
-opreq_src0 to 2, opreq_tag, upreq_*,
-down_*
+opreq_src0 to 2, opreq_tag, upreq_*
+down_*                                       in   core_clk  600 ps
 opreq_credit, opreq_done, up_*, wr_done,     out  core_clk  650 ps
 wb_done, wb_done_reg
 ring_in, ring_in_frame, ring_srst_n          in   ring_clk  3.0 ns
@@ -171,7 +171,14 @@ between a port register's clock and the mean, and the 27 ps of setup
 uncertainty. The input budget of 700 ps leaves the lane 209 ps and gives the
 spine the rest of the cycle, which it needs because it drives these inputs
 from its decode logic across up to 250 um of buffered wire (about 150 ps at
-SS). An output needs about 170 ps: the flop's clock to output, the inverter
+SS). The down bus is the exception. The spine drives it straight from the
+check-bit generator's registers, so it needs only their clock to output and
+the wire, and it takes 600 ps. The lane needs the extra 100 ps there,
+because ``down_valid`` also enables the clock gate of the down buffer, whose
+enable is checked at the gate about 110 ps ahead of the registers, and
+because the down buffer's registers are clocked up to 30 ps before the mean
+at SS and up to 35 ps after it at FF, which leaves the hold buffers no room
+between the two corners at 700 ps (run r16). An output needs about 170 ps: the flop's clock to output, the inverter
 that follows its QN and the output buffer (115 ps after synthesis), and the
 same 30 ps and 27 ps. The output budget of 650 ps leaves the lane
 259 ps, and the spine takes these outputs into registers that face the lane
@@ -194,9 +201,11 @@ view        file                                              made by
 ==========  ================================================  ==================
 GDS         ``build/vrf_top/final.gds``,                      the layout flow
             ``build/vrf_lane/final.gds``
-LEF         ``build/vrf_lane/vrf_lane.lef``                   ``make views``
-Liberty     ``build/vrf_lane/vrf_lane_ss.lib``, ``_tt``,      ``make views``
-            ``_ff``, one session a corner, without drivers
+LEF         ``build/vrf_lane/final/vrf_lane.lef``             ``make finish``
+Liberty     ``build/vrf_lane/final/vrf_lane_ss.lib``,         ``make finish``
+            ``_tt``, ``_ff``, from the routed lane with its
+            extracted parasitics, one session a corner,
+            without drivers
 netlist     ``layout/final.v`` of each level's sign-off run   sign-off run
 SPEF        ``parasitics/CORNER.spef`` of each level's run    sign-off run
 SDC         ``constraints/vrf_top.func.sdc``,                 committed
@@ -213,4 +222,9 @@ free, so that the layout flow also repairs hold on the chains. With
 ``TIMING_VIEW`` set it leaves out the input drivers, which would otherwise
 add the clock driver's delay to every arc of a written timing view. A flat
 timing run reads both levels' netlists and the lane's parasitics once for
-each copy.
+each copy (``make flat-timing``).
+
+The placed lane's views (``make views``, in ``build/vrf_lane/``) serve only
+the top's synthesis and placement, which start before the lane is routed. The
+top's clock tree, routing and sign-off use the final views, and its clock tree
+stage stops if the final abstract differs from the placed one.

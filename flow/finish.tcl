@@ -14,7 +14,6 @@ check_macros
 
 # extraction drops the router's patches, so the layout is written first
 save_stage 10_final
-write_def $build/final.def
 
 # the timer sees extracted wires only once they are read back
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

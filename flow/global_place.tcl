@@ -2,7 +2,7 @@ source flow/read.tcl
 load_design $build/4_scan.odb
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-global_placement -timing_driven -density $place_density -skip_io
+global_placement {*}$place_options -density $place_density
 
 source flow/scan_stitch.tcl
 

@@ -45,6 +45,7 @@ set scan_keep_plain {*stage1_q* *stage2_q*}
 set scan_out_buffer BUFx4f_ASAP7_75t_L
 
 # placement
+set place_options {-timing_driven}
 set place_density 0.62
 set tap_distance 25
 
@@ -69,3 +70,12 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set route_adjustment 0.25
 set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+
+# eco on the routed layout
+# Hold cells on failing setup paths step down while the fast corner keeps this much hold.
+set eco_setup_target 5
+set eco_hold_keep 2
+set eco_hold_ladder {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+# hold cells added before a load, largest delay first
+set eco_hold_pads {HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}

@@ -69,10 +69,15 @@ input_ns = [0.0, 0.445]
 output_ns = [0.0, 0.445]
 
 [[timing.port]]
-name = ["core_srst_n", "opreq_*", "upreq_*", "up_*", "down_*", "wr_done", "wb_done*"]
+name = ["core_srst_n", "opreq_*", "upreq_*", "up_*", "wr_done", "wb_done*"]
 modes = ["func"]
 input_ns = [0.0, 0.700]
 output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = ["down_*"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = ["ring_in*", "ring_srst_n", "ring_out*"]
@@ -100,82 +105,81 @@ output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
-# fed only where the top's M7 straps land on the M6 straps, as over u_lane0 and
-# u_lane1 (the east copies see the same 10.8 um pitch shifted by 3.9 um)
+# fed only where the top's M7 straps land on the lane's M6 straps, as over u_lane0
+# (the copies on the east side see the same 10.8 um pitch shifted by 1.3 um)
 [power]
+# made by flow/power_sources.py from build/vrf_lane/final.def and build/vrf_top/final.def (u_lane0)
 sources.VDD = [
   ["M6", 2.800, 3.057], ["M6", 13.600, 3.057], ["M6", 24.400, 3.057], ["M6", 35.200, 3.057], ["M6", 46.000, 3.057],
   ["M6", 56.800, 3.057], ["M6", 67.600, 3.057], ["M6", 78.400, 3.057], ["M6", 89.200, 3.057], ["M6", 100.000, 3.057],
-  ["M6", 110.800, 3.057], ["M6", 121.600, 3.057], ["M6", 132.400, 3.057], ["M6", 143.200, 3.057], ["M6", 154.000, 3.057],
-  ["M6", 2.800, 8.457], ["M6", 13.600, 8.457], ["M6", 24.400, 8.457], ["M6", 35.200, 8.457], ["M6", 46.000, 8.457],
-  ["M6", 56.800, 8.457], ["M6", 67.600, 8.457], ["M6", 78.400, 8.457], ["M6", 89.200, 8.457], ["M6", 100.000, 8.457],
-  ["M6", 110.800, 8.457], ["M6", 121.600, 8.457], ["M6", 132.400, 8.457], ["M6", 143.200, 8.457], ["M6", 154.000, 8.457],
-  ["M6", 2.800, 13.857], ["M6", 13.600, 13.857], ["M6", 24.400, 13.857], ["M6", 35.200, 13.857], ["M6", 46.000, 13.857],
-  ["M6", 56.800, 13.857], ["M6", 67.600, 13.857], ["M6", 78.400, 13.857], ["M6", 89.200, 13.857], ["M6", 100.000, 13.857],
-  ["M6", 110.800, 13.857], ["M6", 121.600, 13.857], ["M6", 132.400, 13.857], ["M6", 143.200, 13.857], ["M6", 154.000, 13.857],
-  ["M6", 2.800, 19.257], ["M6", 13.600, 19.257], ["M6", 24.400, 19.257], ["M6", 35.200, 19.257], ["M6", 46.000, 19.257],
-  ["M6", 56.800, 19.257], ["M6", 67.600, 19.257], ["M6", 78.400, 19.257], ["M6", 89.200, 19.257], ["M6", 100.000, 19.257],
-  ["M6", 110.800, 19.257], ["M6", 121.600, 19.257], ["M6", 132.400, 19.257], ["M6", 143.200, 19.257], ["M6", 154.000, 19.257],
-  ["M6", 2.800, 24.657], ["M6", 13.600, 24.657], ["M6", 24.400, 24.657], ["M6", 35.200, 24.657], ["M6", 46.000, 24.657],
-  ["M6", 56.800, 24.657], ["M6", 67.600, 24.657], ["M6", 78.400, 24.657], ["M6", 89.200, 24.657], ["M6", 100.000, 24.657],
-  ["M6", 110.800, 24.657], ["M6", 121.600, 24.657], ["M6", 132.400, 24.657], ["M6", 143.200, 24.657], ["M6", 154.000, 24.657],
+  ["M6", 110.800, 3.057], ["M6", 121.600, 3.057], ["M6", 132.400, 3.057], ["M6", 143.200, 3.057], ["M6", 2.800, 8.457],
+  ["M6", 13.600, 8.457], ["M6", 24.400, 8.457], ["M6", 35.200, 8.457], ["M6", 46.000, 8.457], ["M6", 56.800, 8.457],
+  ["M6", 67.600, 8.457], ["M6", 78.400, 8.457], ["M6", 89.200, 8.457], ["M6", 100.000, 8.457], ["M6", 110.800, 8.457],
+  ["M6", 121.600, 8.457], ["M6", 132.400, 8.457], ["M6", 143.200, 8.457], ["M6", 2.800, 13.857], ["M6", 13.600, 13.857],
+  ["M6", 24.400, 13.857], ["M6", 35.200, 13.857], ["M6", 46.000, 13.857], ["M6", 56.800, 13.857], ["M6", 67.600, 13.857],
+  ["M6", 78.400, 13.857], ["M6", 89.200, 13.857], ["M6", 100.000, 13.857], ["M6", 110.800, 13.857], ["M6", 121.600, 13.857],
+  ["M6", 132.400, 13.857], ["M6", 143.200, 13.857], ["M6", 2.800, 19.257], ["M6", 13.600, 19.257], ["M6", 24.400, 19.257],
+  ["M6", 35.200, 19.257], ["M6", 46.000, 19.257], ["M6", 56.800, 19.257], ["M6", 67.600, 19.257], ["M6", 78.400, 19.257],
+  ["M6", 89.200, 19.257], ["M6", 100.000, 19.257], ["M6", 110.800, 19.257], ["M6", 121.600, 19.257], ["M6", 132.400, 19.257],
+  ["M6", 143.200, 19.257], ["M6", 2.800, 24.657], ["M6", 13.600, 24.657], ["M6", 24.400, 24.657], ["M6", 35.200, 24.657],
+  ["M6", 46.000, 24.657], ["M6", 56.800, 24.657], ["M6", 67.600, 24.657], ["M6", 78.400, 24.657], ["M6", 89.200, 24.657],
+  ["M6", 100.000, 24.657], ["M6", 110.800, 24.657], ["M6", 121.600, 24.657], ["M6", 132.400, 24.657], ["M6", 143.200, 24.657],
   ["M6", 2.800, 30.057], ["M6", 13.600, 30.057], ["M6", 24.400, 30.057], ["M6", 35.200, 30.057], ["M6", 46.000, 30.057],
   ["M6", 56.800, 30.057], ["M6", 67.600, 30.057], ["M6", 78.400, 30.057], ["M6", 89.200, 30.057], ["M6", 100.000, 30.057],
-  ["M6", 110.800, 30.057], ["M6", 121.600, 30.057], ["M6", 132.400, 30.057], ["M6", 143.200, 30.057], ["M6", 154.000, 30.057],
-  ["M6", 2.800, 35.457], ["M6", 13.600, 35.457], ["M6", 24.400, 35.457], ["M6", 35.200, 35.457], ["M6", 46.000, 35.457],
-  ["M6", 56.800, 35.457], ["M6", 67.600, 35.457], ["M6", 78.400, 35.457], ["M6", 89.200, 35.457], ["M6", 100.000, 35.457],
-  ["M6", 110.800, 35.457], ["M6", 121.600, 35.457], ["M6", 132.400, 35.457], ["M6", 143.200, 35.457], ["M6", 154.000, 35.457],
-  ["M6", 2.800, 40.857], ["M6", 13.600, 40.857], ["M6", 24.400, 40.857], ["M6", 35.200, 40.857], ["M6", 46.000, 40.857],
-  ["M6", 56.800, 40.857], ["M6", 67.600, 40.857], ["M6", 78.400, 40.857], ["M6", 89.200, 40.857], ["M6", 100.000, 40.857],
-  ["M6", 110.800, 40.857], ["M6", 121.600, 40.857], ["M6", 132.400, 40.857], ["M6", 143.200, 40.857], ["M6", 154.000, 40.857],
-  ["M6", 2.800, 46.257], ["M6", 13.600, 46.257], ["M6", 24.400, 46.257], ["M6", 35.200, 46.257], ["M6", 46.000, 46.257],
-  ["M6", 56.800, 46.257], ["M6", 67.600, 46.257], ["M6", 78.400, 46.257], ["M6", 89.200, 46.257], ["M6", 100.000, 46.257],
-  ["M6", 110.800, 46.257], ["M6", 121.600, 46.257], ["M6", 132.400, 46.257], ["M6", 143.200, 46.257], ["M6", 154.000, 46.257],
-  ["M6", 2.800, 51.657], ["M6", 13.600, 51.657], ["M6", 24.400, 51.657], ["M6", 35.200, 51.657], ["M6", 46.000, 51.657],
-  ["M6", 56.800, 51.657], ["M6", 67.600, 51.657], ["M6", 78.400, 51.657], ["M6", 89.200, 51.657], ["M6", 100.000, 51.657],
-  ["M6", 110.800, 51.657], ["M6", 121.600, 51.657], ["M6", 132.400, 51.657], ["M6", 143.200, 51.657], ["M6", 154.000, 51.657],
+  ["M6", 110.800, 30.057], ["M6", 121.600, 30.057], ["M6", 132.400, 30.057], ["M6", 143.200, 30.057], ["M6", 2.800, 35.457],
+  ["M6", 13.600, 35.457], ["M6", 24.400, 35.457], ["M6", 35.200, 35.457], ["M6", 46.000, 35.457], ["M6", 56.800, 35.457],
+  ["M6", 67.600, 35.457], ["M6", 78.400, 35.457], ["M6", 89.200, 35.457], ["M6", 100.000, 35.457], ["M6", 110.800, 35.457],
+  ["M6", 121.600, 35.457], ["M6", 132.400, 35.457], ["M6", 143.200, 35.457], ["M6", 2.800, 40.857], ["M6", 13.600, 40.857],
+  ["M6", 24.400, 40.857], ["M6", 35.200, 40.857], ["M6", 46.000, 40.857], ["M6", 56.800, 40.857], ["M6", 67.600, 40.857],
+  ["M6", 78.400, 40.857], ["M6", 89.200, 40.857], ["M6", 100.000, 40.857], ["M6", 110.800, 40.857], ["M6", 121.600, 40.857],
+  ["M6", 132.400, 40.857], ["M6", 143.200, 40.857], ["M6", 2.800, 46.257], ["M6", 13.600, 46.257], ["M6", 24.400, 46.257],
+  ["M6", 35.200, 46.257], ["M6", 46.000, 46.257], ["M6", 56.800, 46.257], ["M6", 67.600, 46.257], ["M6", 78.400, 46.257],
+  ["M6", 89.200, 46.257], ["M6", 100.000, 46.257], ["M6", 110.800, 46.257], ["M6", 121.600, 46.257], ["M6", 132.400, 46.257],
+  ["M6", 143.200, 46.257], ["M6", 2.800, 51.657], ["M6", 13.600, 51.657], ["M6", 24.400, 51.657], ["M6", 35.200, 51.657],
+  ["M6", 46.000, 51.657], ["M6", 56.800, 51.657], ["M6", 67.600, 51.657], ["M6", 78.400, 51.657], ["M6", 89.200, 51.657],
+  ["M6", 100.000, 51.657], ["M6", 110.800, 51.657], ["M6", 121.600, 51.657], ["M6", 132.400, 51.657], ["M6", 143.200, 51.657],
   ["M6", 2.800, 57.057], ["M6", 13.600, 57.057], ["M6", 24.400, 57.057], ["M6", 35.200, 57.057], ["M6", 46.000, 57.057],
   ["M6", 56.800, 57.057], ["M6", 67.600, 57.057], ["M6", 78.400, 57.057], ["M6", 89.200, 57.057], ["M6", 100.000, 57.057],
-  ["M6", 110.800, 57.057], ["M6", 121.600, 57.057], ["M6", 132.400, 57.057], ["M6", 143.200, 57.057], ["M6", 154.000, 57.057],
-  ["M6", 2.800, 62.457], ["M6", 13.600, 62.457], ["M6", 24.400, 62.457], ["M6", 35.200, 62.457], ["M6", 46.000, 62.457],
-  ["M6", 56.800, 62.457], ["M6", 67.600, 62.457], ["M6", 78.400, 62.457], ["M6", 89.200, 62.457], ["M6", 100.000, 62.457],
-  ["M6", 110.800, 62.457], ["M6", 121.600, 62.457], ["M6", 132.400, 62.457], ["M6", 143.200, 62.457], ["M6", 154.000, 62.457],
-  ["M6", 2.800, 67.857], ["M6", 13.600, 67.857], ["M6", 24.400, 67.857], ["M6", 35.200, 67.857], ["M6", 46.000, 67.857],
-  ["M6", 56.800, 67.857], ["M6", 67.600, 67.857], ["M6", 78.400, 67.857], ["M6", 89.200, 67.857], ["M6", 100.000, 67.857],
-  ["M6", 110.800, 67.857], ["M6", 121.600, 67.857], ["M6", 132.400, 67.857], ["M6", 143.200, 67.857], ["M6", 154.000, 67.857],
-  ["M6", 2.800, 73.257], ["M6", 13.600, 73.257], ["M6", 24.400, 73.257], ["M6", 35.200, 73.257], ["M6", 46.000, 73.257],
-  ["M6", 56.800, 73.257], ["M6", 67.600, 73.257], ["M6", 78.400, 73.257], ["M6", 89.200, 73.257], ["M6", 100.000, 73.257],
-  ["M6", 110.800, 73.257], ["M6", 121.600, 73.257], ["M6", 132.400, 73.257], ["M6", 143.200, 73.257], ["M6", 154.000, 73.257],
-  ["M6", 2.800, 78.657], ["M6", 13.600, 78.657], ["M6", 24.400, 78.657], ["M6", 35.200, 78.657], ["M6", 46.000, 78.657],
-  ["M6", 56.800, 78.657], ["M6", 67.600, 78.657], ["M6", 78.400, 78.657], ["M6", 89.200, 78.657], ["M6", 100.000, 78.657],
-  ["M6", 110.800, 78.657], ["M6", 121.600, 78.657], ["M6", 132.400, 78.657], ["M6", 143.200, 78.657], ["M6", 154.000, 78.657],
+  ["M6", 110.800, 57.057], ["M6", 121.600, 57.057], ["M6", 132.400, 57.057], ["M6", 143.200, 57.057], ["M6", 2.800, 62.457],
+  ["M6", 13.600, 62.457], ["M6", 24.400, 62.457], ["M6", 35.200, 62.457], ["M6", 46.000, 62.457], ["M6", 56.800, 62.457],
+  ["M6", 67.600, 62.457], ["M6", 78.400, 62.457], ["M6", 89.200, 62.457], ["M6", 100.000, 62.457], ["M6", 110.800, 62.457],
+  ["M6", 121.600, 62.457], ["M6", 132.400, 62.457], ["M6", 143.200, 62.457], ["M6", 2.800, 67.857], ["M6", 13.600, 67.857],
+  ["M6", 24.400, 67.857], ["M6", 35.200, 67.857], ["M6", 46.000, 67.857], ["M6", 56.800, 67.857], ["M6", 67.600, 67.857],
+  ["M6", 78.400, 67.857], ["M6", 89.200, 67.857], ["M6", 100.000, 67.857], ["M6", 110.800, 67.857], ["M6", 121.600, 67.857],
+  ["M6", 132.400, 67.857], ["M6", 143.200, 67.857], ["M6", 2.800, 73.257], ["M6", 13.600, 73.257], ["M6", 24.400, 73.257],
+  ["M6", 35.200, 73.257], ["M6", 46.000, 73.257], ["M6", 56.800, 73.257], ["M6", 67.600, 73.257], ["M6", 78.400, 73.257],
+  ["M6", 89.200, 73.257], ["M6", 100.000, 73.257], ["M6", 110.800, 73.257], ["M6", 121.600, 73.257], ["M6", 132.400, 73.257],
+  ["M6", 143.200, 73.257], ["M6", 2.800, 78.657], ["M6", 13.600, 78.657], ["M6", 24.400, 78.657], ["M6", 35.200, 78.657],
+  ["M6", 46.000, 78.657], ["M6", 56.800, 78.657], ["M6", 67.600, 78.657], ["M6", 78.400, 78.657], ["M6", 89.200, 78.657],
+  ["M6", 100.000, 78.657], ["M6", 110.800, 78.657], ["M6", 121.600, 78.657], ["M6", 132.400, 78.657], ["M6", 143.200, 78.657],
   ["M6", 2.800, 84.057], ["M6", 13.600, 84.057], ["M6", 24.400, 84.057], ["M6", 35.200, 84.057], ["M6", 46.000, 84.057],
   ["M6", 56.800, 84.057], ["M6", 67.600, 84.057], ["M6", 78.400, 84.057], ["M6", 89.200, 84.057], ["M6", 100.000, 84.057],
-  ["M6", 110.800, 84.057], ["M6", 121.600, 84.057], ["M6", 132.400, 84.057], ["M6", 143.200, 84.057], ["M6", 154.000, 84.057],
-  ["M6", 2.800, 89.457], ["M6", 13.600, 89.457], ["M6", 24.400, 89.457], ["M6", 35.200, 89.457], ["M6", 46.000, 89.457],
-  ["M6", 56.800, 89.457], ["M6", 67.600, 89.457], ["M6", 78.400, 89.457], ["M6", 89.200, 89.457], ["M6", 100.000, 89.457],
-  ["M6", 110.800, 89.457], ["M6", 121.600, 89.457], ["M6", 132.400, 89.457], ["M6", 143.200, 89.457], ["M6", 154.000, 89.457],
-  ["M6", 2.800, 94.857], ["M6", 13.600, 94.857], ["M6", 24.400, 94.857], ["M6", 35.200, 94.857], ["M6", 46.000, 94.857],
-  ["M6", 56.800, 94.857], ["M6", 67.600, 94.857], ["M6", 78.400, 94.857], ["M6", 89.200, 94.857], ["M6", 100.000, 94.857],
-  ["M6", 110.800, 94.857], ["M6", 121.600, 94.857], ["M6", 132.400, 94.857], ["M6", 143.200, 94.857], ["M6", 154.000, 94.857],
-  ["M6", 2.800, 100.257], ["M6", 13.600, 100.257], ["M6", 24.400, 100.257], ["M6", 35.200, 100.257], ["M6", 46.000, 100.257],
-  ["M6", 56.800, 100.257], ["M6", 67.600, 100.257], ["M6", 78.400, 100.257], ["M6", 89.200, 100.257], ["M6", 100.000, 100.257],
-  ["M6", 110.800, 100.257], ["M6", 121.600, 100.257], ["M6", 132.400, 100.257], ["M6", 143.200, 100.257], ["M6", 154.000, 100.257],
-  ["M6", 2.800, 105.657], ["M6", 13.600, 105.657], ["M6", 24.400, 105.657], ["M6", 35.200, 105.657], ["M6", 46.000, 105.657],
-  ["M6", 56.800, 105.657], ["M6", 67.600, 105.657], ["M6", 78.400, 105.657], ["M6", 89.200, 105.657], ["M6", 100.000, 105.657],
-  ["M6", 110.800, 105.657], ["M6", 121.600, 105.657], ["M6", 132.400, 105.657], ["M6", 143.200, 105.657], ["M6", 154.000, 105.657],
+  ["M6", 110.800, 84.057], ["M6", 121.600, 84.057], ["M6", 132.400, 84.057], ["M6", 143.200, 84.057], ["M6", 2.800, 89.457],
+  ["M6", 13.600, 89.457], ["M6", 24.400, 89.457], ["M6", 35.200, 89.457], ["M6", 46.000, 89.457], ["M6", 56.800, 89.457],
+  ["M6", 67.600, 89.457], ["M6", 78.400, 89.457], ["M6", 89.200, 89.457], ["M6", 100.000, 89.457], ["M6", 110.800, 89.457],
+  ["M6", 121.600, 89.457], ["M6", 132.400, 89.457], ["M6", 143.200, 89.457], ["M6", 2.800, 94.857], ["M6", 13.600, 94.857],
+  ["M6", 24.400, 94.857], ["M6", 35.200, 94.857], ["M6", 46.000, 94.857], ["M6", 56.800, 94.857], ["M6", 67.600, 94.857],
+  ["M6", 78.400, 94.857], ["M6", 89.200, 94.857], ["M6", 100.000, 94.857], ["M6", 110.800, 94.857], ["M6", 121.600, 94.857],
+  ["M6", 132.400, 94.857], ["M6", 143.200, 94.857], ["M6", 2.800, 100.257], ["M6", 13.600, 100.257], ["M6", 24.400, 100.257],
+  ["M6", 35.200, 100.257], ["M6", 46.000, 100.257], ["M6", 56.800, 100.257], ["M6", 67.600, 100.257], ["M6", 78.400, 100.257],
+  ["M6", 89.200, 100.257], ["M6", 100.000, 100.257], ["M6", 110.800, 100.257], ["M6", 121.600, 100.257], ["M6", 132.400, 100.257],
+  ["M6", 143.200, 100.257], ["M6", 2.800, 105.657], ["M6", 13.600, 105.657], ["M6", 24.400, 105.657], ["M6", 35.200, 105.657],
+  ["M6", 46.000, 105.657], ["M6", 56.800, 105.657], ["M6", 67.600, 105.657], ["M6", 78.400, 105.657], ["M6", 89.200, 105.657],
+  ["M6", 100.000, 105.657], ["M6", 110.800, 105.657], ["M6", 121.600, 105.657], ["M6", 132.400, 105.657], ["M6", 143.200, 105.657],
   ["M6", 2.800, 111.057], ["M6", 13.600, 111.057], ["M6", 24.400, 111.057], ["M6", 35.200, 111.057], ["M6", 46.000, 111.057],
   ["M6", 56.800, 111.057], ["M6", 67.600, 111.057], ["M6", 78.400, 111.057], ["M6", 89.200, 111.057], ["M6", 100.000, 111.057],
-  ["M6", 110.800, 111.057], ["M6", 121.600, 111.057], ["M6", 132.400, 111.057], ["M6", 143.200, 111.057], ["M6", 154.000, 111.057],
-  ["M6", 2.800, 116.457], ["M6", 13.600, 116.457], ["M6", 24.400, 116.457], ["M6", 35.200, 116.457], ["M6", 46.000, 116.457],
-  ["M6", 56.800, 116.457], ["M6", 67.600, 116.457], ["M6", 78.400, 116.457], ["M6", 89.200, 116.457], ["M6", 100.000, 116.457],
-  ["M6", 110.800, 116.457], ["M6", 121.600, 116.457], ["M6", 132.400, 116.457], ["M6", 143.200, 116.457], ["M6", 154.000, 116.457],
-  ["M6", 2.800, 121.857], ["M6", 13.600, 121.857], ["M6", 24.400, 121.857], ["M6", 35.200, 121.857], ["M6", 46.000, 121.857],
-  ["M6", 56.800, 121.857], ["M6", 67.600, 121.857], ["M6", 78.400, 121.857], ["M6", 89.200, 121.857], ["M6", 100.000, 121.857],
-  ["M6", 110.800, 121.857], ["M6", 121.600, 121.857], ["M6", 132.400, 121.857], ["M6", 143.200, 121.857], ["M6", 154.000, 121.857],
-  ["M6", 2.800, 127.257], ["M6", 13.600, 127.257], ["M6", 24.400, 127.257], ["M6", 35.200, 127.257], ["M6", 46.000, 127.257],
-  ["M6", 56.800, 127.257], ["M6", 67.600, 127.257], ["M6", 78.400, 127.257], ["M6", 89.200, 127.257], ["M6", 100.000, 127.257],
-  ["M6", 110.800, 127.257], ["M6", 121.600, 127.257], ["M6", 132.400, 127.257], ["M6", 143.200, 127.257], ["M6", 154.000, 127.257],
+  ["M6", 110.800, 111.057], ["M6", 121.600, 111.057], ["M6", 132.400, 111.057], ["M6", 143.200, 111.057], ["M6", 2.800, 116.457],
+  ["M6", 13.600, 116.457], ["M6", 24.400, 116.457], ["M6", 35.200, 116.457], ["M6", 46.000, 116.457], ["M6", 56.800, 116.457],
+  ["M6", 67.600, 116.457], ["M6", 78.400, 116.457], ["M6", 89.200, 116.457], ["M6", 100.000, 116.457], ["M6", 110.800, 116.457],
+  ["M6", 121.600, 116.457], ["M6", 132.400, 116.457], ["M6", 143.200, 116.457], ["M6", 2.800, 121.857], ["M6", 13.600, 121.857],
+  ["M6", 24.400, 121.857], ["M6", 35.200, 121.857], ["M6", 46.000, 121.857], ["M6", 56.800, 121.857], ["M6", 67.600, 121.857],
+  ["M6", 78.400, 121.857], ["M6", 89.200, 121.857], ["M6", 100.000, 121.857], ["M6", 110.800, 121.857], ["M6", 121.600, 121.857],
+  ["M6", 132.400, 121.857], ["M6", 143.200, 121.857], ["M6", 2.800, 127.257], ["M6", 13.600, 127.257], ["M6", 24.400, 127.257],
+  ["M6", 35.200, 127.257], ["M6", 46.000, 127.257], ["M6", 56.800, 127.257], ["M6", 67.600, 127.257], ["M6", 78.400, 127.257],
+  ["M6", 89.200, 127.257], ["M6", 100.000, 127.257], ["M6", 110.800, 127.257], ["M6", 121.600, 127.257], ["M6", 132.400, 127.257],
+  ["M6", 143.200, 127.257], ["M6", 2.800, 132.657], ["M6", 13.600, 132.657], ["M6", 24.400, 132.657], ["M6", 35.200, 132.657],
+  ["M6", 46.000, 132.657], ["M6", 56.800, 132.657], ["M6", 67.600, 132.657], ["M6", 78.400, 132.657], ["M6", 89.200, 132.657],
+  ["M6", 100.000, 132.657], ["M6", 110.800, 132.657], ["M6", 121.600, 132.657], ["M6", 132.400, 132.657], ["M6", 143.200, 132.657],
 ]
 sources.VSS = [
   ["M6", 2.000, 2.673], ["M6", 12.800, 2.673], ["M6", 23.600, 2.673], ["M6", 34.400, 2.673], ["M6", 45.200, 2.673],
@@ -250,4 +254,7 @@ sources.VSS = [
   ["M6", 2.000, 126.873], ["M6", 12.800, 126.873], ["M6", 23.600, 126.873], ["M6", 34.400, 126.873], ["M6", 45.200, 126.873],
   ["M6", 56.000, 126.873], ["M6", 66.800, 126.873], ["M6", 77.600, 126.873], ["M6", 88.400, 126.873], ["M6", 99.200, 126.873],
   ["M6", 110.000, 126.873], ["M6", 120.800, 126.873], ["M6", 131.600, 126.873], ["M6", 142.400, 126.873], ["M6", 153.200, 126.873],
+  ["M6", 2.000, 132.273], ["M6", 12.800, 132.273], ["M6", 23.600, 132.273], ["M6", 34.400, 132.273], ["M6", 45.200, 132.273],
+  ["M6", 56.000, 132.273], ["M6", 66.800, 132.273], ["M6", 77.600, 132.273], ["M6", 88.400, 132.273], ["M6", 99.200, 132.273],
+  ["M6", 110.000, 132.273], ["M6", 120.800, 132.273], ["M6", 131.600, 132.273], ["M6", 142.400, 132.273], ["M6", 153.200, 132.273],
 ]

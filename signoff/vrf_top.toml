@@ -17,9 +17,9 @@ sdc = ["constraints/vrf_top.shift.sdc"]
 
 [[macro]]
 name = "vrf_lane"
-lef = "build/vrf_lane/vrf_lane.lef"
+lef = "build/vrf_lane/final/vrf_lane.lef"
 gds = "build/vrf_lane/final.gds"
-lib = { slow = "build/vrf_lane/vrf_lane_ss.lib", typical = "build/vrf_lane/vrf_lane_tt.lib", fast = "build/vrf_lane/vrf_lane_ff.lib" }
+lib = { slow = "build/vrf_lane/final/vrf_lane_ss.lib", typical = "build/vrf_lane/final/vrf_lane_tt.lib", fast = "build/vrf_lane/final/vrf_lane_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
@@ -77,27 +77,33 @@ modes = ["func"]
 input_pct = [0, 30]
 output_pct = [0, 30]
 
-# M9 points stand for the chip grid's bumps, on every second strap of each
-# rail and 50 um apart along it
+# M9 points stand for the chip grid's bumps, VSS on every second strap from the
+# west and VDD on the others, 50 um apart along each strap
 [power]
+# made by flow/power_sources.py from build/vrf_top/final.def
 sources.VDD = [
-  ["M9", 30.360, 36.900], ["M9", 30.360, 86.900], ["M9", 30.360, 136.900], ["M9", 30.360, 186.900], ["M9", 30.360, 236.900],
-  ["M9", 73.560, 36.900], ["M9", 73.560, 86.900], ["M9", 73.560, 136.900], ["M9", 73.560, 186.900], ["M9", 73.560, 236.900],
-  ["M9", 116.760, 36.900], ["M9", 116.760, 86.900], ["M9", 116.760, 136.900], ["M9", 116.760, 186.900], ["M9", 116.760, 236.900],
-  ["M9", 159.960, 36.900], ["M9", 159.960, 86.900], ["M9", 159.960, 136.900], ["M9", 159.960, 186.900], ["M9", 159.960, 236.900],
-  ["M9", 203.160, 36.900], ["M9", 203.160, 86.900], ["M9", 203.160, 136.900], ["M9", 203.160, 186.900], ["M9", 203.160, 236.900],
-  ["M9", 246.360, 36.900], ["M9", 246.360, 86.900], ["M9", 246.360, 136.900], ["M9", 246.360, 186.900], ["M9", 246.360, 236.900],
-  ["M9", 289.560, 36.900], ["M9", 289.560, 86.900], ["M9", 289.560, 136.900], ["M9", 289.560, 186.900], ["M9", 289.560, 236.900],
-  ["M9", 332.760, 36.900], ["M9", 332.760, 86.900], ["M9", 332.760, 136.900], ["M9", 332.760, 186.900], ["M9", 332.760, 236.900],
+  ["M9", 30.360, 20.530], ["M9", 30.360, 70.530], ["M9", 30.360, 120.530], ["M9", 30.360, 170.530], ["M9", 30.360, 220.530],
+  ["M9", 30.360, 270.530], ["M9", 73.560, 20.530], ["M9", 73.560, 70.530], ["M9", 73.560, 120.530], ["M9", 73.560, 170.530],
+  ["M9", 73.560, 220.530], ["M9", 73.560, 270.530], ["M9", 116.760, 20.530], ["M9", 116.760, 70.530], ["M9", 116.760, 120.530],
+  ["M9", 116.760, 170.530], ["M9", 116.760, 220.530], ["M9", 116.760, 270.530], ["M9", 159.960, 20.530], ["M9", 159.960, 70.530],
+  ["M9", 159.960, 120.530], ["M9", 159.960, 170.530], ["M9", 159.960, 220.530], ["M9", 159.960, 270.530], ["M9", 203.160, 20.530],
+  ["M9", 203.160, 70.530], ["M9", 203.160, 120.530], ["M9", 203.160, 170.530], ["M9", 203.160, 220.530], ["M9", 203.160, 270.530],
+  ["M9", 246.360, 20.530], ["M9", 246.360, 70.530], ["M9", 246.360, 120.530], ["M9", 246.360, 170.530], ["M9", 246.360, 220.530],
+  ["M9", 246.360, 270.530], ["M9", 289.560, 20.530], ["M9", 289.560, 70.530], ["M9", 289.560, 120.530], ["M9", 289.560, 170.530],
+  ["M9", 289.560, 220.530], ["M9", 289.560, 270.530], ["M9", 332.760, 20.530], ["M9", 332.760, 70.530], ["M9", 332.760, 120.530],
+  ["M9", 332.760, 170.530], ["M9", 332.760, 220.530], ["M9", 332.760, 270.530], ["M9", 375.960, 20.530], ["M9", 375.960, 70.530],
+  ["M9", 375.960, 120.530], ["M9", 375.960, 170.530], ["M9", 375.960, 220.530], ["M9", 375.960, 270.530],
 ]
 sources.VSS = [
-  ["M9", 6.160, 11.900], ["M9", 6.160, 61.900], ["M9", 6.160, 111.900], ["M9", 6.160, 161.900], ["M9", 6.160, 211.900], ["M9", 6.160, 261.900],
-  ["M9", 49.360, 11.900], ["M9", 49.360, 61.900], ["M9", 49.360, 111.900], ["M9", 49.360, 161.900], ["M9", 49.360, 211.900], ["M9", 49.360, 261.900],
-  ["M9", 92.560, 11.900], ["M9", 92.560, 61.900], ["M9", 92.560, 111.900], ["M9", 92.560, 161.900], ["M9", 92.560, 211.900], ["M9", 92.560, 261.900],
-  ["M9", 135.760, 11.900], ["M9", 135.760, 61.900], ["M9", 135.760, 111.900], ["M9", 135.760, 161.900], ["M9", 135.760, 211.900], ["M9", 135.760, 261.900],
-  ["M9", 178.960, 11.900], ["M9", 178.960, 61.900], ["M9", 178.960, 111.900], ["M9", 178.960, 161.900], ["M9", 178.960, 211.900], ["M9", 178.960, 261.900],
-  ["M9", 222.160, 11.900], ["M9", 222.160, 61.900], ["M9", 222.160, 111.900], ["M9", 222.160, 161.900], ["M9", 222.160, 211.900], ["M9", 222.160, 261.900],
-  ["M9", 265.360, 11.900], ["M9", 265.360, 61.900], ["M9", 265.360, 111.900], ["M9", 265.360, 161.900], ["M9", 265.360, 211.900], ["M9", 265.360, 261.900],
-  ["M9", 308.560, 11.900], ["M9", 308.560, 61.900], ["M9", 308.560, 111.900], ["M9", 308.560, 161.900], ["M9", 308.560, 211.900], ["M9", 308.560, 261.900],
-  ["M9", 351.760, 11.900], ["M9", 351.760, 61.900], ["M9", 351.760, 111.900], ["M9", 351.760, 161.900], ["M9", 351.760, 211.900], ["M9", 351.760, 261.900],
+  ["M9", 6.160, 20.530], ["M9", 6.160, 70.530], ["M9", 6.160, 120.530], ["M9", 6.160, 170.530], ["M9", 6.160, 220.530],
+  ["M9", 6.160, 270.530], ["M9", 49.360, 20.530], ["M9", 49.360, 70.530], ["M9", 49.360, 120.530], ["M9", 49.360, 170.530],
+  ["M9", 49.360, 220.530], ["M9", 49.360, 270.530], ["M9", 92.560, 20.530], ["M9", 92.560, 70.530], ["M9", 92.560, 120.530],
+  ["M9", 92.560, 170.530], ["M9", 92.560, 220.530], ["M9", 92.560, 270.530], ["M9", 135.760, 20.530], ["M9", 135.760, 70.530],
+  ["M9", 135.760, 120.530], ["M9", 135.760, 170.530], ["M9", 135.760, 220.530], ["M9", 135.760, 270.530], ["M9", 178.960, 20.530],
+  ["M9", 178.960, 70.530], ["M9", 178.960, 120.530], ["M9", 178.960, 170.530], ["M9", 178.960, 220.530], ["M9", 178.960, 270.530],
+  ["M9", 222.160, 20.530], ["M9", 222.160, 70.530], ["M9", 222.160, 120.530], ["M9", 222.160, 170.530], ["M9", 222.160, 220.530],
+  ["M9", 222.160, 270.530], ["M9", 265.360, 20.530], ["M9", 265.360, 70.530], ["M9", 265.360, 120.530], ["M9", 265.360, 170.530],
+  ["M9", 265.360, 220.530], ["M9", 265.360, 270.530], ["M9", 308.560, 20.530], ["M9", 308.560, 70.530], ["M9", 308.560, 120.530],
+  ["M9", 308.560, 170.530], ["M9", 308.560, 220.530], ["M9", 308.560, 270.530], ["M9", 351.760, 20.530], ["M9", 351.760, 70.530],
+  ["M9", 351.760, 120.530], ["M9", 351.760, 170.530], ["M9", 351.760, 220.530], ["M9", 351.760, 270.530],
 ]
