@@ -1,4 +1,5 @@
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -21,7 +22,10 @@ def main():
     tech.load(args.layer_map)
     options = tech.load_layout_options
     lefdef = options.lefdef_config
-    lefdef.lef_files = [args.tech_lef] + args.lef
+    # The reader takes relative LEF paths from the DEF's folder and, on a block
+    # whose LEF it cannot find, places the GDS cell without its outline, so a
+    # turned copy lands off its site. Every path is made absolute.
+    lefdef.lef_files = [os.path.abspath(path) for path in [args.tech_lef] + args.lef]
     lefdef.read_lef_with_def = False
     # cells stay as instances of empty cells, which the cell GDS fills below
     lefdef.macro_resolution_mode = 2

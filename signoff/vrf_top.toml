@@ -29,6 +29,12 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
+# the reserved bits of the command word are ignored, as the interface gives them
+[[allow]]
+what = "unread_input"
+names = ["issue_cmd[48]", "issue_cmd[49]", "issue_cmd[50]", "issue_cmd[51]", "issue_cmd[52]", "issue_cmd[53]", "issue_cmd[54]", "issue_cmd[55]", "issue_cmd[56]", "issue_cmd[57]", "issue_cmd[58]", "issue_cmd[59]", "issue_cmd[60]", "issue_cmd[61]", "issue_cmd[62]", "issue_cmd[63]"]
+reason = "bits 63 to 48 of issue_cmd are reserved and ignored (Bistort-VRF interface, Commands)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
