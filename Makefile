@@ -396,8 +396,22 @@ sources-current: power-sources
 	@python3 flow/sources_current.py signoff/vrf_lane.toml $(LAYOUT_BUILD)/vrf_lane_sources.toml
 	@python3 flow/sources_current.py signoff/vrf_top.toml $(LAYOUT_BUILD)/vrf_top_sources.toml
 
+# every lane signal pin meets one buffer inside the lane, which the top's exec ports rely on
+.PHONY: check-port-buffers check-port-buffers-bad
+check-port-buffers:
+	@mkdir -p $(LAYOUT_BUILD)
+	@python3 flow/check_port_buffers.py --def $(LANE)/final.def --summary $(LAYOUT_BUILD)/port_buffers.txt
+
+# shows the check failing on a copy whose port buffers are turned into gates
+check-port-buffers-bad:
+	@mkdir -p $(LAYOUT_BAD)/port_buffers
+	@sed 's/BUFx4f_ASAP7_75t_L/AND2x2_ASAP7_75t_L/' $(LANE)/final.def > $(LAYOUT_BAD)/port_buffers/final.def
+	@! python3 flow/check_port_buffers.py --def $(LAYOUT_BAD)/port_buffers/final.def \
+	  --summary $(LAYOUT_BAD)/port_buffers/summary.txt > $(LAYOUT_BAD)/port_buffers/check.log 2>&1
+	@grep -q " [1-9][0-9]* without a lone buffer at the pin" $(LAYOUT_BAD)/port_buffers/check.log && echo "port_buffers: failed as it should"
+
 # the project's own checks, each beside the case that shows it failing
-PROJECT_CHECKS := check-layout check-layout-bad sources-current power-sources-bad \
+PROJECT_CHECKS := check-layout check-layout-bad sources-current power-sources-bad check-port-buffers check-port-buffers-bad \
   sim-models sim-models-bad scan-sim scan-sim-bad reset-sim reset-sim-bad flat-timing flat-timing-bad
 
 # both levels from the sources to GDS, sign-off on each, lane first, then the project's checks
