@@ -260,18 +260,30 @@ module vrf_lane_spine_port (
 
   assign wr_done = done_q;
 
+`ifndef SYNTHESIS
+  // The checks below start once the internal reset has been seen, so that a
+  // random start state ahead of the reset fires none of them.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // the spine keeps a down-bus row out of a full buffer
   always_ff @(posedge clk) begin
-    if (srst_n && down_valid_q) begin
+    if (checks_armed && srst_n && down_valid_q) begin
       assert (!(stay[0] && stay[1]));
     end
   end
 
   // rows come at most every other cycle, so one report at most is pending
   always_ff @(posedge clk) begin
-    if (srst_n) begin
+    if (checks_armed && srst_n) begin
       assert (pending_q < 2'd2);
     end
   end
+`endif
 
 endmodule

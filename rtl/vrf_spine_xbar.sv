@@ -198,11 +198,23 @@ module vrf_spine_xbar
     assign pair_parity[p] = {up_parity_q[2*p+1], up_parity_q[2*p]};
   end
 
+`ifndef SYNTHESIS
+  // The checks below start once the internal reset has been seen, so that a
+  // random start state ahead of the reset fires none of them.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (srst_n && beat[5].data_arrive) begin
+    if (!srst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && srst_n && beat[5].data_arrive) begin
       assert (up_valid_q[2*beat[5].data_pair] && up_valid_q[2*beat[5].data_pair+1]);
     end
   end
+`endif
 
   // source window, or the load group in its place
   always_ff @(posedge clk) begin
