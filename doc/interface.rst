@@ -367,6 +367,28 @@ taken while the ring is in reset are kept in the core domain and reach the
 ring copy at the first refresh after it. A command may be offered in the first
 cycle in which ``issue_ready`` is high after a reset.
 
+A reset must be held for three cycles of its own clock (*Bistort-VRF
+integration notes*, Resets). A core reset pulse shorter than that which
+covers a rising edge still resets the core domain for one cycle. The issue,
+load and store gates also take the internal reset, so every port stays
+closed until three edges after that edge, and ``laneK_op_tag`` and
+``laneK_op_row`` may change in that window. Counts taken by the core up to a
+few cycles before a ring reset is asserted are kept. A ring reset alone
+leaves ``INJECT_DATA`` and ``INJECT_CTRL`` at their core values, injection
+goes on, and ring reads return those values after the first refresh.
+
+Test mode
+---------
+
+With ``test_mode`` high the SRAMs are neither read nor written, so their
+contents are kept, and each bank's read path delivers a fold of its own
+inputs in the cycle after the read. The fold is the write data XORed with
+that cycle's write enable, chip enable and address, and is zero while the
+bank is idle. The write data is the down-bus row when the spine writes the
+bank, and otherwise the head of the lane's writeback queue. The check bits
+pass through the same fold, so the ECC decoder and its counters are driven
+from the scan chains and from the ports alike.
+
 Ring
 ----
 

@@ -603,8 +603,9 @@ The outline follows from the 1.3 ratio. The block is 2 x 129.6 + 10.0 =
 (1.30:1), an estimate until the lane height is set.
 
 At staging depth 4 the lane has 19,897 cells and 10,047 um2 of cell area after
-synthesis. The same rules then give a lane of 153.792 x 138.240 um (54.2%),
-a spine of 44.064 um and a block of 378.432 x 291.060 um (1.30:1).
+synthesis. The same rules then give a lane of 153.792 x 138.240 um (54.2%)
+and a block of 378.432 x 291.060 um (1.30:1). With the 2.16 um core margin
+on both outer edges, the spine between the lanes' outlines is 66.528 um.
 
 ===============================  =========  ================================
 pin count                        pins       room

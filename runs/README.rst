@@ -4,9 +4,9 @@ Runs
 Each row is one run of the flow or of a check. Slack is at SS (0.63 V,
 100 C) with 5% derates and 27 ps setup uncertainty, with ideal clocks and
 placement parasitics, so it is an estimate until the clock tree and routing
-exist. Rows r12 and r13 are from sign-off's own timing on extracted
-parasitics of the routed lane, r15 from the flow's timing on extracted
-parasitics of the routed top. The GP overflow column holds the global route's
+exist. Rows r12, r13, r17 and r19 are from sign-off's own timing on extracted
+parasitics, r15 and r18 from the flow's timing on extracted parasitics of the
+routed top. The GP overflow column holds the global route's
 overflow for r14 and r15. The SRAMs have a typical view only, derated 10%, so every figure that
 rests on them is an estimate too. Hold, routing overflow and DRC are not
 measured before the clock tree and routing, and the table says so.
@@ -36,6 +36,14 @@ r13    lane, port buffers, margin   GDS, sign-off     -14.3     -961     +1.2 FF
                                     slack                                                              57%
 r14    top, exec ports buffered     global route      n/a       n/a      n/a       265,204      n/a    stopped
 r15    top, exec ports direct       GDS               +14.9     0        +6.4 FF   5            0      54,121 cells
+r16    lane, 600 ps down budget,    detailed route    n/a       n/a      n/a       2,793        134    stopped
+       placed with -skip_io
+r17    lane, timing-driven          GDS, eco,         +2.0      0        +4.3 FF   121          0      28,312 cells,
+       placement, eco stage         sign-off                                                           57.0%
+r18    top, on r17's views, short   GDS, eco          +23.5     0        +1.0 FF   7            0      54,430 cells
+       reset fix
+r19    both levels, whole sign-off  sign-off, flat    +2.0      0        +4.3 FF   as r17, r18  0      lane PASS, top
+       runs, project checks         timing                                                             see record
 =====  ===========================  ================  ========  =======  ========  ===========  =====  ==============
 
 Records of the runs that decided something:
@@ -51,3 +59,7 @@ Records of the runs that decided something:
 * ``r12_lane_routed.rst``: the lane's first clock tree, routing and sign-off
   timing (r12, r13)
 * ``r14_top_routed.rst``: the top's first clock tree and routing (r14, r15)
+* ``r16_lane_closure.rst``: the lane's setup closure, placement and eco stage
+  (r16, r17)
+* ``r18_signoff.rst``: the top on the final lane views, the whole sign-off
+  runs of both levels and the project's checks (r18 to r20)

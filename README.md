@@ -10,45 +10,48 @@ gathers, compresses, loads and stores. The four lanes are one hardened
 partition (`vrf_lane`) placed in four orientations around the spine
 (`vrf_top`).
 
-<img src="doc/images/vrf_top_placed.png" width="480" alt="placed vrf_top: four lanes around the spine">
+<img src="doc/images/vrf_top_final.png" width="480" alt="routed vrf_top: four lanes around the spine">
 
-Both levels have a first clock tree, routing, fill and GDS. The design is
-not signed off: the routed lane still misses setup at SS, flat timing and the
-full sign-off run at both levels are still to come.
+Both levels are routed, filled and streamed to GDS, with the lane's GDS
+merged into the top. The lane is signed off (SIGNOFF PASS, run r19). The
+top's verdict and its open items are given below and in
+[signoff/pending](signoff/pending). The RTL is frozen (see RTL freeze).
 
 ## Targets and results
 
-Slack is at SS with 5% derates and 27 ps setup uncertainty, after placement
-with ideal clocks, so it is an estimate. The SRAMs have a typical timing view
-only, so every timing figure is an estimate. Runs are described in
-[runs/](runs/README.rst).
+Timing is at SS (0.63 V, 100 C) with 5% derates and 27 ps setup uncertainty,
+hold at FF, on extracted parasitics. The SRAMs have a typical timing view
+only, so every figure that rests on them is an estimate. Runs are described
+in [runs/](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, lane, placed | 909 ps, WNS no worse than -45 ps at this stage | +41.5 ps, TNS 0 | r09 |
-| core clock, top, placed | 909 ps, WNS no worse than -45 ps at this stage | +33.6 ps, TNS 0 | r09 |
-| operand register cycles | 16 | 16 | r10 |
-| permute register cycles | 32 | 32 | r10 |
-| operand latency | at most 5 cycles | 5 | r10 |
-| permute latency | at most 10 cycles | 9 | r10 |
-| lane utilization | 54% within a point | 54.2% | r09 |
-| block outline | about 1.3 : 1 | 378.4 x 291.1 um (1.30), lane 153.8 x 138.2 um | r09 |
-| channels between lanes | at most 12 um | 10.0 um | r09 |
-| lane cells | estimate 24,000, limits' plan 48,000 (synthesis may hold 1.5 times) | 19,897 synthesized, 21,232 placed | r09 |
-| top's own cells | estimate 18,000, limits' plan 36,000 (synthesis may hold 1.5 times) | 38,675 synthesized, 41,837 placed | r09 |
-| all cells as placed | estimate 114,000 | 126,765 | r09 |
-| SLVT share | at most 35% of cells | lane 11.6%, top 9.9% | r09 |
-| scan chain length | at most 350 flops | at most 298 | r09 |
-| lane setup at SS, routed | no violation | -14.3 ps, TNS -961 ps (sign-off, extracted) | r13 |
-| lane clock insertion, skew | 290 ps and 40 ps of the block's 595 and 100 | 266 ps, 27 ps (extracted) | r13 |
-| top setup at SS, routed | no violation | +14.9 ps, TNS 0 (flow, extracted) | r15 |
-| lane clock pins at the top | within 10 ps, at most 220 ps | 173.8 to 175.7 ps | r15 |
-| block clock insertion, skew | at most 595 ps, 100 ps | not measured yet (flat script not written) | |
-| hold at FF | no violation | lane +1.2 ps (sign-off), top +6.4 ps (flow) | r13, r15 |
-| static IR drop | at most 3% (1.0% lane, 2.0% top) | lane VSS 1.008%, VDD source point off the grid; top not measured yet | r13 |
-| routing layers | lane M1 to M6, top to M7 | lane routed on M2 to M6, top to M7, 0 router violations | r13, r15 |
-| testbench mutants | 26 of 30, 14 of 20 in control logic | top 27, 18; lane 26, 16 | r11 |
-| coverage | 90% of lines and branches | top 99.9%, 99.1%; lane 100%, 98.4% | r11 |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | r19 |
+| top sign-off | SIGNOFF PASS | see the top's verdict below | r20 |
+| core clock, lane | 909 ps | setup +2.0 ps, hold +4.3 ps (sign-off) | r19 |
+| core clock, top | 909 ps | slack passes at every corner and mode (sign-off, lanes by their views) | r19 |
+| flat timing, both levels | no violation, boundary paths within the lane budget table | setup +32.5 ps at SS, hold +1.6 ps at FF; 4 budget splits miss by up to 9.3 ps (listed) | r19 |
+| block clock insertion, skew | at most 595 ps, 100 ps | core_clk 463.6 ps, 92.3 ps; ring_clk 242.8 ps, 38.8 ps (flat, SS, derated) | r19 |
+| lane clock insertion, skew | 290 ps and 40 ps nominal at SS | 264 to 290 ps with the 5% late derate (276 ps nominal), 26 ps | r17 |
+| lane clock pins at the top | within 10 ps, at most 220 ps | 177.8 to 179.2 ps | r18 |
+| operand register cycles | 16 | 16 | r19 |
+| permute register cycles | 32 | 32 | r19 |
+| operand latency | at most 5 cycles | 5 | r19 |
+| permute latency | at most 10 cycles | 9 | r19 |
+| lane utilization | 54% at placement, within a point | 54.2% placed, 57.0% routed | r09, r19 |
+| block outline | about 1.3 : 1 | 378.432 x 291.060 um (1.30), lane 153.792 x 138.240 um | r19 |
+| channels between lanes | at most 12 um | 10.008 um | r19 |
+| lane cells | estimate 24,000, limits' plan 48,000 (synthesis may hold 1.5 times) | 19,719 synthesized, 28,312 routed | r19 |
+| top's own cells | estimate 18,000, limits' plan 36,000 (synthesis may hold 1.5 times) | 38,874 synthesized, 54,430 routed | r19 |
+| all cells as routed | estimate 114,000 | 167,678 | r19 |
+| SLVT share | at most 35% of cells | lane 10.1%, top 12.8%, block 11.0% | r19 |
+| scan chain length | at most 350 flops | at most 298 | r19 |
+| scan shift, every chain | each chain shifts a pattern through | lane 20 chains, top 112 chains, none failed | r19 |
+| control outputs after reset | none unknown in four-state simulation | none of 12 (lane) and 28 (top) | r19 |
+| static IR drop | at most 3% (1.0% lane, 2.0% top) | lane VDD 0.72%, VSS 0.81%; top TOPIR | r19 |
+| routing layers | lane M1 to M6, top to M7 | 0 router violations at both levels | r17, r18 |
+| testbench mutants | 26 of 30, 14 of 20 in control logic | top TOPMUT; lane 29, 18 | r19 |
+| coverage | 90% of lines and branches | top TOPCOV; lane 100%, 99.5% | r19 |
 
 ## Documents
 
@@ -68,15 +71,31 @@ The test command, which CI runs from a clean checkout, is
 
     bash .ci/run
 
-It calls `make ci`: the sign-off command's lock, design, testbench and
-mutant checks at both levels, the reference model's unit tests, the lane's flow through
-placement with its stage checks (each also shown failing on a bad input from
-`tests/cases/`), the equivalence of the placed lane's netlist with the RTL,
-the sign-off command's early checks on both levels and the floorplan check
-(`flow/check_floorplan.py`). `make lane` and `make top` run the flow through
-placement, `make finish` takes the lane on to its final DEF and GDS, and
-`make pictures` draws both levels. `make top-finish` takes the top to its
-final DEF and GDS with the lane's GDS merged in.
+It calls `make ci`: the sign-off command's lock, design, testbench, coverage
+and mutant checks at both levels, the reference model's unit tests, the
+lane's flow through placement with its stage checks (each also shown failing
+on a bad input from `tests/cases/`), the equivalence of the placed lane's
+netlist with the RTL, the sign-off command's early checks on both levels (the
+top's on the routed lane's views, so CI also takes the lane to its final
+layout) and the floorplan check.
+
+| command | what it does |
+|---|---|
+| `make lane`, `make top` | the flow through placement and timing at SS |
+| `make finish` | the lane on to clock tree, routing, fill, eco, DEF, GDS and its final LEF and Liberty, one corner a session |
+| `make top-finish` | the top on the lane's final views to its DEF and GDS, with the lane's GDS merged in |
+| `make signoff` | both levels to GDS, `signoff` on the lane and then on the top, then the project's checks (outside CI, about two hours on 4 cores) |
+| `make project-checks` | the project's own checks on the sign-off runs' netlists and parasitics and on the final DEFs, each beside a target that shows it failing on a bad input |
+| `make final-pictures` | the layout pictures in `doc/images/` |
+
+The project's own checks cover what the sign-off command does not measure:
+flat timing across both levels at SS and FF in both modes with the clock
+insertion and skew at every sink (`make flat-timing`), scan shift through
+every chain and a four-state reset simulation on the gate-level netlists
+(`make scan-sim`, `make reset-sim`), the SLVT share, utilization, channels,
+outline and pins on tracks (`make check-layout`), the power source points
+against their generator (`make sources-current`) and the lane's port buffers
+(`make check-port-buffers`).
 
 The project needs the installed sign-off command `signoff` (its `signoff
 help` describes the checks), the ASAP7 platform of the open flow under
@@ -84,16 +103,27 @@ help` describes the checks), the ASAP7 platform of the open flow under
 tools. These tools, their versions and which step each one runs are listed in
 [tools/README.rst](tools/README.rst), the only place that names them.
 
+## RTL freeze
+
+The RTL is frozen from run r19 on. Any later change to `rtl/` needs a reason
+from a report, a review or a failing test, and coverage is part of CI.
+
+| level | cells synthesized | cells routed | die | outline |
+|---|---|---|---|---|
+| vrf_lane | 19,719 | 28,312 | 21,260 um2 | 153.792 x 138.240 um |
+| vrf_top, own logic | 38,874 | 54,430 | 110,147 um2 with the lanes | 378.432 x 291.060 um (1.30 : 1) |
+| block | | 167,678 | | |
+
 ## Open items
 
-* The lane's routed setup at SS (-14.3 ps, inputs from the spine behind
-  hold padding) and its IR check.
-* The top's sign-off configuration still names the placed lane's views, so
-  its sign-off timing (run once, slack and electrical failing) is not yet
-  meaningful. Flat timing at both corners, the hand-off views and the full
-  sign-off run at both levels are still to come.
-* Every make call re-synthesizes the lane for a reason not found yet, so
-  both levels rerun.
-* Coverage joins CI at RTL freeze, which has not been declared.
-* The top's own logic is larger than planned (38,675 cells against 18,000),
-  mostly in the crossbar's gather and compress networks.
+Open sign-off items stand in [signoff/pending](signoff/pending) with their
+figures and causes, and the project's own misses there too, under keys
+without a colon.
+
+* The top's own logic is larger than planned (38,874 cells synthesized
+  against 18,000), mostly in the crossbar's gather and compress networks.
+* Back-to-back byte compresses take 33 cycles (one mask buffer), and a wider
+  compress right after a gather has no specified slot start that the bench
+  checks.
+* Surviving mutants and the uncovered branch are listed in the records of
+  r19.
