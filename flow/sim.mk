@@ -34,7 +34,7 @@ sim-models: $(GATE_MODELS)
 	@$(call gate_models,$(GATESIM)/models,$(GATE_MODELS)) | tee $(GATESIM)/models/models.summary
 
 # testbench sources: level, netlists
-GATE_BENCH := tb/gate/gate_check_pkg.sv tb/gate/scan_shift.sv
+GATE_BENCH := tb/gate/gate_check_pkg.sv tb/gate/scan_shift.sv tb/gate/gate_bench.sv
 gate_bench = gate_$(patsubst vrf_%,%,$(1))_tb
 gate_sources = $(GATE_MODELS) $(2) $(GATE_BENCH) tb/gate/$(call gate_bench,$(1)).sv
 gate_need = for netlist in $(1); do test -s $$netlist || { echo "no netlist $$netlist"; exit 1; }; done

@@ -67,6 +67,20 @@ module cell_model_tb;
     #1 clk = 1'b0;
   endtask
 
+  task automatic clock_scan(logic scan_enable, logic scan_data, logic data, string what, logic wanted);
+    se = scan_enable;
+    si = scan_data;
+    d = data;
+    pulse();
+    expect_bit(what, scan_l, wanted);
+  endtask
+
+  task automatic drive_reset(logic value, string what, logic wanted);
+    resetn = value;
+    #1;
+    expect_bit(what, async_flop, wanted);
+  endtask
+
   initial begin
     d = 1'bx;
     se = 1'b0;
@@ -91,36 +105,19 @@ module cell_model_tb;
     expect_bit("SDFHx1_L with x on D", scan_l, 1'bx);
     expect_bit("SDFHx1_SL with x on D", scan_sl, 1'bx);
     expect_bit("DFFHQNx1_L with x on D", flop, 1'bx);
-    se = 1'b1;
-    si = 1'b1;
-    pulse();
-    expect_bit("SDFHx1_L shifting 1 with x on D", scan_l, 1'b0);
-    si = 1'b0;
-    pulse();
-    expect_bit("SDFHx1_L shifting 0 with x on D", scan_l, 1'b1);
-    se = 1'bx;
-    d = 1'b1;
-    si = 1'b1;
-    pulse();
-    expect_bit("SDFHx1_L with x on SE, D and SI 1", scan_l, 1'b0);
-    d = 1'b0;
-    pulse();
-    expect_bit("SDFHx1_L with x on SE, D and SI apart", scan_l, 1'bx);
+    clock_scan(1'b1, 1'b1, 1'bx, "SDFHx1_L shifting 1 with x on D", 1'b0);
+    clock_scan(1'b1, 1'b0, 1'bx, "SDFHx1_L shifting 0 with x on D", 1'b1);
+    clock_scan(1'bx, 1'b1, 1'b1, "SDFHx1_L with x on SE, D and SI 1", 1'b0);
+    clock_scan(1'bx, 1'b1, 1'b0, "SDFHx1_L with x on SE, D and SI apart", 1'bx);
     se = 1'b0;
 
     // asynchronous reset pin
-    resetn = 1'b0;
-    #1;
-    expect_bit("DFFASRHQNx1_L with RESETN 0", async_flop, 1'b1);
+    drive_reset(1'b0, "DFFASRHQNx1_L with RESETN 0", 1'b1);
     d = 1'b0;
     pulse();
     expect_bit("DFFASRHQNx1_L clocked with RESETN 0", async_flop, 1'b1);
-    resetn = 1'bx;
-    #1;
-    expect_bit("DFFASRHQNx1_L with x on RESETN", async_flop, 1'bx);
-    resetn = 1'b1;
-    #1;
-    expect_bit("DFFASRHQNx1_L after RESETN rises", async_flop, 1'bx);
+    drive_reset(1'bx, "DFFASRHQNx1_L with x on RESETN", 1'bx);
+    drive_reset(1'b1, "DFFASRHQNx1_L after RESETN rises", 1'bx);
     d = 1'b1;
     pulse();
     expect_bit("DFFASRHQNx1_L with D 1", async_flop, 1'b0);

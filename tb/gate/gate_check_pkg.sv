@@ -72,4 +72,46 @@ package gate_check_pkg;
     endfunction
   endclass
 
+  // outputs of one level, sampled by the reset test
+  virtual class reset_outputs;
+    unknown_watch control = new("control");
+    unknown_watch data = new("data");
+
+    pure virtual function void sample_core();
+    pure virtual function void sample_data();
+
+    // op_tag and op_row are zero after reset, so they count as control
+    function void lane_control(string prefix, logic op_valid [3], logic [3:0] op_tag, logic [3:0] op_row,
+                               logic wb_ready);
+      foreach (op_valid[port]) begin
+        control.sample($sformatf("%sop%0d_valid", prefix, port), op_valid[port], 1);
+      end
+      control.sample({prefix, "op_tag"}, op_tag, 4);
+      control.sample({prefix, "op_row"}, op_row, 4);
+      control.sample({prefix, "wb_ready"}, wb_ready, 1);
+    endfunction
+
+    function void lane_data(string prefix, logic [127:0] op_data [3], logic [15:0] op_parity [3]);
+      foreach (op_data[port]) begin
+        data.sample($sformatf("%sop%0d_data", prefix, port), op_data[port], 128);
+        data.sample($sformatf("%sop%0d_parity", prefix, port), op_parity[port], 16);
+      end
+    endfunction
+
+    function void report(int core_cycles, int ring_cycles);
+      // ring bytes outside packets pass every node unchanged, so the idle ring is known by now
+      if (data.last_unknown["ring_out"] > 0) begin
+        $error("reset: ring_out has %0d unknown bits after %0d ring cycles of idle input",
+               data.last_unknown["ring_out"], ring_cycles);
+      end
+      control.report_failures();
+      $display("reset: control outputs");
+      control.report_table();
+      $display("reset: data outputs");
+      data.report_table();
+      $display("reset: %0d of %0d control outputs unknown after reset, %0d core and %0d ring cycles checked",
+               control.failing(), control.names.size(), core_cycles, ring_cycles);
+    endfunction
+  endclass
+
 endpackage
