@@ -41,8 +41,11 @@ pnr_stage = $(call run_pnr,$(1),$(2)) && python3 flow/check_log.py $(2)
 
 stamp = python3 flow/stamp.py $@ --text "$(THREADS) $(LIBS_SS) $(DONT_USE)"
 
-.PHONY: all synth place lane top views depth-counts equiv check-floorplan check-floorplan-bad check-bad-inputs pictures ci clean-lane clean-top FORCE \
+.PHONY: all synth place lane top views depth-counts equiv check-floorplan check-floorplan-bad check-bad-inputs pictures ci clean-lane clean-top \
   signoff-lane-early signoff-top-early signoff-lane-sources signoff-top-sources
+# Stamps run their recipe every time through FORCE and rewrite themselves only on
+# a change of content. FORCE must not be phony: make takes a target behind a
+# phony prerequisite as changed, which reran every stage on every call.
 FORCE:
 
 all: place
