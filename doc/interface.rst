@@ -342,9 +342,9 @@ parity reaching the crossbar output
 gather index element with a bad byte parity        the destination element it selects is poisoned
 compress mask byte with a bad parity               every destination byte from the packed position of the
                                                    first element it governs to byte 1023 is poisoned
-down-bus word whose check bits differ from those   written with the spine's check bits; ``DOWN_MISMATCH_COUNT``
-recomputed in the lane                             + 1 per word, unless they are exactly the poison of the
-                                                   recomputed bits
+down-bus word whose check bits differ from those   written with the spine's check bits, and
+recomputed in the lane                             ``DOWN_MISMATCH_COUNT`` counts each word, unless they
+                                                   are exactly the poison of the recomputed bits
 =================================================  ==========================================================
 
 Reset

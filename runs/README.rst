@@ -44,6 +44,10 @@ r18    top, on r17's views, short   GDS, eco          +23.5     0        +1.0 FF
        reset fix
 r19    both levels, whole sign-off  sign-off, flat    +2.0      0        +4.3 FF   as r17, r18  0      lane PASS, top
        runs, project checks         timing                                                             see record
+r20    both levels, RTL frozen,     sign-off, flat    +2.0      0        +4.3 FF   as r17, r18  0      lane PASS,
+       whole runs; the top below    timing            +41.2     0        +2.4 FF                         top FAIL (levels)
+r21    top, whole run after the     sign-off          +41.2     0        +2.4 FF   as r18       0      see record
+       lane's
 =====  ===========================  ================  ========  =======  ========  ===========  =====  ==============
 
 Records of the runs that decided something:
@@ -62,4 +66,5 @@ Records of the runs that decided something:
 * ``r16_lane_closure.rst``: the lane's setup closure, placement and eco stage
   (r16, r17)
 * ``r18_signoff.rst``: the top on the final lane views, the whole sign-off
-  runs of both levels and the project's checks (r18 to r20)
+  runs of both levels and the project's checks (r18 to r21), with excerpts
+  of the reports in ``excerpts/``

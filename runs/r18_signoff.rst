@@ -95,3 +95,44 @@ the lane pins:
 * 10 operand outputs leave the lane 1.0 ps under its hold share at FF.
 
 These stand in ``signoff/pending`` under the key ``flat-timing``.
+
+r20 and r21: whole runs on the frozen RTL
+-----------------------------------------
+
+With the assertion fix and the merge fix in, both levels were rebuilt by make
+(the lane's DEF came out identical to r17's) and run whole, the lane with
+``--record`` and the top beside it.
+
+=========================  ===================================  ===================================
+check                      lane, r20                            top, r20
+=========================  ===================================  ===================================
+verdict                    SIGNOFF PASS, 27 passed              FAIL: 27 passed, electrical open,
+                                                                levels failed
+slack                      setup +2.0 ps at SS, hold +4.3 ps    setup +41.2 ps at SS, hold +2.4 ps
+                           at FF                                at FF (lanes by their views)
+clocks                     port-register skew 12.1 ps at SS     port-register skew 8.2 ps at SS,
+                                                                mean arrival 420 ps
+ir                         VDD 0.716%, VSS 0.805% (limit 1.0%)  VDD 1.362%, VSS 1.088% (limit 2.0%)
+coverage                   100% of lines, 99.48% of branches    99.92% of lines, 99.54% of branches
+mutants                    29 of 30, 18 of 20 in control logic  28 of 30, 19 of 20 in control logic
+drc, lvs                   pass (45 of 224 windows)             pass, 0 opens and 0 shorts of
+                                                                59,357 nets
+gatesim                    24 of 24                             24 of 24
+time on the machine        44 minutes (4 cores)                 66 minutes (6 cores)
+=========================  ===================================  ===================================
+
+The top's levels check is judged when the run starts, and the lane's run,
+started 20 seconds earlier, had emptied its folder by then, so the check
+found no run of the lane on this GDS. r21 is the top's whole run again,
+started after the lane's had passed. Every other result of the top is from
+the same layout as r20.
+
+The project's checks on the r20 netlists, parasitics and DEFs gave the same
+results as on r19 (``runs/excerpts/r20_project_checks.txt``), since the
+layouts are the same. Excerpts of both sign-off reports are in
+``runs/excerpts/``.
+
+Not judged by sign-off or by the project's checks: the lane's internal
+paths at the top (the top is timed on the lane's Liberty, and flat timing
+covers that), antennas (the kit has no antenna rules), and DRC outside the
+45 windows that the deck sampled in the lane.

@@ -16,3 +16,20 @@ vrf_lane,setup_slack_ns,0.001966
 vrf_lane,synth_cells,19719
 vrf_lane,timed_endpoints,24802
 vrf_lane,wire_length_um,357566
+vrf_top,bench_operand_latency_cycles,5
+vrf_top,bench_operand_register_cycles,16
+vrf_top,bench_permute_latency_cycles,9
+vrf_top,bench_permute_register_cycles,32
+vrf_top,cell_area_um2,7687.55
+vrf_top,core_area_um2,107273
+vrf_top,die_area_um2,110146
+vrf_top,excepted_endpoints,1032
+vrf_top,exceptions,18
+vrf_top,hold_slack_ns,0.002359
+vrf_top,max_delays_ns,14.909
+vrf_top,period_ns,0.909
+vrf_top,power_mw,16.2552
+vrf_top,setup_slack_ns,0.04123
+vrf_top,synth_cells,38874
+vrf_top,timed_endpoints,44994
+vrf_top,wire_length_um,493673

@@ -13,7 +13,7 @@ partition (`vrf_lane`) placed in four orientations around the spine
 <img src="doc/images/vrf_top_final.png" width="480" alt="routed vrf_top: four lanes around the spine">
 
 Both levels are routed, filled and streamed to GDS, with the lane's GDS
-merged into the top. The lane is signed off (SIGNOFF PASS, run r19). The
+merged into the top. The lane is signed off (SIGNOFF PASS, run r20). The
 top's verdict and its open items are given below and in
 [signoff/pending](signoff/pending). The RTL is frozen (see RTL freeze).
 
@@ -26,32 +26,32 @@ in [runs/](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | r19 |
-| top sign-off | SIGNOFF PASS | see the top's verdict below | r20 |
-| core clock, lane | 909 ps | setup +2.0 ps, hold +4.3 ps (sign-off) | r19 |
-| core clock, top | 909 ps | slack passes at every corner and mode (sign-off, lanes by their views) | r19 |
-| flat timing, both levels | no violation, boundary paths within the lane budget table | setup +32.5 ps at SS, hold +1.6 ps at FF; 4 budget splits miss by up to 9.3 ps (listed) | r19 |
-| block clock insertion, skew | at most 595 ps, 100 ps | core_clk 463.6 ps, 92.3 ps; ring_clk 242.8 ps, 38.8 ps (flat, SS, derated) | r19 |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | r20 |
+| top sign-off | SIGNOFF PASS | 27 checks passed, port buffers open (listed), levels failed in r20 (the lane's run had not finished); r21 see below | r20 |
+| core clock, lane | 909 ps | setup +2.0 ps at SS, hold +4.3 ps at FF (sign-off) | r20 |
+| core clock, top | 909 ps | setup +41.2 ps at SS, hold +2.4 ps at FF (sign-off, lanes by their views) | r20 |
+| flat timing, both levels | no violation, boundary paths within the lane budget table | setup +32.5 ps at SS, hold +1.6 ps at FF; 4 budget splits miss by up to 9.3 ps (listed) | r20 |
+| block clock insertion, skew | at most 595 ps, 100 ps | core_clk 463.6 ps, 92.3 ps; ring_clk 242.8 ps, 38.8 ps (flat, SS, derated) | r20 |
 | lane clock insertion, skew | 290 ps and 40 ps nominal at SS | 264 to 290 ps with the 5% late derate (276 ps nominal), 26 ps | r17 |
 | lane clock pins at the top | within 10 ps, at most 220 ps | 177.8 to 179.2 ps | r18 |
-| operand register cycles | 16 | 16 | r19 |
-| permute register cycles | 32 | 32 | r19 |
-| operand latency | at most 5 cycles | 5 | r19 |
-| permute latency | at most 10 cycles | 9 | r19 |
-| lane utilization | 54% at placement, within a point | 54.2% placed, 57.0% routed | r09, r19 |
-| block outline | about 1.3 : 1 | 378.432 x 291.060 um (1.30), lane 153.792 x 138.240 um | r19 |
-| channels between lanes | at most 12 um | 10.008 um | r19 |
-| lane cells | estimate 24,000, limits' plan 48,000 (synthesis may hold 1.5 times) | 19,719 synthesized, 28,312 routed | r19 |
-| top's own cells | estimate 18,000, limits' plan 36,000 (synthesis may hold 1.5 times) | 38,874 synthesized, 54,430 routed | r19 |
-| all cells as routed | estimate 114,000 | 167,678 | r19 |
-| SLVT share | at most 35% of cells | lane 10.1%, top 12.8%, block 11.0% | r19 |
-| scan chain length | at most 350 flops | at most 298 | r19 |
-| scan shift, every chain | each chain shifts a pattern through | lane 20 chains, top 112 chains, none failed | r19 |
-| control outputs after reset | none unknown in four-state simulation | none of 12 (lane) and 28 (top) | r19 |
-| static IR drop | at most 3% (1.0% lane, 2.0% top) | lane VDD 0.72%, VSS 0.81%; top TOPIR | r19 |
+| operand register cycles | 16 | 16 | r20 |
+| permute register cycles | 32 | 32 | r20 |
+| operand latency | at most 5 cycles | 5 | r20 |
+| permute latency | at most 10 cycles | 9 | r20 |
+| lane utilization | 54% at placement, within a point | 54.2% placed, 57.0% routed | r09, r20 |
+| block outline | about 1.3 : 1 | 378.432 x 291.060 um (1.30), lane 153.792 x 138.240 um | r20 |
+| channels between lanes | at most 12 um | 10.008 um | r20 |
+| lane cells | estimate 24,000, limits' plan 48,000 (synthesis may hold 1.5 times) | 19,719 synthesized, 28,312 routed | r20 |
+| top's own cells | estimate 18,000, limits' plan 36,000 (synthesis may hold 1.5 times) | 38,874 synthesized, 54,430 routed | r20 |
+| all cells as routed | estimate 114,000 | 167,678 | r20 |
+| SLVT share | at most 35% of cells | lane 10.1%, top 12.8%, block 11.0% | r20 |
+| scan chain length | at most 350 flops | at most 298 | r20 |
+| scan shift, every chain | each chain shifts a pattern through | lane 20 chains, top 112 chains, none failed | r20 |
+| control outputs after reset | none unknown in four-state simulation | none of 12 (lane) and 28 (top) | r20 |
+| static IR drop | at most 3% (1.0% lane, 2.0% top) | lane VDD 0.72%, VSS 0.81%; top VDD 1.36%, VSS 1.09% (2.08% summed) | r20 |
 | routing layers | lane M1 to M6, top to M7 | 0 router violations at both levels | r17, r18 |
-| testbench mutants | 26 of 30, 14 of 20 in control logic | top TOPMUT; lane 29, 18 | r19 |
-| coverage | 90% of lines and branches | top TOPCOV; lane 100%, 99.5% | r19 |
+| testbench mutants | 26 of 30, 14 of 20 in control logic | top 28, 19; lane 29, 18 | r20 |
+| coverage | 90% of lines and branches | top 99.9%, 99.5%; lane 100%, 99.5% | r20 |
 
 ## Documents
 
@@ -105,8 +105,13 @@ tools. These tools, their versions and which step each one runs are listed in
 
 ## RTL freeze
 
-The RTL is frozen from run r19 on. Any later change to `rtl/` needs a reason
-from a report, a review or a failing test, and coverage is part of CI.
+The RTL is frozen from run r20 on. Any later change to `rtl/` needs a reason
+from a report, a review or a failing test, and coverage is part of CI. The
+last two changes before the freeze had such reasons: the issue, load and
+store gates take private copies of the internal reset (the bench run
+`reset_short` failed on a sub-cycle reset pulse), and the RTL assertions
+wait for the internal reset (sign-off's gate-level runs from random states
+failed at the top). Neither changed a netlist cell count.
 
 | level | cells synthesized | cells routed | die | outline |
 |---|---|---|---|---|
