@@ -19,6 +19,7 @@ def parse_args():
     parser.add_argument("--top-layer", required=True)
     parser.add_argument("--bump-layer", required=True)
     parser.add_argument("--bump-pitch", type=float, required=True)
+    parser.add_argument("--bump-pad", type=float, default=0.0)
     parser.add_argument("--lane-out", required=True)
     parser.add_argument("--top-out", required=True)
     parser.add_argument("--summary", required=True)
@@ -98,7 +99,7 @@ def lane_points(lane, top, instance, lane_layer, top_layer):
     return points, faults, summary
 
 
-def bump_points(top, layer, pitch):
+def bump_points(top, layer, pitch, pad):
     points = {}
     faults = []
     for net in NETS:
@@ -112,9 +113,14 @@ def bump_points(top, layer, pitch):
             centre = (box[0] + box[2]) / 2 if vertical else (box[1] + box[3]) / 2
             count = math.floor((high - low) / pitch + 1e-9) + 1
             start = (low + high) / 2 - (count - 1) * pitch / 2
+            # a bump feeds the strap over its pad's length, not at one point
+            offsets = [0.0] if pad <= 0 else [step * pad / 4 for step in range(-2, 3)]
             for index in range(count):
-                along = round(start + index * pitch, 3)
-                points[net].append((round(centre, 3), along) if vertical else (along, round(centre, 3)))
+                for offset in offsets:
+                    along = round(start + index * pitch + offset, 3)
+                    if not low <= along <= high:
+                        continue
+                    points[net].append((round(centre, 3), along) if vertical else (along, round(centre, 3)))
         for point in points[net]:
             if not any(inside(point, box) for box in straps(top, net, layer)):
                 faults.append(f"{net} bump {point} lies on no {layer} wire of {net}")
@@ -167,13 +173,14 @@ def main():
             xs = {net: sorted({p[0] for p in copy[net]}) for net in NETS}
             lines.append(f"{name} ({ORIENTS[place[2]]}): other points, " +
                          ", ".join(f"{net} x {xs[net][0]:.3f} to {xs[net][-1]:.3f}" for net in NETS))
-        bumps, bump_faults = bump_points(top, args.bump_layer, args.bump_pitch)
+        bumps, bump_faults = bump_points(top, args.bump_layer, args.bump_pitch, args.bump_pad)
         faults += bump_faults
         for net in NETS:
             columns = sorted({p[0] for p in bumps[net]})
             rows = sorted({p[1] for p in bumps[net]})
-            lines.append(f"top {net}: {len(bumps[net])} bumps on {len(columns)} {args.bump_layer} straps, "
-                         f"rows {rows[0]:.3f} to {rows[-1]:.3f} every {args.bump_pitch:g} um")
+            lines.append(f"top {net}: {len(bumps[net])} points on {len(columns)} {args.bump_layer} straps, "
+                         f"bumps every {args.bump_pitch:g} um with {args.bump_pad:g} um pads, "
+                         f"points from {rows[0]:.3f} to {rows[-1]:.3f}")
     except (LayoutError, KeyError, OSError, ValueError) as error:
         lines.append(f"cannot make the source points: {error}")
         faults.append(str(error))

@@ -46,8 +46,10 @@ r19    both levels, whole sign-off  sign-off, flat    +2.0      0        +4.3 FF
        runs, project checks         timing                                                             see record
 r20    both levels, RTL frozen,     sign-off, flat    +2.0      0        +4.3 FF   as r17, r18  0      lane PASS,
        whole runs; the top below    timing            +41.2     0        +2.4 FF                         top FAIL (levels)
-r21    top, whole run after the     sign-off          +41.2     0        +2.4 FF   as r18       0      see record
-       lane's
+r21    top, whole run after the     sign-off          +41.2     0        +2.4 FF   as r18       0      FAIL: IR 3.63%
+       lane's passed
+r22    top, IR alone, bumps over    sign-off ir       n/a       n/a      n/a       as r18       n/a    2.21%, limit 2.0%
+       16 um pads
 =====  ===========================  ================  ========  =======  ========  ===========  =====  ==============
 
 Records of the runs that decided something:

@@ -136,3 +136,33 @@ Not judged by sign-off or by the project's checks: the lane's internal
 paths at the top (the top is timed on the lane's Liberty, and flat timing
 covers that), antennas (the kit has no antenna rules), and DRC outside the
 45 windows that the deck sampled in the lane.
+
+r21 and r22: the top after the lane
+-----------------------------------
+
+In r21 the levels check passed, and the top's power and IR then counted each
+lane with the 53.5 mW of its own run: 230.3 mW in all, against 16.3 mW for
+the top's own logic in r20. That current through the top's grid failed IR:
+
+=================================  ===============  ===============
+IR drop at the top                 VDD              VSS
+=================================  ===============  ===============
+r20, lanes' power not counted      1.362%           1.088%
+r21, bumps as single points        3.634%           3.274%
+r22, each bump over its 16 um pad  2.124%           2.206%
+limit                              2.0%             2.0%
+=================================  ===============  ===============
+
+The drop peaks over the middle of the lanes (``u_lane3`` at 300, 220 um and
+``u_lane2`` at 300, 70 um), 40 to 80 um from the nearest bump, so most of it
+is in the M8 and M9 straps (1.6 um at a 21.6 um pitch) that carry the
+lanes' current to the M7 straps. A bump contacts its strap over its pad, so
+the source points now stand for each bump as five points over 16 um
+(``flow/power_sources.py --bump-pad``), which took the drop from 3.6% to
+2.2%. The rest needs wider M8 and M9 straps, which changes the top's layout
+and needs a whole run of the top; it stands in ``signoff/pending``.
+
+r21 also failed the record on ``power_mw``, because r20 had recorded the
+top's power without the lanes. The figure was recorded again (``--only
+levels,power --record``, 230.29 mW). r22 is sign-off's ir check alone on the
+r21 layout with the new source points, and is no sign-off run.

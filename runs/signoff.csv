@@ -28,7 +28,7 @@ vrf_top,exceptions,18
 vrf_top,hold_slack_ns,0.002359
 vrf_top,max_delays_ns,14.909
 vrf_top,period_ns,0.909
-vrf_top,power_mw,16.2552
+vrf_top,power_mw,230.294
 vrf_top,setup_slack_ns,0.04123
 vrf_top,synth_cells,38874
 vrf_top,timed_endpoints,44994

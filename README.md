@@ -13,9 +13,10 @@ partition (`vrf_lane`) placed in four orientations around the spine
 <img src="doc/images/vrf_top_final.png" width="480" alt="routed vrf_top: four lanes around the spine">
 
 Both levels are routed, filled and streamed to GDS, with the lane's GDS
-merged into the top. The lane is signed off (SIGNOFF PASS, run r20). The
-top's verdict and its open items are given below and in
-[signoff/pending](signoff/pending). The RTL is frozen (see RTL freeze).
+merged into the top. The lane is signed off (SIGNOFF PASS, run r20). The top
+is not: its whole run (r21) fails on static IR drop, which carries the four
+lanes' current through the top's M8 and M9 straps, and its open items stand
+in [signoff/pending](signoff/pending). The RTL is frozen (see RTL freeze).
 
 ## Targets and results
 
@@ -27,7 +28,7 @@ in [runs/](runs/README.rst).
 | target | specification | measured | run |
 |---|---|---|---|
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | r20 |
-| top sign-off | SIGNOFF PASS | 27 checks passed, port buffers open (listed), levels failed in r20 (the lane's run had not finished); r21 see below | r20 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks passed, IR drop failed (listed), port buffers open (listed), record failed on a power figure recorded without the lanes (re-recorded since) | r21 |
 | core clock, lane | 909 ps | setup +2.0 ps at SS, hold +4.3 ps at FF (sign-off) | r20 |
 | core clock, top | 909 ps | setup +41.2 ps at SS, hold +2.4 ps at FF (sign-off, lanes by their views) | r20 |
 | flat timing, both levels | no violation, boundary paths within the lane budget table | setup +32.5 ps at SS, hold +1.6 ps at FF; 4 budget splits miss by up to 9.3 ps (listed) | r20 |
@@ -48,7 +49,7 @@ in [runs/](runs/README.rst).
 | scan chain length | at most 350 flops | at most 298 | r20 |
 | scan shift, every chain | each chain shifts a pattern through | lane 20 chains, top 112 chains, none failed | r20 |
 | control outputs after reset | none unknown in four-state simulation | none of 12 (lane) and 28 (top) | r20 |
-| static IR drop | at most 3% (1.0% lane, 2.0% top) | lane VDD 0.72%, VSS 0.81%; top VDD 1.36%, VSS 1.09% (2.08% summed) | r20 |
+| static IR drop | at most 3% (1.0% lane, 2.0% top) | lane VDD 0.72%, VSS 0.81% (r20); top VDD 2.12%, VSS 2.21% with the lanes' 214 mW and bumps over their pads (r22), misses | r20, r22 |
 | routing layers | lane M1 to M6, top to M7 | 0 router violations at both levels | r17, r18 |
 | testbench mutants | 26 of 30, 14 of 20 in control logic | top 28, 19; lane 29, 18 | r20 |
 | coverage | 90% of lines and branches | top 99.9%, 99.5%; lane 100%, 99.5% | r20 |
@@ -125,6 +126,10 @@ Open sign-off items stand in [signoff/pending](signoff/pending) with their
 figures and causes, and the project's own misses there too, under keys
 without a colon.
 
+* The top's static IR drop (2.12% VDD, 2.21% VSS against 2.0%) needs wider
+  M8 and M9 straps and a whole run of the top on that grid.
+* Four budget splits at the lane pins miss in flat timing by 0.2 to 9.3 ps,
+  while flat slack is positive.
 * The top's own logic is larger than planned (38,874 cells synthesized
   against 18,000), mostly in the crossbar's gather and compress networks.
 * Back-to-back byte compresses take 33 cycles (one mask buffer), and a wider
