@@ -30,3 +30,8 @@ name = ["core_clk", "ring_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.027]
+
+# outline at RTL freeze: 153.792 x 138.240 um, from 54% utilization at placement
+[[goal]]
+figure = "die_area_um2"
+max = 21300

@@ -87,3 +87,8 @@ max = 5
 [[goal]]
 figure = "bench_permute_latency_cycles"
 max = 10
+
+# outline at RTL freeze: 378.432 x 291.060 um, four lanes around the spine at 1.3 : 1
+[[goal]]
+figure = "die_area_um2"
+max = 110200
