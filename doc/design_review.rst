@@ -255,3 +255,23 @@ held for the plan, and the fixes are in both documents.
        cycles in which no packed group completes, and the last two packed
        groups leave on both lane pairs together.
      - ``+test=permute`` (mask selecting only the last element)
+   * - 7
+     - Review of run r10 against the specification, which holds every
+       full-register permute to 32 cycles: back-to-back byte compresses took
+       33 cycles (and a compress behind a compress of other widths up to 36),
+       because the one mask buffer let the next compress fetch a mask row
+       only after the running compress had read its last group from it. The
+       bench measured permute_register_cycles on slides only, so the goal
+       could not see the miss.
+     - serious
+     - The spine holds two mask buffers: mask rows are fetched into one, and
+       a compress's mask is copied into the other, which its groups read, as
+       its slot starts. Behind a slide or a compress the next compress
+       fetches its whole mask early in that slot and starts 32 cycles after
+       it. Behind a gather, which holds every lane's up bus to its S + 32, a
+       compress starts at S + 39, 38 or 37 by element width and a slide down
+       by an odd number of groups at S + 33: now specified, and still over 32.
+     - ``+test=permute`` (every kind after every kind at 8 to 64-bit
+       elements and compresses of every pair of widths against the model's
+       slot starts; permute_register_cycles is the worst of them, with a
+       figure for each kind)

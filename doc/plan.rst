@@ -286,10 +286,14 @@ block.
 A gather reads data group 31 at ``S + 32``. If the next command's first read
 falls on pair 1 in that cycle, its slot starts one cycle later. A gather reads
 both pairs in every cycle and leaves no free cycle for a following compress's
-mask rows. That compress reads them in the first free cycles after the gather
-(pair 0 from ``S + 32``, pair 1 from ``S + 33``), and its slot starts when the
-last mask row reaches the spine, at ``S + 37`` for a byte mask. Otherwise slot
-starts are 32 cycles apart. A store holds its next read while ``store_ready``
+mask rows. That compress reads them in the first free cycles after the gather,
+and its slot starts at ``S + 39``, ``S + 38`` or ``S + 37`` for 8, 16 or 32
+and 64-bit elements. The spine keeps two mask buffers, one that the mask rows
+are fetched into and one that the running compress reads, so a compress behind
+a slide or a compress fetches its mask during that slot. Otherwise slot starts
+are 32 cycles apart. Both misses of the 32 cycles lie behind a gather, which
+fills every lane's up bus, and reaching 32 there would need more up-bus
+bandwidth than the lane's spine interface has. A store holds its next read while ``store_ready``
 is low, and a load writes group ``g`` 9 cycles after it is taken from the
 port. Either can stretch its slot. The next slot then starts after the
 store's last read or the load's last transfer.

@@ -5,7 +5,7 @@ import pytest
 from vrf_model import (Command, VrfModel, H, encode, decode, poison, bank, sram_address,
                        lane_of_row, local_row, parity8, CLEAN, CORRECTED, UNCORRECTABLE,
                        OP_READ, OP_SLIDE_UP, OP_SLIDE_DOWN, OP_GATHER, OP_COMPRESS, OP_LOAD,
-                       OP_STORE, LANE_HOP, REG_BYTES)
+                       OP_STORE, LANE_HOP, REG_BYTES, slot_gap, slot_start, first_slot)
 import make_cases
 
 
@@ -249,6 +249,52 @@ def test_cases_are_current():
     for cmd in make_cases.permute_commands():
         model.execute(cmd)
     assert (cases / "permute_out.hex").read_text().splitlines()[1:] == make_cases.register_lines(model)
+    assert (cases / "permute_pairs.hex").read_text().splitlines()[1:] == make_cases.pair_lines()
+
+
+KINDS = (OP_SLIDE_UP, OP_SLIDE_DOWN, OP_GATHER, OP_COMPRESS)
+
+
+@pytest.mark.parametrize("eew", range(4))
+@pytest.mark.parametrize("first", KINDS)
+@pytest.mark.parametrize("second", KINDS)
+def test_slot_gap(first, second, eew):
+    previous = Command(first, vd=40, vs1=1, vs2=3, eew=eew, amount=1)
+    cmd = Command(second, vd=41, vs1=2, vs2=9, eew=eew, amount=1)
+    gap = slot_gap(previous, cmd)
+    if first == OP_GATHER and second == OP_COMPRESS:
+        # the gather holds every lane's up bus for 33 cycles, so the mask follows it
+        assert gap == (39, 38, 37, 37)[eew]
+    else:
+        assert gap == 32
+
+
+@pytest.mark.parametrize("eew", range(4))
+def test_slide_down_after_gather(eew):
+    gather = Command(OP_GATHER, vd=40, vs1=1, vs2=3, eew=eew)
+    for groups, gap in ((0, 32), (1, 33), (2, 32), (3, 33), (32, 32)):
+        amount = (32 * groups >> eew) + (1 if groups < 32 else 0)
+        assert slot_gap(gather, Command(OP_SLIDE_DOWN, vd=41, vs1=2, eew=eew, amount=amount)) == gap
+
+
+@pytest.mark.parametrize("first", range(4))
+@pytest.mark.parametrize("second", range(4))
+def test_compress_after_compress(first, second):
+    # two mask buffers: the next mask is fetched while the running compress reads its own
+    previous = Command(OP_COMPRESS, vd=40, vs1=1, vs2=9, eew=first)
+    cmd = Command(OP_COMPRESS, vd=41, vs1=2, vs2=11, eew=second)
+    assert slot_gap(previous, cmd) == 32
+    assert slot_start(cmd, 101, previous, first_slot(previous, 100)) == first_slot(previous, 100) + 32
+
+
+def test_slot_start_idle_and_ports():
+    assert first_slot(Command(OP_SLIDE_UP, vd=1, vs1=2), 50) == 53
+    assert first_slot(Command(OP_COMPRESS, vd=1, vs1=2, vs2=3, eew=0), 50) == 60
+    assert first_slot(Command(OP_COMPRESS, vd=1, vs1=2, vs2=3, eew=2), 50) == 59
+    late = Command(OP_COMPRESS, vd=1, vs1=2, vs2=3, eew=0)
+    assert slot_start(late, 200, Command(OP_SLIDE_UP, vd=4, vs1=5), 100) == 210
+    assert slot_gap(Command(OP_LOAD, vd=4), late) is None
+    assert slot_start(late, 101, Command(OP_STORE, vs1=4), 100) is None
 
 
 def test_injection_modes():

@@ -73,6 +73,54 @@ def lane_of_group(group, upper):
     return (group % 2) * 2 + (1 if upper else 0)
 
 
+# permute slot timing (interface, Permute timing)
+
+SLOT_CYCLES = 32
+
+# After a gather, whose last data group is read on lane pair 1 in the cycle after
+# its slot, a compress fetches its mask rows from the gather's S + 32, a row a
+# lane a cycle, and starts five cycles after the last request.
+COMPRESS_AFTER_GATHER = (39, 38, 37, 37)
+
+
+def slide_skip(cmd):
+    """Whole groups a slide moves by (32 or more reads no source)."""
+    return (cmd.amount << cmd.eew) // GROUP_BYTES
+
+
+def first_slot(cmd, accepted):
+    """Slot start of a permute-class command accepted in cycle `accepted` on an idle block."""
+    if cmd.op == OP_COMPRESS:
+        return accepted + (10 if cmd.eew == 0 else 9)
+    return accepted + 3
+
+
+def slot_gap(previous, cmd):
+    """Cycles from the slot start of `previous` to that of `cmd` queued right behind it,
+    or None where the interface gives the start by the load or store port instead."""
+    if previous.op in (OP_LOAD, OP_STORE):
+        return None
+    gap = SLOT_CYCLES
+    if previous.op == OP_GATHER:
+        if cmd.op == OP_SLIDE_DOWN and slide_skip(cmd) < GROUPS and slide_skip(cmd) % 2 == 1:
+            gap += 1
+        if cmd.op == OP_COMPRESS:
+            gap = COMPRESS_AFTER_GATHER[cmd.eew]
+    return gap
+
+
+def slot_start(cmd, accepted, previous=None, previous_slot=None):
+    """Slot start of `cmd` accepted in cycle `accepted`, on an idle block or behind `previous`
+    whose slot started in `previous_slot`."""
+    earliest = first_slot(cmd, accepted)
+    if previous is None:
+        return earliest
+    gap = slot_gap(previous, cmd)
+    if gap is None:
+        return None
+    return max(previous_slot + gap, earliest)
+
+
 class Command:
     FIELDS = (("op", 0, 4), ("vd", 4, 6), ("vs1", 10, 6), ("vs2", 16, 6), ("vs3", 22, 6),
               ("src_en", 28, 3), ("wb", 31, 1), ("eew", 32, 2), ("amount", 34, 10), ("tag", 44, 4))

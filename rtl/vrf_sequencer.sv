@@ -69,8 +69,6 @@ module vrf_sequencer
 
   logic            trail_valid;
   logic [5:0]      trail_vs1;
-  logic [3:0]      row_free;
-  logic [6:0]      row_last;
   logic [3:0]      store_credit;
   logic            load_ready_q;
 
@@ -211,24 +209,16 @@ module vrf_sequencer
     end
   end
 
-  // The mask rows share one buffer, so a row is fetched only once a running
-  // compress has taken its last group from it.
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      row_last = ((7'({nxt_rows[k][0], 2'(k)}) + 7'd1) << (3'd2 + 3'(cur.eew))) - 7'd1;
-      row_free[k] = ~cur_valid | (cur.op != OP_COMPRESS)
-                  | (6'({nxt_rows[k][0], 2'(k)}) >= (6'd8 >> cur.eew))
-                  | (7'(cur_t) + 7'd3 >= row_last);
-    end
-  end
-
-  // per-lane up-bus requests, mask rows in the lanes left free
+  // per-lane up-bus requests, mask rows in the lanes left free. A mask row is
+  // fetched as soon as its lane is free: the spine copies a compress's mask
+  // into a second buffer as its slot starts, so the next mask never
+  // overwrites a row that a running compress still reads.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       hit_a[k] = a_valid & (a_group[0] == k[1]);
       hit_b[k] = b_valid & (src_t[0] == k[1]);
       hit_trail[k] = trail_valid & k[1];
-      fetch[k] = nxt_fetching & ~start_nxt & (nxt_rows[k] != rows_needed[k]) & row_free[k] & ~(hit_a[k] | hit_b[k] | hit_trail[k]);
+      fetch[k] = nxt_fetching & ~start_nxt & (nxt_rows[k] != rows_needed[k]) & ~(hit_a[k] | hit_b[k] | hit_trail[k]);
       upreq_valid[k] = hit_a[k] | hit_b[k] | hit_trail[k] | fetch[k];
       if (hit_a[k]) begin
         upreq_reg[k] = src.vs1;

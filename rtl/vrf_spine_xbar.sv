@@ -47,6 +47,8 @@ module vrf_spine_xbar
 
   // compress mask and what is known of it
   logic [7:0][127:0]      mask;
+  logic [7:0][127:0]      mask_fill;
+  logic                   mask_take;
   logic [10:0]            mask_total;
   logic                   mask_bad;
   logic [6:0]             mask_first_bad;
@@ -234,6 +236,30 @@ module vrf_spine_xbar
   assign store_data = pair_data[beat[5].store_pair];
   assign store_parity = pair_parity[beat[5].store_pair];
 
+  // A compress's mask moves from the fill buffer to the one its groups read
+  // as group 0 leaves the sequencer, so the next compress may fetch its mask
+  // at once. The running compress read its last word from the old copy by
+  // then, and the next mask's first row arrives five cycles later.
+  assign mask_take = beat[1].valid & (beat[1].op == OP_COMPRESS) & (beat[1].group == 5'd0);
+
+  for (genvar m = 0; m < 8; m++) begin : g_take
+    logic         take_clk;
+    logic [127:0] take_q;
+
+    vrf_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (mask_take),
+      .test_en (scan_en),
+      .gclk    (take_clk)
+    );
+
+    always_ff @(posedge take_clk) begin
+      take_q <= mask_fill[m];
+    end
+
+    assign mask[m] = take_q;
+  end
+
   // mask rows: keep, count and check
   for (genvar m = 0; m < 8; m++) begin : g_row
     logic         row_clk;
@@ -250,7 +276,7 @@ module vrf_spine_xbar
       row_q <= up_data_q[m % 4];
     end
 
-    assign mask[m] = row_q;
+    assign mask_fill[m] = row_q;
   end
 
   always_ff @(posedge clk) begin

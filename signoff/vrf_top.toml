@@ -41,6 +41,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, and the RTL ties scan_out low"
 
+[[coverage.exclude]]
+module = "vrf_spine_xbar"
+text = ["default: begin"]
+reason = "the op case under beat[5].valid: the sequencer sets a beat's valid only for slide up, slide down, gather and compress, and beat[5] is that beat four registers later, each cleared by reset, so no valid beat carries another op"
+
 # crossings
 [[crossing]]
 scheme = "other"

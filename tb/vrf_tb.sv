@@ -1507,11 +1507,8 @@ module vrf_tb;
     if (previous[3:0] == OP_LOAD || previous[3:0] == OP_STORE) return -1;
     usual = previous_slot + 32;
     if (previous[3:0] == OP_GATHER && op == OP_SLIDE_DOWN && skip < 32 && skip % 2 == 1) usual++;
-    if (op == OP_COMPRESS && previous[3:0] == OP_GATHER) begin
-      if (eew != 0) return -1;
-      usual = previous_slot + 39;
-    end
-    if (op == OP_COMPRESS && eew == 0 && previous[3:0] == OP_COMPRESS && previous[33:32] == 0) usual = previous_slot + 33;
+    // the gather holds every lane's up bus to its S + 32, so a compress fetches its mask after it
+    if (op == OP_COMPRESS && previous[3:0] == OP_GATHER) usual = previous_slot + (eew == 0 ? 39 : eew == 1 ? 38 : 37);
     return usual > earliest ? usual : earliest;
   endfunction
 
@@ -1693,7 +1690,7 @@ module vrf_tb;
     for (int i = 0; i < 4; i++) wait_tag(dependent[i]);
     for (int i = 0; i < 3; i++) check_release(dependent[i], first + 48 + 32 * i);
     worst = (tag_start[dependent[3]][0] - first - 48) / 3;
-    figure("permute_register_cycles", worst);
+    figure("permute_slide_chain_cycles", worst);
     settle();
 
     // sustained mix for activity
@@ -1779,6 +1776,33 @@ module vrf_tb;
     check_counters();
   endtask
 
+  // two gathers back to back keep the up bus and the down bus of every lane busy, and two
+  // three-source reads behind them fill the other banks, so a writeback reaches its 8-cycle
+  // age and can still find its bank taken by the spine. Each row is one such mix.
+  task automatic age_writebacks();
+    int mixes [4][17];
+    int t, accepted;
+    mixes = '{'{47, 47, 49, 57, 50, 50, 45, 45, 13, 43, 42, 43, 61, 5, 4, 4, 3},
+              '{44, 43, 43, 56, 47, 47, 46, 49, 22, 44, 50, 46, 60, 4, 5, 1, 3},
+              '{52, 45, 52, 56, 48, 48, 47, 50, 17, 46, 47, 47, 60, 5, 3, 6, 2},
+              '{51, 52, 42, 58, 51, 51, 52, 49, 17, 46, 42, 49, 62, 4, 2, 3, 2}};
+    for (int r = 41; r <= 52; r++) preload(r, 22);
+    settle();
+    foreach (mixes[m]) begin
+      for (int k = 0; k < lanes; k++) latency[k] = mixes[m][13 + k];
+      read(mixes[m][0], mixes[m][1], mixes[m][2], 7, 1'b1, mixes[m][3], t, accepted);
+      run(OP_GATHER, 54, mixes[m][4], mixes[m][5], 0, 0, accepted);
+      run(OP_GATHER, 55, mixes[m][6], mixes[m][7], 0, 0, accepted);
+      cycles(mixes[m][8]);
+      read(mixes[m][9], mixes[m][10], mixes[m][11], 7, 1'b0, 0, t, accepted);
+      read(mixes[m][11], mixes[m][9], mixes[m][10], 7, 1'b1, mixes[m][12], t, accepted);
+      settle();
+    end
+    for (int k = 0; k < lanes; k++) latency[k] = 3;
+    read(56, 57, 58, 7, 1'b0, 0, t, accepted);
+    read(60, 61, 62, 7, 1'b0, 0, t, accepted);
+  endtask
+
   task automatic test_stagger();
     int t [4], accepted;
     for (int r = 0; r <= 8; r++) preload(r, 4);
@@ -1811,11 +1835,79 @@ module vrf_tb;
     read(15, 16, 17, 7, 1'b0, 0, t[0], accepted);
     read_back(23);
     check_counters();
+    age_writebacks();
+    check_counters();
   endtask
 
   logic [127:0] case_rows [4096];
   logic [127:0] case_result [4096];
   logic [63:0] case_commands [20];
+
+  // back-to-back permute pairs and the model's slot start of the second after the first:
+  // {gap, next, previous} a line, from model/make_cases.py
+  logic [135:0] pair_cases [80];
+  int pair_count = 80;
+
+  function automatic int pair_kind(logic [63:0] cmd);
+    case (int'(cmd[3:0]))
+      OP_SLIDE_UP, OP_SLIDE_DOWN: return 0;
+      OP_GATHER: return 1;
+      default: return 2;
+    endcase
+  endfunction
+
+  // Each pair runs on an idle block. The first's slot is its idle start, which test_latency
+  // checks; the second's is seen exactly in its dependent read's first operand (slot + 45).
+  task automatic test_permute_pairs();
+    logic [63:0] previous, cmd;
+    int model_gap, accepted, slot, next_accepted, next_slot, earliest, model_slot, t [2], measured;
+    int worst [3], worst_all, pair_worst [3][3];
+    string names [3];
+    names = '{"slide", "gather", "compress"};
+    $readmemh("tests/cases/permute_pairs.hex", pair_cases);
+    for (int i = 0; i < 3; i++) begin
+      worst[i] = 0;
+      for (int j = 0; j < 3; j++) pair_worst[i][j] = 0;
+    end
+    worst_all = 0;
+    for (int i = 0; i < pair_count; i++) begin
+      previous = pair_cases[i][63:0];
+      cmd = pair_cases[i][127:64];
+      model_gap = int'(pair_cases[i][135:128]);
+      issue(previous, accepted);
+      slot = slot_start(previous, accepted, '0, -1);
+      issue(cmd, next_accepted);
+      next_slot = slot_start(cmd, next_accepted, previous, slot);
+      earliest = slot_start(cmd, next_accepted, '0, -1);
+      model_slot = slot + model_gap > earliest ? slot + model_gap : earliest;
+      if (next_slot != model_slot)
+        fail($sformatf("pair %0d (%h after %h): bench's slot start %0d, model's %0d", i, cmd, previous, next_slot, model_slot));
+      read(previous[9:4], 0, 0, 1, 1'b0, 0, t[0], measured);
+      read(cmd[9:4], 0, 0, 1, 1'b0, 0, t[1], measured);
+      tag_first[t[1]] = model_slot + 45;
+      tag_contiguous[t[1]] = 1'b1;
+      wait_tag(t[0]);
+      wait_tag(t[1]);
+      check_release(t[0], slot + 45);
+      measured = tag_start[t[1]][0] - 45 - slot;
+      if ($test$plusargs("pairs")) $display("pair %0d: op %0d eew %0d after op %0d eew %0d: %0d cycles", i, cmd[3:0], cmd[33:32],
+                            previous[3:0], previous[33:32], measured);
+      if (measured > worst[pair_kind(cmd)]) worst[pair_kind(cmd)] = measured;
+      if (measured > pair_worst[pair_kind(previous)][pair_kind(cmd)]) pair_worst[pair_kind(previous)][pair_kind(cmd)] = measured;
+      if (measured > worst_all) worst_all = measured;
+      settle();
+    end
+    for (int i = 0; i < 3; i++) begin
+      $display("permute pairs: worst %s after slide %0d, after gather %0d, after compress %0d", names[i],
+               pair_worst[0][i], pair_worst[1][i], pair_worst[2][i]);
+    end
+    figure("permute_register_cycles", worst_all);
+    figure("permute_register_cycles_slide", worst[0]);
+    figure("permute_register_cycles_gather", worst[1]);
+    figure("permute_register_cycles_compress", worst[2]);
+    figure("permute_register_cycles_compress_not_after_gather",
+           pair_worst[0][2] > pair_worst[2][2] ? pair_worst[0][2] : pair_worst[2][2]);
+  endtask
 
   task automatic test_permute();
     int groups [9], index, slot, t [4], accepted [4], first, gap, worst, mask_slot;
@@ -1850,12 +1942,9 @@ module vrf_tb;
       end
       for (int j = 0; j < groups[g]; j++) wait_tag(t[j]);
       for (int j = 0; j < groups[g] - 1; j++) check_release(t[j], accepted[j] + 45);
-      gap = (accepted[groups[g] - 1] - accepted[0]) / (groups[g] - 1);
-      if (tag_start[t[groups[g] - 1]][0] == accepted[groups[g] - 1] + 45 && gap == 32 && gap > worst) worst = gap;
       index += groups[g];
       settle();
     end
-    figure("permute_register_cycles", worst);
 
     // the bench's permutes against the model's
     for (int r = 0; r < registers; r++) begin
@@ -1868,6 +1957,9 @@ module vrf_tb;
         end
       end
     end
+
+    // every kind after every kind, against the model's slot starts, and the figures
+    test_permute_pairs();
 
     // a compress keeps its own mask figures while the next one fetches its mask; the
     // second has 16-bit elements, so its whole mask arrives early in the first one's slot
@@ -1894,12 +1986,13 @@ module vrf_tb;
     read(33, 34, 31, 7, 1'b0, 0, t[0], first);
     check_counters();
 
-    // a read that writes the mask of a byte compress queued behind another compress leaves
-    // the queue only after the mask's last row is read; that slot starts at X + 7, so the
-    // read's first operand comes at most a cycle before the slot start
+    // a byte compress queued behind another compress fetches its whole mask into the second
+    // buffer in the first one's slot and starts 32 cycles after it; a read that writes that
+    // mask leaves the queue after the mask's last row is read, before the second slot starts,
+    // and read(36) shows that the compress used the mask as it was before that read
     preload(37, 9);
     settle();
-    for (int eew = 0; eew < 3; eew++) begin
+    for (int eew = 0; eew < 4; eew++) begin
       run(OP_COMPRESS, 35, 1, 2, eew, 0, first);
       slot = slot_start(command(OP_COMPRESS, 35, 1, 2, 0, 0, 0, eew), first, '0, -1);
       run(OP_COMPRESS, 36, 3, 37, 0, 0, first);
@@ -1908,11 +2001,11 @@ module vrf_tb;
       wait_tag(t[0]);
       wait_tag(t[1]);
       mask_slot = tag_start[t[1]][0] - 45;
-      if (mask_slot <= slot + 32)
-        fail($sformatf("byte compress behind a compress of eew %0d: slot at %0d, not after the mask", eew, mask_slot));
-      else if (tag_start[t[0]][0] < mask_slot - 1)
-        fail($sformatf("byte compress behind a compress of eew %0d: its mask rewritten by a read from cycle %0d, slot at %0d", eew,
-                       tag_start[t[0]][0], mask_slot));
+      if (mask_slot != slot + 32)
+        fail($sformatf("byte compress behind a compress of eew %0d: slot at %0d, expected %0d", eew, mask_slot, slot + 32));
+      else if (tag_start[t[0]][0] >= mask_slot)
+        fail($sformatf("byte compress behind a compress of eew %0d: its mask register released only for a read from cycle %0d, slot at %0d",
+                       eew, tag_start[t[0]][0], mask_slot));
       settle();
     end
 
@@ -1963,6 +2056,50 @@ module vrf_tb;
     settle();
     store_ready_percent = 100;
     check_counters();
+    check_last_lane();
+    check_counters();
+  endtask
+
+  // the byte compress below packs 991 bytes, so its tail group 31 leaves on lanes 2 and 3
+  // at S + 39 and its last packed group 30 on lanes 0 and 1 at S + 40. A 64-bit compress
+  // accepted at S + 36 requests its one mask row, held by lane 0, at S + 38 and reads it at
+  // S + 40. With v47 as its mask that read takes the bank of lane 0's last row, so lane 0
+  // alone finishes a cycle late and the read of v48 must start a cycle later than with v52.
+  // The slide moves the next compress to another destination entry.
+  task automatic check_last_lane();
+    int first, second, t, spare, start;
+    int base [4];
+    logic [127:0] data;
+    preload(45, 21);
+    preload(47, 21);
+    preload(52, 21);
+    for (int n = 0; n < rows; n++) begin
+      for (int i = 0; i < row_bytes; i++) data[8*i +: 8] = n < 8 ? 8'hFF : fill_byte(21, 46, 16 * n + i);
+      if (n == 7) begin
+        data[127:96] = '0;
+        data[94] = 1'b0;
+      end
+      push_row(46, n, data, parity16(data));
+    end
+    settle();
+    for (int round = 0; round < 9; round++) begin
+      run(OP_COMPRESS, 48, 45, 46, 0, 0, first);
+      cycles(first + 45 - cyc);
+      run(OP_COMPRESS, 49, 45, round == 0 ? 52 : 47, 3, 0, second);
+      read(48, 0, 0, 1, 1'b0, 0, t, spare);
+      wait_tag(t);
+      if (second != first + 46) fail($sformatf("bench took the second compress %0d cycles after the first", second - first));
+      for (int k = 0; k < lanes; k++) begin
+        start = tag_start[t][k] - first;
+        if (round == 0) base[k] = start;
+        else if (start <= base[k])
+          fail($sformatf("lane %0d: read of v48 began %0d cycles after its compress, %0d with lane 0 not held back", k, start,
+                         base[k]));
+      end
+      settle();
+      run(OP_SLIDE_UP, 50, 45, 0, 0, 1, spare);
+      settle();
+    end
   endtask
 
   // core traffic with every valid high, for the reset runs
