@@ -45,7 +45,9 @@ stamp = python3 flow/stamp.py $@ --text "$(THREADS) $(LIBS_SS) $(DONT_USE)"
   signoff-lane-early signoff-top-early signoff-lane-sources signoff-top-sources
 # Stamps run their recipe every time through FORCE and rewrite themselves only on
 # a change of content. FORCE must not be phony: make takes a target behind a
-# phony prerequisite as changed, which reran every stage on every call.
+# phony prerequisite as changed, which reran every stage on every call. Nor may it
+# be intermediate: .SECONDARY would then skip a missing FORCE and never run a stamp.
+.NOTINTERMEDIATE: FORCE
 FORCE:
 
 all: place
