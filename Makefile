@@ -395,6 +395,7 @@ signoff-top-routed: $(TOP)/final.gds
 include flow/flat.mk
 include flow/layout.mk
 include flow/sim.mk
+include flow/cells.mk
 
 # the committed source points match what the generator gives on the final layouts
 sources-current: power-sources
@@ -417,18 +418,22 @@ check-port-buffers-bad:
 
 # the project's own checks, each beside the case that shows it failing
 PROJECT_CHECKS := check-layout check-layout-bad sources-current power-sources-bad check-port-buffers check-port-buffers-bad \
-  sim-models sim-models-bad scan-sim scan-sim-bad reset-sim reset-sim-bad flat-timing flat-timing-bad
+  sim-models sim-models-bad scan-sim scan-sim-bad reset-sim reset-sim-bad flat-timing flat-timing-bad \
+  cell-classes cell-classes-bad
 
 # both levels from the sources to GDS, sign-off on each, lane first, then the project's checks
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures)
 SIGNOFF_LOGS := $(BUILD_ROOT)/flow/signoff_logs
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= $(THREADS)
 .PHONY: signoff project-checks sources-current
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory finish top-finish
 	@status=0; \
-	signoff run signoff/vrf_lane.toml -j $(THREADS) > $(SIGNOFF_LOGS)/vrf_lane.log 2>&1 || status=1; \
+	signoff run signoff/vrf_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/vrf_lane.log 2>&1 || status=1; \
 	tail -1 $(SIGNOFF_LOGS)/vrf_lane.log; \
-	signoff run signoff/vrf_top.toml -j $(THREADS) > $(SIGNOFF_LOGS)/vrf_top.log 2>&1 || status=1; \
+	signoff run signoff/vrf_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/vrf_top.log 2>&1 || status=1; \
 	tail -1 $(SIGNOFF_LOGS)/vrf_top.log; \
 	$(MAKE) --no-print-directory project-checks > $(SIGNOFF_LOGS)/project.log 2>&1 || status=1; \
 	cat $(SIGNOFF_LOGS)/project.txt; \

@@ -2,11 +2,18 @@ source flow/read.tcl
 source flow/corners.tcl
 source flow/stage_report.tcl
 set clock_tree_built 1
-load_design $build/10_final.odb
-set_propagated_clock [all_clocks]
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# The port budgets count from the mean clock arrival, so the constraints are
+# read after the extracted wires, as sign-off reads them. Read before, they
+# put the port paths 3 ps off sign-off's hold.
+read_db $build/10_final.odb
 read_spef -corner ss $build/10_final.spef
 read_spef -corner ff $build/10_final.spef
+read_sdc $env(SDC)
+source $platform/setRC.tcl
+set_dont_use $env(DONT_USE)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # an endpoint by name, an instance pin or a port
 proc terminal {name} {
@@ -21,8 +28,8 @@ proc terminal {name} {
 }
 
 # hold cells on the worst setup path into each failing endpoint, stepped down
-# Repair at global route padded spine inputs for hold on an estimate that reads
-# late against extraction, so each step is kept only while the fast corner holds.
+# Repair after the tree pads spine inputs on placement wires, so each step is
+# kept only while the fast corner holds on the extracted ones.
 proc smaller_cell {master} {
   set index [lsearch -exact $::eco_hold_ladder $master]
   if {$index < 0 || $index == [llength $::eco_hold_ladder] - 1} {
@@ -78,13 +85,13 @@ foreach endpoint $endpoints {
 }
 puts "eco: [llength $endpoints] endpoints under $eco_setup_target ps, [llength $changed] hold cells stepped down, $short still failing"
 
-# hold left by repair at global route, now on extracted wires
+# hold on the extracted wires
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: worst hold %.1f ps" $hold_worst]
 
 # hold cells one at a time before a load pin of the worst short path, latest pin first,
 # each kept only while the pin keeps its setup target
-# Repair at global route buffers whole nets here, which broke setup on their other loads.
+# Hold repair buffers whole nets, which broke setup on their other loads here.
 proc hold_pads {} {
   set count 0
   foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $::eco_hold_keep] {

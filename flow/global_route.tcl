@@ -13,13 +13,14 @@ set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 global_route -congestion_report_file $build/8_congestion.rpt -verbose
 
 # repair on the routes
+# Hold is left alone here. This estimate puts the clock about 30 ps later than
+# extraction does, and the eco stage repairs hold on the extracted layout.
 estimate_parasitics -global_routing
 stage_report 8_global_route_before
 
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/8_congestion.rpt

@@ -62,7 +62,9 @@ set sram_branch_buffer BUFx16f_ASAP7_75t_L
 # repair after the tree
 set port_buffer BUFx4f_ASAP7_75t_L
 set setup_margin 25
-set hold_margin 10
+# Placement's wires are short, so a path repaired to 0 here comes out 10 to 25 ps
+# ahead of hold once routed and extracted. The eco stage repairs what is left.
+set hold_margin 0
 # the kit's list bars every xp67 cell, the hold delay cells too, and the scan chains took 25% more buffers without them
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
@@ -75,7 +77,9 @@ set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DEC
 # eco on the routed layout
 # Hold cells on failing setup paths step down while the fast corner keeps this much hold.
 set eco_setup_target 5
-set eco_hold_keep 2
+# Flat timing takes 4 to 6 ps of hold from the lane, and routing the eco's cells
+# gave back up to 1 ps, so the eco aims 2 ps above sign-off's 5 ps.
+set eco_hold_keep 7
 set eco_hold_ladder {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 # hold cells added before a load, largest delay first
 set eco_hold_pads {HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}

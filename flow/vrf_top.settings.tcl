@@ -53,7 +53,9 @@ set lane_clock_pins {core_clk u_lane*/core_clk ring_clk u_lane*/ring_clk}
 set port_buffer BUFx4f_ASAP7_75t_L
 set direct_ports {lane[0-9]_*}
 set setup_margin 25
-set hold_margin 10
+# Placement's wires are short, so a path repaired to 0 here comes out 10 to 25 ps
+# ahead of hold once routed and extracted. The eco stage repairs what is left.
+set hold_margin 0
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing
@@ -64,7 +66,9 @@ set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DEC
 # eco on the routed layout
 # Hold cells on failing setup paths step down while the fast corner keeps this much hold.
 set eco_setup_target 5
-set eco_hold_keep 2
+# The flow's extraction read single hold paths up to 2.2 ps better than
+# sign-off's, so the eco aims 3 ps above the top's 2 ps.
+set eco_hold_keep 5
 set eco_hold_ladder {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 # hold cells added before a load, largest delay first
 set eco_hold_pads {HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
