@@ -673,8 +673,8 @@ Power
 
 Each lane has M1 and M2 rails and M5 and M6 straps, with M5 crossing the
 macros' M4 pins, and exposes its grid as M6 pins. The top adds M7 straps at a
-pitch of 20 um or less over the lanes, and M8 and M9 straps fed at M9 source
-points that stand for the bumps.
+pitch of 10.8 um over the lanes, and M8 and M9 straps fed at M9 source points
+that stand for the bumps.
 
 Static IR drop is limited to 3% and shared between the levels, 1.0% in the
 lane and 2.0% at the top, because their drops add. The macros are taken at
@@ -690,6 +690,46 @@ The top carries the current of all four lanes and the spine through M7, M8
 and M9 from the bumps, and a lane only its own, which is why the top takes
 the larger share of the drop. Logic power is taken from the testbench's
 sustained workload once the netlist exists.
+
+Top grid
+~~~~~~~~
+
+On the sustained workload the block draws 230 mW at TT (0.7 V), 53.5 mW in
+each lane, so each rail carries 329 mA. Over a lane that is 76 mA on
+21,260 um2, or 3.6 uA/um2, against 3.0 uA/um2 on average, and the lanes set
+the grid. The bumps stand in two interleaved patterns, one for each rail, with
+columns every 43.2 um across the M9 straps and bumps 50 um apart along them.
+Each bump then feeds a cell of 2,160 um2, 7.8 mA over a lane, and the source
+points spread it over its 16 um pad.
+
+A set of straps of one rail, of width ``w`` at pitch ``p``, acts as a sheet of
+``0.40 ohm x p / w`` in its own direction (0.40 ohm a square on M7 to M9 in
+sign-off's grid model). M8 runs across and M7 and M9 along, and the mesh acts
+as one sheet of the geometric mean of the two directions. Taking a bump's cell
+as a disc of radius ``a = 26.2 um`` fed over a radius ``r0`` of about 4 um (a
+quarter of the pad), the spreading drop is ``J R / 2 x (a^2 ln(a / r0) - a^2 /
+2)``, with ``J`` the current density and ``R`` the sheet. M7 carries a lane's
+current into its M6 pins between two M8 straps, a segment fed from both ends.
+
+=====================  =========================  =========================
+item                   first grid (r22)           present grid
+=====================  =========================  =========================
+M7 straps              0.544 um at 10.8 um        0.544 um at 10.8 um
+M8, M9 straps          1.6 um at 21.6 um          2.0 um at 10.8 um
+sheet, M8 and M9       5.4 ohm/sq each            2.2 ohm/sq each
+sheet of the mesh      4.2 ohm/sq                 1.9 ohm/sq
+spreading drop         7.1 mV (1.02%)             3.3 mV (0.47%)
+M7 segment drop        1.7 mV (0.24%)             0.4 mV (0.06%)
+measured, VDD and VSS  2.12%, 2.21% (r22)         1.28%, 1.43% (r23)
+=====================  =========================  =========================
+
+M8 and M9 carry power only, so their straps take the layer's largest width,
+2.0 um, and half the first pitch. M7 keeps its straps, because its tracks
+carry the top's signals and its share falls with the M8 pitch. The remainder
+of the measured drop, 0.8 to 0.9% in both grids, lies in the via stacks and at
+the lanes' M6 pins. The
+vias between M8 and M9 keep a cut pitch of 0.114 um, and between M6 and M7
+of 0.078 um, as the rule deck requires.
 
 Targets and estimates
 ---------------------

@@ -19,7 +19,7 @@ check_layout = python3 flow/check_layout.py --lane-def $(1) --top-def $(2) --lan
 
 # lane sources where the top's M7 straps land on u_lane0, top sources standing for bumps
 power_sources = python3 flow/power_sources.py --lane-def $(1) --top-def $(LAYOUT_TOP_DEF) --instance u_lane0 \
-  --lane-layer M6 --top-layer M7 --bump-layer M9 --bump-pitch 50 --bump-pad 16 \
+  --lane-layer M6 --top-layer M7 --bump-layer M9 --bump-pitch 50 --bump-columns 43.2 --bump-pad 16 \
   --lane-out $(2)/vrf_lane_sources.toml --top-out $(2)/vrf_top_sources.toml --summary $(2)/power_sources.txt
 
 check-layout:

@@ -6,8 +6,8 @@ import sys
 from check_layout import ORIENTS, LayoutError, lane_size, read_def, to_master
 
 NETS = ("VDD", "VSS")
-# VSS bumps sit on the even pairs of rails and VDD bumps on the odd ones
-FIRST_STRAP = {"VSS": 0, "VDD": 1}
+# VSS bump columns start on the first strap pair, VDD columns half a column pitch later
+COLUMN_PHASE = {"VSS": 0.0, "VDD": 0.5}
 
 
 def parse_args():
@@ -20,6 +20,7 @@ def parse_args():
     parser.add_argument("--bump-layer", required=True)
     parser.add_argument("--bump-pitch", type=float, required=True)
     parser.add_argument("--bump-pad", type=float, default=0.0)
+    parser.add_argument("--bump-columns", type=float, required=True)
     parser.add_argument("--lane-out", required=True)
     parser.add_argument("--top-out", required=True)
     parser.add_argument("--summary", required=True)
@@ -99,7 +100,7 @@ def lane_points(lane, top, instance, lane_layer, top_layer):
     return points, faults, summary
 
 
-def bump_points(top, layer, pitch, pad):
+def bump_points(top, layer, pitch, pad, column_pitch):
     points = {}
     faults = []
     for net in NETS:
@@ -107,7 +108,11 @@ def bump_points(top, layer, pitch, pad):
         if len(rails) < 2:
             raise LayoutError(f"{top['path']}: {len(rails)} {layer} straps on {net}")
         points[net] = []
-        for box in rails[FIRST_STRAP[net]::2]:
+        strap_pitch = ((rails[-1][0] + rails[-1][2]) - (rails[0][0] + rails[0][2])) / 2 / (len(rails) - 1)
+        stride = round(column_pitch / strap_pitch)
+        if stride < 2 or stride % 2 or abs(stride * strap_pitch - column_pitch) > 0.01:
+            raise LayoutError(f"{net} {layer} straps at {strap_pitch:.3f} um do not give bump columns every {column_pitch:g} um")
+        for box in rails[round(COLUMN_PHASE[net] * stride)::stride]:
             vertical = box[3] - box[1] > box[2] - box[0]
             low, high = (box[1], box[3]) if vertical else (box[0], box[2])
             centre = (box[0] + box[2]) / 2 if vertical else (box[1] + box[3]) / 2
@@ -173,13 +178,15 @@ def main():
             xs = {net: sorted({p[0] for p in copy[net]}) for net in NETS}
             lines.append(f"{name} ({ORIENTS[place[2]]}): other points, " +
                          ", ".join(f"{net} x {xs[net][0]:.3f} to {xs[net][-1]:.3f}" for net in NETS))
-        bumps, bump_faults = bump_points(top, args.bump_layer, args.bump_pitch, args.bump_pad)
+        bumps, bump_faults = bump_points(top, args.bump_layer, args.bump_pitch, args.bump_pad,
+                                          args.bump_columns)
         faults += bump_faults
         for net in NETS:
             columns = sorted({p[0] for p in bumps[net]})
             rows = sorted({p[1] for p in bumps[net]})
             lines.append(f"top {net}: {len(bumps[net])} points on {len(columns)} {args.bump_layer} straps, "
-                         f"bumps every {args.bump_pitch:g} um with {args.bump_pad:g} um pads, "
+                         f"bumps every {args.bump_pitch:g} um along and {args.bump_columns:g} um across, "
+                         f"{args.bump_pad:g} um pads, "
                          f"points from {rows[0]:.3f} to {rows[-1]:.3f}")
     except (LayoutError, KeyError, OSError, ValueError) as error:
         lines.append(f"cannot make the source points: {error}")

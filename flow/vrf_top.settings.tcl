@@ -23,8 +23,8 @@ set rail_width 0.018
 set strap_m5 {0.12 0.072 5.4 0.300}
 set strap_m6 {0.288 0.096 5.4 0.513}
 set strap_m7 {0.544 0.256 10.8 2.0}
-set strap_m8 {1.6 1.0 21.6 4.0}
-set strap_m9 {1.6 1.0 21.6 4.0}
+set strap_m8 {2.0 1.0 10.8 4.0}
+set strap_m9 {2.0 1.0 10.8 2.6}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 

@@ -88,120 +88,120 @@ modes = ["func"]
 input_pct = [0, 30]
 output_pct = [0, 30]
 
-# M9 points stand for the chip grid's bumps, VSS on every second strap from the
-# west and VDD on the others, 50 um apart along each strap, each bump as five
+# M9 points stand for the chip grid's bumps: a VSS and a VDD column every 43.2 um,
+# half a column apart, bumps 50 um apart along each strap, each bump as five
 # points over its 16 um pad
 [power]
 # made by flow/power_sources.py from build/vrf_top/final.def
 sources.VDD = [
-  ["M9", 30.360, 12.530], ["M9", 30.360, 16.530], ["M9", 30.360, 20.530], ["M9", 30.360, 24.530], ["M9", 30.360, 28.530],
-  ["M9", 30.360, 62.530], ["M9", 30.360, 66.530], ["M9", 30.360, 70.530], ["M9", 30.360, 74.530], ["M9", 30.360, 78.530],
-  ["M9", 30.360, 112.530], ["M9", 30.360, 116.530], ["M9", 30.360, 120.530], ["M9", 30.360, 124.530], ["M9", 30.360, 128.530],
-  ["M9", 30.360, 162.530], ["M9", 30.360, 166.530], ["M9", 30.360, 170.530], ["M9", 30.360, 174.530], ["M9", 30.360, 178.530],
-  ["M9", 30.360, 212.530], ["M9", 30.360, 216.530], ["M9", 30.360, 220.530], ["M9", 30.360, 224.530], ["M9", 30.360, 228.530],
-  ["M9", 30.360, 262.530], ["M9", 30.360, 266.530], ["M9", 30.360, 270.530], ["M9", 30.360, 274.530], ["M9", 30.360, 278.530],
-  ["M9", 73.560, 12.530], ["M9", 73.560, 16.530], ["M9", 73.560, 20.530], ["M9", 73.560, 24.530], ["M9", 73.560, 28.530],
-  ["M9", 73.560, 62.530], ["M9", 73.560, 66.530], ["M9", 73.560, 70.530], ["M9", 73.560, 74.530], ["M9", 73.560, 78.530],
-  ["M9", 73.560, 112.530], ["M9", 73.560, 116.530], ["M9", 73.560, 120.530], ["M9", 73.560, 124.530], ["M9", 73.560, 128.530],
-  ["M9", 73.560, 162.530], ["M9", 73.560, 166.530], ["M9", 73.560, 170.530], ["M9", 73.560, 174.530], ["M9", 73.560, 178.530],
-  ["M9", 73.560, 212.530], ["M9", 73.560, 216.530], ["M9", 73.560, 220.530], ["M9", 73.560, 224.530], ["M9", 73.560, 228.530],
-  ["M9", 73.560, 262.530], ["M9", 73.560, 266.530], ["M9", 73.560, 270.530], ["M9", 73.560, 274.530], ["M9", 73.560, 278.530],
-  ["M9", 116.760, 12.530], ["M9", 116.760, 16.530], ["M9", 116.760, 20.530], ["M9", 116.760, 24.530], ["M9", 116.760, 28.530],
-  ["M9", 116.760, 62.530], ["M9", 116.760, 66.530], ["M9", 116.760, 70.530], ["M9", 116.760, 74.530], ["M9", 116.760, 78.530],
-  ["M9", 116.760, 112.530], ["M9", 116.760, 116.530], ["M9", 116.760, 120.530], ["M9", 116.760, 124.530], ["M9", 116.760, 128.530],
-  ["M9", 116.760, 162.530], ["M9", 116.760, 166.530], ["M9", 116.760, 170.530], ["M9", 116.760, 174.530], ["M9", 116.760, 178.530],
-  ["M9", 116.760, 212.530], ["M9", 116.760, 216.530], ["M9", 116.760, 220.530], ["M9", 116.760, 224.530], ["M9", 116.760, 228.530],
-  ["M9", 116.760, 262.530], ["M9", 116.760, 266.530], ["M9", 116.760, 270.530], ["M9", 116.760, 274.530], ["M9", 116.760, 278.530],
-  ["M9", 159.960, 12.530], ["M9", 159.960, 16.530], ["M9", 159.960, 20.530], ["M9", 159.960, 24.530], ["M9", 159.960, 28.530],
-  ["M9", 159.960, 62.530], ["M9", 159.960, 66.530], ["M9", 159.960, 70.530], ["M9", 159.960, 74.530], ["M9", 159.960, 78.530],
-  ["M9", 159.960, 112.530], ["M9", 159.960, 116.530], ["M9", 159.960, 120.530], ["M9", 159.960, 124.530], ["M9", 159.960, 128.530],
-  ["M9", 159.960, 162.530], ["M9", 159.960, 166.530], ["M9", 159.960, 170.530], ["M9", 159.960, 174.530], ["M9", 159.960, 178.530],
-  ["M9", 159.960, 212.530], ["M9", 159.960, 216.530], ["M9", 159.960, 220.530], ["M9", 159.960, 224.530], ["M9", 159.960, 228.530],
-  ["M9", 159.960, 262.530], ["M9", 159.960, 266.530], ["M9", 159.960, 270.530], ["M9", 159.960, 274.530], ["M9", 159.960, 278.530],
-  ["M9", 203.160, 12.530], ["M9", 203.160, 16.530], ["M9", 203.160, 20.530], ["M9", 203.160, 24.530], ["M9", 203.160, 28.530],
-  ["M9", 203.160, 62.530], ["M9", 203.160, 66.530], ["M9", 203.160, 70.530], ["M9", 203.160, 74.530], ["M9", 203.160, 78.530],
-  ["M9", 203.160, 112.530], ["M9", 203.160, 116.530], ["M9", 203.160, 120.530], ["M9", 203.160, 124.530], ["M9", 203.160, 128.530],
-  ["M9", 203.160, 162.530], ["M9", 203.160, 166.530], ["M9", 203.160, 170.530], ["M9", 203.160, 174.530], ["M9", 203.160, 178.530],
-  ["M9", 203.160, 212.530], ["M9", 203.160, 216.530], ["M9", 203.160, 220.530], ["M9", 203.160, 224.530], ["M9", 203.160, 228.530],
-  ["M9", 203.160, 262.530], ["M9", 203.160, 266.530], ["M9", 203.160, 270.530], ["M9", 203.160, 274.530], ["M9", 203.160, 278.530],
-  ["M9", 246.360, 12.530], ["M9", 246.360, 16.530], ["M9", 246.360, 20.530], ["M9", 246.360, 24.530], ["M9", 246.360, 28.530],
-  ["M9", 246.360, 62.530], ["M9", 246.360, 66.530], ["M9", 246.360, 70.530], ["M9", 246.360, 74.530], ["M9", 246.360, 78.530],
-  ["M9", 246.360, 112.530], ["M9", 246.360, 116.530], ["M9", 246.360, 120.530], ["M9", 246.360, 124.530], ["M9", 246.360, 128.530],
-  ["M9", 246.360, 162.530], ["M9", 246.360, 166.530], ["M9", 246.360, 170.530], ["M9", 246.360, 174.530], ["M9", 246.360, 178.530],
-  ["M9", 246.360, 212.530], ["M9", 246.360, 216.530], ["M9", 246.360, 220.530], ["M9", 246.360, 224.530], ["M9", 246.360, 228.530],
-  ["M9", 246.360, 262.530], ["M9", 246.360, 266.530], ["M9", 246.360, 270.530], ["M9", 246.360, 274.530], ["M9", 246.360, 278.530],
-  ["M9", 289.560, 12.530], ["M9", 289.560, 16.530], ["M9", 289.560, 20.530], ["M9", 289.560, 24.530], ["M9", 289.560, 28.530],
-  ["M9", 289.560, 62.530], ["M9", 289.560, 66.530], ["M9", 289.560, 70.530], ["M9", 289.560, 74.530], ["M9", 289.560, 78.530],
-  ["M9", 289.560, 112.530], ["M9", 289.560, 116.530], ["M9", 289.560, 120.530], ["M9", 289.560, 124.530], ["M9", 289.560, 128.530],
-  ["M9", 289.560, 162.530], ["M9", 289.560, 166.530], ["M9", 289.560, 170.530], ["M9", 289.560, 174.530], ["M9", 289.560, 178.530],
-  ["M9", 289.560, 212.530], ["M9", 289.560, 216.530], ["M9", 289.560, 220.530], ["M9", 289.560, 224.530], ["M9", 289.560, 228.530],
-  ["M9", 289.560, 262.530], ["M9", 289.560, 266.530], ["M9", 289.560, 270.530], ["M9", 289.560, 274.530], ["M9", 289.560, 278.530],
-  ["M9", 332.760, 12.530], ["M9", 332.760, 16.530], ["M9", 332.760, 20.530], ["M9", 332.760, 24.530], ["M9", 332.760, 28.530],
-  ["M9", 332.760, 62.530], ["M9", 332.760, 66.530], ["M9", 332.760, 70.530], ["M9", 332.760, 74.530], ["M9", 332.760, 78.530],
-  ["M9", 332.760, 112.530], ["M9", 332.760, 116.530], ["M9", 332.760, 120.530], ["M9", 332.760, 124.530], ["M9", 332.760, 128.530],
-  ["M9", 332.760, 162.530], ["M9", 332.760, 166.530], ["M9", 332.760, 170.530], ["M9", 332.760, 174.530], ["M9", 332.760, 178.530],
-  ["M9", 332.760, 212.530], ["M9", 332.760, 216.530], ["M9", 332.760, 220.530], ["M9", 332.760, 224.530], ["M9", 332.760, 228.530],
-  ["M9", 332.760, 262.530], ["M9", 332.760, 266.530], ["M9", 332.760, 270.530], ["M9", 332.760, 274.530], ["M9", 332.760, 278.530],
-  ["M9", 375.960, 12.530], ["M9", 375.960, 16.530], ["M9", 375.960, 20.530], ["M9", 375.960, 24.530], ["M9", 375.960, 28.530],
-  ["M9", 375.960, 62.530], ["M9", 375.960, 66.530], ["M9", 375.960, 70.530], ["M9", 375.960, 74.530], ["M9", 375.960, 78.530],
-  ["M9", 375.960, 112.530], ["M9", 375.960, 116.530], ["M9", 375.960, 120.530], ["M9", 375.960, 124.530], ["M9", 375.960, 128.530],
-  ["M9", 375.960, 162.530], ["M9", 375.960, 166.530], ["M9", 375.960, 170.530], ["M9", 375.960, 174.530], ["M9", 375.960, 178.530],
-  ["M9", 375.960, 212.530], ["M9", 375.960, 216.530], ["M9", 375.960, 220.530], ["M9", 375.960, 224.530], ["M9", 375.960, 228.530],
-  ["M9", 375.960, 262.530], ["M9", 375.960, 266.530], ["M9", 375.960, 270.530], ["M9", 375.960, 274.530], ["M9", 375.960, 278.530],
+  ["M9", 29.360, 12.530], ["M9", 29.360, 16.530], ["M9", 29.360, 20.530], ["M9", 29.360, 24.530], ["M9", 29.360, 28.530],
+  ["M9", 29.360, 62.530], ["M9", 29.360, 66.530], ["M9", 29.360, 70.530], ["M9", 29.360, 74.530], ["M9", 29.360, 78.530],
+  ["M9", 29.360, 112.530], ["M9", 29.360, 116.530], ["M9", 29.360, 120.530], ["M9", 29.360, 124.530], ["M9", 29.360, 128.530],
+  ["M9", 29.360, 162.530], ["M9", 29.360, 166.530], ["M9", 29.360, 170.530], ["M9", 29.360, 174.530], ["M9", 29.360, 178.530],
+  ["M9", 29.360, 212.530], ["M9", 29.360, 216.530], ["M9", 29.360, 220.530], ["M9", 29.360, 224.530], ["M9", 29.360, 228.530],
+  ["M9", 29.360, 262.530], ["M9", 29.360, 266.530], ["M9", 29.360, 270.530], ["M9", 29.360, 274.530], ["M9", 29.360, 278.530],
+  ["M9", 72.560, 12.530], ["M9", 72.560, 16.530], ["M9", 72.560, 20.530], ["M9", 72.560, 24.530], ["M9", 72.560, 28.530],
+  ["M9", 72.560, 62.530], ["M9", 72.560, 66.530], ["M9", 72.560, 70.530], ["M9", 72.560, 74.530], ["M9", 72.560, 78.530],
+  ["M9", 72.560, 112.530], ["M9", 72.560, 116.530], ["M9", 72.560, 120.530], ["M9", 72.560, 124.530], ["M9", 72.560, 128.530],
+  ["M9", 72.560, 162.530], ["M9", 72.560, 166.530], ["M9", 72.560, 170.530], ["M9", 72.560, 174.530], ["M9", 72.560, 178.530],
+  ["M9", 72.560, 212.530], ["M9", 72.560, 216.530], ["M9", 72.560, 220.530], ["M9", 72.560, 224.530], ["M9", 72.560, 228.530],
+  ["M9", 72.560, 262.530], ["M9", 72.560, 266.530], ["M9", 72.560, 270.530], ["M9", 72.560, 274.530], ["M9", 72.560, 278.530],
+  ["M9", 115.760, 12.530], ["M9", 115.760, 16.530], ["M9", 115.760, 20.530], ["M9", 115.760, 24.530], ["M9", 115.760, 28.530],
+  ["M9", 115.760, 62.530], ["M9", 115.760, 66.530], ["M9", 115.760, 70.530], ["M9", 115.760, 74.530], ["M9", 115.760, 78.530],
+  ["M9", 115.760, 112.530], ["M9", 115.760, 116.530], ["M9", 115.760, 120.530], ["M9", 115.760, 124.530], ["M9", 115.760, 128.530],
+  ["M9", 115.760, 162.530], ["M9", 115.760, 166.530], ["M9", 115.760, 170.530], ["M9", 115.760, 174.530], ["M9", 115.760, 178.530],
+  ["M9", 115.760, 212.530], ["M9", 115.760, 216.530], ["M9", 115.760, 220.530], ["M9", 115.760, 224.530], ["M9", 115.760, 228.530],
+  ["M9", 115.760, 262.530], ["M9", 115.760, 266.530], ["M9", 115.760, 270.530], ["M9", 115.760, 274.530], ["M9", 115.760, 278.530],
+  ["M9", 158.960, 12.530], ["M9", 158.960, 16.530], ["M9", 158.960, 20.530], ["M9", 158.960, 24.530], ["M9", 158.960, 28.530],
+  ["M9", 158.960, 62.530], ["M9", 158.960, 66.530], ["M9", 158.960, 70.530], ["M9", 158.960, 74.530], ["M9", 158.960, 78.530],
+  ["M9", 158.960, 112.530], ["M9", 158.960, 116.530], ["M9", 158.960, 120.530], ["M9", 158.960, 124.530], ["M9", 158.960, 128.530],
+  ["M9", 158.960, 162.530], ["M9", 158.960, 166.530], ["M9", 158.960, 170.530], ["M9", 158.960, 174.530], ["M9", 158.960, 178.530],
+  ["M9", 158.960, 212.530], ["M9", 158.960, 216.530], ["M9", 158.960, 220.530], ["M9", 158.960, 224.530], ["M9", 158.960, 228.530],
+  ["M9", 158.960, 262.530], ["M9", 158.960, 266.530], ["M9", 158.960, 270.530], ["M9", 158.960, 274.530], ["M9", 158.960, 278.530],
+  ["M9", 202.160, 12.530], ["M9", 202.160, 16.530], ["M9", 202.160, 20.530], ["M9", 202.160, 24.530], ["M9", 202.160, 28.530],
+  ["M9", 202.160, 62.530], ["M9", 202.160, 66.530], ["M9", 202.160, 70.530], ["M9", 202.160, 74.530], ["M9", 202.160, 78.530],
+  ["M9", 202.160, 112.530], ["M9", 202.160, 116.530], ["M9", 202.160, 120.530], ["M9", 202.160, 124.530], ["M9", 202.160, 128.530],
+  ["M9", 202.160, 162.530], ["M9", 202.160, 166.530], ["M9", 202.160, 170.530], ["M9", 202.160, 174.530], ["M9", 202.160, 178.530],
+  ["M9", 202.160, 212.530], ["M9", 202.160, 216.530], ["M9", 202.160, 220.530], ["M9", 202.160, 224.530], ["M9", 202.160, 228.530],
+  ["M9", 202.160, 262.530], ["M9", 202.160, 266.530], ["M9", 202.160, 270.530], ["M9", 202.160, 274.530], ["M9", 202.160, 278.530],
+  ["M9", 245.360, 12.530], ["M9", 245.360, 16.530], ["M9", 245.360, 20.530], ["M9", 245.360, 24.530], ["M9", 245.360, 28.530],
+  ["M9", 245.360, 62.530], ["M9", 245.360, 66.530], ["M9", 245.360, 70.530], ["M9", 245.360, 74.530], ["M9", 245.360, 78.530],
+  ["M9", 245.360, 112.530], ["M9", 245.360, 116.530], ["M9", 245.360, 120.530], ["M9", 245.360, 124.530], ["M9", 245.360, 128.530],
+  ["M9", 245.360, 162.530], ["M9", 245.360, 166.530], ["M9", 245.360, 170.530], ["M9", 245.360, 174.530], ["M9", 245.360, 178.530],
+  ["M9", 245.360, 212.530], ["M9", 245.360, 216.530], ["M9", 245.360, 220.530], ["M9", 245.360, 224.530], ["M9", 245.360, 228.530],
+  ["M9", 245.360, 262.530], ["M9", 245.360, 266.530], ["M9", 245.360, 270.530], ["M9", 245.360, 274.530], ["M9", 245.360, 278.530],
+  ["M9", 288.560, 12.530], ["M9", 288.560, 16.530], ["M9", 288.560, 20.530], ["M9", 288.560, 24.530], ["M9", 288.560, 28.530],
+  ["M9", 288.560, 62.530], ["M9", 288.560, 66.530], ["M9", 288.560, 70.530], ["M9", 288.560, 74.530], ["M9", 288.560, 78.530],
+  ["M9", 288.560, 112.530], ["M9", 288.560, 116.530], ["M9", 288.560, 120.530], ["M9", 288.560, 124.530], ["M9", 288.560, 128.530],
+  ["M9", 288.560, 162.530], ["M9", 288.560, 166.530], ["M9", 288.560, 170.530], ["M9", 288.560, 174.530], ["M9", 288.560, 178.530],
+  ["M9", 288.560, 212.530], ["M9", 288.560, 216.530], ["M9", 288.560, 220.530], ["M9", 288.560, 224.530], ["M9", 288.560, 228.530],
+  ["M9", 288.560, 262.530], ["M9", 288.560, 266.530], ["M9", 288.560, 270.530], ["M9", 288.560, 274.530], ["M9", 288.560, 278.530],
+  ["M9", 331.760, 12.530], ["M9", 331.760, 16.530], ["M9", 331.760, 20.530], ["M9", 331.760, 24.530], ["M9", 331.760, 28.530],
+  ["M9", 331.760, 62.530], ["M9", 331.760, 66.530], ["M9", 331.760, 70.530], ["M9", 331.760, 74.530], ["M9", 331.760, 78.530],
+  ["M9", 331.760, 112.530], ["M9", 331.760, 116.530], ["M9", 331.760, 120.530], ["M9", 331.760, 124.530], ["M9", 331.760, 128.530],
+  ["M9", 331.760, 162.530], ["M9", 331.760, 166.530], ["M9", 331.760, 170.530], ["M9", 331.760, 174.530], ["M9", 331.760, 178.530],
+  ["M9", 331.760, 212.530], ["M9", 331.760, 216.530], ["M9", 331.760, 220.530], ["M9", 331.760, 224.530], ["M9", 331.760, 228.530],
+  ["M9", 331.760, 262.530], ["M9", 331.760, 266.530], ["M9", 331.760, 270.530], ["M9", 331.760, 274.530], ["M9", 331.760, 278.530],
+  ["M9", 374.960, 12.530], ["M9", 374.960, 16.530], ["M9", 374.960, 20.530], ["M9", 374.960, 24.530], ["M9", 374.960, 28.530],
+  ["M9", 374.960, 62.530], ["M9", 374.960, 66.530], ["M9", 374.960, 70.530], ["M9", 374.960, 74.530], ["M9", 374.960, 78.530],
+  ["M9", 374.960, 112.530], ["M9", 374.960, 116.530], ["M9", 374.960, 120.530], ["M9", 374.960, 124.530], ["M9", 374.960, 128.530],
+  ["M9", 374.960, 162.530], ["M9", 374.960, 166.530], ["M9", 374.960, 170.530], ["M9", 374.960, 174.530], ["M9", 374.960, 178.530],
+  ["M9", 374.960, 212.530], ["M9", 374.960, 216.530], ["M9", 374.960, 220.530], ["M9", 374.960, 224.530], ["M9", 374.960, 228.530],
+  ["M9", 374.960, 262.530], ["M9", 374.960, 266.530], ["M9", 374.960, 270.530], ["M9", 374.960, 274.530], ["M9", 374.960, 278.530],
 ]
 sources.VSS = [
-  ["M9", 6.160, 12.530], ["M9", 6.160, 16.530], ["M9", 6.160, 20.530], ["M9", 6.160, 24.530], ["M9", 6.160, 28.530],
-  ["M9", 6.160, 62.530], ["M9", 6.160, 66.530], ["M9", 6.160, 70.530], ["M9", 6.160, 74.530], ["M9", 6.160, 78.530],
-  ["M9", 6.160, 112.530], ["M9", 6.160, 116.530], ["M9", 6.160, 120.530], ["M9", 6.160, 124.530], ["M9", 6.160, 128.530],
-  ["M9", 6.160, 162.530], ["M9", 6.160, 166.530], ["M9", 6.160, 170.530], ["M9", 6.160, 174.530], ["M9", 6.160, 178.530],
-  ["M9", 6.160, 212.530], ["M9", 6.160, 216.530], ["M9", 6.160, 220.530], ["M9", 6.160, 224.530], ["M9", 6.160, 228.530],
-  ["M9", 6.160, 262.530], ["M9", 6.160, 266.530], ["M9", 6.160, 270.530], ["M9", 6.160, 274.530], ["M9", 6.160, 278.530],
-  ["M9", 49.360, 12.530], ["M9", 49.360, 16.530], ["M9", 49.360, 20.530], ["M9", 49.360, 24.530], ["M9", 49.360, 28.530],
-  ["M9", 49.360, 62.530], ["M9", 49.360, 66.530], ["M9", 49.360, 70.530], ["M9", 49.360, 74.530], ["M9", 49.360, 78.530],
-  ["M9", 49.360, 112.530], ["M9", 49.360, 116.530], ["M9", 49.360, 120.530], ["M9", 49.360, 124.530], ["M9", 49.360, 128.530],
-  ["M9", 49.360, 162.530], ["M9", 49.360, 166.530], ["M9", 49.360, 170.530], ["M9", 49.360, 174.530], ["M9", 49.360, 178.530],
-  ["M9", 49.360, 212.530], ["M9", 49.360, 216.530], ["M9", 49.360, 220.530], ["M9", 49.360, 224.530], ["M9", 49.360, 228.530],
-  ["M9", 49.360, 262.530], ["M9", 49.360, 266.530], ["M9", 49.360, 270.530], ["M9", 49.360, 274.530], ["M9", 49.360, 278.530],
-  ["M9", 92.560, 12.530], ["M9", 92.560, 16.530], ["M9", 92.560, 20.530], ["M9", 92.560, 24.530], ["M9", 92.560, 28.530],
-  ["M9", 92.560, 62.530], ["M9", 92.560, 66.530], ["M9", 92.560, 70.530], ["M9", 92.560, 74.530], ["M9", 92.560, 78.530],
-  ["M9", 92.560, 112.530], ["M9", 92.560, 116.530], ["M9", 92.560, 120.530], ["M9", 92.560, 124.530], ["M9", 92.560, 128.530],
-  ["M9", 92.560, 162.530], ["M9", 92.560, 166.530], ["M9", 92.560, 170.530], ["M9", 92.560, 174.530], ["M9", 92.560, 178.530],
-  ["M9", 92.560, 212.530], ["M9", 92.560, 216.530], ["M9", 92.560, 220.530], ["M9", 92.560, 224.530], ["M9", 92.560, 228.530],
-  ["M9", 92.560, 262.530], ["M9", 92.560, 266.530], ["M9", 92.560, 270.530], ["M9", 92.560, 274.530], ["M9", 92.560, 278.530],
-  ["M9", 135.760, 12.530], ["M9", 135.760, 16.530], ["M9", 135.760, 20.530], ["M9", 135.760, 24.530], ["M9", 135.760, 28.530],
-  ["M9", 135.760, 62.530], ["M9", 135.760, 66.530], ["M9", 135.760, 70.530], ["M9", 135.760, 74.530], ["M9", 135.760, 78.530],
-  ["M9", 135.760, 112.530], ["M9", 135.760, 116.530], ["M9", 135.760, 120.530], ["M9", 135.760, 124.530], ["M9", 135.760, 128.530],
-  ["M9", 135.760, 162.530], ["M9", 135.760, 166.530], ["M9", 135.760, 170.530], ["M9", 135.760, 174.530], ["M9", 135.760, 178.530],
-  ["M9", 135.760, 212.530], ["M9", 135.760, 216.530], ["M9", 135.760, 220.530], ["M9", 135.760, 224.530], ["M9", 135.760, 228.530],
-  ["M9", 135.760, 262.530], ["M9", 135.760, 266.530], ["M9", 135.760, 270.530], ["M9", 135.760, 274.530], ["M9", 135.760, 278.530],
-  ["M9", 178.960, 12.530], ["M9", 178.960, 16.530], ["M9", 178.960, 20.530], ["M9", 178.960, 24.530], ["M9", 178.960, 28.530],
-  ["M9", 178.960, 62.530], ["M9", 178.960, 66.530], ["M9", 178.960, 70.530], ["M9", 178.960, 74.530], ["M9", 178.960, 78.530],
-  ["M9", 178.960, 112.530], ["M9", 178.960, 116.530], ["M9", 178.960, 120.530], ["M9", 178.960, 124.530], ["M9", 178.960, 128.530],
-  ["M9", 178.960, 162.530], ["M9", 178.960, 166.530], ["M9", 178.960, 170.530], ["M9", 178.960, 174.530], ["M9", 178.960, 178.530],
-  ["M9", 178.960, 212.530], ["M9", 178.960, 216.530], ["M9", 178.960, 220.530], ["M9", 178.960, 224.530], ["M9", 178.960, 228.530],
-  ["M9", 178.960, 262.530], ["M9", 178.960, 266.530], ["M9", 178.960, 270.530], ["M9", 178.960, 274.530], ["M9", 178.960, 278.530],
-  ["M9", 222.160, 12.530], ["M9", 222.160, 16.530], ["M9", 222.160, 20.530], ["M9", 222.160, 24.530], ["M9", 222.160, 28.530],
-  ["M9", 222.160, 62.530], ["M9", 222.160, 66.530], ["M9", 222.160, 70.530], ["M9", 222.160, 74.530], ["M9", 222.160, 78.530],
-  ["M9", 222.160, 112.530], ["M9", 222.160, 116.530], ["M9", 222.160, 120.530], ["M9", 222.160, 124.530], ["M9", 222.160, 128.530],
-  ["M9", 222.160, 162.530], ["M9", 222.160, 166.530], ["M9", 222.160, 170.530], ["M9", 222.160, 174.530], ["M9", 222.160, 178.530],
-  ["M9", 222.160, 212.530], ["M9", 222.160, 216.530], ["M9", 222.160, 220.530], ["M9", 222.160, 224.530], ["M9", 222.160, 228.530],
-  ["M9", 222.160, 262.530], ["M9", 222.160, 266.530], ["M9", 222.160, 270.530], ["M9", 222.160, 274.530], ["M9", 222.160, 278.530],
-  ["M9", 265.360, 12.530], ["M9", 265.360, 16.530], ["M9", 265.360, 20.530], ["M9", 265.360, 24.530], ["M9", 265.360, 28.530],
-  ["M9", 265.360, 62.530], ["M9", 265.360, 66.530], ["M9", 265.360, 70.530], ["M9", 265.360, 74.530], ["M9", 265.360, 78.530],
-  ["M9", 265.360, 112.530], ["M9", 265.360, 116.530], ["M9", 265.360, 120.530], ["M9", 265.360, 124.530], ["M9", 265.360, 128.530],
-  ["M9", 265.360, 162.530], ["M9", 265.360, 166.530], ["M9", 265.360, 170.530], ["M9", 265.360, 174.530], ["M9", 265.360, 178.530],
-  ["M9", 265.360, 212.530], ["M9", 265.360, 216.530], ["M9", 265.360, 220.530], ["M9", 265.360, 224.530], ["M9", 265.360, 228.530],
-  ["M9", 265.360, 262.530], ["M9", 265.360, 266.530], ["M9", 265.360, 270.530], ["M9", 265.360, 274.530], ["M9", 265.360, 278.530],
-  ["M9", 308.560, 12.530], ["M9", 308.560, 16.530], ["M9", 308.560, 20.530], ["M9", 308.560, 24.530], ["M9", 308.560, 28.530],
-  ["M9", 308.560, 62.530], ["M9", 308.560, 66.530], ["M9", 308.560, 70.530], ["M9", 308.560, 74.530], ["M9", 308.560, 78.530],
-  ["M9", 308.560, 112.530], ["M9", 308.560, 116.530], ["M9", 308.560, 120.530], ["M9", 308.560, 124.530], ["M9", 308.560, 128.530],
-  ["M9", 308.560, 162.530], ["M9", 308.560, 166.530], ["M9", 308.560, 170.530], ["M9", 308.560, 174.530], ["M9", 308.560, 178.530],
-  ["M9", 308.560, 212.530], ["M9", 308.560, 216.530], ["M9", 308.560, 220.530], ["M9", 308.560, 224.530], ["M9", 308.560, 228.530],
-  ["M9", 308.560, 262.530], ["M9", 308.560, 266.530], ["M9", 308.560, 270.530], ["M9", 308.560, 274.530], ["M9", 308.560, 278.530],
-  ["M9", 351.760, 12.530], ["M9", 351.760, 16.530], ["M9", 351.760, 20.530], ["M9", 351.760, 24.530], ["M9", 351.760, 28.530],
-  ["M9", 351.760, 62.530], ["M9", 351.760, 66.530], ["M9", 351.760, 70.530], ["M9", 351.760, 74.530], ["M9", 351.760, 78.530],
-  ["M9", 351.760, 112.530], ["M9", 351.760, 116.530], ["M9", 351.760, 120.530], ["M9", 351.760, 124.530], ["M9", 351.760, 128.530],
-  ["M9", 351.760, 162.530], ["M9", 351.760, 166.530], ["M9", 351.760, 170.530], ["M9", 351.760, 174.530], ["M9", 351.760, 178.530],
-  ["M9", 351.760, 212.530], ["M9", 351.760, 216.530], ["M9", 351.760, 220.530], ["M9", 351.760, 224.530], ["M9", 351.760, 228.530],
-  ["M9", 351.760, 262.530], ["M9", 351.760, 266.530], ["M9", 351.760, 270.530], ["M9", 351.760, 274.530], ["M9", 351.760, 278.530],
+  ["M9", 4.760, 12.530], ["M9", 4.760, 16.530], ["M9", 4.760, 20.530], ["M9", 4.760, 24.530], ["M9", 4.760, 28.530],
+  ["M9", 4.760, 62.530], ["M9", 4.760, 66.530], ["M9", 4.760, 70.530], ["M9", 4.760, 74.530], ["M9", 4.760, 78.530],
+  ["M9", 4.760, 112.530], ["M9", 4.760, 116.530], ["M9", 4.760, 120.530], ["M9", 4.760, 124.530], ["M9", 4.760, 128.530],
+  ["M9", 4.760, 162.530], ["M9", 4.760, 166.530], ["M9", 4.760, 170.530], ["M9", 4.760, 174.530], ["M9", 4.760, 178.530],
+  ["M9", 4.760, 212.530], ["M9", 4.760, 216.530], ["M9", 4.760, 220.530], ["M9", 4.760, 224.530], ["M9", 4.760, 228.530],
+  ["M9", 4.760, 262.530], ["M9", 4.760, 266.530], ["M9", 4.760, 270.530], ["M9", 4.760, 274.530], ["M9", 4.760, 278.530],
+  ["M9", 47.960, 12.530], ["M9", 47.960, 16.530], ["M9", 47.960, 20.530], ["M9", 47.960, 24.530], ["M9", 47.960, 28.530],
+  ["M9", 47.960, 62.530], ["M9", 47.960, 66.530], ["M9", 47.960, 70.530], ["M9", 47.960, 74.530], ["M9", 47.960, 78.530],
+  ["M9", 47.960, 112.530], ["M9", 47.960, 116.530], ["M9", 47.960, 120.530], ["M9", 47.960, 124.530], ["M9", 47.960, 128.530],
+  ["M9", 47.960, 162.530], ["M9", 47.960, 166.530], ["M9", 47.960, 170.530], ["M9", 47.960, 174.530], ["M9", 47.960, 178.530],
+  ["M9", 47.960, 212.530], ["M9", 47.960, 216.530], ["M9", 47.960, 220.530], ["M9", 47.960, 224.530], ["M9", 47.960, 228.530],
+  ["M9", 47.960, 262.530], ["M9", 47.960, 266.530], ["M9", 47.960, 270.530], ["M9", 47.960, 274.530], ["M9", 47.960, 278.530],
+  ["M9", 91.160, 12.530], ["M9", 91.160, 16.530], ["M9", 91.160, 20.530], ["M9", 91.160, 24.530], ["M9", 91.160, 28.530],
+  ["M9", 91.160, 62.530], ["M9", 91.160, 66.530], ["M9", 91.160, 70.530], ["M9", 91.160, 74.530], ["M9", 91.160, 78.530],
+  ["M9", 91.160, 112.530], ["M9", 91.160, 116.530], ["M9", 91.160, 120.530], ["M9", 91.160, 124.530], ["M9", 91.160, 128.530],
+  ["M9", 91.160, 162.530], ["M9", 91.160, 166.530], ["M9", 91.160, 170.530], ["M9", 91.160, 174.530], ["M9", 91.160, 178.530],
+  ["M9", 91.160, 212.530], ["M9", 91.160, 216.530], ["M9", 91.160, 220.530], ["M9", 91.160, 224.530], ["M9", 91.160, 228.530],
+  ["M9", 91.160, 262.530], ["M9", 91.160, 266.530], ["M9", 91.160, 270.530], ["M9", 91.160, 274.530], ["M9", 91.160, 278.530],
+  ["M9", 134.360, 12.530], ["M9", 134.360, 16.530], ["M9", 134.360, 20.530], ["M9", 134.360, 24.530], ["M9", 134.360, 28.530],
+  ["M9", 134.360, 62.530], ["M9", 134.360, 66.530], ["M9", 134.360, 70.530], ["M9", 134.360, 74.530], ["M9", 134.360, 78.530],
+  ["M9", 134.360, 112.530], ["M9", 134.360, 116.530], ["M9", 134.360, 120.530], ["M9", 134.360, 124.530], ["M9", 134.360, 128.530],
+  ["M9", 134.360, 162.530], ["M9", 134.360, 166.530], ["M9", 134.360, 170.530], ["M9", 134.360, 174.530], ["M9", 134.360, 178.530],
+  ["M9", 134.360, 212.530], ["M9", 134.360, 216.530], ["M9", 134.360, 220.530], ["M9", 134.360, 224.530], ["M9", 134.360, 228.530],
+  ["M9", 134.360, 262.530], ["M9", 134.360, 266.530], ["M9", 134.360, 270.530], ["M9", 134.360, 274.530], ["M9", 134.360, 278.530],
+  ["M9", 177.560, 12.530], ["M9", 177.560, 16.530], ["M9", 177.560, 20.530], ["M9", 177.560, 24.530], ["M9", 177.560, 28.530],
+  ["M9", 177.560, 62.530], ["M9", 177.560, 66.530], ["M9", 177.560, 70.530], ["M9", 177.560, 74.530], ["M9", 177.560, 78.530],
+  ["M9", 177.560, 112.530], ["M9", 177.560, 116.530], ["M9", 177.560, 120.530], ["M9", 177.560, 124.530], ["M9", 177.560, 128.530],
+  ["M9", 177.560, 162.530], ["M9", 177.560, 166.530], ["M9", 177.560, 170.530], ["M9", 177.560, 174.530], ["M9", 177.560, 178.530],
+  ["M9", 177.560, 212.530], ["M9", 177.560, 216.530], ["M9", 177.560, 220.530], ["M9", 177.560, 224.530], ["M9", 177.560, 228.530],
+  ["M9", 177.560, 262.530], ["M9", 177.560, 266.530], ["M9", 177.560, 270.530], ["M9", 177.560, 274.530], ["M9", 177.560, 278.530],
+  ["M9", 220.760, 12.530], ["M9", 220.760, 16.530], ["M9", 220.760, 20.530], ["M9", 220.760, 24.530], ["M9", 220.760, 28.530],
+  ["M9", 220.760, 62.530], ["M9", 220.760, 66.530], ["M9", 220.760, 70.530], ["M9", 220.760, 74.530], ["M9", 220.760, 78.530],
+  ["M9", 220.760, 112.530], ["M9", 220.760, 116.530], ["M9", 220.760, 120.530], ["M9", 220.760, 124.530], ["M9", 220.760, 128.530],
+  ["M9", 220.760, 162.530], ["M9", 220.760, 166.530], ["M9", 220.760, 170.530], ["M9", 220.760, 174.530], ["M9", 220.760, 178.530],
+  ["M9", 220.760, 212.530], ["M9", 220.760, 216.530], ["M9", 220.760, 220.530], ["M9", 220.760, 224.530], ["M9", 220.760, 228.530],
+  ["M9", 220.760, 262.530], ["M9", 220.760, 266.530], ["M9", 220.760, 270.530], ["M9", 220.760, 274.530], ["M9", 220.760, 278.530],
+  ["M9", 263.960, 12.530], ["M9", 263.960, 16.530], ["M9", 263.960, 20.530], ["M9", 263.960, 24.530], ["M9", 263.960, 28.530],
+  ["M9", 263.960, 62.530], ["M9", 263.960, 66.530], ["M9", 263.960, 70.530], ["M9", 263.960, 74.530], ["M9", 263.960, 78.530],
+  ["M9", 263.960, 112.530], ["M9", 263.960, 116.530], ["M9", 263.960, 120.530], ["M9", 263.960, 124.530], ["M9", 263.960, 128.530],
+  ["M9", 263.960, 162.530], ["M9", 263.960, 166.530], ["M9", 263.960, 170.530], ["M9", 263.960, 174.530], ["M9", 263.960, 178.530],
+  ["M9", 263.960, 212.530], ["M9", 263.960, 216.530], ["M9", 263.960, 220.530], ["M9", 263.960, 224.530], ["M9", 263.960, 228.530],
+  ["M9", 263.960, 262.530], ["M9", 263.960, 266.530], ["M9", 263.960, 270.530], ["M9", 263.960, 274.530], ["M9", 263.960, 278.530],
+  ["M9", 307.160, 12.530], ["M9", 307.160, 16.530], ["M9", 307.160, 20.530], ["M9", 307.160, 24.530], ["M9", 307.160, 28.530],
+  ["M9", 307.160, 62.530], ["M9", 307.160, 66.530], ["M9", 307.160, 70.530], ["M9", 307.160, 74.530], ["M9", 307.160, 78.530],
+  ["M9", 307.160, 112.530], ["M9", 307.160, 116.530], ["M9", 307.160, 120.530], ["M9", 307.160, 124.530], ["M9", 307.160, 128.530],
+  ["M9", 307.160, 162.530], ["M9", 307.160, 166.530], ["M9", 307.160, 170.530], ["M9", 307.160, 174.530], ["M9", 307.160, 178.530],
+  ["M9", 307.160, 212.530], ["M9", 307.160, 216.530], ["M9", 307.160, 220.530], ["M9", 307.160, 224.530], ["M9", 307.160, 228.530],
+  ["M9", 307.160, 262.530], ["M9", 307.160, 266.530], ["M9", 307.160, 270.530], ["M9", 307.160, 274.530], ["M9", 307.160, 278.530],
+  ["M9", 350.360, 12.530], ["M9", 350.360, 16.530], ["M9", 350.360, 20.530], ["M9", 350.360, 24.530], ["M9", 350.360, 28.530],
+  ["M9", 350.360, 62.530], ["M9", 350.360, 66.530], ["M9", 350.360, 70.530], ["M9", 350.360, 74.530], ["M9", 350.360, 78.530],
+  ["M9", 350.360, 112.530], ["M9", 350.360, 116.530], ["M9", 350.360, 120.530], ["M9", 350.360, 124.530], ["M9", 350.360, 128.530],
+  ["M9", 350.360, 162.530], ["M9", 350.360, 166.530], ["M9", 350.360, 170.530], ["M9", 350.360, 174.530], ["M9", 350.360, 178.530],
+  ["M9", 350.360, 212.530], ["M9", 350.360, 216.530], ["M9", 350.360, 220.530], ["M9", 350.360, 224.530], ["M9", 350.360, 228.530],
+  ["M9", 350.360, 262.530], ["M9", 350.360, 266.530], ["M9", 350.360, 270.530], ["M9", 350.360, 274.530], ["M9", 350.360, 278.530],
 ]
