@@ -37,21 +37,35 @@ set ring [at_mean_arrival ring_clk]
 # the top's budgets plus 35 ps from the lane edge to the block edge
 set exec_out 400
 set exec_in 445
+# The top has only wire on these inputs and matches the lanes' mean clock
+# arrival within 10 ps, so the lane holds data that comes 10 ps ahead of it.
+set exec_in_min -10
+# Flat timing removes no clock pessimism inside the lane on a path through a
+# lane port, and reads hold there up to 20 ps worse than the lane alone does.
+# The layout flow therefore holds the ports past their minimums by a reserve.
+set layout_flow [info exists ::env(SCAN_FREE)]
+set exec_in_reserve [expr {$layout_flow ? 10 : 0}]
+set exec_out_reserve [expr {$layout_flow ? 20 : 0}]
+set spine_out_reserve [expr {$layout_flow ? 20 : 0}]
 set exec_outputs [get_ports {op0_* op1_* op2_* op_tag* op_row*}]
 set_output_delay {*}$core -max $exec_out $exec_outputs
-set_output_delay {*}$core -min 0 $exec_outputs
+set_output_delay {*}$core -min [expr {-$exec_out_reserve}] $exec_outputs
 set exec_inputs [get_ports {op_ready wb_valid wb_reg* wb_row* wb_data* wb_parity*}]
 set_input_delay {*}$core -max $exec_in $exec_inputs
-set_input_delay {*}$core -min 0 $exec_inputs
+set_input_delay {*}$core -min [expr {$exec_in_min - $exec_in_reserve}] $exec_inputs
 set_output_delay {*}$core -max $exec_in [get_ports wb_ready]
 set_output_delay {*}$core -min 0 [get_ports wb_ready]
 
 # spine edge, core_clk
+# The spine launches these inputs from registers through its decode logic and
+# wire, which hold them for more than 30 ps at FF, so the lane needs no hold
+# buffers behind them until 25 ps after its mean clock arrival.
 set spine_in 700
+set spine_in_min 25
 set spine_out 650
 set spine_inputs [get_ports {core_srst_n opreq_valid opreq_src* opreq_tag* upreq_*}]
 set_input_delay {*}$core -max $spine_in $spine_inputs
-set_input_delay {*}$core -min 0 $spine_inputs
+set_input_delay {*}$core -min $spine_in_min $spine_inputs
 
 # the down bus leaves registers in the spine, and down_valid also enables the
 # clock gate of the lane's down buffer, whose enable is checked at the gate
@@ -61,7 +75,7 @@ set_input_delay {*}$core -max $down_in $down_inputs
 set_input_delay {*}$core -min 0 $down_inputs
 set spine_outputs [get_ports {opreq_credit opreq_done up_* wr_done wb_done*}]
 set_output_delay {*}$core -max $spine_out $spine_outputs
-set_output_delay {*}$core -min 0 $spine_outputs
+set_output_delay {*}$core -min [expr {-$spine_out_reserve}] $spine_outputs
 
 # ring, ring_clk
 set ring_budget 3000

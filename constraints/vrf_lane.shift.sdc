@@ -29,9 +29,13 @@ set ring [at_mean_arrival ring_clk]
 set tester 3000
 
 # core_clk ports
-set core_inputs [get_ports {core_srst_n op_ready wb_valid wb_reg* wb_row* wb_data* wb_parity* opreq_valid opreq_src* opreq_tag* upreq_* down_*}]
+set core_inputs [get_ports {op_ready wb_valid wb_reg* wb_row* wb_data* wb_parity* down_*}]
 set_input_delay {*}$core -max $tester $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
+# the spine's registers and wire hold these as in functional mode
+set spine_inputs [get_ports {core_srst_n opreq_valid opreq_src* opreq_tag* upreq_*}]
+set_input_delay {*}$core -max $tester $spine_inputs
+set_input_delay {*}$core -min 25 $spine_inputs
 set core_outputs [get_ports {op0_* op1_* op2_* op_tag* op_row* wb_ready opreq_credit opreq_done up_* wr_done wb_done*}]
 set_output_delay {*}$core -max $tester $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs

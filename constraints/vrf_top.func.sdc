@@ -64,6 +64,12 @@ set_input_delay {*}$core -max $writeback_budget $writeback_inputs
 set_input_delay {*}$core -min 0 $writeback_inputs
 set_output_delay {*}$core -max $writeback_budget [get_ports lane*_wb_ready]
 set_output_delay {*}$core -min 0 [get_ports lane*_wb_ready]
+# These inputs reach the lanes on bare wire and the lanes hold them, while a
+# hold buffer here would take the whole of the top's share of the lane's
+# budget, so the layout flow leaves their hold to the lanes.
+if {[info exists ::env(SCAN_FREE)]} {
+  set_false_path -hold -from $writeback_inputs
+}
 
 # ring, ring_clk
 set ring_budget 2000

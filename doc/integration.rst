@@ -131,17 +131,18 @@ Lane port budgets
 
 Each lane port has one budget, which the single abstract meets in all four
 orientations, since only the top's wiring differs between them. The budgets
-are in ``core_clk`` unless stated, with a minimum of 0 throughout.
+are in ``core_clk`` unless stated. The minimum is 0 except where the table
+gives one.
 
 ===========================================  ===  ========  ========
 ports                                        dir  clock     budget
 ===========================================  ===  ========  ========
 op0_*, op1_*, op2_*, op_tag, op_row          out  core_clk  400 ps
-op_ready, wb_valid, wb_reg, wb_row,          in   core_clk  445 ps
-wb_data, wb_parity
+op_ready, wb_valid, wb_reg, wb_row,          in   core_clk  445 ps,
+wb_data, wb_parity                                          min -10 ps
 wb_ready                                     out  core_clk  445 ps
-core_srst_n, opreq_valid, opreq_src_en,      in   core_clk  700 ps
-opreq_src0 to 2, opreq_tag, upreq_*
+core_srst_n, opreq_valid, opreq_src_en,      in   core_clk  700 ps,
+opreq_src0 to 2, opreq_tag, upreq_*                         min 25 ps
 down_*                                       in   core_clk  600 ps
 opreq_credit, opreq_done, up_*, wr_done,     out  core_clk  650 ps
 wb_done, wb_done_reg
@@ -161,31 +162,48 @@ The exec ports take the top's budgets (365 ps out, 410 ps in) plus 35 ps for
 the stretch between the lane's exec edge and the block edge: about 20 ps for
 the top's port buffer at SS, 5 ps for up to 30 um of wire, and 10 ps for the
 difference between the lane's mean clock arrival and the top's, which the
-top's clock tree matches within that. ``wb_ready`` is registered and takes
-the writeback budget.
+top's clock tree matches within that. The top has no cells on these nets,
+so an exec input can reach the lane up to 10 ps before the lane's mean clock
+arrival, and the lane holds its exec inputs against a minimum of -10 ps. A
+hold buffer that the top put on one of these nets would take 30 ps of the
+35 ps. ``wb_ready`` is registered and takes the writeback budget.
+
+Flat timing removes no clock pessimism inside the lane on a path through a
+lane port, and reads hold there up to 20 ps worse than the lane alone does.
+The lane's layout flow therefore holds its ports past the minimums of the
+table, by 10 ps at the exec inputs and 20 ps at every output. Sign-off
+times the table's minimums.
 
 Every spine-side input is captured in a register at the lane pin, and every
-spine-side output leaves from one. An input needs about 130 ps in the lane
-at SS: the input buffer (20 ps), hold buffers (30 ps), setup, up to 30 ps
-between a port register's clock and the mean, and the 27 ps of setup
-uncertainty. The input budget of 700 ps leaves the lane 209 ps and gives the
-spine the rest of the cycle, which it needs because it drives these inputs
-from its decode logic across up to 250 um of buffered wire (about 150 ps at
-SS). The down bus is the exception. The spine drives it straight from the
-check-bit generator's registers, so it needs only their clock to output and
-the wire, and it takes 600 ps. The lane needs the extra 100 ps there,
-because ``down_valid`` also enables the clock gate of the down buffer, whose
-enable is checked at the gate about 110 ps ahead of the registers, and
-because the down buffer's registers are clocked up to 30 ps before the mean
-at SS and up to 35 ps after it at FF, which leaves the hold buffers no room
-between the two corners at 700 ps (run r16). An output needs about 170 ps: the flop's clock to output, the inverter
-that follows its QN and the output buffer (115 ps after synthesis), and the
-same 30 ps and 27 ps. The output budget of 650 ps leaves the lane
-259 ps, and the spine takes these outputs into registers that face the lane
-pins or into its counters, well within 650 ps. For a path that crosses the
-boundary, the top's part must fit within the lane's budget: from the spine
-register to the lane pin on the way in, and from the lane pin to the spine
-register's setup on the way out.
+spine-side output leaves from one. An input needs up to 195 ps in the lane at
+SS: the input buffer (20 ps, up to 40 ps behind the spine's long wires, whose
+edges reach 60 to 90 ps), the bank decode of ``upreq_reg`` and ``upreq_row``
+ahead of the up-bus bank register (about 65 ps), setup, up to 40 ps between a
+port register's early clock and the late mean, derates included, and the
+27 ps of setup uncertainty. The input budget of 700 ps leaves the lane 209 ps
+and gives the spine the rest of the cycle, which it needs because it drives
+these inputs from its decode logic across up to 250 um of buffered wire
+(about 150 ps at SS). The same logic and wire hold every spine input for at
+least 34 ps after the lane's mean at FF (``core_srst_n``, straight from the
+spine's synchronizer), so the spine inputs take a minimum of 25 ps, in both
+modes. The lane's port registers are clocked up to 30 ps after its mean at
+FF, and with a minimum of 0 the hold buffers that filled that gap cost the
+lane 25 to 95 ps of its share at SS in run r20. The down bus is the
+exception. The spine drives it straight from the check-bit generator's
+registers, so it needs only their clock to output and the wire, and it takes
+600 ps. The lane needs the extra 100 ps there, because ``down_valid`` also
+enables the clock gate of the down buffer, whose enable is checked at the
+gate about 110 ps ahead of the registers, and because the down buffer's
+registers are clocked up to 30 ps before the mean at SS and up to 35 ps after
+it at FF, which leaves the hold buffers no room between the two corners at
+700 ps (run r16). An output needs about 170 ps: the flop's clock to output,
+the inverter that follows its QN and the output buffer (115 ps after
+synthesis), and the same 30 ps and 27 ps. The output budget of 650 ps leaves
+the lane 259 ps, and the spine takes these outputs into registers that face
+the lane pins or into its counters, well within 650 ps. For a path that
+crosses the boundary, the top's part must fit within the lane's budget: from
+the spine register to the lane pin on the way in, and from the lane pin to
+the spine register's setup on the way out.
 
 The ring hops from one node to the next. With 3.0 ns in and out, each node
 keeps 1.0 ns of the 4.0 ns cycle, and a hop has 2.0 ns for its wire. The

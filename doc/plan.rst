@@ -629,7 +629,12 @@ Clock
 the NE lane to the channel, then west along the channel to the centre of the
 block, where the four lanes' clock pins sit at the inner ends of their spine
 edges. The top balances the four lane pins within 10 ps and hangs its own
-registers on the same trunk, delayed to match the lanes' insertion. The SRAM
+registers on the same trunk, delayed to match the lanes' mean register
+insertion. The tree builder balances a hardened block by its latest register,
+the maximum clock tree path of its view, which would put the top's registers
+about 10 ps after the lanes' mean. The top's tree is therefore built on copies
+of the lane's views that give the point midway between the mean and the latest
+register insertion there (the mean itself put them 14 ps early). The SRAM
 clock pins get no tree of their own. They hang on the register tree and are
 balanced with the registers that launch and capture the macros' data.
 ``ring_clk`` enters at the south end of the spine and runs up the spine to

@@ -1,4 +1,21 @@
 source flow/read.tcl
+
+# lane views for the tree
+# The top's registers are balanced against a point between the lanes' mean and
+# latest register insertion, which only the tree copies of the lane's views carry.
+foreach corner {SS FF} {
+  set libs {}
+  foreach lib $env(LIBS_$corner) {
+    if {[regexp {/vrf_lane_(ss|ff)\.lib$} $lib]} {
+      set lib [string range $lib 0 end-4]_tree.lib
+      if {![file exists $lib]} {
+        error "$lib is missing, so the top's registers would be balanced against the lanes' latest register"
+      }
+    }
+    lappend libs $lib
+  }
+  set env(LIBS_$corner) $libs
+}
 source flow/corners.tcl
 source flow/stage_report.tcl
 load_design $build/6_detail.odb

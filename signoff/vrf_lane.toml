@@ -65,13 +65,13 @@ output_ns = [0.0, 0.400]
 [[timing.port]]
 name = ["op_ready", "wb_valid", "wb_ready", "wb_reg*", "wb_row*", "wb_data*", "wb_parity*"]
 modes = ["func"]
-input_ns = [0.0, 0.445]
+input_ns = [-0.010, 0.445]
 output_ns = [0.0, 0.445]
 
 [[timing.port]]
 name = ["core_srst_n", "opreq_*", "upreq_*", "up_*", "wr_done", "wb_done*"]
 modes = ["func"]
-input_ns = [0.0, 0.700]
+input_ns = [0.025, 0.700]
 output_ns = [0.0, 0.650]
 
 [[timing.port]]
@@ -96,6 +96,11 @@ name = ["*"]
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+[[timing.port]]
+name = ["core_srst_n", "opreq_*", "upreq_*"]
+modes = ["shift"]
+input_ns = [0.025, 3.0]
 
 [[timing.port]]
 name = ["*"]
