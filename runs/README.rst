@@ -50,6 +50,13 @@ r21    top, whole run after the     sign-off          +41.2     0        +2.4 FF
        lane's passed
 r22    top, IR alone, bumps over    sign-off ir       n/a       n/a      n/a       as r18       n/a    2.21%, limit 2.0%
        16 um pads
+r23    top, M8 and M9 at 2.0 um     sign-off ir       n/a       n/a      n/a       n/a          n/a    1.28% VDD,
+       and 10.8 um                                                                                     1.43% VSS
+r24    both levels, hold repaired   GDS, eco,         +10.6     0        +5.8 FF   n/a          0      26,193 cells
+       on the extracted layout      sign-off slack    +43.3     0        +2.5 FF                         49,912 top
+r25    both levels, budget table    GDS, sign-off     +19.7     0        +5.5 FF   n/a          0      26,552 cells,
+       fixes, top tree on the       slack, flat       +53.9     0        +2.7 FF                         50,358 top
+       lanes' mean                  timing
 =====  ===========================  ================  ========  =======  ========  ===========  =====  ==============
 
 Records of the runs that decided something:
@@ -70,3 +77,9 @@ Records of the runs that decided something:
 * ``r18_signoff.rst``: the top on the final lane views, the whole sign-off
   runs of both levels and the project's checks (r18 to r21), with excerpts
   of the reports in ``excerpts/``
+* ``r23_top_grid.rst``: the top's M8 and M9 straps sized from its current,
+  and the port-buffer item run again
+* ``r24_hold_repair.rst``: hold repair on the extracted layout, and the cells
+  of each level by class
+* ``r25_flat_budgets.rst``: the budget splits of flat timing and the top's
+  clock tree against the lanes' mean
