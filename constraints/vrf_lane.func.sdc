@@ -116,9 +116,9 @@ set sta_preset_clear_arcs_enabled 1
 
 # core_rst_n is asynchronous and reaches only vrf_sync stages and, through the
 # port gate, the valid and ready outputs. The block bounds it to one core
-# cycle, and the lane takes 750 ps of it, which leaves the top the buffers
-# from its south-end pin to the lane.
-set_max_delay 750 -ignore_clock_latency -from [get_ports core_rst_n]
+# cycle, and the lane takes 700 ps of it, which leaves the top 209 ps for the
+# buffers from its south-end pin to the farthest lane.
+set_max_delay 700 -ignore_clock_latency -from [get_ports core_rst_n]
 # an asynchronous assertion has no hold relation to either clock
 set_false_path -hold -from [get_ports core_rst_n]
 

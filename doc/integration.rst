@@ -54,8 +54,12 @@ ring_rst_n  The ring-clock state of every ring node and both sides of the
 ==========  ==============================================================
 
 The delay from ``core_rst_n`` to every synchronizer and port gate is
-bounded by one ``core_clk`` cycle (909 ps), of which the lane takes 750 ps
-and the top the rest for its buffers to the lane pins, and from ``ring_rst_n`` by one
+bounded by one ``core_clk`` cycle (909 ps), of which the lane takes 700 ps
+and the top the rest, 209 ps, for its buffers to the lane pins. The top's
+buffered wire from its south-end pin to the north lanes' pins, up to 300 um,
+took 137 to 171 ps at SS in runs r20 to r25, more than the 159 ps that a
+lane share of 750 ps left it, while the lane's own reset tree takes about
+100 ps. ``ring_rst_n`` is bounded by one
 ``ring_clk`` cycle, which leaves ``ring_out_frame`` its output budget behind
 the ring port gate.
 
@@ -150,7 +154,7 @@ ring_in, ring_in_frame, ring_srst_n          in   ring_clk  3.0 ns
 ring_out, ring_out_frame                     out  ring_clk  3.0 ns
 scan_in, scan_out (functional mode)          in,  chain's   30% of
                                              out  clock     period
-core_rst_n                                   in   none      750 ps
+core_rst_n                                   in   none      700 ps
                                                             maximum
 ring_rst_n                                   in   none      4.0 ns
                                                             maximum

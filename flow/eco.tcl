@@ -39,6 +39,7 @@ proc smaller_cell {master} {
 }
 
 set changed {}
+set fast {}
 set short 0
 set endpoints [lmap path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
   -slack_max $eco_setup_target] {get_full_name [get_property $path endpoint]}]
@@ -77,13 +78,52 @@ foreach endpoint $endpoints {
       break
     }
   }
+
+  # The cells left on a short path, the capturing register last, take the fast
+  # flavour of their own footprint, which needs no new wires. Each is kept only
+  # while its output keeps the fast corner's hold. A port buffer stays
+  # dont_touch, as it only changes flavour.
+  set pins {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+      lappend pins $pin
+    }
+  }
+  set capture [terminal $endpoint]
+  if {![$capture is_top_level_port]} {
+    foreach pin [get_pins -of_objects [get_cells -of_objects $capture] -filter "direction == output"] {
+      lappend pins $pin
+    }
+  }
+  foreach pin $pins {
+    if {[get_property [terminal $endpoint] slack_max] >= $eco_setup_target} {
+      break
+    }
+    set inst [$pin instance]
+    set master [get_property $inst ref_name]
+    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavour] || [llength [get_lib_cells -quiet */${stem}SL]] == 0} {
+      continue
+    }
+    set block_inst [sta::sta_to_db_inst $inst]
+    set kept [$block_inst isDoNotTouch]
+    $block_inst setDoNotTouch 0
+    replace_cell $inst ${stem}SL
+    if {[get_property $pin slack_min] < $eco_hold_keep} {
+      replace_cell $inst $master
+    } else {
+      lappend fast [get_full_name $inst]
+    }
+    $block_inst setDoNotTouch $kept
+  }
+
   set slack [get_property [terminal $endpoint] slack_max]
   if {$slack < 0} {
     incr short
     puts [format "eco: %s stays at %.1f ps" $endpoint $slack]
   }
 }
-puts "eco: [llength $endpoints] endpoints under $eco_setup_target ps, [llength $changed] hold cells stepped down, $short still failing"
+puts "eco: [llength $endpoints] endpoints under $eco_setup_target ps, [llength $changed] hold cells stepped down, [llength $fast] cells to the fast flavour, $short still failing"
 
 # hold on the extracted wires
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
