@@ -57,6 +57,9 @@ r24    both levels, hold repaired   GDS, eco,         +10.6     0        +5.8 FF
 r25    both levels, budget table    GDS, sign-off     +19.7     0        +5.5 FF   n/a          0      26,552 cells,
        fixes, top tree on the       slack, flat       +53.9     0        +2.7 FF                         50,358 top
        lanes' mean                  timing
+r26    both levels, one make        whole sign-off,   +2.5      0        +4.8 FF   n/a          0      lane PASS,
+       signoff from a clean         flat timing,      +57.0     0        +3.9 FF                         top OPEN
+       checkout                     project checks
 =====  ===========================  ================  ========  =======  ========  ===========  =====  ==============
 
 Records of the runs that decided something:
@@ -83,3 +86,5 @@ Records of the runs that decided something:
   of each level by class
 * ``r25_flat_budgets.rst``: the budget splits of flat timing and the top's
   clock tree against the lanes' mean
+* ``r26_closing.rst``: the closing whole runs of both levels from one
+  ``make signoff``, with excerpts in ``excerpts/r26_*.txt``

@@ -2,34 +2,44 @@ name,figure,value
 vrf_lane,bench_operand_latency_cycles,5
 vrf_lane,bench_operand_register_cycles,16
 vrf_lane,bench_permute_latency_cycles,9
-vrf_lane,bench_permute_register_cycles,32
-vrf_lane,cell_area_um2,4274.94
+vrf_lane,bench_permute_register_cycles,39
+vrf_lane,bench_permute_register_cycles_compress,39
+vrf_lane,bench_permute_register_cycles_compress_not_after_gather,32
+vrf_lane,bench_permute_register_cycles_gather,32
+vrf_lane,bench_permute_register_cycles_slide,33
+vrf_lane,bench_permute_slide_chain_cycles,32
+vrf_lane,cell_area_um2,4203.88
 vrf_lane,core_area_um2,20017.3
 vrf_lane,die_area_um2,21260.2
 vrf_lane,excepted_endpoints,1112
 vrf_lane,exceptions,18
-vrf_lane,hold_slack_ns,0.004259
-vrf_lane,max_delays_ns,15.659
+vrf_lane,hold_slack_ns,0.004806
+vrf_lane,max_delays_ns,15.609
 vrf_lane,period_ns,0.909
-vrf_lane,power_mw,53.5096
-vrf_lane,setup_slack_ns,0.001966
+vrf_lane,power_mw,53.3955
+vrf_lane,setup_slack_ns,0.002478
 vrf_lane,synth_cells,19719
 vrf_lane,timed_endpoints,24802
-vrf_lane,wire_length_um,357566
+vrf_lane,wire_length_um,353755
 vrf_top,bench_operand_latency_cycles,5
 vrf_top,bench_operand_register_cycles,16
 vrf_top,bench_permute_latency_cycles,9
-vrf_top,bench_permute_register_cycles,32
-vrf_top,cell_area_um2,7687.55
+vrf_top,bench_permute_register_cycles,39
+vrf_top,bench_permute_register_cycles_compress,39
+vrf_top,bench_permute_register_cycles_compress_not_after_gather,32
+vrf_top,bench_permute_register_cycles_gather,32
+vrf_top,bench_permute_register_cycles_slide,33
+vrf_top,bench_permute_slide_chain_cycles,32
+vrf_top,cell_area_um2,7925.51
 vrf_top,core_area_um2,107273
 vrf_top,die_area_um2,110146
 vrf_top,excepted_endpoints,1032
 vrf_top,exceptions,18
-vrf_top,hold_slack_ns,0.002359
+vrf_top,hold_slack_ns,0.003929
 vrf_top,max_delays_ns,14.909
 vrf_top,period_ns,0.909
-vrf_top,power_mw,230.294
-vrf_top,setup_slack_ns,0.04123
-vrf_top,synth_cells,38874
-vrf_top,timed_endpoints,44994
-vrf_top,wire_length_um,493673
+vrf_top,power_mw,229.792
+vrf_top,setup_slack_ns,0.056953
+vrf_top,synth_cells,40603
+vrf_top,timed_endpoints,49106
+vrf_top,wire_length_um,505743

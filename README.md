@@ -13,10 +13,13 @@ partition (`vrf_lane`) placed in four orientations around the spine
 <img src="doc/images/vrf_top_final.png" width="480" alt="routed vrf_top: four lanes around the spine">
 
 Both levels are routed, filled and streamed to GDS, with the lane's GDS
-merged into the top. The lane is signed off (SIGNOFF PASS, run r20). The top
-is not: its whole run (r21) fails on static IR drop, which carries the four
-lanes' current through the top's M8 and M9 straps, and its open items stand
-in [signoff/pending](signoff/pending). The RTL is frozen (see RTL freeze).
+merged into the top, from one `make signoff` on a clean checkout (run r26).
+The lane is signed off (SIGNOFF PASS). The block is not signed off: the top
+ends in SIGNOFF OPEN with 27 checks passed and two items listed in
+[signoff/pending](signoff/pending). A compress behind a gather takes 39
+cycles against the specification's 32, and the port-buffer check cannot see
+the buffers inside the lane's abstract (a tool row, with `make
+check-port-buffers` in its place). The RTL is frozen (see RTL freeze).
 
 ## Targets and results
 
@@ -27,32 +30,32 @@ in [runs/](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | r20 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks passed, IR drop failed (listed), port buffers open (listed), record failed on a power figure recorded without the lanes (re-recorded since) | r21 |
-| core clock, lane | 909 ps | setup +2.0 ps at SS, hold +4.3 ps at FF (sign-off) | r20 |
-| core clock, top | 909 ps | setup +41.2 ps at SS, hold +2.4 ps at FF (sign-off, lanes by their views) | r20 |
-| flat timing, both levels | no violation, boundary paths within the lane budget table | setup +32.5 ps at SS, hold +1.6 ps at FF; 4 budget splits miss by up to 9.3 ps (listed) | r20 |
-| block clock insertion, skew | at most 595 ps, 100 ps | core_clk 463.6 ps, 92.3 ps; ring_clk 242.8 ps, 38.8 ps (flat, SS, derated) | r20 |
-| lane clock insertion, skew | 290 ps and 40 ps nominal at SS | 264 to 290 ps with the 5% late derate (276 ps nominal), 26 ps | r17 |
-| lane clock pins at the top | within 10 ps, at most 220 ps | 177.8 to 179.2 ps | r18 |
-| operand register cycles | 16 | 16 | r20 |
-| permute register cycles | 32 | 32 | r20 |
-| operand latency | at most 5 cycles | 5 | r20 |
-| permute latency | at most 10 cycles | 9 | r20 |
-| lane utilization | 54% at placement, within a point | 54.2% placed, 57.0% routed | r09, r20 |
-| block outline | about 1.3 : 1 | 378.432 x 291.060 um (1.30), lane 153.792 x 138.240 um | r20 |
-| channels between lanes | at most 12 um | 10.008 um | r20 |
-| lane cells | estimate 24,000, limits' plan 48,000 (synthesis may hold 1.5 times) | 19,719 synthesized, 28,312 routed | r20 |
-| top's own cells | estimate 18,000, limits' plan 36,000 (synthesis may hold 1.5 times) | 38,874 synthesized, 54,430 routed | r20 |
-| all cells as routed | estimate 114,000 | 167,678 | r20 |
-| SLVT share | at most 35% of cells | lane 10.1%, top 12.8%, block 11.0% | r20 |
-| scan chain length | at most 350 flops | at most 298 | r20 |
-| scan shift, every chain | each chain shifts a pattern through | lane 20 chains, top 112 chains, none failed | r20 |
-| control outputs after reset | none unknown in four-state simulation | none of 12 (lane) and 28 (top) | r20 |
-| static IR drop | at most 3% (1.0% lane, 2.0% top) | lane VDD 0.72%, VSS 0.81% (r20); top VDD 2.12%, VSS 2.21% with the lanes' 214 mW and bumps over their pads (r22), misses | r20, r22 |
-| routing layers | lane M1 to M6, top to M7 | 0 router violations at both levels | r17, r18 |
-| testbench mutants | 26 of 30, 14 of 20 in control logic | top 28, 19; lane 29, 18 | r20 |
-| coverage | 90% of lines and branches | top 99.9%, 99.5%; lane 100%, 99.5% | r20 |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | r26 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed; open: goals (permute cycles, listed), electrical (port buffers, tool row) | r26 |
+| core clock, lane | 909 ps | setup +2.5 ps at SS, hold +4.8 ps at FF (sign-off) | r26 |
+| core clock, top | 909 ps | setup +57.0 ps at SS, hold +3.9 ps at FF (sign-off, lanes by their views) | r26 |
+| flat timing, both levels | no violation, boundary paths within the lane budget table | setup +49.6 ps at SS, hold +3.9 ps at FF, no budget split missed | r26 |
+| block clock insertion, skew | at most 595 ps, 100 ps | core_clk 431.1 ps, 92.2 ps; ring_clk 247.1 ps, 43.3 ps (flat, SS, derated); core_clk nominal 430.9 ps, 44.3 ps in r25 | r26, r25 |
+| lane clock insertion, skew | 290 ps and 40 ps nominal at SS | 230.3 to 266.0 ps, spread 35.7 ps (flow, SS) | r26 |
+| lane clock pins at the top | within 10 ps, at most 220 ps | 177.8 to 180.9 ps (flow, SS) | r26 |
+| operand register cycles | 16 | 16 | r26 |
+| permute register cycles | 32 | 39: a compress behind a gather (37 to 39 by width) and a slide down by an odd group count behind a gather (33); every other pair 32 (listed) | r26 |
+| operand latency | at most 5 cycles | 5 | r26 |
+| permute latency | at most 10 cycles | 9 | r26 |
+| lane utilization | 54% at placement, within a point | 54.2% placed (r09), 56.6% routed | r09, r26 |
+| block outline | about 1.3 : 1, at most 110,200 um2 | 378.432 x 291.060 um (1.30), 110,146 um2; lane 153.792 x 138.240 um, 21,260 um2 (at most 21,300) | r26 |
+| channels between lanes | at most 12 um | 10.008 um | r26 |
+| lane cells | estimate 24,000, limits' plan 48,000 (synthesis may hold 1.5 times) | 19,719 synthesized, 21,442 placed, 26,959 routed | r26 |
+| top's own cells | estimate 18,000, limits' plan 36,000 (synthesis may hold 1.5 times) | 40,603 synthesized, 43,835 placed, 52,871 routed | r26 |
+| all cells as placed | estimate 114,000 | 129,603 placed, 160,707 routed | r26 |
+| SLVT share | at most 35% of cells | lane 13.2%, top 12.8%, block 13.1% | r26 |
+| scan chain length | at most 350 flops | at most 331 | r26 |
+| scan shift, every chain | each chain shifts a pattern through | lane 20 chains, top 112 chains, none failed | r26 |
+| control outputs after reset | none unknown in four-state simulation | none of 12 (lane) and 28 (top) | r26 |
+| static IR drop | at most 3% (1.0% lane, 2.0% top) | lane VDD 0.72%, VSS 0.80%; top VDD 1.28%, VSS 1.42% with the lanes' power; both levels 2.00% and 2.22% | r26 |
+| routing layers | lane M1 to M6, top to M7 | 0 router violations at both levels, routing and drc checks pass | r26 |
+| testbench mutants | 26 of 30, 14 of 20 in control logic | top 29, 19; lane 29, 18 | r26 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | r26 |
 
 ## Documents
 
@@ -85,7 +88,7 @@ layout) and the floorplan check.
 | `make lane`, `make top` | the flow through placement and timing at SS |
 | `make finish` | the lane on to clock tree, routing, fill, eco, DEF, GDS and its final LEF and Liberty, one corner a session |
 | `make top-finish` | the top on the lane's final views to its DEF and GDS, with the lane's GDS merged in |
-| `make signoff` | both levels to GDS, `signoff` on the lane and then on the top, then the project's checks (outside CI, about two hours on 4 cores) |
+| `make signoff` | both levels to GDS, `signoff` on the lane and then on the top, then the project's checks (outside CI, about two hours; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_JOBS` sets sign-off's jobs) |
 | `make project-checks` | the project's own checks on the sign-off runs' netlists and parasitics and on the final DEFs, each beside a target that shows it failing on a bad input |
 | `make final-pictures` | the layout pictures in `doc/images/` |
 
@@ -95,8 +98,9 @@ insertion and skew at every sink (`make flat-timing`), scan shift through
 every chain and a four-state reset simulation on the gate-level netlists
 (`make scan-sim`, `make reset-sim`), the SLVT share, utilization, channels,
 outline and pins on tracks (`make check-layout`), the power source points
-against their generator (`make sources-current`) and the lane's port buffers
-(`make check-port-buffers`).
+against their generator (`make sources-current`), the lane's port buffers
+(`make check-port-buffers`) and the cells of each level as placed and as
+routed by class (`make cell-classes`).
 
 The project needs the installed sign-off command `signoff` (its `signoff
 help` describes the checks), the ASAP7 platform of the open flow under
@@ -114,26 +118,50 @@ store gates take private copies of the internal reset (the bench run
 wait for the internal reset (sign-off's gate-level runs from random states
 failed at the top). Neither changed a netlist cell count.
 
-| level | cells synthesized | cells routed | die | outline |
-|---|---|---|---|---|
-| vrf_lane | 19,719 | 28,312 | 21,260 um2 | 153.792 x 138.240 um |
-| vrf_top, own logic | 38,874 | 54,430 | 110,147 um2 with the lanes | 378.432 x 291.060 um (1.30 : 1) |
-| block | | 167,678 | | |
+One change followed the freeze, and both levels went through the flow again
+after it. The spine keeps a second compress mask buffer: mask rows are
+fetched as soon as a lane is free, and a compress's mask is copied into the
+buffer that its groups read as its slot starts. The reason was a review of
+run r10 against the specification: back-to-back byte compresses took 33
+cycles against 32, and a compress behind a compress of another width up to
+36, while the testbench measured permute_register_cycles on slides only.
+The bench now measures every kind after every kind at 8 to 64-bit elements
+against the model's slot starts. A compress behind a slide or a compress now
+starts 32 cycles after it. The top's own logic grew from 38,874 to 40,603
+synthesized cells (1,024 mask flops), and the lane's RTL is unchanged.
+
+Cells as placed are counted after detailed placement, before the clock tree,
+and fill, decap and tap cells are not counted (`make cell-classes`, run r26).
+
+| level | cells synthesized | cells placed | cells routed | die | outline |
+|---|---|---|---|---|---|
+| vrf_lane | 19,719 | 21,442 | 26,959 | 21,260 um2 | 153.792 x 138.240 um |
+| vrf_top, own logic | 40,603 | 43,835 | 52,871 | 110,146 um2 with the lanes | 378.432 x 291.060 um (1.30 : 1) |
+| block | | 129,603 | 160,707 | | |
+
+The routed cells by class are in [runs/r24_hold_repair.rst](runs/r24_hold_repair.rst)
+(method) and `runs/excerpts/r26_project_checks.txt` (run r26).
 
 ## Open items
 
 Open sign-off items stand in [signoff/pending](signoff/pending) with their
-figures and causes, and the project's own misses there too, under keys
-without a colon.
+figures and causes.
 
-* The top's static IR drop (2.12% VDD, 2.21% VSS against 2.0%) needs wider
-  M8 and M9 straps and a whole run of the top on that grid.
-* Four budget splits at the lane pins miss in flat timing by 0.2 to 9.3 ps,
-  while flat slack is positive.
-* The top's own logic is larger than planned (38,874 cells synthesized
-  against 18,000), mostly in the crossbar's gather and compress networks.
-* Back-to-back byte compresses take 33 cycles (one mask buffer), and a wider
-  compress right after a gather has no specified slot start that the bench
-  checks.
-* Surviving mutants and the uncovered branch are listed in the records of
-  r19.
+* Permute register cycles (top goal, listed): a gather reads an index and a
+  data group on every lane's up bus in each cycle of its slot, so a compress
+  behind it fetches its mask after the gather and starts 37 to 39 cycles
+  after it, and a slide down by an odd group count 33. Reaching 32 there needs
+  more up-bus bandwidth than the lane's spine interface has.
+* Port buffers (top, tool row): the 2,400 exec ports meet the lanes' pins,
+  whose buffers lie inside the lane's abstract. `make check-port-buffers`
+  stands in (1,039 of 1,039 lane signal pins buffered).
+* The top's own logic is larger than planned (40,603 cells synthesized
+  against 18,000), mostly in the crossbar's gather and compress networks, and
+  the block holds 129,603 cells as placed against the estimate of 114,000.
+* Mutant survivors, each listed in run r26's record: at the top
+  `rot_valid[47]` stuck at 1 (a formal proof did not converge) and lane 1's
+  writeback wait; at the lane a staging clock gate's inverted clock, `older_q`
+  stuck at 0 and the writeback wait, which no check at the ports sees.
+* The flat core_clk skew is 92.2 ps derated against 100 ps: the top's
+  registers lie inside the lanes' spread, and the lane's own tree (89.6 ps
+  derated) sets it.
