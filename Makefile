@@ -47,6 +47,9 @@ stamp = python3 flow/stamp.py $@ --text "$(THREADS) $(LIBS_SS) $(DONT_USE)"
 # a change of content. FORCE must not be phony: make takes a target behind a
 # phony prerequisite as changed, which reran every stage on every call. Nor may it
 # be intermediate: .SECONDARY would then skip a missing FORCE and never run a stamp.
+# A stamp covers its own stage's inputs only, and the stages chain through their
+# databases. Make takes a stamp that an earlier rule has already run as changed,
+# so a stamp that was also a prerequisite of the next stamp reran every stage.
 .NOTINTERMEDIATE: FORCE
 FORCE:
 
@@ -74,8 +77,8 @@ $(BUILD_ROOT)/%/1_synth.v: $(BUILD_ROOT)/%/1_synth.stamp
 	@cat $(@D)/1_synth.summary
 
 # floorplan
-$(BUILD_ROOT)/%/2_floorplan.stamp: $(BUILD_ROOT)/%/1_synth.stamp FORCE
-	@$(stamp) $< flow/read.tcl flow/check_log.py flow/$*_floorplan.tcl $($*_SETTINGS) flow/outline.py flow/pins.py \
+$(BUILD_ROOT)/%/2_floorplan.stamp: FORCE
+	@$(stamp) flow/read.tcl flow/check_log.py flow/$*_floorplan.tcl $($*_SETTINGS) flow/outline.py flow/pins.py \
 	  $(if $(filter vrf_top,$*),$(LANE)/vrf_lane.lef)
 
 $(BUILD_ROOT)/%/2_floorplan.odb: $(BUILD_ROOT)/%/2_floorplan.stamp $(BUILD_ROOT)/%/1_synth.v
@@ -83,40 +86,40 @@ $(BUILD_ROOT)/%/2_floorplan.odb: $(BUILD_ROOT)/%/2_floorplan.stamp $(BUILD_ROOT)
 	@$(call stage_env,$*) $(call pnr_stage,flow/$*_floorplan.tcl,$(@D)/2_floorplan.log)
 
 # power grid
-$(BUILD_ROOT)/%/3_pdn.stamp: $(BUILD_ROOT)/%/2_floorplan.stamp FORCE
-	@$(stamp) $< flow/$*_pdn.tcl $($*_SETTINGS)
+$(BUILD_ROOT)/%/3_pdn.stamp: FORCE
+	@$(stamp) flow/$*_pdn.tcl $($*_SETTINGS)
 
 $(BUILD_ROOT)/%/3_pdn.odb: $(BUILD_ROOT)/%/3_pdn.stamp $(BUILD_ROOT)/%/2_floorplan.odb
 	@echo $* $(notdir $@)
 	@$(call stage_env,$*) $(call pnr_stage,flow/$*_pdn.tcl,$(@D)/3_pdn.log)
 
 # scan flops
-$(BUILD_ROOT)/%/4_scan.stamp: $(BUILD_ROOT)/%/3_pdn.stamp FORCE
-	@$(stamp) $< flow/scan_swap.tcl $($*_SETTINGS)
+$(BUILD_ROOT)/%/4_scan.stamp: FORCE
+	@$(stamp) flow/scan_swap.tcl $($*_SETTINGS)
 
 $(BUILD_ROOT)/%/4_scan.odb: $(BUILD_ROOT)/%/4_scan.stamp $(BUILD_ROOT)/%/3_pdn.odb
 	@echo $* $(notdir $@)
 	@$(call stage_env,$*) $(call pnr_stage,flow/scan_swap.tcl,$(@D)/4_scan.log)
 
 # global placement, scan stitching
-$(BUILD_ROOT)/%/5_global.stamp: $(BUILD_ROOT)/%/4_scan.stamp FORCE
-	@$(stamp) $< flow/global_place.tcl flow/scan_stitch.tcl $($*_SETTINGS)
+$(BUILD_ROOT)/%/5_global.stamp: FORCE
+	@$(stamp) flow/global_place.tcl flow/scan_stitch.tcl $($*_SETTINGS)
 
 $(BUILD_ROOT)/%/5_global.odb: $(BUILD_ROOT)/%/5_global.stamp $(BUILD_ROOT)/%/4_scan.odb
 	@echo $* $(notdir $@)
 	@$(call stage_env,$*) $(call pnr_stage,flow/global_place.tcl,$(@D)/5_global.log)
 
 # detailed placement
-$(BUILD_ROOT)/%/6_detail.stamp: $(BUILD_ROOT)/%/5_global.stamp FORCE
-	@$(stamp) $< flow/detail_place.tcl $($*_SETTINGS)
+$(BUILD_ROOT)/%/6_detail.stamp: FORCE
+	@$(stamp) flow/detail_place.tcl $($*_SETTINGS)
 
 $(BUILD_ROOT)/%/6_detail.odb: $(BUILD_ROOT)/%/6_detail.stamp $(BUILD_ROOT)/%/5_global.odb
 	@echo $* $(notdir $@)
 	@$(call stage_env,$*) $(call pnr_stage,flow/detail_place.tcl,$(@D)/6_detail.log)
 
 # timing at the slow corner
-$(BUILD_ROOT)/%/6_timing.stamp: $(BUILD_ROOT)/%/6_detail.stamp FORCE
-	@$(stamp) $< flow/timing.tcl
+$(BUILD_ROOT)/%/6_timing.stamp: FORCE
+	@$(stamp) flow/timing.tcl
 
 $(BUILD_ROOT)/%/6_timing.rpt: $(BUILD_ROOT)/%/6_timing.stamp $(BUILD_ROOT)/%/6_detail.odb
 	@echo $* $(notdir $@)
@@ -254,16 +257,16 @@ finish: $(LANE)/final.gds $(LANE)/8_congestion.png $(LANE)/final/vrf_lane.lef $(
 corner_env = LIBS= LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)"
 
 # clock tree, repair after it
-$(LANE)/7_cts.stamp: $(LANE)/6_detail.stamp FORCE
-	@$(stamp) $< flow/cts.tcl flow/corners.tcl flow/stage_report.tcl $(LIBS_FF) $(vrf_lane_SETTINGS)
+$(LANE)/7_cts.stamp: FORCE
+	@$(stamp) flow/cts.tcl flow/corners.tcl flow/stage_report.tcl $(LIBS_FF) $(vrf_lane_SETTINGS)
 
 $(LANE)/7_cts.odb: $(LANE)/7_cts.stamp $(LANE)/6_detail.odb
 	@echo vrf_lane $(notdir $@)
 	@$(call stage_env,vrf_lane) $(corner_env) $(call pnr_stage,flow/cts.tcl,$(LANE)/7_cts.log)
 
 # global route
-$(LANE)/8_global_route.stamp: $(LANE)/7_cts.stamp FORCE
-	@$(stamp) $< flow/global_route.tcl
+$(LANE)/8_global_route.stamp: FORCE
+	@$(stamp) flow/global_route.tcl
 
 $(LANE)/8_global_route.odb: $(LANE)/8_global_route.stamp $(LANE)/7_cts.odb
 	@echo vrf_lane $(notdir $@)
@@ -275,24 +278,24 @@ $(LANE)/8_congestion.png: $(LANE)/8_global_route.odb flow/congestion_picture.py
 	  --report $(LANE)/8_congestion.rpt --out $@
 
 # detailed route, antennas
-$(LANE)/9_route.stamp: $(LANE)/8_global_route.stamp FORCE
-	@$(stamp) $< flow/route.tcl
+$(LANE)/9_route.stamp: FORCE
+	@$(stamp) flow/route.tcl
 
 $(LANE)/9_route.odb: $(LANE)/9_route.stamp $(LANE)/8_global_route.odb
 	@echo vrf_lane $(notdir $@)
 	@$(call stage_env,vrf_lane) $(corner_env) $(call pnr_stage,flow/route.tcl,$(LANE)/9_route.log)
 
 # fill, final layout
-$(LANE)/10_final.stamp: $(LANE)/9_route.stamp FORCE
-	@$(stamp) $< flow/finish.tcl
+$(LANE)/10_final.stamp: FORCE
+	@$(stamp) flow/finish.tcl
 
 $(LANE)/10_final.odb: $(LANE)/10_final.stamp $(LANE)/9_route.odb
 	@echo vrf_lane $(notdir $@)
 	@$(call stage_env,vrf_lane) $(corner_env) $(call pnr_stage,flow/finish.tcl,$(LANE)/10_final.log)
 
 # eco on the routed layout, final layout
-$(LANE)/11_eco.stamp: $(LANE)/10_final.stamp FORCE
-	@$(stamp) $< flow/eco.tcl
+$(LANE)/11_eco.stamp: FORCE
+	@$(stamp) flow/eco.tcl
 
 $(LANE)/final.def: $(LANE)/11_eco.stamp $(LANE)/10_final.odb
 	@echo vrf_lane $(notdir $@)
@@ -334,8 +337,8 @@ top_env = $(call stage_env,vrf_top) MACRO_LEFS="$(MACRO_LEFS) $(LANE_FINAL)/vrf_
 # clock tree, repair after it
 # The placed top holds the lane's placed abstract, so a final abstract that differs
 # stops here and the top must be placed again.
-$(TOP)/7_cts.stamp: $(TOP)/6_detail.stamp $(TOP_FINAL_VIEWS) FORCE
-	@$(stamp) $< flow/cts.tcl flow/corners.tcl flow/stage_report.tcl $(LIBS_FF) $(vrf_top_SETTINGS) $(TOP_FINAL_VIEWS)
+$(TOP)/7_cts.stamp: $(TOP_FINAL_VIEWS) FORCE
+	@$(stamp) flow/cts.tcl flow/corners.tcl flow/stage_report.tcl $(LIBS_FF) $(vrf_top_SETTINGS) $(TOP_FINAL_VIEWS)
 
 $(TOP)/7_cts.odb: $(TOP)/7_cts.stamp $(TOP)/6_detail.odb
 	@echo vrf_top $(notdir $@)
@@ -344,8 +347,8 @@ $(TOP)/7_cts.odb: $(TOP)/7_cts.stamp $(TOP)/6_detail.odb
 	@$(top_env) $(call pnr_stage,flow/cts.tcl,$(TOP)/7_cts.log)
 
 # global route
-$(TOP)/8_global_route.stamp: $(TOP)/7_cts.stamp FORCE
-	@$(stamp) $< flow/global_route.tcl
+$(TOP)/8_global_route.stamp: FORCE
+	@$(stamp) flow/global_route.tcl
 
 $(TOP)/8_global_route.odb: $(TOP)/8_global_route.stamp $(TOP)/7_cts.odb
 	@echo vrf_top $(notdir $@)
@@ -357,24 +360,24 @@ $(TOP)/8_congestion.png: $(TOP)/8_global_route.odb flow/congestion_picture.py
 	  --report $(TOP)/8_congestion.rpt --out $@
 
 # detailed route
-$(TOP)/9_route.stamp: $(TOP)/8_global_route.stamp FORCE
-	@$(stamp) $< flow/route.tcl
+$(TOP)/9_route.stamp: FORCE
+	@$(stamp) flow/route.tcl
 
 $(TOP)/9_route.odb: $(TOP)/9_route.stamp $(TOP)/8_global_route.odb
 	@echo vrf_top $(notdir $@)
 	@$(top_env) $(call pnr_stage,flow/route.tcl,$(TOP)/9_route.log)
 
 # fill, final layout
-$(TOP)/10_final.stamp: $(TOP)/9_route.stamp FORCE
-	@$(stamp) $< flow/finish.tcl
+$(TOP)/10_final.stamp: FORCE
+	@$(stamp) flow/finish.tcl
 
 $(TOP)/10_final.odb: $(TOP)/10_final.stamp $(TOP)/9_route.odb
 	@echo vrf_top $(notdir $@)
 	@$(top_env) $(call pnr_stage,flow/finish.tcl,$(TOP)/10_final.log)
 
 # eco on the routed layout, final layout
-$(TOP)/11_eco.stamp: $(TOP)/10_final.stamp FORCE
-	@$(stamp) $< flow/eco.tcl
+$(TOP)/11_eco.stamp: FORCE
+	@$(stamp) flow/eco.tcl
 
 $(TOP)/final.def: $(TOP)/11_eco.stamp $(TOP)/10_final.odb
 	@echo vrf_top $(notdir $@)
