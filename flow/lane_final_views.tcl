@@ -1,5 +1,5 @@
 source flow/read.tcl
-read_db $build/10_final.odb
+read_db $build/11_eco.odb
 
 if {$env(VIEW) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $build/final/vrf_lane.lef
