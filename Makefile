@@ -216,7 +216,7 @@ model-tests:
 # ci: each bench compiles for minutes on one core, so the benches run beside each other and the layout steps
 CI_BENCH := signoff-lane-sources signoff-top-sources model-tests
 CI_FLOW := $(LANE)/5_global.odb check-bad-inputs equiv signoff-lane-early signoff-top-early \
-  check-floorplan check-floorplan-bad
+  check-floorplan check-floorplan-bad budget-table-current budget-table-current-bad
 CI_LOGS := $(BUILD_ROOT)/flow/ci
 
 ci_steps = for step in $(1); do \
@@ -399,6 +399,7 @@ include flow/flat.mk
 include flow/layout.mk
 include flow/sim.mk
 include flow/cells.mk
+include flow/handoff.mk
 
 # the committed source points match what the generator gives on the final layouts
 sources-current: power-sources
