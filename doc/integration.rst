@@ -1,19 +1,36 @@
 Bistort-VRF integration notes
 =============================
 
-``vrf_top`` is delivered as one hard block in ASAP7. It contains four
-hardened copies of the lane partition ``vrf_lane`` and the spine between
-them, and is routed on M1 to M7 with power on M8 and M9. The ports, their
-budgets and the behaviour seen at them are specified in *Bistort-VRF
-interface*. This page gives what the chip integrator needs beyond that: the
-clocks, resets, ring and scan chains, the lane's placement rules and port
-budgets, and the views that are handed off.
+``vrf_top`` is delivered as one hard block in ASAP7, 378.432 x 291.060 um. It
+contains four hardened copies of the lane partition ``vrf_lane`` and the spine
+between them, and is routed on M1 to M7 with power on M8 and M9. The ports,
+their budgets and the behaviour seen at them are specified in *Bistort-VRF
+interface*. These notes give what the chip integrator needs beyond that.
+Every figure names the run that made it. Run r26 is the closing run of both
+levels, and the released views come from run r27.
 
 Every input is timed as driven by ``BUFx4_ASAP7_75t_L`` and every output as
 loading 5 fF, in both modes. Port budgets count from the mean clock arrival
-at the block's own registers, which is up to 595 ps after the edge at the
-``core_clk`` pin at SS. The chip's clock tree must balance the block's pin
-against its own sinks with that insertion delay.
+at the block's own registers (see Clocks).
+
+Pins
+----
+
+The exec ports of ``u_lane0`` and ``u_lane1`` lie on the west edge and those
+of ``u_lane2`` and ``u_lane3`` on the east edge, all on M4. Each of these pins
+is at the height of the lane pin that it connects to, so its wire crosses the
+2.16 um core margin straight, and the pins follow the lane's own order, which
+the mirrored north lanes reverse. The issue, load, store, ring, reset, scan and
+test ports lie at the south end of the spine, alternately on M5 and M7, in
+name order from west to east with each bus from bit 0 up. ``core_clk`` is the
+only pin on the north edge. The supply pins are M9 straps over the whole block
+(see Power).
+
+Positions are pin centres in um from the block's lower-left corner, measured
+along the edge. A bus is written with the bit nearest that corner first. The
+tables are generated from the final DEF of run r26.
+
+.. include:: block_pins.rst
 
 Clocks
 ------
@@ -22,14 +39,99 @@ Clocks
 clock        pin                                  func       shift
 ===========  ===================================  =========  ========
 core_clk     northeast corner of the block, M7    909 ps     10 ns
-ring_clk     south end of the spine               4.0 ns     10 ns
+ring_clk     south end of the spine, M7           4.0 ns     10 ns
 ===========  ===================================  =========  ========
+
+``core_clk`` runs south on an M7 trunk over ``u_lane3`` to the channel, then
+west to the centre of the block, where the four lanes' clock pins sit. The
+top's own registers hang on the same trunk, delayed to the lanes' mean
+register insertion (*Bistort-VRF plan*, section Clock). ``ring_clk`` runs up
+the spine from its pin to each lane's ring pins. In shift mode the tester
+drives both clocks through the same pins at 10 ns.
 
 The two clocks are asynchronous in both modes, and no fixed phase between
 them is assumed. Every path between them passes through a two-stage
 ``vrf_sync`` or is held data qualified by one, and is bounded by a maximum
 delay with its hold check removed (one ``ring_clk`` cycle towards
 ``ring_clk``, one ``core_clk`` cycle towards ``core_clk``).
+
+The port budgets count from the mean clock arrival at the top's own
+registers. The chip's clock tree must therefore balance each clock pin of the
+block as a sink with the insertion below, that is, deliver the edge to the pin
+that much earlier than to its own registers. The hand-off constraints carry
+the same figure for each corner (see Hand-off views). At SS the insertion to
+every register and SRAM clock pin must stay within 595 ps, and the skew across
+both levels within 100 ps.
+
+========  ======  ==============  ================  ===============  ===========
+clock     corner  top mean (ps)   block mean (ps)   block (ps)       run
+========  ======  ==============  ================  ===============  ===========
+core_clk  SS      382.5           383.8             338.9 to 431.1   r26
+core_clk  TT      release run     release run       release run      r27
+core_clk  FF      release run     release run       release run      r27
+ring_clk  SS      230.8           225.1             203.8 to 247.1   r26
+ring_clk  TT      release run     release run       release run      r27
+ring_clk  FF      release run     release run       release run      r27
+========  ======  ==============  ================  ===============  ===========
+
+The SS figures are from flat timing of both levels, with the driving cell on
+the clock port and the 5% derates. Each register counts at the midpoint of
+its early and late arrival in the means. The block column runs from the
+earliest early arrival to the latest late one, over the registers and SRAM
+clock pins of both levels.
+
+Power
+-----
+
+The chip's bumps must land on the block's M9 straps in the pattern that its
+IR drop was computed with, or a denser one (*Bistort-VRF plan*, section Top
+grid). Each rail has a bump column on every fourth of its straps, 43.2 um
+apart, with six bumps on each column, 50 um apart. The VDD columns lie 24.6 um
+east of the VSS columns. Each bump feeds its strap over a 16 um pad, which the
+top's IR run takes as five source points 4 um apart.
+
+====  ===================  ===================  =====
+rail  columns at x (um)    bumps at y (um)      bumps
+====  ===================  ===================  =====
+VSS   4.760 to 350.360     20.530 to 270.530    54
+VDD   29.360 to 374.960    20.530 to 270.530    54
+====  ===================  ===================  =====
+
+The points are those of the top's sign-off configuration, which
+``flow/power_sources.py`` made from the final DEF of run r26.
+
+The table gives the power at TT (0.70 V) on the testbench's sustained
+workload (2,098 ns) in run r26, and the current that it draws in each rail.
+The top counts each lane copy at the power of the lane's own sign-off run, so
+the spine draws the rest.
+
+=========  ==========  =========  ====================================================
+part       power (mW)  rail (mA)  source in each level's sign-off run
+=========  ==========  =========  ====================================================
+block      229.8       328        top: ``report.json`` (``power_mw``), and the total
+                                  power and supply in ``ir/VDD.log`` and ``ir/VSS.log``
+each lane  53.4        76         lane: ``report.json`` (``power_mw``)
+spine      16.2        23         top: ``power_mw`` less ``macro_power_mw`` (213.6 mW,
+                                  the four lanes)
+=========  ==========  =========  ====================================================
+
+Static IR drop is limited to 3% of the supply and shared between the levels,
+1.0% in the lane and 2.0% at the top, because their drops add. The lane's run
+feeds the lane only where the top's M7 straps land on its M6 pins. The top's
+run draws each lane's current at those pins and feeds the block at the bump
+points above. Both take the bumps as ideal sources, so the drop in the
+package and in the chip's own grid adds to these figures.
+
+===========  =====  ===============  ===============
+level        share  VDD              VSS
+===========  =====  ===============  ===============
+lane         1.0%   0.72% (5.0 mV)   0.80% (5.6 mV)
+top          2.0%   1.28% (9.0 mV)   1.42% (10.0 mV)
+both levels  3.0%   2.00%            2.22%
+===========  =====  ===============  ===============
+
+The drops are the worst case of each level's ``ir/VDD.log`` and
+``ir/VSS.log`` in run r26.
 
 Resets
 ------
@@ -53,46 +155,52 @@ ring_rst_n  The ring-clock state of every ring node and both sides of the
             counts taken meanwhile reach the ring copy at the first refresh.
 ==========  ==============================================================
 
-The delay from ``core_rst_n`` to every synchronizer and port gate is
-bounded by one ``core_clk`` cycle (909 ps), of which the lane takes 700 ps
-and the top the rest, 209 ps, for its buffers to the lane pins. The top's
-buffered wire from its south-end pin to the north lanes' pins, up to 300 um,
-took 137 to 171 ps at SS in runs r20 to r25, more than the 159 ps that a
-lane share of 750 ps left it, while the lane's own reset tree takes about
-100 ps. ``ring_rst_n`` is bounded by one
-``ring_clk`` cycle, which leaves ``ring_out_frame`` its output budget behind
-the ring port gate.
+The delay from ``core_rst_n`` to every synchronizer and port gate is bounded
+by one ``core_clk`` cycle (909 ps). The lane takes 700 ps of it, and the top
+the rest, 209 ps, for its buffered wire from the south-end pin to the lane
+pins, which took at most 141.8 ps at SS in flat timing in run r26.
+``ring_rst_n`` is bounded by one ``ring_clk`` cycle, which leaves
+``ring_out_frame`` its output budget behind the ring port gate. A four-state
+simulation of the routed netlists of run r26, started with every flop
+unknown, left none of the block's 28 control outputs (ready, valid, tag, row
+and ring frame) unknown after reset.
 
 Ring
 ----
 
-The ring runs on ``ring_clk`` and threads the top's node (hop 0), then
-``u_lane0`` (1), ``u_lane1`` (2), ``u_lane3`` (3) and ``u_lane2`` (4), and
-returns to ``ring_out``. The packet format, the delay of each node and the
-registers are given in *Bistort-VRF interface*, section Ring.
+The ring runs on ``ring_clk`` from ``ring_in`` through the top's node (hop 0),
+then ``u_lane0`` (1), ``u_lane1`` (2), ``u_lane3`` (3) and ``u_lane2`` (4), and
+returns to ``ring_out``. A packet is eight bytes, the first marked by the
+frame bit, and is addressed by its hop count, so the lanes need no strap.
+*Bistort-VRF interface*, section Ring, gives the packet format, the delay
+through the ring and the registers of each node.
 
-Scan
-----
+Scan and test mode
+------------------
 
-Every flip-flop except the ``vrf_sync`` stages is a scan flop. A chain holds
-flops of one clock only and at most 350 of them. ``scan_en`` and
-``test_mode`` must be 0 in functional mode. In shift mode both are held at 1,
-both clocks are driven at 10 ns by the tester, and every port has 3.0 ns in
-and out.
+Every flip-flop except the ``vrf_sync`` stages is a scan flop. Chain ``k``
+runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 79 are the lanes'
+own, 20 a lane, with chain ``j`` of ``u_laneK`` as chain ``20K + j``, and
+chains 80 to 111 are the top's. A chain holds flops of one clock only and at
+most 350 of them.
 
-=================  ===========  ==========
-scan_in, scan_out  chains of    clock
-=================  ===========  ==========
-20K to 20K+17      ``u_laneK``  core_clk
-20K+18, 20K+19     ``u_laneK``  ring_clk
-80 to 110          top          core_clk
-111                top          ring_clk
-=================  ===========  ==========
+``scan_en`` and ``test_mode`` must be 0 in functional mode, where the chain
+ports keep 30% of their clock's period in and out. In shift mode both are
+held at 1, both clocks are driven at 10 ns by the tester, and every port has
+3.0 ns in and out. The ASAP7 scan flop passes its inverted output along the
+chain, so a chain with an odd number of flops delivers its data inverted, as
+the last column of the table gives.
 
-``K`` is 0 to 3. The ASAP7 scan flop passes its inverted output along the
-chain, so a chain inverts the data at every stage. ``test_mode`` also takes
-the SRAMs out of the path and folds their inputs into the read data
-registers, so the ECC logic is covered by the chains.
+``test_mode`` also takes the SRAMs out of the path and folds their inputs into
+the read data registers, so the address and write logic in front of them and
+the ECC logic behind them are covered by the chains (*Bistort-VRF interface*,
+section Test mode).
+
+The table is generated from the chain trace of the routed netlists in run
+r26, in which every chain shifted a pattern through in gate-level simulation
+without a failure.
+
+.. include:: scan_chains.rst
 
 Lane placement
 --------------
@@ -124,11 +232,13 @@ groups ``opreq_*``, ``upreq_*``, ``up_*``, ``down_*``, ``wr_done``,
 the northmost track of the spine edge in R0, which is the inner end of the
 spine edge in every copy. Within each lane pair the order along the spine
 edge is therefore reversed between the two copies, and the spine registers
-that face a lane follow its order.
+that face a lane follow its order. The hand-off file
+``lane/vrf_lane_pins.txt`` lists the lane's pins in this order, as
+``flow/pins.py --order`` writes it.
 
-The lane exposes M6 supply straps as pins. The top's M7 straps cross them at
-a pitch of 20 um or less, and the lane's own drop is computed with its
-supply fed only where those straps land.
+The lane exposes M6 supply straps as pins. The top's M7 straps must cross
+them at a pitch of 20 um or less (10.8 um for each rail in run r26), and the
+lane's own drop is computed with its supply fed only where those straps land.
 
 Lane port budgets
 -----------------
@@ -136,29 +246,10 @@ Lane port budgets
 Each lane port has one budget, which the single abstract meets in all four
 orientations, since only the top's wiring differs between them. The budgets
 are in ``core_clk`` unless stated. The minimum is 0 except where the table
-gives one.
+gives one. The table is generated from the lane's constraints, and the
+hand-off file ``lane/vrf_lane_budgets.csv`` holds the same figures.
 
-===========================================  ===  ========  ========
-ports                                        dir  clock     budget
-===========================================  ===  ========  ========
-op0_*, op1_*, op2_*, op_tag, op_row          out  core_clk  400 ps
-op_ready, wb_valid, wb_reg, wb_row,          in   core_clk  445 ps,
-wb_data, wb_parity                                          min -10 ps
-wb_ready                                     out  core_clk  445 ps
-core_srst_n, opreq_valid, opreq_src_en,      in   core_clk  700 ps,
-opreq_src0 to 2, opreq_tag, upreq_*                         min 25 ps
-down_*                                       in   core_clk  600 ps
-opreq_credit, opreq_done, up_*, wr_done,     out  core_clk  650 ps
-wb_done, wb_done_reg
-ring_in, ring_in_frame, ring_srst_n          in   ring_clk  3.0 ns
-ring_out, ring_out_frame                     out  ring_clk  3.0 ns
-scan_in, scan_out (functional mode)          in,  chain's   30% of
-                                             out  clock     period
-core_rst_n                                   in   none      700 ps
-                                                            maximum
-ring_rst_n                                   in   none      4.0 ns
-                                                            maximum
-===========================================  ===  ========  ========
+.. include:: lane_budgets.rst
 
 In shift mode every lane port has 3.0 ns, as at the top.
 
@@ -218,35 +309,64 @@ as at the top.
 Hand-off views
 --------------
 
-==========  ================================================  ==================
-view        file                                              made by
-==========  ================================================  ==================
-GDS         ``build/vrf_top/final.gds``,                      the layout flow
-            ``build/vrf_lane/final.gds``
-LEF         ``build/vrf_lane/final/vrf_lane.lef``             ``make finish``
-Liberty     ``build/vrf_lane/final/vrf_lane_ss.lib``,         ``make finish``
-            ``_tt``, ``_ff``, from the routed lane with its
-            extracted parasitics, one session a corner,
-            without drivers
-netlist     ``layout/final.v`` of each level's sign-off run   sign-off run
-SPEF        ``parasitics/CORNER.spef`` of each level's run    sign-off run
-SDC         ``constraints/vrf_top.func.sdc``,                 committed
-            ``constraints/vrf_top.shift.sdc``
-==========  ================================================  ==================
+The views are handed off in ``build/handoff/``. ``make signoff`` takes both
+levels from a clean checkout to their final layouts and signs them off, and
+``make handoff`` then builds every view from the final databases of both
+levels. The released views were made by run r27.
 
-The sign-off runs write under ``build/signoff/vrf_top/`` and
-``build/signoff/vrf_lane/``. The SDC files source the sign-off command's port
-budget helper, which places each budget against the mean clock arrival once
-the clock tree is built. They can be read again after clock tree synthesis
-with ``clock_tree_built`` set to 1. With the environment variable
-``SCAN_FREE`` set, the functional SDC leaves ``scan_en`` and ``test_mode``
-free, so that the layout flow also repairs hold on the chains. With
-``TIMING_VIEW`` set it leaves out the input drivers, which would otherwise
-add the clock driver's delay to every arc of a written timing view. A flat
-timing run reads both levels' netlists and the lane's parasitics once for
-each copy (``make flat-timing``).
+=======  =============================================  ===============================================
+view     files in build/handoff/                        content
+=======  =============================================  ===============================================
+GDS      ``gds/vrf_top.gds``                            the block, with the lane's layout merged into
+                                                        each copy
+..       ``gds/vrf_lane.gds``                           the lane alone
+LEF      ``lef/vrf_top.lef``                            the block's abstract, pins as in the pin map
+..       ``lef/vrf_lane.lef``                           the lane's abstract, as the top was built on it
+Liberty  ``lib/vrf_top_{ss,tt,ff}.lib``                 the block's timing model, one corner a file
+..       ``lib/vrf_lane_{ss,tt,ff}.lib``                the lane's timing model, one corner a file
+netlist  ``netlist/vrf_top_flat.v``                     ``vrf_top`` with the ``vrf_lane`` module, in
+                                                        one file
+..       ``netlist/vrf_top.v``, ``netlist/vrf_lane.v``  each level alone, without the cells that have
+                                                        no signal pins (fill, tap and decap cells)
+SPEF     ``spef/vrf_top_{ss,tt,ff}.spef``,              each level's parasitics, extracted from its
+         ``spef/vrf_lane_{ss,tt,ff}.spef``              final database, one corner a file
+..       ``spef/read_parasitics.tcl``                   reads the top's file, and the lane's once for
+                                                        each of ``u_lane0`` to ``u_lane3`` by instance
+                                                        path
+SDC      ``sdc/vrf_top.{func,shift}.{ss,tt,ff}.sdc``    self-contained constraints, one file a mode
+                                                        and corner
+lane     ``lane/vrf_lane_pins.txt``                     the lane's pin order on each edge
+..       ``lane/vrf_lane_budgets.csv``                  the lane port budgets
+reports  ``timing/``                                    flat timing reports of both levels at SS and
+                                                        FF, in both modes
+..       ``readback/``                                  the logs of reading every view back, and their
+                                                        summary
+..       ``MANIFEST.txt``                               the list of the hand-off files
+=======  =============================================  ===============================================
+
+The project's constraints place each port delay against the register nearest
+the mean clock arrival of its clock, through a helper of the sign-off command,
+once the clock tree exists. The hand-off SDC is self-contained and names no
+register. Each such delay is written in it as a number against the clock edge
+at the pin: an input delay plus the block's mean register arrival at that
+corner (the top mean in Clocks), and an output delay minus it. The rest
+follows the project's constraints, and there is one file for each mode and
+corner.
+
+The Liberty views are written without input drivers, because the clock
+port's driving cell would otherwise add its delay to every arc, so the chip's
+timing must add its own drivers. The block's Liberty comes from a flat session
+of both levels' netlists with both levels' parasitics, the lane's read once
+for each copy, so its arcs include the paths inside the lanes. The lane's
+Liberty comes from the routed lane with its own extracted parasitics, one
+session a corner.
+
+Flat timing reads both levels' netlists, the top's parasitics and the lane's
+once for each copy, at SS and FF in both modes (``make flat-timing``). It gave
+setup +49.6 ps at SS and hold +3.9 ps at FF, with no lane budget split missed
+(run r26).
 
 The placed lane's views (``make views``, in ``build/vrf_lane/``) serve only
 the top's synthesis and placement, which start before the lane is routed. The
-top's clock tree, routing and sign-off use the final views, and its clock tree
-stage stops if the final abstract differs from the placed one.
+top's clock tree, routing and sign-off use the lane's final views, and its
+clock tree stage stops if the final abstract differs from the placed one.
