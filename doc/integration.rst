@@ -6,8 +6,8 @@ contains four hardened copies of the lane partition ``vrf_lane`` and the spine
 between them, and is routed on M1 to M7 with power on M8 and M9. The ports,
 their budgets and the behaviour seen at them are specified in *Bistort-VRF
 interface*. These notes give what the chip integrator needs beyond that.
-Every figure names the run that made it. Run r26 is the closing run of both
-levels, and the released views come from run r27.
+Every figure names the run that made it. Release 1.0 and its views come from
+run r28, one ``make signoff`` and ``make handoff`` on a clean checkout.
 
 Every input is timed as driven by ``BUFx4_ASAP7_75t_L`` and every output as
 loading 5 fF, in both modes. Port budgets count from the mean clock arrival
@@ -28,7 +28,7 @@ only pin on the north edge. The supply pins are M9 straps over the whole block
 
 Positions are pin centres in um from the block's lower-left corner, measured
 along the edge. A bus is written with the bit nearest that corner first. The
-tables are generated from the final DEF of run r26.
+tables are generated from the final DEF of run r28.
 
 .. include:: block_pins.rst
 
@@ -58,27 +58,33 @@ delay with its hold check removed (one ``ring_clk`` cycle towards
 The port budgets count from the mean clock arrival at the top's own
 registers. The chip's clock tree must therefore balance each clock pin of the
 block as a sink with the insertion below, that is, deliver the edge to the pin
-that much earlier than to its own registers. The hand-off constraints carry
-the same figure for each corner (see Hand-off views). At SS the insertion to
-every register and SRAM clock pin must stay within 595 ps, and the skew across
-both levels within 100 ps.
+that much earlier than to its own registers. At SS the insertion to every
+register and SRAM clock pin must stay within 595 ps, and the skew across both
+levels within 100 ps.
 
-========  ======  ==============  ================  ===============  ===========
-clock     corner  top mean (ps)   block mean (ps)   block (ps)       run
-========  ======  ==============  ================  ===============  ===========
-core_clk  SS      382.5           383.8             338.9 to 431.1   r26
-core_clk  TT      release run     release run       release run      r27
-core_clk  FF      release run     release run       release run      r27
-ring_clk  SS      230.8           225.1             203.8 to 247.1   r26
-ring_clk  TT      release run     release run       release run      r27
-ring_clk  FF      release run     release run       release run      r27
-========  ======  ==============  ================  ===============  ===========
+The block's Liberty views carry this insertion in their clock tree paths. The
+figures below come from the flat sessions that write them, with an ideal edge
+at the pin, no driver and the 5% derates. Each register counts at the
+midpoint of its early and late arrival in the mean, and the range runs from
+the earliest early arrival to the latest late one, over the registers of both
+levels (SRAMs left out). The hand-off constraints add the mean arrival of the
+top's own registers, taken with the constraints' ``BUFx4_ASAP7_75t_L`` on the
+clock pin, about 28 ps later at SS.
 
-The SS figures are from flat timing of both levels, with the driving cell on
-the clock port and the 5% derates. Each register counts at the midpoint of
-its early and late arrival in the means. The block column runs from the
-earliest early arrival to the latest late one, over the registers and SRAM
-clock pins of both levels.
+========  ======  ==========================  ===================  ====
+clock     corner  block registers (ps)        added in the hand-   run
+                  earliest, mean, latest      off SDC (ps)
+========  ======  ==========================  ===================  ====
+core_clk  SS      313.8, 357.1, 402.1         385.4                r28
+core_clk  TT      243.5, 276.6, 315.1         289.2                r28
+core_clk  FF      203.2, 231.2, 266.6         235.0                r28
+ring_clk  SS      179.9, 199.5, 220.2         228.4                r28
+ring_clk  TT      139.8, 154.4, 169.3         172.1                r28
+ring_clk  FF      116.7, 128.8, 141.5         139.9                r28
+========  ======  ==========================  ===================  ====
+
+Flat timing with the driver and sign-off's parasitics gave a core_clk skew of
+92.2 ps at SS across both levels (run r28), against 100 ps.
 
 Power
 -----
@@ -98,10 +104,10 @@ VDD   29.360 to 374.960    20.530 to 270.530    54
 ====  ===================  ===================  =====
 
 The points are those of the top's sign-off configuration, which
-``flow/power_sources.py`` made from the final DEF of run r26.
+``flow/power_sources.py`` made from the final DEF of run r28.
 
 The table gives the power at TT (0.70 V) on the testbench's sustained
-workload (2,098 ns) in run r26, and the current that it draws in each rail.
+workload (2,098 ns) in run r28, and the current that it draws in each rail.
 The top counts each lane copy at the power of the lane's own sign-off run, so
 the spine draws the rest.
 
@@ -131,7 +137,7 @@ both levels  3.0%   2.00%            2.22%
 ===========  =====  ===============  ===============
 
 The drops are the worst case of each level's ``ir/VDD.log`` and
-``ir/VSS.log`` in run r26.
+``ir/VSS.log`` in run r28.
 
 Resets
 ------
@@ -158,10 +164,10 @@ ring_rst_n  The ring-clock state of every ring node and both sides of the
 The delay from ``core_rst_n`` to every synchronizer and port gate is bounded
 by one ``core_clk`` cycle (909 ps). The lane takes 700 ps of it, and the top
 the rest, 209 ps, for its buffered wire from the south-end pin to the lane
-pins, which took at most 141.8 ps at SS in flat timing in run r26.
+pins, which took at most 174.8 ps at SS in flat timing in run r28.
 ``ring_rst_n`` is bounded by one ``ring_clk`` cycle, which leaves
 ``ring_out_frame`` its output budget behind the ring port gate. A four-state
-simulation of the routed netlists of run r26, started with every flop
+simulation of the routed netlists of run r28, started with every flop
 unknown, left none of the block's 28 control outputs (ready, valid, tag, row
 and ring frame) unknown after reset.
 
@@ -197,7 +203,7 @@ the ECC logic behind them are covered by the chains (*Bistort-VRF interface*,
 section Test mode).
 
 The table is generated from the chain trace of the routed netlists in run
-r26, in which every chain shifted a pattern through in gate-level simulation
+r28, in which every chain shifted a pattern through in gate-level simulation
 without a failure.
 
 .. include:: scan_chains.rst
@@ -237,7 +243,7 @@ that face a lane follow its order. The hand-off file
 ``flow/pins.py --order`` writes it.
 
 The lane exposes M6 supply straps as pins. The top's M7 straps must cross
-them at a pitch of 20 um or less (10.8 um for each rail in run r26), and the
+them at a pitch of 20 um or less (10.8 um for each rail in run r28), and the
 lane's own drop is computed with its supply fed only where those straps land.
 
 Lane port budgets
@@ -312,7 +318,7 @@ Hand-off views
 The views are handed off in ``build/handoff/``. ``make signoff`` takes both
 levels from a clean checkout to their final layouts and signs them off, and
 ``make handoff`` then builds every view from the final databases of both
-levels. The released views were made by run r27.
+levels. The released views were made by run r28.
 
 =======  =============================================  ===============================================
 view     files in build/handoff/                        content
@@ -347,11 +353,22 @@ reports  ``timing/``                                    flat timing reports of b
 The project's constraints place each port delay against the register nearest
 the mean clock arrival of its clock, through a helper of the sign-off command,
 once the clock tree exists. The hand-off SDC is self-contained and names no
-register. Each such delay is written in it as a number against the clock edge
-at the pin: an input delay plus the block's mean register arrival at that
-corner (the top mean in Clocks), and an output delay minus it. The rest
-follows the project's constraints, and there is one file for each mode and
-corner.
+register. It is written by ``flow/handoff_sdc.tcl`` from a session of the
+routed top at that corner with the project's constraints, one file a mode and
+corner. Each such delay is written as a number against the clock edge at the
+pin: an input delay plus the mean register arrival of the top at that corner
+(the hand-off column in Clocks, also given in each file's first lines), and an
+output delay minus it. The bounds on the raw resets ignore clock latency, so
+each file adds a tighter ``set_max_delay`` from each reset to the outputs it
+reaches, by the same mean, to keep those paths where the project's
+constraints put them. The rest is written as the project's constraints set
+it. Each file is read again in a second session and the slack at every port
+is compared with the project's constraints. The timer takes a reference
+register's late arrival for setup and its early arrival for hold, so the
+project's constraints, and sign-off, are stricter at the ports than the mean
+by half that register's early and late spread: 29.6 ps for core_clk at SS,
+21.7 ps at TT and 17.3 ps at FF in run r28. The check holds every port within
+that spread and 2 ps.
 
 The Liberty views are written without input drivers, because the clock
 port's driving cell would otherwise add its delay to every arc, so the chip's
@@ -362,9 +379,23 @@ Liberty comes from the routed lane with its own extracted parasitics, one
 session a corner.
 
 Flat timing reads both levels' netlists, the top's parasitics and the lane's
-once for each copy, at SS and FF in both modes (``make flat-timing``). It gave
-setup +49.6 ps at SS and hold +3.9 ps at FF, with no lane budget split missed
-(run r26).
+once for each copy, at SS and FF in both modes (``make flat-timing``), from
+the sign-off runs' netlists and parasitics. The reports in ``timing/`` end
+with the three worst crossings of each lane budget. The hand-off SPEF files
+are extracted by the layout flow from the final databases with the kit's
+rules, the same way as the parasitics behind the lane's Liberty views. They
+carry more capacitance than sign-off's extraction of the same layouts: 7.0%
+over all nets in the lane and 13% on its median net (run r27), and 8.2% over
+all nets at the top (run r28). The cause was not found, and timing on them is the more
+pessimistic for setup.
+
+The block's Liberty at SS was compared with flat timing of the hand-off
+netlist and parasitics under the same hand-off SDC on eight ports. The model
+reads setup about 4 ps better than flat timing at the core_clk inputs and
+5 ps worse at the outputs, and hold the other way round, within 5.4 ps at
+every port, and within 0.2 ps on ``ring_in`` (run r28, ``readback/summary.txt``).
+The model leaves out path exceptions with ``-through`` or ``-to``. Its cell
+area is the sum of the cells' areas (52,260 um2), not the outline.
 
 The placed lane's views (``make views``, in ``build/vrf_lane/``) serve only
 the top's synthesis and placement, which start before the lane is routed. The

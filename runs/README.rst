@@ -60,6 +60,11 @@ r25    both levels, budget table    GDS, sign-off     +19.7     0        +5.5 FF
 r26    both levels, one make        whole sign-off,   +2.5      0        +4.8 FF   n/a          0      lane PASS,
        signoff from a clean         flat timing,      +57.0     0        +3.9 FF                         top OPEN
        checkout                     project checks
+r27    both levels, lane views      whole sign-off,   +2.5      0        +4.8 FF   n/a          0      lane PASS,
+       from the eco database        flat timing       +61.6     0        +3.6 FF                         top OPEN
+r28    release 1.0, make signoff    whole sign-off,   +2.5      0        +4.8 FF   n/a          0      lane PASS,
+       and make handoff from a      flat timing,      +61.6     0        +3.6 FF                         top OPEN
+       clean checkout               hand-off views
 =====  ===========================  ================  ========  =======  ========  ===========  =====  ==============
 
 Records of the runs that decided something:
@@ -88,3 +93,6 @@ Records of the runs that decided something:
   clock tree against the lanes' mean
 * ``r26_closing.rst``: the closing whole runs of both levels from one
   ``make signoff``, with excerpts in ``excerpts/r26_*.txt``
+* ``r28_release.rst``: the lane's views from the eco database (r27) and
+  release 1.0 with its hand-off views (r28), with excerpts in
+  ``excerpts/r28_*.txt``

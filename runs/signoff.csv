@@ -30,16 +30,16 @@ vrf_top,bench_permute_register_cycles_compress_not_after_gather,32
 vrf_top,bench_permute_register_cycles_gather,32
 vrf_top,bench_permute_register_cycles_slide,33
 vrf_top,bench_permute_slide_chain_cycles,32
-vrf_top,cell_area_um2,7925.51
+vrf_top,cell_area_um2,7913.47
 vrf_top,core_area_um2,107273
 vrf_top,die_area_um2,110146
 vrf_top,excepted_endpoints,1032
 vrf_top,exceptions,18
-vrf_top,hold_slack_ns,0.003929
+vrf_top,hold_slack_ns,0.003601
 vrf_top,max_delays_ns,14.909
 vrf_top,period_ns,0.909
-vrf_top,power_mw,229.792
-vrf_top,setup_slack_ns,0.056953
+vrf_top,power_mw,229.796
+vrf_top,setup_slack_ns,0.061579
 vrf_top,synth_cells,40603
 vrf_top,timed_endpoints,49106
-vrf_top,wire_length_um,505743
+vrf_top,wire_length_um,506159

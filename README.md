@@ -13,13 +13,44 @@ partition (`vrf_lane`) placed in four orientations around the spine
 <img src="doc/images/vrf_top_final.png" width="480" alt="routed vrf_top: four lanes around the spine">
 
 Both levels are routed, filled and streamed to GDS, with the lane's GDS
-merged into the top, from one `make signoff` on a clean checkout (run r26).
-The lane is signed off (SIGNOFF PASS). The block is not signed off: the top
-ends in SIGNOFF OPEN with 27 checks passed and two items listed in
-[signoff/pending](signoff/pending). A compress behind a gather takes 39
+merged into the top, from one `make signoff` on a clean checkout, and the
+views for chip integration are built from them by `make handoff` (release
+1.0, run r28). The lane is signed off (SIGNOFF PASS). The block is not signed
+off: the top ends in SIGNOFF OPEN with 27 checks passed and two items listed
+in [signoff/pending](signoff/pending). A compress behind a gather takes 39
 cycles against the specification's 32, and the port-buffer check cannot see
 the buffers inside the lane's abstract (a tool row, with `make
 check-port-buffers` in its place). The RTL is frozen (see RTL freeze).
+
+## Release 1.0
+
+Release 1.0 is commit `40f24a1` built by run r28: `make signoff THREADS=4
+SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` on a clean checkout, then `make
+handoff` in the same folder. Later commits change only the documents, the
+run records, the figures that the run recorded in `runs/signoff.csv`, the text
+of a pending row and the layout picture.
+
+| level | verdict | open items |
+|---|---|---|
+| vrf_lane | SIGNOFF PASS, 28 checks passed | none |
+| vrf_top | SIGNOFF OPEN, 27 checks passed | goals: `bench_permute_register_cycles` 39 against 32, because a gather fills every lane's up bus for its whole slot and a compress behind it fetches its mask only afterwards (needs more up-bus bandwidth than the lane's spine interface has); electrical: `port_buffers`, a tool row, because the check cannot see the port buffers inside the lane's abstract (`make check-port-buffers`: 1,039 of 1,039 lane pins buffered) |
+| block | not signed off | the two rows above, both in [signoff/pending](signoff/pending) |
+
+`make handoff` writes every view into `build/handoff/` and lists each file
+with its size and digest in `build/handoff/MANIFEST.txt`. Nothing built is
+committed. [doc/integration.rst](doc/integration.rst) describes each view,
+how it was derived and what the integrator must match.
+
+| view | files in `build/handoff/` |
+|---|---|
+| GDS | `gds/vrf_top.gds` (the lanes merged in), `gds/vrf_lane.gds` |
+| LEF | `lef/vrf_top.lef`, `lef/vrf_lane.lef` |
+| Liberty | `lib/vrf_top_{ss,tt,ff}.lib`, `lib/vrf_lane_{ss,tt,ff}.lib` |
+| netlist | `netlist/vrf_top_flat.v`, `netlist/vrf_top.v`, `netlist/vrf_lane.v` |
+| SPEF | `spef/vrf_top_{ss,tt,ff}.spef`, `spef/vrf_lane_{ss,tt,ff}.spef`, `spef/read_parasitics.tcl` |
+| SDC | `sdc/vrf_top.{func,shift}.{ss,tt,ff}.sdc` |
+| lane | `lane/vrf_lane_pins.txt`, `lane/vrf_lane_budgets.csv` |
+| reports | `timing/` (flat timing), `readback/` (every view read back) |
 
 ## Targets and results
 
@@ -30,32 +61,32 @@ in [runs/](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | r26 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed; open: goals (permute cycles, listed), electrical (port buffers, tool row) | r26 |
-| core clock, lane | 909 ps | setup +2.5 ps at SS, hold +4.8 ps at FF (sign-off) | r26 |
-| core clock, top | 909 ps | setup +57.0 ps at SS, hold +3.9 ps at FF (sign-off, lanes by their views) | r26 |
-| flat timing, both levels | no violation, boundary paths within the lane budget table | setup +49.6 ps at SS, hold +3.9 ps at FF, no budget split missed | r26 |
-| block clock insertion, skew | at most 595 ps, 100 ps | core_clk 431.1 ps, 92.2 ps; ring_clk 247.1 ps, 43.3 ps (flat, SS, derated); core_clk nominal 430.9 ps, 44.3 ps in r25 | r26, r25 |
-| lane clock insertion, skew | 290 ps and 40 ps nominal at SS | 230.3 to 266.0 ps, spread 35.7 ps (flow, SS) | r26 |
-| lane clock pins at the top | within 10 ps, at most 220 ps | 177.8 to 180.9 ps (flow, SS) | r26 |
-| operand register cycles | 16 | 16 | r26 |
-| permute register cycles | 32 | 39: a compress behind a gather (37 to 39 by width) and a slide down by an odd group count behind a gather (33); every other pair 32 (listed) | r26 |
-| operand latency | at most 5 cycles | 5 | r26 |
-| permute latency | at most 10 cycles | 9 | r26 |
-| lane utilization | 54% at placement, within a point | 54.2% placed (r09), 56.6% routed | r09, r26 |
-| block outline | about 1.3 : 1, at most 110,200 um2 | 378.432 x 291.060 um (1.30), 110,146 um2; lane 153.792 x 138.240 um, 21,260 um2 (at most 21,300) | r26 |
-| channels between lanes | at most 12 um | 10.008 um | r26 |
-| lane cells | estimate 24,000, limits' plan 48,000 (synthesis may hold 1.5 times) | 19,719 synthesized, 21,442 placed, 26,959 routed | r26 |
-| top's own cells | estimate 18,000, limits' plan 36,000 (synthesis may hold 1.5 times) | 40,603 synthesized, 43,835 placed, 52,871 routed | r26 |
-| all cells as placed | estimate 114,000 | 129,603 placed, 160,707 routed | r26 |
-| SLVT share | at most 35% of cells | lane 13.2%, top 12.8%, block 13.1% | r26 |
-| scan chain length | at most 350 flops | at most 331 | r26 |
-| scan shift, every chain | each chain shifts a pattern through | lane 20 chains, top 112 chains, none failed | r26 |
-| control outputs after reset | none unknown in four-state simulation | none of 12 (lane) and 28 (top) | r26 |
-| static IR drop | at most 3% (1.0% lane, 2.0% top) | lane VDD 0.72%, VSS 0.80%; top VDD 1.28%, VSS 1.42% with the lanes' power; both levels 2.00% and 2.22% | r26 |
-| routing layers | lane M1 to M6, top to M7 | 0 router violations at both levels, routing and drc checks pass | r26 |
-| testbench mutants | 26 of 30, 14 of 20 in control logic | top 29, 19; lane 29, 18 | r26 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | r26 |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | r28 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed; open: goals (permute cycles, listed), electrical (port buffers, tool row) | r28 |
+| core clock, lane | 909 ps | setup +2.5 ps at SS, hold +4.8 ps at FF (sign-off) | r28 |
+| core clock, top | 909 ps | setup +61.6 ps at SS, hold +3.6 ps at FF (sign-off, lanes by their views) | r28 |
+| flat timing, both levels | no violation, boundary paths within the lane budget table | setup +44.9 ps at SS, hold +3.6 ps at FF, no budget split missed | r28 |
+| block clock insertion, skew | at most 595 ps, 100 ps | core_clk 431.0 ps, 92.2 ps; ring_clk 247.3 ps, 43.6 ps (flat, SS, derated); core_clk nominal 430.9 ps, 44.3 ps in r25 | r28, r25 |
+| lane clock insertion, skew | 290 ps and 40 ps nominal at SS | 230.3 to 266.0 ps, spread 35.7 ps (flow, SS) | r28 |
+| lane clock pins at the top | within 10 ps, at most 220 ps | 177.8 to 180.8 ps (flow, SS) | r28 |
+| operand register cycles | 16 | 16 | r28 |
+| permute register cycles | 32 | 39: a compress behind a gather (37 to 39 by width) and a slide down by an odd group count behind a gather (33); every other pair 32 (listed) | r28 |
+| operand latency | at most 5 cycles | 5 | r28 |
+| permute latency | at most 10 cycles | 9 | r28 |
+| lane utilization | 54% at placement, within a point | 54.2% placed (r09), 56.6% routed | r09, r28 |
+| block outline | about 1.3 : 1, at most 110,200 um2 | 378.432 x 291.060 um (1.30), 110,146 um2; lane 153.792 x 138.240 um, 21,260 um2 (at most 21,300) | r28 |
+| channels between lanes | at most 12 um | 10.008 um | r28 |
+| lane cells | estimate 24,000, limits' plan 48,000 (synthesis may hold 1.5 times) | 19,719 synthesized, 21,442 placed, 26,959 routed | r28 |
+| top's own cells | estimate 18,000, limits' plan 36,000 (synthesis may hold 1.5 times) | 40,603 synthesized, 43,835 placed, 52,821 routed | r28 |
+| all cells as placed | estimate 114,000 | 129,603 placed, 160,657 routed | r28 |
+| SLVT share | at most 35% of cells | lane 13.2%, top 12.3%, block 12.9% | r28 |
+| scan chain length | at most 350 flops | at most 331 | r28 |
+| scan shift, every chain | each chain shifts a pattern through | lane 20 chains, top 112 chains, none failed | r28 |
+| control outputs after reset | none unknown in four-state simulation | none of 12 (lane) and 28 (top) | r28 |
+| static IR drop | at most 3% (1.0% lane, 2.0% top) | lane VDD 0.72%, VSS 0.80%; top VDD 1.28%, VSS 1.42% with the lanes' power; both levels 2.00% and 2.22% | r28 |
+| routing layers | lane M1 to M6, top to M7 | 0 router violations at both levels, routing and drc checks pass | r28 |
+| testbench mutants | 26 of 30, 14 of 20 in control logic | top 29, 19; lane 29, 18 | r28 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | r28 |
 
 ## Documents
 
@@ -81,14 +112,16 @@ lane's flow through placement with its stage checks (each also shown failing
 on a bad input from `tests/cases/`), the equivalence of the placed lane's
 netlist with the RTL, the sign-off command's early checks on both levels (the
 top's on the routed lane's views, so CI also takes the lane to its final
-layout) and the floorplan check.
+layout), the floorplan check and the check that the lane's budget table in
+the integration notes is what its generator gives from the constraints.
 
 | command | what it does |
 |---|---|
 | `make lane`, `make top` | the flow through placement and timing at SS |
 | `make finish` | the lane on to clock tree, routing, fill, eco, DEF, GDS and its final LEF and Liberty, one corner a session |
 | `make top-finish` | the top on the lane's final views to its DEF and GDS, with the lane's GDS merged in |
-| `make signoff` | both levels to GDS, `signoff` on the lane and then on the top, then the project's checks (outside CI, about two hours; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_JOBS` sets sign-off's jobs) |
+| `make signoff` | both levels to GDS, `signoff` on the lane and then on the top, then the project's checks (outside CI, 77 minutes in run r28; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_JOBS` sets sign-off's jobs) |
+| `make handoff` | after `make signoff`, every view for chip integration into `build/handoff/`, each read back and each read-back check shown failing on a bad input (about 3 minutes) |
 | `make project-checks` | the project's own checks on the sign-off runs' netlists and parasitics and on the final DEFs, each beside a target that shows it failing on a bad input |
 | `make final-pictures` | the layout pictures in `doc/images/` |
 
@@ -131,16 +164,16 @@ starts 32 cycles after it. The top's own logic grew from 38,874 to 40,603
 synthesized cells (1,024 mask flops), and the lane's RTL is unchanged.
 
 Cells as placed are counted after detailed placement, before the clock tree,
-and fill, decap and tap cells are not counted (`make cell-classes`, run r26).
+and fill, decap and tap cells are not counted (`make cell-classes`, run r28).
 
 | level | cells synthesized | cells placed | cells routed | die | outline |
 |---|---|---|---|---|---|
 | vrf_lane | 19,719 | 21,442 | 26,959 | 21,260 um2 | 153.792 x 138.240 um |
-| vrf_top, own logic | 40,603 | 43,835 | 52,871 | 110,146 um2 with the lanes | 378.432 x 291.060 um (1.30 : 1) |
-| block | | 129,603 | 160,707 | | |
+| vrf_top, own logic | 40,603 | 43,835 | 52,821 | 110,146 um2 with the lanes | 378.432 x 291.060 um (1.30 : 1) |
+| block | | 129,603 | 160,657 | | |
 
 The routed cells by class are in [runs/r24_hold_repair.rst](runs/r24_hold_repair.rst)
-(method) and `runs/excerpts/r26_project_checks.txt` (run r26).
+(method) and `runs/excerpts/r28_project_checks.txt` (run r28).
 
 ## Open items
 
@@ -158,10 +191,19 @@ figures and causes.
 * The top's own logic is larger than planned (40,603 cells synthesized
   against 18,000), mostly in the crossbar's gather and compress networks, and
   the block holds 129,603 cells as placed against the estimate of 114,000.
-* Mutant survivors, each listed in run r26's record: at the top
+* Mutant survivors, each listed in run r26's record and unchanged in r28: at the top
   `rot_valid[47]` stuck at 1 (a formal proof did not converge) and lane 1's
   writeback wait; at the lane a staging clock gate's inverted clock, `older_q`
   stuck at 0 and the writeback wait, which no check at the ports sees.
 * The flat core_clk skew is 92.2 ps derated against 100 ps: the top's
   registers lie inside the lanes' spread, and the lane's own tree (89.6 ps
   derated) sets it.
+* The hand-off SPEF files, extracted by the layout flow, carry 7.0% (lane)
+  and 8.2% (top) more capacitance than sign-off's extraction of the same
+  layouts (runs r27, r28); the cause was not found. The block's timing model
+  leaves out exceptions with `-through` or `-to`, and no router has read the
+  block's abstract.
+* The lane's views were written from the layout before its eco stage until
+  run r27, so the top's tree, repair and sign-off up to r26 used a lane
+  without its last 374 cells. Flat timing, which reads the final netlists,
+  covered those runs.
