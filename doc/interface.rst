@@ -253,19 +253,22 @@ Permute timing
 --------------
 
 A permute-class command accepted in cycle ``A`` on an idle block has its slot
-start ``S = A + 3``. Back-to-back permute-class commands have slot starts 32
-cycles apart, so each takes 32 cycles, except behind a gather as the table
-below gives. The slot writes one destination group a cycle, the ``c``-th at
-edge ``S + 9 + c`` into both lanes of its pair. For
-slides, gathers and loads that is group ``c``. A compress writes its packed
-groups in order as they complete and fills the other cycles with tail groups.
+start ``S = A + 3``, and a compress ``S = A + 8`` (below). Back-to-back
+permute-class commands have slot starts 32 cycles apart, so each takes 32
+cycles, except for a compress behind a gather as the table below gives. The
+slot writes one destination group a cycle, the ``c``-th at edge ``S + 9 + c``
+into both lanes of its pair. For slides, gathers and loads that is group
+``c``. A compress writes its packed groups in order as they complete and fills
+the other cycles with tail groups.
 
 =============  ====================================================  =====================
 command        source reads (edge)                                   last source of
                                                                      group 31, to write
 =============  ====================================================  =====================
 slide up       group ``c`` at ``S + k + c``, ``c`` = 0 to ``31-k``   9 cycles
-slide down     group ``k + c`` at ``S + c``, ``c`` = 0 to ``31-k``   9 cycles
+slide down     group ``k + c`` at ``S + c``, ``c`` = 0 to ``31-k``;  9 cycles
+               for an odd ``k``, group ``k + 1`` at ``S`` and group
+               ``k`` at ``S + 1``
 gather         index group ``g`` at ``S + g``, data group ``g`` at   8 cycles
                ``S + g + 1``
 compress       data group ``g`` at ``S + g``; mask rows earlier      9 cycles
@@ -275,31 +278,30 @@ load           (no reads); group ``g`` written 10 cycles after it    (no read)
 =============  ====================================================  =====================
 
 Here ``k = s div 32`` for a slide by ``s`` bytes (32 or more gives no reads).
-A gather reads an index and a data group in every cycle of its slot, so it
-holds the up bus of every lane, and its data group 31 is read at ``S + 32``
-on lane pair 1.
+Group ``g`` lies on lane pair ``g mod 2``. A slide down by an odd ``k`` reads
+its first two groups in swapped order, so that its first read falls on lane
+pair 0 (for ``k`` = 31 the one read is at ``S + 1``). A gather reads an index
+and a data group in every cycle of its slot, so it holds the up bus of every
+lane, and its data group 31 is read at ``S + 32`` on lane pair 1.
 
 A slide, gather or compress queued behind another one has its slot start at
 the later of its start on an idle block and the previous command's ``S``
 plus the cycles of this table, for every element width of either command:
 
-==============  ==========  ==========  ================================  ==========
-next, after     slide up    slide down  gather                            compress
-==============  ==========  ==========  ================================  ==========
-slide up        32          32          32                                32
-slide down      32          32          33 when ``k`` is odd, else 32     32
-gather          32          32          32                                32
-compress        32          32          39 (8-bit), 38 (16-bit),          32
-                                        37 (32 and 64-bit elements)
-==============  ==========  ==========  ================================  ==========
+==============  ==========  ==========  ==========  ==========
+next, after     slide up    slide down  gather      compress
+==============  ==========  ==========  ==========  ==========
+slide up        32          32          32          32
+slide down      32          32          32          32
+gather          32          32          32          32
+compress        32          32          36          32
+==============  ==========  ==========  ==========  ==========
 
-A slide down by an odd ``k`` reads its first group on lane pair 1, which the
-gather's last read holds at ``S + 32``. A compress behind a gather fetches
-its mask after it (see the compress below). The slot after a load starts 3
-cycles after the load's last transfer, and the slot after a store at the
-later of ``S + 32`` and the cycle after its last source read; a compress
-after either starts no earlier than ``X + 7`` (below). Up to three
-permute-class commands wait behind the running one.
+A compress behind a gather fetches its mask after it (see the compress
+below). The slot after a load starts 3 cycles after the load's last transfer,
+and the slot after a store at the later of ``S + 32`` and the cycle after its
+last source read; a compress after either also keeps to its mask rule below.
+Up to three permute-class commands wait behind the running one.
 
 Every destination row whose bytes come from source rows is written at most 10
 cycles after the read of the last source row it needs, when the command is not
@@ -310,22 +312,22 @@ command that meets the next one may take up to 13 cycles.
 
 The tail of a compress (the groups past the packed elements) is zero. A
 compress reads its mask rows before its first data group, in up-bus slots that
-the previous permute-class command leaves free, so that the packed length and
-any poison are known when its slot starts. The spine holds two mask buffers:
-the mask rows are fetched into one, and a compress's mask is copied into the
-other, which its groups read, as its slot starts, so the next compress's mask
-rows wait for no running compress. Its slot starts at the later of the usual
-start and ``X + 7``, where ``X`` is the cycle in which the last mask
-row is requested. On an idle block that is ``A + 10`` for a byte compress and
-``A + 9`` for wider elements. Queued right behind a slide or a compress of any
-width, a compress requests its mask rows in the first cycles of that slot, a
-row a lane a cycle in the lane pair that the slot leaves free, and starts at
-``S + 32``. A gather leaves no up-bus slot free until its ``S + 32``, so a
-compress behind it starts at the gather's ``S + 39`` for 8-bit, ``S + 38``
-for 16-bit and ``S + 37`` for 32 and 64-bit elements. Tail groups are written
-in slot cycles in which no packed group completes. When the last packed group
-and the group before it complete in the same cycle, the two leave on the two
-lane pairs together.
+the previous permute-class command leaves free, a row a lane a cycle in the
+lanes that the slot leaves free, lower local rows first. Its slot starts at
+the later of the usual start, edge ``F + 4`` and edge ``L + 2``, where ``F``
+is the read edge of mask row 0 and ``L`` that of its last mask row. On an
+idle block that is ``A + 8`` for every width. Queued right behind a slide or a
+compress of any width, a compress fetches its mask in the first cycles of
+that slot and starts at ``S + 32``. A gather leaves lane pair 0 free only
+from its ``S + 32`` and lane pair 1 from its ``S + 33``, so a compress behind
+it reads mask row 0 at the gather's ``S + 32`` and starts at its ``S + 36``,
+for every width. The spine keeps two mask buffers and gives each compress the
+one that the compress before it did not use, so the next compress's mask rows
+wait for no running compress. The packed length and whether any mask byte is
+bad are known when the first group of the compress decides its first tail
+write. Tail groups are written in slot cycles in which no packed group
+completes. When the last packed group and the group before it complete in the
+same cycle, the two leave on the two lane pairs together.
 
 Release of dependent commands
 -----------------------------

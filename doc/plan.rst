@@ -235,7 +235,8 @@ command (slide up, slide down, gather, compress, load, store) takes a slot of
 32 cycles. A source group is read from one lane pair while the other pair's
 buses are free, and gather index groups and compress mask rows use those free
 cycles. A command accepted in cycle ``A`` on an idle block has slot start
-``S = A + 3``, which is the SRAM read edge of its first source.
+``S = A + 3``, which is the SRAM read edge of its first source. A row
+requested by the sequencer in cycle ``X`` is read at edge ``X + 2``.
 
 A source read at edge ``R`` passes these stages.
 
@@ -261,7 +262,8 @@ edge.
 command       source reads (edge)                       pipeline  wait    bound
 ============  ========================================  ========  ======  =====
 slide up      group ``c`` at ``S + k + c``              9         1       10
-slide down    group ``k + c`` at ``S + c``              8 or 9    1       10
+slide down    group ``k + c`` at ``S + c``, the first   8 or 9    1       10
+              two swapped for an odd ``k``
 gather        index ``g`` at ``S + g``, data ``g`` at   8         2       10
               ``S + g + 1``
 compress      data ``g`` at ``S + g``, mask rows ahead  9         1       10
@@ -283,28 +285,88 @@ cycles (slide, compress) after its last source read. The requirement's bound
 is a figure without contention, and the testbench measures it on an idle
 block.
 
-A gather reads data group 31 at ``S + 32``. If the next command's first read
-falls on pair 1 in that cycle, its slot starts one cycle later. A gather reads
-both pairs in every cycle and leaves no free cycle for a following compress's
-mask rows. That compress reads them in the first free cycles after the gather,
-and its slot starts at ``S + 39``, ``S + 38`` or ``S + 37`` for 8, 16 or 32
-and 64-bit elements. The spine keeps two mask buffers, one that the mask rows
-are fetched into and one that the running compress reads, so a compress behind
-a slide or a compress fetches its mask during that slot. Otherwise slot starts
-are 32 cycles apart. Both misses of the 32 cycles lie behind a gather, which
-fills every lane's up bus, and reaching 32 there would need more up-bus
-bandwidth than the lane's spine interface has. A store holds its next read while ``store_ready``
-is low, and a load writes group ``g`` 9 cycles after it is taken from the
-port. Either can stretch its slot. The next slot then starts after the
-store's last read or the load's last transfer.
+A gather reads data group 31 at ``S + 32`` on pair 1. A slide down by an odd
+``k`` would read its first group on pair 1, so it reads group ``k + 1`` on
+pair 0 at ``S`` and group ``k`` on pair 1 at ``S + 1``. Destination group 0
+needs both and is formed when group ``k`` arrives, with the two crossbar
+windows swapped, and destination group 1 takes group ``k + 1`` from the
+older window. Both keep their write edges, so the slide down starts 32 cycles
+after a gather as after any other command.
+
+A store holds its next read while ``store_ready`` is low, and a load writes
+group ``g`` 9 cycles after it is taken from the port. Either can stretch its
+slot. The next slot then starts after the store's last read or the load's
+last transfer.
 
 Compress
 ~~~~~~~~
 
 A compress reads its mask rows in free up-bus slots of their own lanes before
-its slot starts, during the previous permute-class command, and holds them in
-the spine. One mask row covers four groups at byte width. The packed length
-and the position of the first poisoned mask byte are then known at ``S``.
+its first data group, during the previous permute-class command where it
+leaves any, a row a lane a cycle, lower local rows first. Mask row ``r`` is
+row ``r`` of ``vs2`` and lies in lane ``r mod 4``. One mask row covers four
+data groups at byte width, eight at 16-bit, sixteen at 32-bit and all 32 at
+64-bit, so rows 0 to 7, 0 to 3, 0 and 1, or 0 alone are read.
+
+The spine keeps two mask buffers of eight rows, and each compress takes the
+one that the compress before it did not use. A row is written into its
+buffer at ``F + 4`` when it is read at ``F``. As each row arrives the spine
+adds its selected elements to the buffer's element count and notes which of
+its bytes have a bad parity. The data groups read their mask words from the
+buffer three stages ahead of the crossbar (word select, shift of each byte,
+pack), and the fourth stage rotates the packed bytes behind the carried ones.
+Mask row 0 must therefore be in the buffer when data group 0 is read, at
+``S``, so it is read at ``S - 4`` at the latest. The packed length and
+whether any mask byte is bad are needed by the fourth stage of data group 0,
+at ``S + 3``, and the element count is complete 5 cycles after the last row
+is read, so the last row is read at ``S - 2`` at the latest. Every other row
+is needed by a later group and arrives in time. The slot starts at the later
+of the usual start, ``F0 + 4`` and ``FL + 2`` for mask rows read at ``F0``
+(row 0) and ``FL`` (the last).
+
+Poison follows the mask as it streams. A data byte is poisoned when a mask
+byte at or before its element is bad, so each data group ORs the bad bits of
+the mask bytes in its own element range, up to the byte's element, with a
+flag of any bad mask byte in earlier groups. The tail is zero, and it is
+poisoned when any mask byte is bad.
+
+============  =======================  ====================  =================
+previous      mask row 0 read (edge)   last mask row read    slot start
+============  =======================  ====================  =================
+none (idle)   ``A + 4``                ``A + 5`` (8-bit),    ``A + 8``
+                                       ``A + 4``
+slide, store, in its first cycles      in its first cycles   ``S' + 32``
+compress
+gather        ``S' + 32``              ``S' + 34`` (8-bit),  ``S' + 36``
+                                       ``S' + 33`` (16-bit),
+                                       ``S' + 32``
+============  =======================  ====================  =================
+
+Behind a gather that started at ``S'`` the compress takes 36 cycles at every
+width, 4 more than the 32 of the requirement. The limit lies in lane 0 and
+the depth of the selection logic, cycle by cycle:
+
+* The gather reads an index or a data group on lane pair 0 at every edge from
+  ``S'`` to ``S' + 31`` and on pair 1 from ``S' + 1`` to ``S' + 32``. Mask row
+  0, which every width needs for data group 0, lies in lane 0, so it is read
+  at ``S' + 32`` at the earliest.
+* The row is captured in the spine at ``S' + 35`` and written into the mask
+  buffer at ``S' + 36``.
+* Data group 0 passes the word select at ``S``, the shift at ``S + 1``, the
+  pack at ``S + 2`` and the rotation at ``S + 3``, and the crossbar at
+  ``S + 4``. Each of these stages fills a cycle at the slow corner (the worst
+  paths in the word select, shift and pack stages had 217, 99 and 117 ps of
+  setup slack in run r28), so none of them can take a second stage's work.
+  Hence ``S = S' + 36``.
+* The 31 further data groups pass one a cycle, and the last destination group
+  is written at ``S + 40 = S' + 76``, where the requirement's 32 cycles give
+  ``S' + 72``.
+
+The lanes' up buses carry the mask in time: between ``S' + 32`` and ``S`` the
+eight byte-width mask rows take 8 of the 14 lane cycles left free. Reaching
+32 behind a gather would need the mask selection of data group 0 to take one
+stage from the buffer to the crossbar, or mask row 0 to be read before the
+gather's last cycle on lane 0.
 
 The crossbar appends the selected elements of each data group to a carry
 buffer of less than 32 bytes, so a packed group completes in the cycle of the
