@@ -24,6 +24,9 @@ if {$env(VIEW) eq "netlist"} {
 }
 
 # parasitics of one corner
+# These read 7 to 8% more capacitance than sign-off's extraction of the same
+# layout, mostly from the layers above and below. No option of the extraction
+# removes it (run r29).
 source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $env(OUT)

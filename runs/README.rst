@@ -6,7 +6,8 @@ Each row is one run of the flow or of a check. Slack is at SS (0.63 V,
 placement parasitics, so it is an estimate until the clock tree and routing
 exist. Rows r12, r13, r17 and r19 are from sign-off's own timing on extracted
 parasitics, r15 and r18 from the flow's timing on extracted parasitics of the
-routed top. The GP overflow column holds the global route's
+routed top. Row r29 gives flat timing at SS of the hand-off netlists on the
+hand-off parasitics, then on sign-off's. The GP overflow column holds the global route's
 overflow for r14 and r15. The SRAMs have a typical view only, derated 10%, so every figure that
 rests on them is an estimate too. Hold, routing overflow and DRC are not
 measured before the clock tree and routing, and the table says so.
@@ -65,6 +66,9 @@ r27    both levels, lane views      whole sign-off,   +2.5      0        +4.8 FF
 r28    release 1.0, make signoff    whole sign-off,   +2.5      0        +4.8 FF   n/a          0      lane PASS,
        and make handoff from a      flat timing,      +61.6     0        +3.6 FF                         top OPEN
        clean checkout               hand-off views
+r29    both levels, hand-off SPEF   extraction, flat  +42.8     0        +14.0 SS  n/a          n/a    7.0% and 8.2%
+       against sign-off's           timing            +51.3     0        +12.9 SS                      more C than
+       extraction                                                                                      sign-off
 =====  ===========================  ================  ========  =======  ========  ===========  =====  ==============
 
 Records of the runs that decided something:
@@ -96,3 +100,5 @@ Records of the runs that decided something:
 * ``r28_release.rst``: the lane's views from the eco database (r27) and
   release 1.0 with its hand-off views (r28), with excerpts in
   ``excerpts/r28_*.txt``
+* ``r29_parasitics.rst``: the hand-off parasitics against sign-off's
+  extraction, with flat timing on each
