@@ -12,6 +12,12 @@ run_synth = $(SYNTH) tools/synth.tcl > $(1) 2>&1 || { tail -20 $(1); exit 1; }
 # layout: one script, one session, one log
 run_pnr = $(PNR) $(PNR_FLAGS) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
+# The hand-off parasitics come from the open extractor, which reads DEF only. The
+# router's own extraction put 7 to 8% more capacitance on the same layouts than
+# sign-off's, which the open one matches (run r29).
+EXTRACTOR := openroad
+run_extract = $(EXTRACTOR) -no_init -no_splash -exit -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+
 # pictures come from the open tools, which read DEF only
 run_viewer = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit $(1) > $(2) 2>&1
 
