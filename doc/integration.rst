@@ -383,59 +383,22 @@ once for each copy, at SS and FF in both modes (``make flat-timing``), from
 the sign-off runs' netlists and parasitics. The reports in ``timing/`` end
 with the three worst crossings of each lane budget.
 
-The hand-off SPEF files are extracted by the layout flow from the final
-databases with the kit's rules and default options, the same way as the
-parasitics behind both levels' Liberty views. Sign-off extracts the same
-layouts with OpenRCX, the same rules and the same options. The two extractors
-differ in the capacitance to the wires on the layers above and below. With
-those layers left out (``-context_depth 0``) their totals agree within 2%,
-and with them the layout flow adds 1.55 times as much as OpenRCX does (run
-r29, on the databases of run r28). No setting of the flow's extraction
-removes the difference, so the hand-off files carry more capacitance than
-sign-off's, 7.0% over all nets in the lane and 8.2% at the top, and 13% on
-the median net of each. The rules hold one model, so the figures hold at
-every corner. Nets are classed below by sign-off's total capacitance.
+The hand-off SPEF files are extracted from each level's final DEF by
+OpenROAD's extractor with the kit's rules, default options and the
+platform's via resistances (``flow/handoff_rcx.tcl``). Sign-off extracts the
+same layouts the same way, and on the layouts of run r28 the two agree on
+every net in capacitance and resistance (lane 60.23 pF, top 88.44 pF). The
+rules hold one model, so the three corners' files agree.
 
-=================  =========  =========  =========  =========
-nets               lane nets  lane       top nets   top
-=================  =========  =========  =========  =========
-under 0.5 fF       14,674     +20.1%     31,391     +18.6%
-0.5 to 2 fF        5,907      +11.9%     13,960     +12.5%
-2 to 10 fF         6,002      +6.4%      9,987      +7.7%
-10 fF and over     1,564      +5.0%      1,691      +3.7%
-clock nets         518        +9.0%      729        +14.0%
-all                28,147     +7.0%      57,029     +8.2%
-=================  =========  =========  =========  =========
-
-By layer, the hand-off files carry 15 to 18% more capacitance per um on M2
-and 6 to 9% more on M3 to M5, and 4 to 7% less on the highest routed layer
-(M6 in the lane, M7 at the top). Their resistance is 1.5 to 1.7% lower.
-
-Timing on the hand-off parasitics is therefore pessimistic for setup and
-optimistic for hold, most at the block's outputs. Flat timing of the hand-off
-netlists under ``sdc/vrf_top.func.ss.sdc`` gave these slacks in ps (run r29):
-
-======================  ==============  ==============  ==============  ==============
-endpoint                setup,          setup,          hold,           hold,
-                        hand-off SPEF   sign-off's      hand-off SPEF   sign-off's
-======================  ==============  ==============  ==============  ==============
-worst                   42.8            51.3            14.0            12.9
-``issue_valid``         138.5           139.9           104.7           106.9
-``load_data[0]``        219.2           218.4           87.7            88.5
-``store_data[0]``       277.3           280.9           61.9            58.7
-``lane0_op0_data[0]``   364.1           367.0           61.6            59.0
-``lane0_wb_data[0]``    262.7           260.9           77.0            78.9
-``ring_in[0]``          1808.1          1811.4          82.3            79.2
-``scan_in[0]``          265.9           266.1           197.1           198.1
-``scan_out[0]``         170.0           175.1           317.6           313.7
-======================  ==============  ==============  ==============  ==============
-
-The block's Liberty views are built on the hand-off parasitics and carry the
-same error. Against flat timing on sign-off's parasitics, the SS model reads
-hold at the outputs up to 7.5 ps better and setup at the core_clk inputs up
-to 5.9 ps better on the eight ports compared. The chip's timing should keep
-at least that much margin on hold at the block's outputs and on setup at its
-inputs.
+The layout flow's own extraction, which the flow's timing and the lane's
+Liberty views use, reads 7.0% more capacitance than sign-off's in the lane
+and 8.2% at the top, and 13% on the median net (run r29). It differs only in
+the capacitance to the wires on the layers above and below, which it counts
+1.55 times as heavily. The hand-off SPEF files carried that excess up to
+release 1.0. The lane's Liberty views (``lib/vrf_lane_*.lib``) still do, so
+they read the lane's output delays a little late, most on small nets (under
+0.5 fF +20%, 10 fF and over +5%). The block's Liberty views are built on the
+hand-off SPEF files and match sign-off's parasitics.
 
 The block's Liberty at SS was compared with flat timing of the hand-off
 netlist and parasitics under the same hand-off SDC on eight ports. The model

@@ -31,16 +31,17 @@ $(HANDOFF)/lib/vrf_lane_%.lib: $(LANE_FINAL)/vrf_lane_%.lib
 	@mkdir -p $(@D)
 	@cp $< $@
 
-# the lane's SPEF comes from the session that writes its Liberty
-$(HANDOFF)/spef/vrf_lane_%.spef: $(LANE_FINAL)/vrf_lane_%.lib
-	@mkdir -p $(@D)
-	@cp $(LANE_FINAL)/vrf_lane_$*.spef $@
-
-# top parasitics, one corner a session
-$(HANDOFF)/spef/vrf_top_%.spef: $(TOP)/final.def $(LANE_FINAL)/vrf_lane.lef $(LANE_FINAL)/vrf_lane_%.lib flow/handoff_extract.tcl
+# parasitics of each level from its final DEF, one corner a session
+# The rules file holds one model, so the three corners' files agree.
+$(HANDOFF)/spef/vrf_lane_%.spef: $(LANE)/final.def flow/handoff_rcx.tcl
 	@echo handoff spef/$(notdir $@)
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	@$(call handoff_env,vrf_top,$*) VIEW=spef OUT=$@ $(call run_pnr,flow/handoff_extract.tcl,$(HANDOFF_LOGS)/vrf_top_$*_spef.log)
+	@$(call handoff_env,vrf_lane,$*) DEF=$< OUT=$@ $(call run_extract,flow/handoff_rcx.tcl,$(HANDOFF_LOGS)/vrf_lane_$*_spef.log)
+
+$(HANDOFF)/spef/vrf_top_%.spef: $(TOP)/final.def $(LANE_FINAL)/vrf_lane.lef flow/handoff_rcx.tcl
+	@echo handoff spef/$(notdir $@)
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	@$(call handoff_env,vrf_top,$*) DEF=$< OUT=$@ $(call run_extract,flow/handoff_rcx.tcl,$(HANDOFF_LOGS)/vrf_top_$*_spef.log)
 
 # the lanes' parasitics under their instance paths, for a corner and an optional block path
 $(HANDOFF)/spef/read_parasitics.tcl: flow/handoff_views.mk
@@ -71,7 +72,7 @@ $(HANDOFF)/spef/read_parasitics.tcl: flow/handoff_views.mk
 $(HANDOFF)/netlist/vrf_lane.v $(HANDOFF)/netlist/vrf_top.v: $(HANDOFF)/netlist/%.v: $(BUILD_ROOT)/%/final.def flow/handoff_extract.tcl
 	@echo handoff netlist/$(notdir $@)
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	@$(call handoff_env,$*,ss) VIEW=netlist OUT=$@ $(call run_pnr,flow/handoff_extract.tcl,$(HANDOFF_LOGS)/$*_netlist.log)
+	@$(call handoff_env,$*,ss) OUT=$@ $(call run_pnr,flow/handoff_extract.tcl,$(HANDOFF_LOGS)/$*_netlist.log)
 
 $(HANDOFF)/netlist/vrf_top_flat.v: $(HANDOFF)/netlist/vrf_lane.v $(HANDOFF)/netlist/vrf_top.v
 	@cat $^ > $@

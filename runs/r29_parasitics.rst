@@ -118,3 +118,24 @@ What was run
 Only SS was compared, since the other corners' files carry the same values.
 The lane's Liberty views, which are written from the same extraction, were
 not changed and not compared against views from sign-off's parasitics.
+
+Fix
+---
+
+The hand-off SPEF files are now extracted by OpenROAD's extractor from each
+level's ``final.def`` with the platform's via resistances
+(``flow/handoff_rcx.tcl``, ``run_extract`` in ``tools/tools.mk``). On the
+final DEFs of run r28 that gave the same totals as sign-off's files at SS,
+net for net:
+
+=====  ==========================  ==========================
+level  capacitance, hand-off       resistance, hand-off
+       against sign-off's          against sign-off's
+=====  ==========================  ==========================
+lane   60.2338 pF, ratio 1.0000    median net ratio 1.0000
+top    88.4373 pF, ratio 1.0000    median net ratio 1.0000
+=====  ==========================  ==========================
+
+Without the via resistances the capacitance already matched and the median
+net's resistance was 0.46 of sign-off's. The lane's Liberty views and the
+layout flow's own timing still use the router's extraction.
