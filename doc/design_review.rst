@@ -275,3 +275,240 @@ held for the plan, and the fixes are in both documents.
        elements and compresses of every pair of widths against the model's
        slot starts; permute_register_cycles is the worst of them, with a
        figure for each kind)
+
+Release 1.1 slot review
+-----------------------
+
+The release 1.1 change of the slot schedule streams a compress's mask into
+one of two buffers, starts the compress at the later of the usual start,
+``F0 + 4`` and ``FL + 2``, derives poison per data group, takes the packed
+length and the any-bad flag at the fourth stage of data group 0, and reads
+the first two groups of a slide down by an odd group count in swapped order.
+It was reviewed from the plan and *Bistort-VRF interface* alone, by a
+reviewer who had no part in it. The cases were worked by hand and with a
+small model of the up-bus reads, the down-bus writes, the lanes' two-row
+buffers and their one report a cycle. Pairs that meet were run over every
+bank residue of their registers, and triples over sampled residues, with
+masks that select every element, none, half, the first, the last and seven
+elements. Findings 1 to 3 are serious and 4 to 7 minor. The cases that held
+are listed after them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A slide down by an odd ``k`` with a byte offset of 16 or less, on an
+       idle block, breaks the 10-cycle permute bound. Slide v3 into v4 by 32
+       bytes (``k`` = 1, offset 0): destination group 1 is source group 2
+       alone, read first at ``S``, and is due at ``S + 10`` in lanes 2 and 3
+       at local row 0, bank 0. At ``S + 10`` those lanes read source group 11
+       (local row 5, bank 0), so the row waits and is written at ``S + 11``,
+       11 cycles after its only source read. The swap leaves destination
+       group 1 a pipeline of 10 cycles where the plan's table gives 8 or 9.
+       Its lower row (both rows at offset 0) fails whenever ``vd`` equals
+       ``vs1 + (k + 10) div 2`` modulo 4, for every odd ``k`` up to 21. For
+       ``k`` = 23 to 29 it is written exactly at the bound.
+     - serious
+     - Read groups ``k`` (pair 1) and ``k + 1`` (pair 0) both at ``S + 1``,
+       and group ``k + c`` at ``S + c`` from ``c`` = 2. The spine then loads
+       the older window with group ``k`` and the newer with group ``k + 1``
+       at ``S + 4``, and no window has to be swapped. The worst row over
+       every ``k``, byte offset and bank residue is then 10 cycles, and the
+       slide down still starts at the gather's ``S + 32``. Proposed wording
+       for the interface's table: "for an odd ``k``, groups ``k`` and
+       ``k + 1`` at ``S + 1``". The other way out is the release 1.0 rule,
+       natural order everywhere and 33 cycles behind a gather.
+     - none yet. The bench measures latency at group 31, which a slide down
+       by ``k`` of 1 or more leaves zero, and a row's write edge is not seen
+       at the ports. A model schedule test of every destination row's write
+       edge against its last source read (``k`` 0 to 31, offsets 0, 16, 17
+       and 31, every bank residue) would cover it.
+   * - 2
+     - The plan poisons data bytes per data group and the tail groups when
+       any mask byte is bad, but says nothing of the zero bytes after the
+       last packed element in its own, partial group. A byte compress of
+       elements 0 to 9 with a bad byte in mask row 7 must poison destination
+       bytes 10 to 1023. Worked as written, bytes 10 to 31 come out clean.
+       The same holds with the bad byte in mask row 0, and at 64-bit (elements
+       0 to 9 give clean bytes 80 to 95). Every mask with a bad byte whose
+       packed length is not a multiple of 32 bytes shows it.
+     - serious
+     - The zero bytes after the last packed element, in its group and in
+       the tail groups, are poisoned when any mask byte is bad. The any-bad
+       flag taken at the fourth stage of data group 0 serves both. Corrected
+       in the plan.
+     - none yet. The bench's mask errors fall before the last selected
+       element. A case in ``+test=errors`` with the masks above, against the
+       model, which already poisons from the packed position.
+   * - 3
+     - "Each compress takes the one that the compress before it did not
+       use" leaves three cases open. A compress that is accepted but not
+       executed (``vd`` equal to a source) between two compresses can make
+       the second take the running compress's buffer and overwrite its mask
+       rows while it reads them. A core reset during a mask fetch leaves a
+       part count and bad flags in a buffer, which the next compress adds to
+       when the figures are cleared after use rather than when a buffer is
+       taken. The plan never says when the element count and bad flags are
+       cleared, nor which buffer the first compress after a reset takes.
+     - serious
+     - Proposed wording: "A compress takes the buffer that no other open
+       compress holds when it starts its mask fetch, and clears that
+       buffer's element count and bad flags. A core reset frees both
+       buffers. The third compress of a chain reuses the first one's buffer
+       only after the first has written its last row, because both
+       permute-class entries are taken until then, at least 15 cycles after
+       the first read its last mask word at ``S + 31``." The mask rows
+       themselves need no reset, because a compress reads only rows that it
+       has fetched.
+     - ``+test=permute`` (commands 12 and 13 reuse both buffers after 10 and
+       11). The not-executed compress and the reset during a fetch: none
+       yet.
+   * - 4
+     - "Queued right behind a slide or a compress, a compress fetches its
+       mask in the first cycles of that slot." On an idle block a compress
+       accepted in the cycle after another compress reads its mask at
+       ``S - 2`` and ``S - 1``, before that slot. In a chain of three the
+       third compress holds no permute-class entry until the first has
+       written its last row, and reads its mask from about ``S + 12`` of the
+       second's slot, among the second's down-bus writes. It still starts at
+       ``S + 32``. The plan's mask table has no row for a load.
+     - minor
+     - Corrected in both documents: the mask is read in the free cycles of
+       the running slot once the command before the running one has
+       written its last row, and after a load the start is 3 cycles after
+       the load's last transfer.
+     - the triples run (below), and ``+test=permute`` pairs for the idle
+       case
+   * - 5
+     - The plan's reason why 32 is out of reach behind a gather holds in
+       its conclusion but not in its last sentence. Reaching 32 needs mask
+       row 0 read by ``S' + 28`` and the last row by ``S' + 30``, while the
+       gather holds every up bus. With the whole selection in one stage from
+       the buffer the start is ``S' + 33`` at best, and the element count
+       holds it at ``S' + 36`` for bytes, ``S' + 35`` for 16-bit and
+       ``S' + 34`` for wider elements. The statement that each selection
+       stage fills a cycle does not fit the 217 ps of slack given for the
+       word select. A bypass from the spine's capture register into the word
+       select would start 16 to 64-bit compresses at ``S' + 35``. Bytes stay
+       at ``S' + 36``, because rows 6 and 7 are read at ``S' + 34``. The
+       217, 99 and 117 ps are not in the record of run r28 or its excerpts.
+     - minor
+     - The last sentence is corrected in the plan. Whether the bypass is
+       taken is for the lead. Either the plan adds "a bypass from the capture
+       register would start 16 to 64-bit compresses at ``S' + 35``, and is
+       not taken because ..." with the reason, or the bypass is adopted and
+       the tables give 35 for those widths. The stage slacks should cite the
+       report they come from.
+     - the model's schedule tests and the bench's pairs, once they carry the
+       figure chosen
+   * - 6
+     - For a compress the release text gives ``W = A + 43``, the write edge
+       of destination group 31. A compress starts at ``A + 8`` and writes
+       its last row at ``A + 48``. When its last selected element lies in
+       data group 31 and fewer than 32 groups are packed, tail group 31 is
+       written before the last packed group, so group 31 is not the last
+       write.
+     - minor
+     - ``W`` is the slot's last write edge, ``S + 40`` without waits
+       (``A + 43`` for a slide or gather, ``A + 48`` for a compress), or
+       ``S + 39`` for a compress whose last two packed groups leave together
+       before data group 31. Corrected in both documents.
+     - ``+test=permute`` (dependent reads at ``S + 45``)
+   * - 7
+     - The model's slot functions and schedule tests and the bench's slot
+       starts still give release 1.0 figures (39, 38 and 37 behind a gather,
+       33 for an odd ``k``, ``A + 10`` and ``A + 9`` on an idle block), so the
+       pairs run will fail against the new RTL until both follow. The pairs
+       hold one odd ``k`` (1) and no ``k`` of 3 or 31, no load or store
+       before a compress, and no triples.
+     - minor
+     - Change the model and the bench with the RTL. Add gather then slide
+       down by ``k`` = 3 and 31, load then compress and store then compress
+       at each width, and a triples run. A triples run must take the third
+       command's slot start from its dependent read, which is exact, and
+       hold the middle one to the release window of ``check_release`` (2
+       early to 8 late), because its 64th report can come 2 cycles late
+       behind the third's first reads.
+     - none yet
+
+The cases below were worked through the changed rules and held. Waits are
+the longest down-bus wait of a row, in cycles, and buffer use is the most
+rows waiting in one lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - case
+     - result
+     - covered by
+   * - gather then compress at 8, 16, 32 and 64-bit
+     - mask rows read at ``S' + 32`` to ``S' + 34``, ``S' + 33``,
+       ``S' + 32`` and ``S' + 32``, start ``S' + 36`` at every width, no
+       up-bus clash. Every bank residue: worst wait 2 (within the gather),
+       buffer 1.
+     - ``+test=permute`` pairs (figures to be updated, finding 7)
+   * - gather then slide down by ``k`` = 1, 3 and 31, and by even ``k``
+     - start ``S' + 32``, no up-bus clash (without the swap, the first read
+       meets the gather's data group 31 on lane 2 at ``S' + 32``). Every
+       bank residue: worst wait 2, buffer 1. Latency: finding 1.
+     - ``+test=permute`` pairs, ``k`` = 1 only
+   * - compress then slide down by an odd ``k``
+     - 32 cycles, worst wait 1, buffer 1
+     - ``+test=permute`` pairs
+   * - compress then compress, all 16 pairs of widths, and three in a row
+     - 32 cycles each. The second's mask goes to the other buffer, and the
+       third's mask reaches the first's buffer at the first's ``S + 46``
+       at the earliest, after its last mask-word read at ``S + 31`` and its
+       figures taken at ``S + 3``. Worst wait 2, buffer 2.
+     - ``+test=permute`` pairs, three in a row none yet
+   * - slide, store or load then compress
+     - 32 after a slide or a store, 34 after a load fed without gaps (3
+       after its last transfer). The mask is read during the slot in every
+       case.
+     - ``+test=permute`` pairs for the slide, none yet for a load or store
+   * - load or store right behind a compress
+     - 32 cycles, worst wait 2, buffer 1. The store's reads alternate
+       pairs even when ``store_ready`` stalls them, so a lane is never read
+       in two consecutive cycles by it.
+     - ``+test=order`` (store) in part
+   * - triples: gather, compress, then each kind; gather, slide down by an
+       odd ``k``, then each kind; compress, gather, compress; and a sample
+       of 201 of the 216 kind triples
+     - the third command starts 32 cycles after the second (36 only for a
+       compress right behind a gather), so no pair passes its cost on.
+       Worst wait 3, buffer 2, the middle command's 64th report up to 2
+       cycles late.
+     - none yet (finding 7)
+   * - compress selecting every element and none
+     - every element: no tail, each data group completes one packed group.
+       None: tail groups 0 to 31 in slot cycles 0 to 31, the first decided
+       at ``S + 3`` with a packed length of 0 already complete, since
+       ``FL + 5`` is ``S + 3`` at the latest.
+     - ``+test=permute`` (half and last-element masks), every and none
+       none yet
+   * - bad mask byte in the first and in the last mask group, 8 and 64-bit
+     - per data group poison matches the interface's rule for packed
+       bytes and tail groups at both widths, including the 64-bit byte that
+       spans two data groups. The last mask row's bad flag is complete at
+       ``FL + 5``, in time for the first tail write. The partial group:
+       finding 2.
+     - ``+test=errors`` (bad bytes before the last element)
+   * - idle block: compress start, operand and permute bounds
+     - a compress starts at ``A + 8`` at every width (mask rows at
+       ``A + 4``, and ``A + 5`` for the second half at byte width). The
+       operand path is unchanged, 5 cycles. Permute rows keep their 9-cycle
+       pipeline and 1-cycle wait, except finding 1.
+     - ``+test=latency``
+   * - core reset during a slot
+     - queues, the sequencer's slot and mask-fetch state and in-flight
+       up-bus rows are cleared, since the top and the lanes leave reset on
+       one edge. A compress after the reset fetches its whole mask again and
+       starts at ``A + 8``. Stale figures: finding 3.
+     - ``+test=reset_core`` holds no compress, none yet
