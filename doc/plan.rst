@@ -327,8 +327,9 @@ of the usual start, ``F0 + 4`` and ``FL + 2`` for mask rows read at ``F0``
 Poison follows the mask as it streams. A data byte is poisoned when a mask
 byte at or before its element is bad, so each data group ORs the bad bits of
 the mask bytes in its own element range, up to the byte's element, with a
-flag of any bad mask byte in earlier groups. The tail is zero, and it is
-poisoned when any mask byte is bad.
+flag of any bad mask byte in earlier groups. The zero bytes after the last
+packed element, in its own group and in the tail groups, are poisoned when
+any mask byte is bad, from the flag taken at the fourth stage of data group 0.
 
 ============  =======================  ====================  =================
 previous      mask row 0 read (edge)   last mask row read    slot start
