@@ -316,9 +316,12 @@ the previous permute-class command leaves free, a row a lane a cycle in the
 lanes that the slot leaves free, lower local rows first. Its slot starts at
 the later of the usual start, edge ``F + 4`` and edge ``L + 2``, where ``F``
 is the read edge of mask row 0 and ``L`` that of its last mask row. On an
-idle block that is ``A + 8`` for every width. Queued right behind a slide or a
-compress of any width, a compress fetches its mask in the first cycles of
-that slot and starts at ``S + 32``. A gather leaves lane pair 0 free only
+idle block that is ``A + 8`` for every width. Queued right behind a slide, a
+store or a compress of any width, a compress reads its mask in the free
+cycles of that slot and starts at ``S + 32``. It begins once the command
+before the running one, if any, has written its last row. On an idle block
+that can be before the running slot starts, and in a chain of three it is
+about ``S + 12``. A gather leaves lane pair 0 free only
 from its ``S + 32`` and lane pair 1 from its ``S + 33``, so a compress behind
 it reads mask row 0 at the gather's ``S + 32`` and starts at its ``S + 36``,
 for every width. The spine keeps two mask buffers and gives each compress the

@@ -336,12 +336,19 @@ previous      mask row 0 read (edge)   last mask row read    slot start
 ============  =======================  ====================  =================
 none (idle)   ``A + 4``                ``A + 5`` (8-bit),    ``A + 8``
                                        ``A + 4``
-slide, store, in its first cycles      in its first cycles   ``S' + 32``
+slide, store, in its free cycles       in its free cycles    ``S' + 32``
 compress
+load          during the load          during the load       3 after its last
+                                                             transfer
 gather        ``S' + 32``              ``S' + 34`` (8-bit),  ``S' + 36``
                                        ``S' + 33`` (16-bit),
                                        ``S' + 32``
 ============  =======================  ====================  =================
+
+Behind a slide, store or compress the mask is read once the command before
+that one, if any, has written its last row. A compress accepted right behind
+another on an idle block reads it before that slot starts, and the third
+compress of a chain from about ``S' + 12``.
 
 Behind a gather that started at ``S'`` the compress takes 36 cycles at every
 width, 4 more than the 32 of the requirement. The limit lies in lane 0 and
