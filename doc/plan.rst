@@ -372,9 +372,12 @@ the depth of the selection logic, cycle by cycle:
 
 The lanes' up buses carry the mask in time: between ``S' + 32`` and ``S`` the
 eight byte-width mask rows take 8 of the 14 lane cycles left free. Reaching
-32 behind a gather would need the mask selection of data group 0 to take one
-stage from the buffer to the crossbar, or mask row 0 to be read before the
-gather's last cycle on lane 0.
+32 behind a gather needs mask row 0 read by ``S' + 28`` and the last mask row
+by ``S' + 30``, while the gather holds every lane's up bus. Shorter selection
+logic does not get there. With all four stages in one cycle from the buffer
+the start is ``S' + 33`` at best, and the element count holds it at
+``S' + 36`` for 8-bit, ``S' + 35`` for 16-bit and ``S' + 34`` for 32 and
+64-bit elements.
 
 The crossbar appends the selected elements of each data group to a carry
 buffer of less than 32 bytes, so a packed group completes in the cycle of the
