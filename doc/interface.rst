@@ -352,8 +352,11 @@ read. A slide by 32 groups or more reads no source and releases it at once. A
 compress releases its mask register after the last mask read. A read that leaves the queue in cycle ``Q`` gives
 its first operand in cycle ``Q + 4``. A read of a permute's ``vd`` accepted
 while the permute runs on an idle block gives its first operand in cycle
-``W + 5``, where ``W`` is the write edge of destination group 31
-(``W = A + 43`` with no waits, ``A + 44`` for a load fed without gaps).
+``W + 5``, where ``W`` is the edge of its last destination write. Without
+waits that is ``S + 40`` (``A + 43`` for a slide or gather, ``A + 48`` for a
+compress), and ``A + 44`` for a load fed without gaps. A
+compress whose last two packed groups leave together before data group 31
+leaves its last slot cycle free and has ``W = S + 39``.
 
 The testbench reports the permute latency as ``(first operand cycle of the
 dependent read) - 5 - (edge of the last source read that group 31 needs)``.

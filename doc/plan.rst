@@ -415,10 +415,13 @@ The lanes report every written row on ``wr_done`` (permute and load rows) or
 ``wb_done`` (writeback rows) from the edge at which it is written. The spine
 counts them per open command. A command waiting on that destination leaves
 the queue in the cycle after the 64th write edge, and a read that leaves the
-queue in cycle ``Q`` gives its first operand in cycle ``Q + 4``. For a
-permute accepted in cycle ``A`` on an idle block, destination group 31 is
-written at ``W = A + 43``, and a dependent read accepted meanwhile gives its
-first operand in cycle ``W + 5``. The testbench takes the permute latency as
+queue in cycle ``Q`` gives its first operand in cycle ``Q + 4``. A permute
+whose slot starts at ``S`` writes its last row at ``W = S + 40`` (``A + 43``
+for a slide or gather accepted in cycle ``A`` on an idle block, ``A + 48`` for
+a compress), and a dependent read accepted meanwhile gives its first operand
+in cycle ``W + 5``. A compress whose last two packed groups complete together
+before data group 31 leaves its last slot cycle free, and then
+``W = S + 39``. The testbench takes the permute latency as
 that cycle, less 5, less the edge of the last source read that group 31
 needs.
 
