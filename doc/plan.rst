@@ -331,19 +331,19 @@ flag of any bad mask byte in earlier groups. The zero bytes after the last
 packed element, in its own group and in the tail groups, are poisoned when
 any mask byte is bad, from the flag taken at the fourth stage of data group 0.
 
-============  =======================  ====================  =================
-previous      mask row 0 read (edge)   last mask row read    slot start
-============  =======================  ====================  =================
-none (idle)   ``A + 4``                ``A + 5`` (8-bit),    ``A + 8``
-                                       ``A + 4``
-slide, store, in its free cycles       in its free cycles    ``S' + 32``
+==============  ======================  ======================  ===================
+previous        mask row 0 read (edge)  last mask row read      slot start
+==============  ======================  ======================  ===================
+none (idle)     ``A + 4``               ``A + 5`` (8-bit),      ``A + 8``
+                                        ``A + 4``
+slide, store,   in its free cycles      in its free cycles      ``S' + 32``
 compress
-load          during the load          during the load       3 after its last
-                                                             transfer
-gather        ``S' + 32``              ``S' + 34`` (8-bit),  ``S' + 36``
-                                       ``S' + 33`` (16-bit),
-                                       ``S' + 32``
-============  =======================  ====================  =================
+load            during the load         during the load         3 after its last
+                                                                transfer
+gather          ``S' + 32``             ``S' + 34`` (8-bit),    ``S' + 36``
+                                        ``S' + 33`` (16-bit),
+                                        ``S' + 32``
+==============  ======================  ======================  ===================
 
 Behind a slide, store or compress the mask is read once the command before
 that one, if any, has written its last row. A compress accepted right behind
