@@ -377,12 +377,14 @@ are listed after them.
        third compress holds no permute-class entry until the first has
        written its last row, and reads its mask from about ``S + 12`` of the
        second's slot, among the second's down-bus writes. It still starts at
-       ``S + 32``. The plan's mask table has no row for a load.
+       ``S + 32``. The plan's mask table has no row for a load, and its
+       first and third columns were narrower than their longest cells, so
+       the table did not build.
      - minor
      - Corrected in both documents: the mask is read in the free cycles of
        the running slot once the command before the running one has
        written its last row, and after a load the start is 3 cycles after
-       the load's last transfer.
+       the load's last transfer. The table was widened.
      - the triples run (below), and ``+test=permute`` pairs for the idle
        case
    * - 5
