@@ -322,7 +322,8 @@ are listed after them.
        every ``k``, byte offset and bank residue is then 10 cycles, and the
        slide down still starts at the gather's ``S + 32``. Proposed wording
        for the interface's table: "for an odd ``k``, groups ``k`` and
-       ``k + 1`` at ``S + 1``". The other way out is the release 1.0 rule,
+       ``k + 1`` at ``S + 1``", with the plan's paragraph on the slide down
+       behind a gather to match. The other way out is the release 1.0 rule,
        natural order everywhere and 33 cycles behind a gather.
      - none yet. The bench measures latency at group 31, which a slide down
        by ``k`` of 1 or more leaves zero, and a row's write edge is not seen
@@ -371,9 +372,9 @@ are listed after them.
        yet.
    * - 4
      - "Queued right behind a slide or a compress, a compress fetches its
-       mask in the first cycles of that slot." On an idle block a compress
-       accepted in the cycle after another compress reads its mask at
-       ``S - 2`` and ``S - 1``, before that slot. In a chain of three the
+       mask in the first cycles of that slot." On an idle block a byte
+       compress accepted in the cycle after another byte compress reads its
+       mask at ``S - 2`` and ``S - 1``, before that slot. In a chain of three the
        third compress holds no permute-class entry until the first has
        written its last row, and reads its mask from about ``S + 12`` of the
        second's slot, among the second's down-bus writes. It still starts at
@@ -462,8 +463,9 @@ rows waiting in one lane.
        bank residue: worst wait 2, buffer 1. Latency: finding 1.
      - ``+test=permute`` pairs, ``k`` = 1 only
    * - compress then slide down by an odd ``k``
-     - 32 cycles, worst wait 1, buffer 1
-     - ``+test=permute`` pairs
+     - 32 cycles. Every mask above and every bank residue: worst wait 2
+       (the compress's own rows), buffer 1.
+     - none yet (the pairs slide by one element)
    * - compress then compress, all 16 pairs of widths, and three in a row
      - 32 cycles each. The second's mask goes to the other buffer, and the
        third's mask reaches the first's buffer at the first's ``S + 46``
