@@ -327,20 +327,28 @@ of the usual start, ``F0 + 4`` and ``FL + 2`` for mask rows read at ``F0``
 Poison follows the mask as it streams. A data byte is poisoned when a mask
 byte at or before its element is bad, so each data group ORs the bad bits of
 the mask bytes in its own element range, up to the byte's element, with a
-flag of any bad mask byte in earlier groups. The tail is zero, and it is
-poisoned when any mask byte is bad.
+flag of any bad mask byte in earlier groups. The zero bytes after the last
+packed element, in its own group and in the tail groups, are poisoned when
+any mask byte is bad, from the flag taken at the fourth stage of data group 0.
 
-============  =======================  ====================  =================
-previous      mask row 0 read (edge)   last mask row read    slot start
-============  =======================  ====================  =================
-none (idle)   ``A + 4``                ``A + 5`` (8-bit),    ``A + 8``
-                                       ``A + 4``
-slide, store, in its first cycles      in its first cycles   ``S' + 32``
+==============  ======================  ======================  ===================
+previous        mask row 0 read (edge)  last mask row read      slot start
+==============  ======================  ======================  ===================
+none (idle)     ``A + 4``               ``A + 5`` (8-bit),      ``A + 8``
+                                        ``A + 4``
+slide, store,   in its free cycles      in its free cycles      ``S' + 32``
 compress
-gather        ``S' + 32``              ``S' + 34`` (8-bit),  ``S' + 36``
-                                       ``S' + 33`` (16-bit),
-                                       ``S' + 32``
-============  =======================  ====================  =================
+load            during the load         during the load         3 after its last
+                                                                transfer
+gather          ``S' + 32``             ``S' + 34`` (8-bit),    ``S' + 36``
+                                        ``S' + 33`` (16-bit),
+                                        ``S' + 32``
+==============  ======================  ======================  ===================
+
+Behind a slide, store or compress the mask is read once the command before
+that one, if any, has written its last row. A compress accepted right behind
+another on an idle block reads it before that slot starts, and the third
+compress of a chain from about ``S' + 12``.
 
 Behind a gather that started at ``S'`` the compress takes 36 cycles at every
 width, 4 more than the 32 of the requirement. The limit lies in lane 0 and
@@ -364,9 +372,12 @@ the depth of the selection logic, cycle by cycle:
 
 The lanes' up buses carry the mask in time: between ``S' + 32`` and ``S`` the
 eight byte-width mask rows take 8 of the 14 lane cycles left free. Reaching
-32 behind a gather would need the mask selection of data group 0 to take one
-stage from the buffer to the crossbar, or mask row 0 to be read before the
-gather's last cycle on lane 0.
+32 behind a gather needs mask row 0 read by ``S' + 28`` and the last mask row
+by ``S' + 30``, while the gather holds every lane's up bus. Shorter selection
+logic does not get there. With all four stages in one cycle from the buffer
+the start is ``S' + 33`` at best, and the element count holds it at
+``S' + 36`` for 8-bit, ``S' + 35`` for 16-bit and ``S' + 34`` for 32 and
+64-bit elements.
 
 The crossbar appends the selected elements of each data group to a carry
 buffer of less than 32 bytes, so a packed group completes in the cycle of the
@@ -404,10 +415,13 @@ The lanes report every written row on ``wr_done`` (permute and load rows) or
 ``wb_done`` (writeback rows) from the edge at which it is written. The spine
 counts them per open command. A command waiting on that destination leaves
 the queue in the cycle after the 64th write edge, and a read that leaves the
-queue in cycle ``Q`` gives its first operand in cycle ``Q + 4``. For a
-permute accepted in cycle ``A`` on an idle block, destination group 31 is
-written at ``W = A + 43``, and a dependent read accepted meanwhile gives its
-first operand in cycle ``W + 5``. The testbench takes the permute latency as
+queue in cycle ``Q`` gives its first operand in cycle ``Q + 4``. A permute
+whose slot starts at ``S`` writes its last row at ``W = S + 40`` (``A + 43``
+for a slide or gather accepted in cycle ``A`` on an idle block, ``A + 48`` for
+a compress), and a dependent read accepted meanwhile gives its first operand
+in cycle ``W + 5``. A compress whose last two packed groups complete together
+before data group 31 leaves its last slot cycle free, and then
+``W = S + 39``. The testbench takes the permute latency as
 that cycle, less 5, less the edge of the last source read that group 31
 needs.
 
