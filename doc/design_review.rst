@@ -324,7 +324,15 @@ are listed after them.
        for the interface's table: "for an odd ``k``, groups ``k`` and
        ``k + 1`` at ``S + 1``", with the plan's paragraph on the slide down
        behind a gather to match. The other way out is the release 1.0 rule,
-       natural order everywhere and 33 cycles behind a gather.
+       natural order everywhere and 33 cycles behind a gather. Adopted
+       instead: group ``k + 1`` on pair 0 at ``S``, and group ``k`` on pair 1
+       with group ``k + 1`` again on pair 0 at ``S + 1``. The second read
+       loads the older window, so destination group 1 is formed as usual
+       with a pipeline of 9, and destination group 0 takes its lower part
+       from the current window. Reading ``k`` and ``k + 1`` together would
+       need the current window from both pairs in one cycle, a new input on
+       the crossbar's output stage, which had 70 ps of setup slack in run
+       r28.
      - none yet. The bench measures latency at group 31, which a slide down
        by ``k`` of 1 or more leaves zero, and a row's write edge is not seen
        at the ports. A model schedule test of every destination row's write

@@ -267,8 +267,8 @@ command        source reads (edge)                                   last source
 =============  ====================================================  =====================
 slide up       group ``c`` at ``S + k + c``, ``c`` = 0 to ``31-k``   9 cycles
 slide down     group ``k + c`` at ``S + c``, ``c`` = 0 to ``31-k``;  9 cycles
-               for an odd ``k``, group ``k + 1`` at ``S`` and group
-               ``k`` at ``S + 1``
+               for an odd ``k``, group ``k + 1`` at ``S``, and group
+               ``k`` with group ``k + 1`` again at ``S + 1``
 gather         index group ``g`` at ``S + g``, data group ``g`` at   8 cycles
                ``S + g + 1``
 compress       data group ``g`` at ``S + g``; mask rows earlier      9 cycles
@@ -279,8 +279,9 @@ load           (no reads); group ``g`` written 10 cycles after it    (no read)
 
 Here ``k = s div 32`` for a slide by ``s`` bytes (32 or more gives no reads).
 Group ``g`` lies on lane pair ``g mod 2``. A slide down by an odd ``k`` reads
-its first two groups in swapped order, so that its first read falls on lane
-pair 0 (for ``k`` = 31 the one read is at ``S + 1``). A gather reads an index
+group ``k + 1`` first, so that its first read falls on lane pair 0, and reads
+it again beside group ``k`` at ``S + 1`` (for ``k`` = 31 the one read is at
+``S + 1``). A gather reads an index
 and a data group in every cycle of its slot, so it holds the up bus of every
 lane, and its data group 31 is read at ``S + 32`` on lane pair 1.
 

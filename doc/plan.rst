@@ -262,8 +262,8 @@ edge.
 command       source reads (edge)                       pipeline  wait    bound
 ============  ========================================  ========  ======  =====
 slide up      group ``c`` at ``S + k + c``              9         1       10
-slide down    group ``k + c`` at ``S + c``, the first   8 or 9    1       10
-              two swapped for an odd ``k``
+slide down    group ``k + c`` at ``S + c``, group       8 or 9    1       10
+              ``k + 1`` first for an odd ``k``
 gather        index ``g`` at ``S + g``, data ``g`` at   8         2       10
               ``S + g + 1``
 compress      data ``g`` at ``S + g``, mask rows ahead  9         1       10
@@ -287,10 +287,16 @@ block.
 
 A gather reads data group 31 at ``S + 32`` on pair 1. A slide down by an odd
 ``k`` would read its first group on pair 1, so it reads group ``k + 1`` on
-pair 0 at ``S`` and group ``k`` on pair 1 at ``S + 1``. Destination group 0
-needs both and is formed when group ``k`` arrives, with the two crossbar
-windows swapped, and destination group 1 takes group ``k + 1`` from the
-older window. Both keep their write edges, so the slide down starts 32 cycles
+pair 0 at ``S``, and group ``k`` on pair 1 with group ``k + 1`` again on pair
+0 at ``S + 1``. Destination group 0 needs groups ``k`` and ``k + 1`` and is
+formed when group ``k`` arrives, with the two crossbar windows swapped (its
+lower part from the current window, its upper part from the older one).
+The second read of group ``k + 1`` goes into the older window, so
+destination group 1 is formed from it and group ``k + 2`` as usual, and its
+rows keep a pipeline of 9 cycles. Read only once at ``S``, group ``k + 1``
+would reach destination group 1's write edge 10 cycles later, and a bank
+wait would break the 10-cycle bound (slot review finding 1). Every
+destination group keeps its write edge, so the slide down starts 32 cycles
 after a gather as after any other command.
 
 A store holds its next read while ``store_ready`` is low, and a load writes
