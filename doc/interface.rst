@@ -325,9 +325,9 @@ that can be before the running slot starts, and in a chain of three it is
 about ``S + 12``. A gather leaves lane pair 0 free only
 from its ``S + 32`` and lane pair 1 from its ``S + 33``, so a compress behind
 it reads mask row 0 at the gather's ``S + 32`` and starts at its ``S + 36``,
-for every width. The spine keeps two mask buffers and gives each compress the
-one that the compress before it did not use, so the next compress's mask rows
-wait for no running compress. The packed length and whether any mask byte is
+for every width. The spine keeps two mask buffers, and a compress takes the one
+that no other open compress holds, so the next compress's mask rows wait for
+no running compress. The packed length and whether any mask byte is
 bad are known when the first group of the compress decides its first tail
 write. Tail groups are written in slot cycles in which no packed group
 completes. When the last packed group and the group before it complete in the

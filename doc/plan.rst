@@ -314,8 +314,11 @@ row ``r`` of ``vs2`` and lies in lane ``r mod 4``. One mask row covers four
 data groups at byte width, eight at 16-bit, sixteen at 32-bit and all 32 at
 64-bit, so rows 0 to 7, 0 to 3, 0 and 1, or 0 alone are read.
 
-The spine keeps two mask buffers of eight rows, and each compress takes the
-one that the compress before it did not use. A row is written into its
+The spine keeps two mask buffers of eight rows. A compress takes the buffer
+that no other open compress holds when it starts its mask fetch, and clears
+that buffer's element count and bad flags. A core reset frees both buffers.
+The rows themselves need no reset, because a compress reads only rows that
+it has fetched (slot review finding 3). A row is written into its
 buffer at ``F + 4`` when it is read at ``F``. As each row arrives the spine
 adds its selected elements to the buffer's element count and notes which of
 its bytes have a bad parity. The data groups read their mask words from the
