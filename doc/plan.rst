@@ -371,10 +371,11 @@ the depth of the selection logic, cycle by cycle:
   buffer at ``S' + 36``.
 * Data group 0 passes the word select at ``S``, the shift at ``S + 1``, the
   pack at ``S + 2`` and the rotation at ``S + 3``, and the crossbar at
-  ``S + 4``. Each of these stages fills a cycle at the slow corner (the worst
-  paths in the word select, shift and pack stages had 217, 99 and 117 ps of
-  setup slack in run r28), so none of them can take a second stage's work.
-  Hence ``S = S' + 36``.
+  ``S + 4``. Each of these stages takes most of a cycle at the slow corner:
+  the worst paths into the word select, shift and pack registers had 217, 99
+  and 117 ps of setup slack in run r28, so each took 665 ps or more of the
+  882 ps left after the uncertainty, and no two fit in one cycle. Hence
+  ``S = S' + 36``.
 * The 31 further data groups pass one a cycle, and the last destination group
   is written at ``S + 40 = S' + 76``, where the requirement's 32 cycles give
   ``S' + 72``.
