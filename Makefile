@@ -399,6 +399,7 @@ include flow/flat.mk
 include flow/layout.mk
 include flow/sim.mk
 include flow/cells.mk
+include flow/units.mk
 include flow/handoff.mk
 
 # the committed source points match what the generator gives on the final layouts
