@@ -622,6 +622,140 @@ top south end of spine           829        1,000 M5 and 750 M7 tracks on
 
 The south pins use every second track on both layers (875 places).
 
+Top's own cells
+^^^^^^^^^^^^^^^
+
+The top's own logic (``vrf_top`` without the four lanes) is planned at 39,550
+cells, the sum of the units below. The requirement's estimate of 18,000 cells
+stands as the customer wrote it. The specification's limit is 36,000 cells,
+and synthesis may hold up to 1.5 times that (54,000).
+
+Each unit is derived from the structure that sets its size, with costs taken
+from the mapping of run r28's synthesis:
+
+* A register bit is one flop. The kit's flops drive only ``QN``, so a bit that
+  is copied into another register or leaves through a port also costs an
+  inverter (8,989 inverters in all, 10,393 flops).
+* A select of one bit among N inputs costs about N cells of AND-OR gates on
+  decoded selects, and a 2:1 select one cell.
+* A full adder is one cell with an inverter on its output, and also serves as
+  a 3-input XOR in the parity and check-bit trees.
+
+=========================  ==================================================  =======
+unit                       structure that sets the size                        derived
+=========================  ==================================================  =======
+spine crossbar             byte select, mask buffers, compress networks,       25,370
+(``vrf_spine_xbar``)       window registers, by part below
+sequencer                  290 flops (three waiting commands of 37 bits, the   1,200
+(``vrf_sequencer``)        current command, beat register, two retire
+                           stages of 28), slot counters and four up-bus
+                           request selects of 10 bits (about 620), 290
+                           inverters
+issue and hazard tables    565 flops (queue 3 x 48, 64 pending-write bits,     3,000
+(``vrf_issue``)            open-read table 4 x 26, writeback table 4 x 27,
+                           destination table 8 x 11), 29 six-bit hazard
+                           compares (230), four 64:1 pending-write reads
+                           (256), set and clear decode 64 x 6 (384),
+                           writeback compares and row counters (290), table
+                           completion (300), decode, dispatch and queue
+                           shift (300), about 700 inverters
+check-bit generation       per lane pair 370 flops (down-bus registers of      2,600
+(``vrf_check_gen``, 2)     two lanes), 32 byte-parity trees of 8 inputs and
+                           56 check-bit trees of about 13 inputs (600),
+                           poisoned-word count (60), about 270 inverters,
+                           so 1,300 each
+load and store port        3,226 flops (load staging 4 x 300, store ring       6,400
+(``vrf_lsu_port``)         6 x 288, store head 288), the head's 7:1 select
+                           of 288 bits at 5 cells (1,440), about 1,750
+                           inverters on the staging copies and the store
+                           outputs
+ring node                  193 flops (two 16-bit error counters with hold,     850
+(``vrf_ring_node``)        copy and arrival registers, 32-bit read register,
+                           six two-flop synchronizers), counter adds,
+                           packet decode and read select (450), about 200
+                           inverters
+block port logic           42 flops (five synchronizers, four reset copies,    130
+(``vrf_top``)              ring input and output registers, error-count
+                           registers), port gates, the poisoned-count add
+                           and 32 buffers on the unused scan outputs (90)
+total                                                                          39,550
+=========================  ==================================================  =======
+
+=========================  ==================================================  =======
+crossbar part              structure that sets the size                        derived
+=========================  ==================================================  =======
+byte select and output     32 output bytes of 9 bits, each bit a 32:1 select   11,150
+registers                  from the three-group window (9,216), merge, fill
+                           and the second output at 3 cells on 320 bits
+                           (960), output registers 2 x 331 and compress
+                           carry register 310 (972 flops)
+mask buffers               2 x 8 rows of 128 bits (2,048 flops), 1,024         3,090
+                           inverters for the copy as a compress's slot
+                           starts, 16 clock gates
+compress pipeline          658 flops, mask word select 32 bits at 32:1         5,070
+                           (1,024), pack network of 5 stages x 32 bytes x 12
+                           bits at 2:1 (1,760), mask row counts and byte
+                           shifts in about 750 full adders (1,500), byte mask
+                           expansion 32 x 4:1 (128)
+select controls            355 flops, gather index decode 32 bytes x 4         3,040
+                           element widths x 6 bits (768), compress rotate
+                           network of 5 stages x 32 bytes x 7 bits (1,120),
+                           slide selects as 32 five-bit adds (160), choice
+                           by command at 2 cells on 320 control bits (640)
+window registers           1,304 flops (up-bus capture 576, two window         3,020
+                           groups 2 x 288, beat pipeline), load or pair
+                           select at 1.5 cells on 288 bits (432), the store
+                           port's pair select (288), about 1,000 inverters
+=========================  ==================================================  =======
+
+The top is synthesized flat, so ``make unit-cells`` measures the units in two
+ways. In the flat netlist the registers keep their instance names and are
+counted exactly. Every other cell is given to the unit whose registers, lane
+pins or ports it loads. A cell that loads several units goes to the one among
+them that also feeds it, or else counts as between units. Each unit is also
+synthesized on its own with the flow's synthesis script and settings, its
+ports taken at the clock edge (``constraints/vrf_units.sdc``), and the top's
+own registers and gates are synthesized with the units and lanes as boxes.
+The measured figures below come from run r28 (release 1.0). The sequencer and
+the crossbar change in release 1.1, and rerunning ``make unit-cells`` on its
+netlist replaces them.
+
+=========================  =======  ==========  =====================
+unit                       derived  flat (r28)  synthesized alone
+=========================  =======  ==========  =====================
+spine crossbar             25,370   25,659      24,224
+sequencer                  1,200    1,192       1,255
+issue and hazard tables    3,000    3,095       3,165
+check-bit generation (2)   2,600    3,037       2,472
+load and store port        6,400    6,501       6,223
+ring node                  850      849         744
+block port logic           130      128         150
+between units                       142
+total                      39,550   40,603      38,233
+=========================  =======  ==========  =====================
+
+=========================  =======  ==========  =====================
+crossbar part              derived  flat (r28)  synthesized alone
+=========================  =======  ==========  =====================
+byte select and output     11,150   11,496      10,362
+mask buffers               3,090    3,096       3,096
+compress pipeline          5,070    4,858       4,879
+select controls            3,040    3,290       2,941
+window registers           3,020    2,825       2,914
+between parts                       94          32
+=========================  =======  ==========  =====================
+
+The flat counts add up to the netlist's 40,603 cells, and the flops of the
+two methods agree within one (10,393 flat, 10,394 alone, one more in the
+sequencer on its own). The units
+synthesized alone add up to 38,233 cells, 5.8% fewer than the flat netlist.
+Most of the difference lies in the byte select (1,134 more cells flat) and the
+check-bit generators (565 more), where the flat netlist maps part of the
+parity trees as AND-OR gates instead of XOR cells. The flat rule also counts
+the store port's pair select (288 cells) with the load and store port, whose
+registers it loads. The plan lies 2.6% below the flat count and 3.4% above the
+units synthesized alone.
+
 Clock
 -----
 
@@ -748,8 +882,11 @@ permute                    8 + 2 or     pipeline plus waits within a command
 full-register read         16 cycles    one beat per port per cycle
 full-register permute      32 cycles    one group per cycle
 lane cells                 24,000       estimate, limit 48,000
-top own cells              18,000       estimate, limit 36,000
-all cells as placed        114,000      estimate
+top own cells              39,550       plan by unit (Sizes), limit 36,000
+                                        with 1.5 times for synthesis,
+                                        requirement's estimate 18,000
+all cells as placed        135,550      plan, 4 x 24,000 + 39,550,
+                                        requirement's estimate 114,000
 lane outline               153.8 x      from the macro row, 54%
                            138.2 um     utilization and the synthesized
                                         cell area at depth 4

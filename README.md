@@ -77,8 +77,8 @@ in [runs/](runs/README.rst).
 | block outline | about 1.3 : 1, at most 110,200 um2 | 378.432 x 291.060 um (1.30), 110,146 um2; lane 153.792 x 138.240 um, 21,260 um2 (at most 21,300) | r28 |
 | channels between lanes | at most 12 um | 10.008 um | r28 |
 | lane cells | estimate 24,000, limits' plan 48,000 (synthesis may hold 1.5 times) | 19,719 synthesized, 21,442 placed, 26,959 routed | r28 |
-| top's own cells | estimate 18,000, limits' plan 36,000 (synthesis may hold 1.5 times) | 40,603 synthesized, 43,835 placed, 52,821 routed | r28 |
-| all cells as placed | estimate 114,000 | 129,603 placed, 160,657 routed | r28 |
+| top's own cells | requirement's estimate 18,000, plan 39,550 derived by unit, specification's limit 36,000 (synthesis may hold 1.5 times) | 40,603 synthesized, 43,835 placed, 52,821 routed | r28 |
+| all cells as placed | requirement's estimate 114,000, plan 135,550 (4 x 24,000 + 39,550) | 129,603 placed, 160,657 routed | r28 |
 | SLVT share | at most 35% of cells | lane 13.2%, top 12.3%, block 12.9% | r28 |
 | scan chain length | at most 350 flops | at most 331 | r28 |
 | scan shift, every chain | each chain shifts a pattern through | lane 20 chains, top 112 chains, none failed | r28 |
@@ -165,12 +165,15 @@ synthesized cells (1,024 mask flops), and the lane's RTL is unchanged.
 
 Cells as placed are counted after detailed placement, before the clock tree,
 and fill, decap and tap cells are not counted (`make cell-classes`, run r28).
+The plan's figures are synthesized cells. The top's own figure is derived unit
+by unit in the plan (section Sizes), and `make unit-cells` counts the top's
+own cells by unit in a synthesized netlist.
 
-| level | cells synthesized | cells placed | cells routed | die | outline |
-|---|---|---|---|---|---|
-| vrf_lane | 19,719 | 21,442 | 26,959 | 21,260 um2 | 153.792 x 138.240 um |
-| vrf_top, own logic | 40,603 | 43,835 | 52,821 | 110,146 um2 with the lanes | 378.432 x 291.060 um (1.30 : 1) |
-| block | | 129,603 | 160,657 | | |
+| level | requirement's estimate | plan | cells synthesized | cells placed | cells routed | die | outline |
+|---|---|---|---|---|---|---|---|
+| vrf_lane | 24,000 | 24,000 | 19,719 | 21,442 | 26,959 | 21,260 um2 | 153.792 x 138.240 um |
+| vrf_top, own logic | 18,000 | 39,550 | 40,603 | 43,835 | 52,821 | 110,146 um2 with the lanes | 378.432 x 291.060 um (1.30 : 1) |
+| block | 114,000 | 135,550 | | 129,603 | 160,657 | | |
 
 The routed cells by class are in [runs/r24_hold_repair.rst](runs/r24_hold_repair.rst)
 (method) and `runs/excerpts/r28_project_checks.txt` (run r28).
@@ -188,9 +191,13 @@ figures and causes.
 * Port buffers (top, tool row): the 2,400 exec ports meet the lanes' pins,
   whose buffers lie inside the lane's abstract. `make check-port-buffers`
   stands in (1,039 of 1,039 lane signal pins buffered).
-* The top's own logic is larger than planned (40,603 cells synthesized
-  against 18,000), mostly in the crossbar's gather and compress networks, and
-  the block holds 129,603 cells as placed against the estimate of 114,000.
+* The top's own logic has 40,603 cells synthesized, against the
+  requirement's estimate of 18,000 and the specification's limit of 36,000
+  (synthesis may hold 1.5 times). The plan now derives 39,550 cells
+  by unit, most of them in the crossbar's byte select, compress networks and
+  two mask buffers and in the load and store port's registers. The block holds
+  129,603 cells as placed against the requirement's estimate of 114,000 and
+  the plan's 135,550.
 * Mutant survivors, each listed in run r26's record and unchanged in r28: at the top
   `rot_valid[47]` stuck at 1 (a formal proof did not converge) and lane 1's
   writeback wait; at the lane a staging clock gate's inverted clock, `older_q`
