@@ -121,6 +121,12 @@ def slot_start(cmd, accepted, previous=None, previous_slot=None):
     return max(previous_slot + gap, earliest)
 
 
+def compress_selection(mask, eew):
+    """Elements of a compress with element width 1 << eew that the mask bytes select."""
+    count = REG_BYTES >> eew
+    return [element for element in range(count) if (mask[element // 8] >> (element % 8)) & 1]
+
+
 class Command:
     FIELDS = (("op", 0, 4), ("vd", 4, 6), ("vs1", 10, 6), ("vs2", 16, 6), ("vs3", 22, 6),
               ("src_en", 28, 3), ("wb", 31, 1), ("eew", 32, 2), ("amount", 34, 10), ("tag", 44, 4))
@@ -342,11 +348,12 @@ class VrfModel:
         source = self.reg_bytes(cmd.vs1)
         out = []
         poison_from = REG_BYTES
+        selected = set(compress_selection([b.value for b in mask], cmd.eew))
         for element in range(count):
             mask_byte = mask[element // 8]
             if mask_byte.bad and element % 8 == 0:
                 poison_from = min(poison_from, len(out))
-            if (mask_byte.value >> (element % 8)) & 1:
+            if element in selected:
                 out.extend(source[element * size:(element + 1) * size])
         out.extend(Byte(0) for _ in range(REG_BYTES - len(out)))
         return [Byte(b.value, b.bad or i >= poison_from) for i, b in enumerate(out)]

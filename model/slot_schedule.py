@@ -1,0 +1,265 @@
+"""Cycle-level schedule of permute-class commands queued back to back on an idle block."""
+
+from collections import namedtuple
+
+from vrf_model import (GROUPS, LANES, GROUP_BYTES, OP_SLIDE_UP, OP_SLIDE_DOWN, OP_GATHER,
+                       OP_COMPRESS, bank, lane_of_row, local_row, slide_skip, compress_selection)
+
+RELEASES = ("1.0", "1.1")
+SLOT_CYCLES = 32
+FIRST_WRITE = 9
+BUFFER_ROWS = 2
+REPORT_TO_OPERAND = 5
+
+# the bench takes a permute's slot start as its dependent read's first operand less 45
+MEASURE_OFFSET = 45
+
+Read = namedtuple("Read", "edge lane reg local owner what")
+Row = namedtuple("Row", "lane bank edge owner group")
+
+
+def group_reads(edge, group, reg, owner, what):
+    return [Read(edge, lane_of_row(row), reg, local_row(row), owner, what) for row in (2 * group, 2 * group + 1)]
+
+
+def group_rows(edge, group, reg, owner):
+    return [Row(lane_of_row(row), bank(reg, local_row(row)), edge, owner, group) for row in (2 * group, 2 * group + 1)]
+
+
+def source_reads(cmd, start, owner, release):
+    reads = []
+    if cmd.op == OP_SLIDE_UP:
+        skip = slide_skip(cmd)
+        for c in range(max(0, GROUPS - skip)):
+            reads += group_reads(start + skip + c, c, cmd.vs1, owner, "data")
+    elif cmd.op == OP_SLIDE_DOWN:
+        skip = slide_skip(cmd)
+        order = [(skip + c, start + c) for c in range(max(0, GROUPS - skip))]
+
+        # odd group count in 1.1: the first read moves to lane pair 0
+        if release != "1.0" and skip < GROUPS and skip % 2 == 1:
+            if skip == GROUPS - 1:
+                order = [(skip, start + 1)]
+            else:
+                order[0], order[1] = (skip + 1, start), (skip, start + 1)
+        for group, edge in order:
+            reads += group_reads(edge, group, cmd.vs1, owner, "data")
+    elif cmd.op == OP_GATHER:
+        for g in range(GROUPS):
+            reads += group_reads(start + g, g, cmd.vs2, owner, "index")
+            reads += group_reads(start + g + 1, g, cmd.vs1, owner, "data")
+    elif cmd.op == OP_COMPRESS:
+        for g in range(GROUPS):
+            reads += group_reads(start + g, g, cmd.vs1, owner, "data")
+    return reads
+
+
+def mask_row_count(eew):
+    return max(1, 8 >> eew)
+
+
+def compress_writes(mask, eew):
+    """(data group, destination group) of every destination group of a compress, packed
+    groups at the data group that completes them and tail groups in the free cycles."""
+    size = 1 << eew
+    per_group = [0] * GROUPS
+    for element in compress_selection(mask, eew):
+        per_group[element * size // GROUP_BYTES] += size
+    last = max([g for g in range(GROUPS) if per_group[g]], default=-1)
+
+    writes = []
+    total = packed = 0
+    for g in range(GROUPS):
+        total += per_group[g]
+        while total >= GROUP_BYTES * (packed + 1):
+            writes.append((g, packed))
+            packed += 1
+        if g == last and total > GROUP_BYTES * packed:
+            writes.append((g, packed))
+            packed += 1
+
+    busy = {g for g, _ in writes}
+    free = [g for g in range(GROUPS) if g not in busy]
+    writes += zip(free, range(packed, GROUPS))
+    return sorted(writes)
+
+
+class Schedule:
+    def __init__(self, release="1.1", registers=None):
+        assert release in RELEASES
+        self.release = release
+        self.registers = registers or {}
+
+    def mask_bytes(self, cmd):
+        values = self.registers.get(cmd.vs2, [0] * 1024)
+        return values[:16 * mask_row_count(cmd.eew)]
+
+    def run(self, commands, accepted=None):
+        if accepted is None:
+            accepted = list(range(len(commands)))
+        self.commands = commands
+        self.reads = {}
+        self.rows = []
+        self.starts = []
+        self.masks = []
+        self.opens = []
+        releases_seen = {}
+
+        for j, cmd in enumerate(commands):
+            # a third command opens only when the one two ahead has released its destination
+            leave = accepted[j] + 1
+            if j >= 2:
+                release = self.down_bus()["release"][j - 2]
+                releases_seen[j - 2] = release
+                leave = max(leave, release + 1)
+            self.opens.append(leave)
+
+            floor = accepted[j] + 3
+            if j > 0:
+                floor = max(floor, self.starts[j - 1] + SLOT_CYCLES)
+            mask = None
+            if cmd.op == OP_COMPRESS:
+                mask = self.fetch_mask(j, cmd, leave + 3)
+                first, last = mask
+                if self.release == "1.0":
+                    floor = max(floor, last + 5)
+                else:
+                    floor = max(floor, first + 4, last + 2)
+            self.masks.append(mask)
+
+            # the gather's trailing read and any other lane still taken
+            start = floor
+            while any((r.lane, r.edge) in self.reads for r in source_reads(cmd, start, j, self.release)):
+                start += 1
+            self.starts.append(start)
+            for read in source_reads(cmd, start, j, self.release):
+                self.reads[(read.lane, read.edge)] = read
+            self.rows += self.destination_rows(j, cmd, start)
+
+        result = self.down_bus()
+        for j, release in releases_seen.items():
+            assert result["release"][j] == release, "a later read moved an earlier release"
+        return self.summary(result)
+
+    def fetch_mask(self, j, cmd, earliest):
+        # 1.0 keeps one fetch buffer, freed as the compress before starts its slot
+        if self.release == "1.0":
+            for i in range(j - 1, -1, -1):
+                if self.commands[i].op == OP_COMPRESS:
+                    earliest = max(earliest, self.starts[i])
+                    break
+        waiting = {lane: [r for r in range(mask_row_count(cmd.eew)) if lane_of_row(r) == lane] for lane in range(LANES)}
+        edges = {}
+        edge = earliest
+        while any(waiting.values()):
+            for lane in range(LANES):
+                if waiting[lane] and (lane, edge) not in self.reads:
+                    row = waiting[lane].pop(0)
+                    self.reads[(lane, edge)] = Read(edge, lane, cmd.vs2, local_row(row), j, "mask")
+                    edges[row] = edge
+            edge += 1
+        return edges[0], max(edges.values())
+
+    def destination_rows(self, j, cmd, start):
+        if cmd.op == OP_COMPRESS:
+            writes = compress_writes(self.mask_bytes(cmd), cmd.eew)
+        else:
+            writes = [(c, c) for c in range(GROUPS)]
+        rows = []
+        for cycle, group in writes:
+            rows += group_rows(start + FIRST_WRITE + cycle, group, cmd.vd, j)
+        return rows
+
+    def down_bus(self):
+        count = len(self.starts)
+        written = {}
+        reports = {}
+        buffer_peak = [0] * count
+        pending_peak = [0] * count
+        violations = [[] for _ in range(count)]
+
+        for lane in range(LANES):
+            arrivals = {}
+            for row in self.rows:
+                if row.lane == lane:
+                    assert row.edge not in arrivals, "two rows reach one lane at one edge"
+                    arrivals[row.edge] = row
+            if not arrivals:
+                continue
+
+            # capture, check, then the SRAM edge or the buffer
+            buffer = []
+            order = []
+            edge = min(arrivals)
+            while edge <= max(arrivals) or buffer:
+                read = self.reads.get((lane, edge))
+                taken = read and bank(read.reg, read.local)
+                banks = set()
+                for row in list(buffer):
+                    if row.bank != taken and row.bank not in banks:
+                        buffer.remove(row)
+                        written[row] = edge
+                        order.append(row)
+                    banks.add(row.bank)
+                row = arrivals.get(edge)
+                if row is not None:
+                    if row.bank != taken and row.bank not in banks:
+                        written[row] = edge
+                        order.append(row)
+                    else:
+                        if len(buffer) >= BUFFER_ROWS:
+                            violations[row.owner].append("lane %d edge %d: row of group %d at a full buffer" % (lane, edge, row.group))
+                        buffer.append(row)
+                for held in buffer:
+                    buffer_peak[held.owner] = max(buffer_peak[held.owner], len(buffer))
+                edge += 1
+
+            # one report a cycle, in write order
+            previous = None
+            for row in order:
+                report = written[row] if previous is None else max(written[row], previous + 1)
+                reports[row] = report
+                previous = report
+            for edge in range(written[order[0]], reports[order[-1]] + 1):
+                pending = [row for row in order if written[row] <= edge < reports[row]]
+                for row in pending:
+                    pending_peak[row.owner] = max(pending_peak[row.owner], len(pending))
+                if len(pending) >= 2:
+                    violations[pending[-1].owner].append("lane %d edge %d: two reports pending" % (lane, edge))
+
+        # the spine counts 16 reports from each lane for the oldest destination
+        release = []
+        for j in range(count):
+            edges = []
+            for lane in range(LANES):
+                lane_reports = sorted(reports[row] for row in self.rows if row.lane == lane)
+                if len(lane_reports) >= 16 * (j + 1):
+                    edges.append(lane_reports[16 * (j + 1) - 1])
+            release.append(max(edges) if len(edges) == LANES else None)
+        return {"written": written, "reports": reports, "buffer": buffer_peak, "pending": pending_peak,
+                "violations": violations, "release": release}
+
+    def summary(self, result):
+        out = []
+        for j, start in enumerate(self.starts):
+            rows = [row for row in self.rows if row.owner == j]
+            waits = [result["written"][row] - row.edge for row in rows]
+            release = result["release"][j]
+            out.append({
+                "start": start,
+                "gap": start - self.starts[j - 1] if j else None,
+                "mask": self.masks[j],
+                "last_write": max(result["written"][row] for row in rows),
+                "release": release,
+                "operand": release + REPORT_TO_OPERAND,
+                "measured": release + REPORT_TO_OPERAND - MEASURE_OFFSET,
+                "wait": max(waits),
+                "buffer": result["buffer"][j],
+                "pending": result["pending"][j],
+                "violations": result["violations"][j],
+            })
+        return out
+
+
+def schedule(commands, release="1.1", registers=None, accepted=None):
+    return Schedule(release, registers).run(commands, accepted)
