@@ -7,6 +7,7 @@ from vrf_model import (Command, VrfModel, H, encode, decode, poison, bank, sram_
                        OP_READ, OP_SLIDE_UP, OP_SLIDE_DOWN, OP_GATHER, OP_COMPRESS, OP_LOAD,
                        OP_STORE, LANE_HOP, REG_BYTES, slot_gap, slot_start, first_slot)
 import make_cases
+from slot_schedule import Read, Row, Schedule, compress_writes, schedule
 
 
 def random_register(rng):
@@ -250,6 +251,7 @@ def test_cases_are_current():
         model.execute(cmd)
     assert (cases / "permute_out.hex").read_text().splitlines()[1:] == make_cases.register_lines(model)
     assert (cases / "permute_pairs.hex").read_text().splitlines()[1:] == make_cases.pair_lines()
+    assert (cases / "permute_triples.hex").read_text().splitlines()[1:] == make_cases.triple_lines()
 
 
 KINDS = (OP_SLIDE_UP, OP_SLIDE_DOWN, OP_GATHER, OP_COMPRESS)
@@ -263,8 +265,8 @@ def test_slot_gap(first, second, eew):
     cmd = Command(second, vd=41, vs1=2, vs2=9, eew=eew, amount=1)
     gap = slot_gap(previous, cmd)
     if first == OP_GATHER and second == OP_COMPRESS:
-        # the gather holds every lane's up bus for 33 cycles, so the mask follows it
-        assert gap == (39, 38, 37, 37)[eew]
+        # mask row 0 waits for lane 0, which the gather holds to its S + 31
+        assert gap == 36
     else:
         assert gap == 32
 
@@ -272,9 +274,9 @@ def test_slot_gap(first, second, eew):
 @pytest.mark.parametrize("eew", range(4))
 def test_slide_down_after_gather(eew):
     gather = Command(OP_GATHER, vd=40, vs1=1, vs2=3, eew=eew)
-    for groups, gap in ((0, 32), (1, 33), (2, 32), (3, 33), (32, 32)):
+    for groups in (0, 1, 2, 3, 31, 32):
         amount = (32 * groups >> eew) + (1 if groups < 32 else 0)
-        assert slot_gap(gather, Command(OP_SLIDE_DOWN, vd=41, vs1=2, eew=eew, amount=amount)) == gap
+        assert slot_gap(gather, Command(OP_SLIDE_DOWN, vd=41, vs1=2, eew=eew, amount=amount)) == 32
 
 
 @pytest.mark.parametrize("first", range(4))
@@ -289,12 +291,155 @@ def test_compress_after_compress(first, second):
 
 def test_slot_start_idle_and_ports():
     assert first_slot(Command(OP_SLIDE_UP, vd=1, vs1=2), 50) == 53
-    assert first_slot(Command(OP_COMPRESS, vd=1, vs1=2, vs2=3, eew=0), 50) == 60
-    assert first_slot(Command(OP_COMPRESS, vd=1, vs1=2, vs2=3, eew=2), 50) == 59
+    assert first_slot(Command(OP_COMPRESS, vd=1, vs1=2, vs2=3, eew=0), 50) == 58
+    assert first_slot(Command(OP_COMPRESS, vd=1, vs1=2, vs2=3, eew=2), 50) == 58
     late = Command(OP_COMPRESS, vd=1, vs1=2, vs2=3, eew=0)
-    assert slot_start(late, 200, Command(OP_SLIDE_UP, vd=4, vs1=5), 100) == 210
+    assert slot_start(late, 200, Command(OP_SLIDE_UP, vd=4, vs1=5), 100) == 208
     assert slot_gap(Command(OP_LOAD, vd=4), late) is None
     assert slot_start(late, 101, Command(OP_STORE, vs1=4), 100) is None
+
+
+# schedule model
+
+# gap column of tests/cases/permute_pairs.hex of release 1.0, as the bench measured it
+RELEASE_10_PAIR_GAPS = bytes.fromhex(
+    "20202020202020202020202720202020212020202020202020202020262020202021202020202020"
+    "20202020202520202020212020202020202020202020252020202021202020202020202020202020")
+
+
+def registers():
+    return make_cases.permute_registers()
+
+
+def test_release_10_pairs_reproduced():
+    pairs = make_cases.permute_pairs()
+    assert len(pairs) == len(RELEASE_10_PAIR_GAPS) == 80
+    for (first, second), gap in zip(pairs, RELEASE_10_PAIR_GAPS):
+        result = schedule([first, second], "1.0", registers())
+        assert result[1]["gap"] == gap
+        assert result[1]["measured"] - result[0]["start"] == gap
+
+
+@pytest.mark.parametrize("release,eew,start", [("1.0", 0, 10), ("1.0", 1, 9), ("1.0", 3, 9),
+                                               ("1.1", 0, 8), ("1.1", 1, 8), ("1.1", 3, 8)])
+def test_idle_compress_start(release, eew, start):
+    result = schedule([Command(OP_COMPRESS, vd=40, vs1=1, vs2=9, eew=eew)], release, registers())
+    assert result[0]["start"] == start
+    assert result[0]["mask"] == (4, 5 if eew == 0 else 4)
+
+
+def test_idle_slide_reads_and_release():
+    plan = Schedule("1.1", registers())
+    result = plan.run([Command(OP_SLIDE_UP, vd=40, vs1=1, amount=1)])
+    assert result[0]["start"] == 3
+    assert result[0]["last_write"] == 43
+    assert result[0]["measured"] == 3
+    first = sorted((read.lane, read.local) for read in plan.reads.values() if read.edge == 3)
+    assert first == [(0, 0), (1, 0)]
+
+
+def test_gather_trailing_read():
+    plan = Schedule("1.1", registers())
+    plan.run([Command(OP_GATHER, vd=40, vs1=1, vs2=3)])
+    last = [read for read in plan.reads.values() if read.edge == 3 + 32]
+    assert sorted(read.lane for read in last) == [2, 3]
+    assert all(read.what == "data" and read.reg == 1 and read.local == 15 for read in last)
+
+
+@pytest.mark.parametrize("release,gap,first", [("1.0", 33, (2, 0)), ("1.1", 32, (0, 2))])
+def test_slide_down_odd_after_gather(release, gap, first):
+    plan = Schedule(release, registers())
+    slide = Command(OP_SLIDE_DOWN, vd=41, vs1=2, amount=33)
+    result = plan.run([Command(OP_GATHER, vd=40, vs1=1, vs2=3), slide])
+    assert result[1]["gap"] == gap
+    start = result[1]["start"]
+    reads = sorted((read.lane, read.local) for read in plan.reads.values() if read.owner == 1 and read.edge == start)
+    lanes = sorted((read.lane, read.local) for read in plan.reads.values() if read.owner == 1 and read.edge == start + 1)
+    assert reads[0][0] == first[0] and lanes[0][0] == first[1]
+
+
+def test_mask_rows_after_gather():
+    plan = Schedule("1.1", registers())
+    result = plan.run([Command(OP_GATHER, vd=40, vs1=1, vs2=3), Command(OP_COMPRESS, vd=41, vs1=2, vs2=11)])
+    masks = sorted((read.edge, read.lane, read.local) for read in plan.reads.values() if read.what == "mask")
+    assert masks == [(35, 0, 0), (35, 1, 0), (36, 0, 1), (36, 1, 1), (36, 2, 0), (36, 3, 0), (37, 2, 1), (37, 3, 1)]
+    assert result[1]["start"] == 3 + 36
+
+
+def test_compress_writes():
+    all_selected = [0xFF] * 128
+    assert compress_writes(all_selected, 0) == [(g, g) for g in range(32)]
+    assert compress_writes([0] * 128, 0) == [(g, g) for g in range(32)]
+
+    # 16 bytes of group 0 and all of group 1: group 1 completes packed groups 0 and 1
+    mask = [0xFF, 0xFF, 0, 0] + [0xFF] * 4 + [0] * 120
+    writes = compress_writes(mask, 0)
+    assert writes[:3] == [(0, 2), (1, 0), (1, 1)]
+    assert len(writes) == 32 and sorted(group for _, group in writes) == list(range(32))
+    assert 31 not in [cycle for cycle, _ in writes]
+
+
+def test_down_bus_buffer_and_reports():
+    # a row of the first command meets the second's reads on its bank
+    plan = Schedule("1.1", registers())
+    result = plan.run([Command(OP_GATHER, vd=40, vs1=1, vs2=3), Command(OP_COMPRESS, vd=41, vs1=2, vs2=11)])
+    assert all(not r["violations"] for r in result)
+    assert max(r["wait"] for r in result) <= 4
+    assert max(r["buffer"] for r in result) <= 2
+    assert max(r["pending"] for r in result) <= 1
+
+
+def test_full_buffer_is_reported():
+    plan = Schedule("1.1", registers())
+    plan.commands = [Command(OP_SLIDE_UP, vd=40, vs1=1, amount=1)]
+    plan.starts = [0]
+    plan.rows = [Row(0, 0, edge, 0, edge) for edge in (10, 11, 12)]
+    plan.reads = {(0, edge): Read(edge, 0, 0, 0, 0, "data") for edge in range(10, 14)}
+    result = plan.down_bus()
+    assert result["violations"][0] and "full buffer" in result["violations"][0][0]
+
+
+def sequences():
+    pairs = [list(pair) for pair in make_cases.permute_pairs()]
+    return pairs + [list(triple) for triple in make_cases.permute_triples()]
+
+
+def rule_gaps(commands):
+    return [slot_gap(a, b) for a, b in zip(commands, commands[1:])]
+
+
+def test_slot_functions_match_schedule():
+    for commands in sequences():
+        result = schedule(commands, "1.1", registers())
+        assert [r["gap"] for r in result[1:]] == rule_gaps(commands)
+        starts = [first_slot(commands[0], 0)]
+        for j in range(1, len(commands)):
+            starts.append(slot_start(commands[j], j, commands[j - 1], starts[-1]))
+        assert [r["start"] for r in result] == starts
+
+
+def check_lines(lines, expected):
+    for number, (line, want) in enumerate(zip(lines, expected)):
+        assert line == want, "line %d: %s, model %s" % (number + 1, line, want)
+    assert len(lines) == len(expected)
+
+
+def test_wrong_gap_row_is_caught():
+    lines = make_cases.triple_lines()
+    check_lines(lines, lines)
+    wrong = list(lines)
+    wrong[3] = "21" + wrong[3][2:]
+    with pytest.raises(AssertionError, match="line 4"):
+        check_lines(wrong, lines)
+
+
+def test_triples_file():
+    lines = (make_cases.CASES / "permute_triples.hex").read_text().splitlines()[1:]
+    assert len(lines) <= 48
+    check_lines(lines, make_cases.triple_lines())
+    for line, commands in zip(lines, make_cases.permute_triples()):
+        assert len(line) == 52
+        assert [int(line[:2], 16), int(line[2:4], 16)] == rule_gaps(commands)[::-1]
 
 
 def test_injection_modes():

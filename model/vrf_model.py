@@ -77,10 +77,13 @@ def lane_of_group(group, upper):
 
 SLOT_CYCLES = 32
 
-# After a gather, whose last data group is read on lane pair 1 in the cycle after
-# its slot, a compress fetches its mask rows from the gather's S + 32, a row a
-# lane a cycle, and starts five cycles after the last request.
-COMPRESS_AFTER_GATHER = (39, 38, 37, 37)
+# Behind a gather a compress reads mask row 0 in lane 0 at the gather's S + 32, the first
+# edge that lane is free, and its slot starts once the row is in the mask buffer (F0 + 4).
+COMPRESS_AFTER_GATHER = 36
+
+# a compress's first mask read is at A + 4 and its slot starts 4 edges later
+COMPRESS_IDLE_START = 8
+IDLE_START = 3
 
 
 def slide_skip(cmd):
@@ -91,8 +94,8 @@ def slide_skip(cmd):
 def first_slot(cmd, accepted):
     """Slot start of a permute-class command accepted in cycle `accepted` on an idle block."""
     if cmd.op == OP_COMPRESS:
-        return accepted + (10 if cmd.eew == 0 else 9)
-    return accepted + 3
+        return accepted + COMPRESS_IDLE_START
+    return accepted + IDLE_START
 
 
 def slot_gap(previous, cmd):
@@ -100,13 +103,9 @@ def slot_gap(previous, cmd):
     or None where the interface gives the start by the load or store port instead."""
     if previous.op in (OP_LOAD, OP_STORE):
         return None
-    gap = SLOT_CYCLES
-    if previous.op == OP_GATHER:
-        if cmd.op == OP_SLIDE_DOWN and slide_skip(cmd) < GROUPS and slide_skip(cmd) % 2 == 1:
-            gap += 1
-        if cmd.op == OP_COMPRESS:
-            gap = COMPRESS_AFTER_GATHER[cmd.eew]
-    return gap
+    if previous.op == OP_GATHER and cmd.op == OP_COMPRESS:
+        return COMPRESS_AFTER_GATHER
+    return SLOT_CYCLES
 
 
 def slot_start(cmd, accepted, previous=None, previous_slot=None):
