@@ -418,6 +418,24 @@ def test_slot_functions_match_schedule():
         assert [r["start"] for r in result] == starts
 
 
+def test_bench_measures_slot_gaps():
+    # the bench takes each slot from its dependent read, so no row of these may wait at the end
+    for commands in sequences():
+        result = schedule(commands, "1.1", registers())
+        assert all(r["measured"] == r["start"] for r in result)
+        assert all(not r["violations"] for r in result)
+
+
+def test_mask_waits_for_an_open_entry():
+    # the third command opens only at the first one's release, so a compress behind
+    # compress and gather cannot fetch its mask in the first compress's slot
+    commands = [Command(OP_COMPRESS, vd=40, vs1=1, vs2=9), Command(OP_GATHER, vd=41, vs1=2, vs2=3),
+                Command(OP_COMPRESS, vd=42, vs1=3, vs2=13)]
+    result = schedule(commands, "1.1", registers())
+    assert result[2]["mask"][0] == result[1]["start"] + 32
+    assert result[2]["gap"] == 36
+
+
 def check_lines(lines, expected):
     for number, (line, want) in enumerate(zip(lines, expected)):
         assert line == want, "line %d: %s, model %s" % (number + 1, line, want)
