@@ -102,7 +102,6 @@ class Schedule:
         self.rows = []
         self.starts = []
         self.masks = []
-        self.opens = []
         releases_seen = {}
 
         for j, cmd in enumerate(commands):
@@ -112,7 +111,6 @@ class Schedule:
                 release = self.down_bus()["release"][j - 2]
                 releases_seen[j - 2] = release
                 leave = max(leave, release + 1)
-            self.opens.append(leave)
 
             floor = accepted[j] + 3
             if j > 0:

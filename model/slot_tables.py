@@ -17,7 +17,7 @@ MASKS = ("all", "none", "some", "bad first", "bad last")
 NAMES = {OP_SLIDE_UP: "slide up", OP_SLIDE_DOWN: "slide down", OP_GATHER: "gather", OP_COMPRESS: "compress"}
 
 
-def mask_bytes(name, eew):
+def mask_bytes(name):
     some = make_cases.permute_registers()[9]
     if name == "all":
         return [0xFF] * 1024
@@ -86,7 +86,7 @@ def run(item):
     for position, variant in enumerate(chain):
         if variant.op == OP_COMPRESS:
             # bad mask bytes change poison only, so the schedule sees the clean mask
-            registers[MASK[position]] = mask_bytes(variant.mask, variant.eew)
+            registers[MASK[position]] = mask_bytes(variant.mask)
         commands.append(variant.command(position, shifts[position]))
     return family, chain, {release: schedule(commands, release, registers) for release in RELEASES}
 
