@@ -3,11 +3,13 @@
 from collections import namedtuple
 
 from vrf_model import (GROUPS, LANES, GROUP_BYTES, OP_SLIDE_UP, OP_SLIDE_DOWN, OP_GATHER,
-                       OP_COMPRESS, bank, lane_of_row, local_row, slide_skip, compress_selection)
+                       OP_COMPRESS, OP_LOAD, OP_STORE, bank, lane_of_row, local_row, slide_skip, compress_selection)
 
 RELEASES = ("1.0", "1.1")
 SLOT_CYCLES = 32
 FIRST_WRITE = 9
+LOAD_WRITE = 10
+AFTER_LOAD = 3
 BUFFER_ROWS = 2
 REPORT_TO_OPERAND = 5
 
@@ -36,19 +38,19 @@ def source_reads(cmd, start, owner, release):
         skip = slide_skip(cmd)
         order = [(skip + c, start + c) for c in range(max(0, GROUPS - skip))]
 
-        # odd group count in 1.1: the first read moves to lane pair 0
+        # odd group count in 1.1: group k + 1 first on lane pair 0, and again beside group k
         if release != "1.0" and skip < GROUPS and skip % 2 == 1:
             if skip == GROUPS - 1:
                 order = [(skip, start + 1)]
             else:
-                order[0], order[1] = (skip + 1, start), (skip, start + 1)
+                order[0:2] = [(skip + 1, start), (skip, start + 1), (skip + 1, start + 1)]
         for group, edge in order:
             reads += group_reads(edge, group, cmd.vs1, owner, "data")
     elif cmd.op == OP_GATHER:
         for g in range(GROUPS):
             reads += group_reads(start + g, g, cmd.vs2, owner, "index")
             reads += group_reads(start + g + 1, g, cmd.vs1, owner, "data")
-    elif cmd.op == OP_COMPRESS:
+    elif cmd.op in (OP_COMPRESS, OP_STORE):
         for g in range(GROUPS):
             reads += group_reads(start + g, g, cmd.vs1, owner, "data")
     return reads
@@ -115,6 +117,10 @@ class Schedule:
             floor = accepted[j] + 3
             if j > 0:
                 floor = max(floor, self.starts[j - 1] + SLOT_CYCLES)
+
+                # load and store ports always ready, groups taken at S + g
+                if commands[j - 1].op == OP_LOAD:
+                    floor = max(floor, self.starts[j - 1] + GROUPS - 1 + AFTER_LOAD)
             mask = None
             if cmd.op == OP_COMPRESS:
                 mask = self.fetch_mask(j, cmd, leave + 3)
@@ -134,7 +140,7 @@ class Schedule:
                 self.reads[(read.lane, read.edge)] = read
             self.rows += self.destination_rows(j, cmd, start)
 
-        result = self.down_bus()
+        result = self.result = self.down_bus()
         for j, release in releases_seen.items():
             assert result["release"][j] == release, "a later read moved an earlier release"
         return self.summary(result)
@@ -159,6 +165,13 @@ class Schedule:
         return edges[0], max(edges.values())
 
     def destination_rows(self, j, cmd, start):
+        if cmd.op == OP_STORE:
+            return []
+        if cmd.op == OP_LOAD:
+            rows = []
+            for g in range(GROUPS):
+                rows += group_rows(start + LOAD_WRITE + g, g, cmd.vd, j)
+            return rows
         if cmd.op == OP_COMPRESS:
             writes = compress_writes(self.mask_bytes(cmd), cmd.eew)
         else:
@@ -225,14 +238,19 @@ class Schedule:
                 if len(pending) >= 2:
                     violations[pending[-1].owner].append("lane %d edge %d: two reports pending" % (lane, edge))
 
-        # the spine counts 16 reports from each lane for the oldest destination
+        # 16 reports from each lane for the oldest destination, a store's at its last read
         release = []
+        writers = 0
         for j in range(count):
+            if self.commands[j].op == OP_STORE:
+                release.append(self.starts[j] + GROUPS - 1)
+                continue
+            writers += 1
             edges = []
             for lane in range(LANES):
                 lane_reports = sorted(reports[row] for row in self.rows if row.lane == lane)
-                if len(lane_reports) >= 16 * (j + 1):
-                    edges.append(lane_reports[16 * (j + 1) - 1])
+                if len(lane_reports) >= 16 * writers:
+                    edges.append(lane_reports[16 * writers - 1])
             release.append(max(edges) if len(edges) == LANES else None)
         return {"written": written, "reports": reports, "buffer": buffer_peak, "pending": pending_peak,
                 "violations": violations, "release": release}
@@ -241,13 +259,13 @@ class Schedule:
         out = []
         for j, start in enumerate(self.starts):
             rows = [row for row in self.rows if row.owner == j]
-            waits = [result["written"][row] - row.edge for row in rows]
+            waits = [result["written"][row] - row.edge for row in rows] or [0]
             release = result["release"][j]
             out.append({
                 "start": start,
                 "gap": start - self.starts[j - 1] if j else None,
                 "mask": self.masks[j],
-                "last_write": max(result["written"][row] for row in rows),
+                "last_write": max([result["written"][row] for row in rows], default=None),
                 "release": release,
                 "operand": release + REPORT_TO_OPERAND,
                 "measured": release + REPORT_TO_OPERAND - MEASURE_OFFSET,

@@ -4,7 +4,8 @@ import argparse
 import itertools
 import multiprocessing
 
-from vrf_model import Command, OP_SLIDE_UP, OP_SLIDE_DOWN, OP_GATHER, OP_COMPRESS, GROUP_BYTES
+from vrf_model import (Command, OP_SLIDE_UP, OP_SLIDE_DOWN, OP_GATHER, OP_COMPRESS, OP_LOAD, OP_STORE,
+                       GROUP_BYTES)
 from slot_schedule import RELEASES, schedule
 import make_cases
 
@@ -14,7 +15,8 @@ SOURCE = (1, 2, 3)
 MASK = (9, 11, 13)
 SLIDE_GROUPS = (0, 1, 2, 31)
 MASKS = ("all", "none", "some", "bad first", "bad last")
-NAMES = {OP_SLIDE_UP: "slide up", OP_SLIDE_DOWN: "slide down", OP_GATHER: "gather", OP_COMPRESS: "compress"}
+NAMES = {OP_SLIDE_UP: "slide up", OP_SLIDE_DOWN: "slide down", OP_GATHER: "gather", OP_COMPRESS: "compress",
+         OP_LOAD: "load", OP_STORE: "store"}
 
 
 def mask_bytes(name):
@@ -31,6 +33,8 @@ class Variant:
         self.op, self.eew, self.groups, self.mask = op, eew, groups, mask
 
     def label(self):
+        if self.op in (OP_LOAD, OP_STORE):
+            return NAMES[self.op]
         text = "%s %d-bit" % (NAMES[self.op], 8 << self.eew)
         if self.op in (OP_SLIDE_UP, OP_SLIDE_DOWN):
             text += " k=%d" % self.groups
@@ -47,6 +51,10 @@ class Variant:
 
     def command(self, position, shift=0):
         vd, vs1, mask = DESTINATION[position] + 4 * position + shift, SOURCE[position], MASK[position]
+        if self.op == OP_LOAD:
+            return Command(self.op, vd=vd)
+        if self.op == OP_STORE:
+            return Command(self.op, vs1=vs1)
         if self.op == OP_GATHER:
             return Command(self.op, vd=vd, vs1=vs1, vs2=GATHER_INDEX[self.eew], eew=self.eew)
         if self.op == OP_COMPRESS:
@@ -62,7 +70,9 @@ def variants():
             out += [Variant(op, eew, groups) for groups in SLIDE_GROUPS]
         out.append(Variant(OP_GATHER, eew))
         out += [Variant(OP_COMPRESS, eew, mask=name) for name in MASKS]
-    return out
+
+    # load and store with their ports always ready
+    return out + [Variant(OP_LOAD, 0), Variant(OP_STORE, 0)]
 
 
 def sequences():
@@ -89,6 +99,12 @@ def run(item):
             registers[MASK[position]] = mask_bytes(variant.mask)
         commands.append(variant.command(position, shifts[position]))
     return family, chain, {release: schedule(commands, release, registers) for release in RELEASES}
+
+
+def release_delay(chain, result, position):
+    if chain[position].op == OP_STORE:
+        return 0
+    return result[position]["measured"] - result[position]["start"]
 
 
 def table(header, rows):
@@ -127,15 +143,16 @@ def main():
     # worst gap by next kind and width, against each previous kind
     gaps = worst(results, pair_gaps)
     kinds = ["slide up", "slide down even k", "slide down odd k", "gather", "compress"]
+    previous_kinds = kinds + ["load", "store"]
     rows = []
     for kind in kinds:
         for width in ("8-bit", "16-bit", "32-bit", "64-bit"):
             row = [kind, width]
-            for previous in kinds:
+            for previous in previous_kinds:
                 figure = gaps.get((kind, width, previous))
                 row.append("%d (%d)" % (figure["1.1"], figure["1.0"]))
             rows.append(row)
-    print(table(["next", "width"] + ["after " + k for k in kinds], rows))
+    print(table(["next", "width"] + ["after " + k for k in previous_kinds], rows))
 
     # where two commands meet
     meets = {}
@@ -146,7 +163,7 @@ def main():
         for release, result in by_release.items():
             figure = (max(r["wait"] for r in result), max(r["buffer"] for r in result),
                       max(r["pending"] for r in result), sum(len(r["violations"]) for r in result),
-                      result[0]["measured"] - result[0]["start"], result[1]["measured"] - result[0]["start"])
+                      release_delay(chain, result, 0), release_delay(chain, result, 1) + result[1]["gap"])
             old = meets.setdefault(key, {}).get(release, (0,) * 6)
             meets[key][release] = tuple(max(x, y) for x, y in zip(old, figure))
     rows = []
@@ -170,8 +187,8 @@ def main():
             pushed = sum(1 for chain, r in picked
                          if r[1]["gap"] != pair_gap[(release, chain[0].label(), chain[1].label())]
                          or r[2]["gap"] != pair_gap[(release, chain[1].label(), chain[2].label())])
-            late = "/".join(str(max(r[j]["measured"] - r[j]["start"] for _, r in picked)) for j in range(3))
-            bench = "/".join(str(max(r[j]["measured"] - r[j - 1]["start"] for _, r in picked)) for j in (1, 2))
+            late = "/".join(str(max(release_delay(chain, r, j) for chain, r in picked)) for j in range(3))
+            bench = "/".join(str(max(release_delay(chain, r, j) + r[j]["gap"] for chain, r in picked)) for j in (1, 2))
             waits = max(r[j]["wait"] for _, r in picked for j in range(3))
             buffers = max(r[j]["buffer"] for _, r in picked for j in range(3))
             pending = max(r[j]["pending"] for _, r in picked for j in range(3))

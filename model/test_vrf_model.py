@@ -346,16 +346,57 @@ def test_gather_trailing_read():
     assert all(read.what == "data" and read.reg == 1 and read.local == 15 for read in last)
 
 
-@pytest.mark.parametrize("release,gap,first", [("1.0", 33, (2, 0)), ("1.1", 32, (0, 2))])
-def test_slide_down_odd_after_gather(release, gap, first):
+@pytest.mark.parametrize("release,gap,lanes", [("1.0", 33, ({2, 3}, {0, 1})), ("1.1", 32, ({0, 1}, {0, 1, 2, 3}))])
+def test_slide_down_odd_after_gather(release, gap, lanes):
+    # 1.1 reads group k + 1 on pair 0 first, then group k beside group k + 1 again
     plan = Schedule(release, registers())
     slide = Command(OP_SLIDE_DOWN, vd=41, vs1=2, amount=33)
     result = plan.run([Command(OP_GATHER, vd=40, vs1=1, vs2=3), slide])
     assert result[1]["gap"] == gap
     start = result[1]["start"]
-    reads = sorted((read.lane, read.local) for read in plan.reads.values() if read.owner == 1 and read.edge == start)
-    lanes = sorted((read.lane, read.local) for read in plan.reads.values() if read.owner == 1 and read.edge == start + 1)
-    assert reads[0][0] == first[0] and lanes[0][0] == first[1]
+    for edge, expected in zip((start, start + 1), lanes):
+        assert {read.lane for read in plan.reads.values() if read.owner == 1 and read.edge == edge} == expected
+
+
+def last_reads(plan, owner, reg):
+    last = {}
+    for read in plan.reads.values():
+        if read.owner == owner and read.reg == reg and read.what == "data":
+            row = 4 * read.local + read.lane
+            last[row] = max(last.get(row, read.edge), read.edge)
+    return last
+
+
+def slide_sources(op, shift, row):
+    first = 16 * row - shift if op == OP_SLIDE_UP else 16 * row + shift
+    needed = [b for b in range(first, first + 16) if 0 <= b < REG_BYTES]
+    return sorted({b // 16 for b in needed})
+
+
+@pytest.mark.parametrize("op", [OP_SLIDE_UP, OP_SLIDE_DOWN])
+@pytest.mark.parametrize("vd", [40, 41, 42, 43])
+def test_slide_row_bound(op, vd):
+    # every destination row on an idle block, against the read of its last source row
+    over = set()
+    for groups in range(32):
+        for offset in (0, 15, 16, 17, 31):
+            cmd = Command(op, vd=vd, vs1=1, eew=0, amount=32 * groups + offset)
+            plan = Schedule("1.1", registers())
+            plan.run([cmd])
+            last = last_reads(plan, 0, 1)
+            for row in plan.rows:
+                number = 2 * row.group + (row.lane % 2)
+                sources = slide_sources(op, 32 * groups + offset, number)
+                if not sources:
+                    continue
+                cycles = plan.result["written"][row] - max(last[r] for r in sources)
+                assert cycles <= 11
+                if cycles > 10:
+                    over.add((number % 2, offset >= 16, groups % 2))
+
+    # a slide up's lower row at a byte offset of 16 or more needs only the older group,
+    # read a cycle earlier, and with an odd k a bank wait takes it to 11
+    assert over <= ({(0, True, 1)} if op == OP_SLIDE_UP else set())
 
 
 def test_mask_rows_after_gather():
