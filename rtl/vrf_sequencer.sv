@@ -64,7 +64,6 @@ module vrf_sequencer
   logic [2:0]      nxt_age;
   logic            nxt_mask_done;
   logic            nxt_ready;
-  logic            nxt_first_high;
   logic            nxt_fetching;
 
   logic            trail_valid;
@@ -91,6 +90,8 @@ module vrf_sequencer
   logic            up_hit;
   logic [4:0]      up_group;
   logic [5:0]      down_sum;
+  logic            down_swap;
+  logic [5:0]      down_group;
   logic            down_hit;
   logic            store_go;
   logic            a_valid;
@@ -148,11 +149,10 @@ module vrf_sequencer
   // A compress starts five cycles after its last mask request, so that the
   // packed length and the first bad mask byte are known to its first group.
   assign nxt_ready = (nxt.op != OP_COMPRESS) | (nxt_mask_done & (nxt_age >= 3'd5));
-  assign nxt_first_high = (nxt.op == OP_SLIDE_DOWN) & (nxt.blocks[7:5] == 3'd0) & nxt.blocks[0];
 
   // slot start
-  assign start_nxt = ~cur_valid & nxt_valid & nxt_ready & ~(trail_valid & nxt_first_high);
-  assign start_head = ~cur_valid & ~nxt_valid & ~trail_valid & perm_go & (head_op != OP_COMPRESS);
+  assign start_nxt = ~cur_valid & nxt_valid & nxt_ready;
+  assign start_head = ~cur_valid & ~nxt_valid & perm_go & (head_op != OP_COMPRESS);
   assign wait_push = perm_go & ~start_head;
   assign wait_kept = wait_count - 2'(start_nxt);
   assign perm_room = wait_kept != 2'(WAITS);
@@ -189,7 +189,12 @@ module vrf_sequencer
   assign up_hit = slide_up & in_range & (src_t >= near);
   assign up_group = src_t - near;
   assign down_sum = {1'b0, src_t} + {1'b0, near};
-  assign down_hit = slide_down & in_range & ~down_sum[5];
+
+  // An odd group count reads group k + 1 first and then group k, so that the
+  // first read is on pair 0, which a gather's trailing read leaves free.
+  assign down_swap = slide_down & in_range & near[0] & (src_t[4:1] == 4'd0);
+  assign down_group = down_swap ? {{1'b0, near[4:1]} + {4'd0, ~src_t[0]}, src_t[0]} : down_sum;
+  assign down_hit = slide_down & in_range & ~down_group[5];
   assign store_go = store & (store_credit != 4'd0) & ~src_count[5];
 
   assign a_valid = up_hit | down_hit | compress | (gather & (src_t != 5'd0)) | store_go;
@@ -199,7 +204,7 @@ module vrf_sequencer
     if (slide_up) begin
       a_group = up_group;
     end else if (slide_down) begin
-      a_group = down_sum[4:0];
+      a_group = down_group[4:0];
     end else if (gather) begin
       a_group = src_t - 5'd1;
     end else if (store) begin
@@ -244,9 +249,20 @@ module vrf_sequencer
     now.vd = src.vd;
     now.eew = src.eew;
     now.shift = src.shift;
-    now.low_ok = slide_up ? (in_range & (src_t > near)) : down_hit;
-    now.high_ok = slide_up ? up_hit : (in_range & (down_sum < 6'd31));
-    now.cur_pair = gather ? src_t[0] : ~down_sum[0];
+    if (slide_up) begin
+      now.low_from = (in_range & (src_t > near)) ? WINDOW_PREV2 : WINDOW_NONE;
+      now.high_from = up_hit ? WINDOW_PREV : WINDOW_NONE;
+    end else if (down_swap && !src_t[0]) begin
+      now.low_from = WINDOW_CUR;
+      now.high_from = (near != 5'd31) ? WINDOW_PREV : WINDOW_NONE;
+    end else if (down_swap) begin
+      now.low_from = (near != 5'd31) ? WINDOW_PREV2 : WINDOW_NONE;
+      now.high_from = (near < 5'd30) ? WINDOW_CUR : WINDOW_NONE;
+    end else begin
+      now.low_from = down_hit ? WINDOW_PREV : WINDOW_NONE;
+      now.high_from = (in_range & (down_sum < 6'd31)) ? WINDOW_CUR : WINDOW_NONE;
+    end
+    now.cur_pair = gather ? src_t[0] : (down_swap | ~down_sum[0]);
     now.data_arrive = up_hit | down_hit | compress;
     now.data_pair = a_group[0];
     now.store_arrive = store_go;
@@ -272,7 +288,7 @@ module vrf_sequencer
   assign load_end = cur_valid & (cur.op == OP_LOAD) & load_take & (cur_count == 6'd31);
 
   assign vs1_last = src_vs1_open & ((slide_up & (in_range ? (src_t == 5'd31) : (src_t == 5'd0)))
-                                  | (slide_down & (in_range ? (down_sum == 6'd31) : (src_t == 5'd0)))
+                                  | (slide_down & (in_range ? (down_group == 6'd31) : (src_t == 5'd0)))
                                   | (compress & (src_t == 5'd31))
                                   | store_end);
   assign vs2_last = src_vs2_open & gather & (src_t == 5'd31);
@@ -318,6 +334,29 @@ module vrf_sequencer
     end
     trail_vs1 <= cur.vs1;
   end
+
+`ifndef SYNTHESIS
+  // The checks start once the internal reset has been seen, so that a random
+  // start state ahead of the reset fires none of them.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && srst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        assert ($countones({hit_a[k], hit_b[k], hit_trail[k], fetch[k]}) <= 1)
+          else $error("lane %0d: two up-bus requests in one cycle", k);
+      end
+      assert (!(vs1_last && (slide_up || slide_down) && in_range && !a_valid))
+        else $error("slide retires its source on a cycle without a read");
+    end
+  end
+`endif
 
   // commands waiting for the slot, the oldest fetching its mask
   always_ff @(posedge clk) begin

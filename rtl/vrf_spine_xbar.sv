@@ -32,6 +32,15 @@ module vrf_spine_xbar
   localparam logic [2:0] FROM_PREV  = 3'b010;
   localparam logic [2:0] FROM_PREV2 = 3'b100;
 
+  function automatic logic [2:0] window(logic [1:0] from);
+    case (from)
+      WINDOW_CUR: return FROM_CUR;
+      WINDOW_PREV: return FROM_PREV;
+      WINDOW_PREV2: return FROM_PREV2;
+      default: return 3'b000;
+    endcase
+  endfunction
+
   beat_t [5:1]            beat;
 
   logic [3:0][127:0]      up_data_q;
@@ -530,9 +539,9 @@ module vrf_spine_xbar
           valid1_next = 1'b1;
           for (int i = 0; i < 32; i++) begin
             if (i + 32'(beat[5].shift) < 32) begin
-              src_next[i] = beat[5].high_ok ? FROM_PREV : 3'b000;
+              src_next[i] = window(beat[5].high_from);
             end else begin
-              src_next[i] = beat[5].low_ok ? FROM_PREV2 : 3'b000;
+              src_next[i] = window(beat[5].low_from);
             end
             sel_next[i] = 5'(i) - beat[5].shift;
           end
@@ -541,9 +550,9 @@ module vrf_spine_xbar
           valid1_next = 1'b1;
           for (int i = 0; i < 32; i++) begin
             if (i >= 32'(beat[5].shift)) begin
-              src_next[i] = beat[5].low_ok ? FROM_PREV : 3'b000;
+              src_next[i] = window(beat[5].low_from);
             end else begin
-              src_next[i] = beat[5].high_ok ? FROM_CUR : 3'b000;
+              src_next[i] = window(beat[5].high_from);
             end
             sel_next[i] = 5'(i) + beat[5].shift;
           end

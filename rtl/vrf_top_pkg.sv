@@ -20,6 +20,12 @@ package vrf_top_pkg;
   // open source reads the sequencer reports to the hazard check
   localparam int SEQ_READS = 11 + 2 * WAITS;
 
+  // crossbar window of a destination part
+  localparam logic [1:0] WINDOW_NONE  = 2'd0;
+  localparam logic [1:0] WINDOW_CUR   = 2'd1;
+  localparam logic [1:0] WINDOW_PREV  = 2'd2;
+  localparam logic [1:0] WINDOW_PREV2 = 2'd3;
+
   // what one sequencer cycle sent to the up bus and what its slot output needs
   typedef struct packed {
     logic       valid;
@@ -28,8 +34,8 @@ package vrf_top_pkg;
     logic [5:0] vd;
     logic [1:0] eew;
     logic [4:0] shift;
-    logic       low_ok;
-    logic       high_ok;
+    logic [1:0] low_from;
+    logic [1:0] high_from;
     logic       cur_pair;
     logic       data_arrive;
     logic       data_pair;
