@@ -46,6 +46,7 @@ module vrf_sequencer
   logic            cur_valid;
   logic [4:0]      cur_t;
   logic [5:0]      cur_count;
+  logic            cur_buffer;
   logic            cur_vs1_open;
   logic            cur_vs2_open;
 
@@ -61,10 +62,12 @@ module vrf_sequencer
   logic            nxt_valid;
   logic [3:0][1:0] nxt_rows;
   logic [3:0][1:0] rows_needed;
-  logic [2:0]      nxt_age;
+  logic [1:0]      nxt_hold;
+  logic [1:0]      hold_next;
   logic            nxt_mask_done;
   logic            nxt_ready;
   logic            nxt_fetching;
+  logic            mask_owner;
 
   logic            trail_valid;
   logic [5:0]      trail_vs1;
@@ -146,9 +149,10 @@ module vrf_sequencer
   assign nxt_mask_done = nxt_rows == rows_needed;
   assign nxt_fetching = nxt_valid & (nxt.op == OP_COMPRESS) & ~nxt_mask_done;
 
-  // A compress starts five cycles after its last mask request, so that the
-  // packed length and the first bad mask byte are known to its first group.
-  assign nxt_ready = (nxt.op != OP_COMPRESS) | (nxt_mask_done & (nxt_age >= 3'd5));
+  // A compress starts 4 cycles after it requests mask row 0, which its first
+  // group's word select needs, and 2 after its last request, whose element
+  // count the fourth stage of that group needs.
+  assign nxt_ready = (nxt.op != OP_COMPRESS) | (nxt_mask_done & (nxt_hold == 2'd0));
 
   // slot start
   assign start_nxt = ~cur_valid & nxt_valid & nxt_ready;
@@ -214,10 +218,10 @@ module vrf_sequencer
     end
   end
 
-  // per-lane up-bus requests, mask rows in the lanes left free. A mask row is
-  // fetched as soon as its lane is free: the spine copies a compress's mask
-  // into a second buffer as its slot starts, so the next mask never
-  // overwrites a row that a running compress still reads.
+  // Per-lane up-bus requests, mask rows in the lanes left free. A mask row is
+  // fetched as soon as its lane is free, into the buffer that the previous
+  // compress did not use, so it never overwrites a row that a running
+  // compress still reads.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       hit_a[k] = a_valid & (a_group[0] == k[1]);
@@ -272,6 +276,8 @@ module vrf_sequencer
       now.mask_local[k] = nxt_rows[k][0];
     end
     now.mask_first = nxt_rows == '0;
+    now.mask_buffer = mask_owner ^ now.mask_first;
+    now.buffer = cur_valid ? cur_buffer : mask_owner;
   end
 
   always_ff @(posedge clk) begin
@@ -320,6 +326,7 @@ module vrf_sequencer
       cur <= src;
       cur_t <= 5'd1;
       cur_count <= 6'(store_go);
+      cur_buffer <= mask_owner;
       cur_vs1_open <= src_vs1_open & ~vs1_last;
       cur_vs2_open <= src_vs2_open & ~vs2_last;
     end else begin
@@ -387,19 +394,34 @@ module vrf_sequencer
     end
   end
 
+  // cycles the mask still holds a compress back
+  always_comb begin
+    hold_next = (nxt_hold == 2'd0) ? 2'd0 : nxt_hold - 2'd1;
+    if (fetch[0] && nxt_rows[0] == 2'd0) begin
+      hold_next = 2'd3;
+    end else if (|fetch && hold_next == 2'd0) begin
+      hold_next = 2'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (start_nxt || (wait_push && wait_kept == 2'd0)) begin
       nxt_rows <= '0;
-      nxt_age <= '0;
+      nxt_hold <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
         nxt_rows[k] <= nxt_rows[k] + 2'(fetch[k]);
       end
-      if (|fetch) begin
-        nxt_age <= 3'd1;
-      end else if (nxt_age != 3'd7) begin
-        nxt_age <= nxt_age + 3'd1;
-      end
+      nxt_hold <= hold_next;
+    end
+  end
+
+  // each compress takes the other mask buffer as it begins fetching
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      mask_owner <= 1'b0;
+    end else if (|fetch && nxt_rows == '0) begin
+      mask_owner <= ~mask_owner;
     end
   end
 

@@ -54,36 +54,38 @@ module vrf_spine_xbar
   logic [31:0][7:0]       prev2_data;
   logic [31:0]            prev2_parity;
 
-  // compress mask and what is known of it
-  logic [7:0][127:0]      mask;
-  logic [7:0][127:0]      mask_fill;
-  logic                   mask_take;
-  logic [10:0]            mask_total;
-  logic                   mask_bad;
-  logic [6:0]             mask_first_bad;
-  logic                   poison_bad;
-  logic [6:0]             poison_first_bad;
-  logic [10:0]            place_total;
-  logic                   place_bad;
+  // compress mask buffers and what is known of each
+  logic [3:0][15:0]       lane_bad;
+  logic [1:0][7:0]        row_write;
+  logic [1:0][7:0][127:0] mask_rows;
+  logic [1:0][7:0][15:0]  mask_byte_bad;
+  logic [1:0][10:0]       buffer_total;
+  logic [1:0]             buffer_bad;
   logic [3:0][1:0][6:0]   row_count_q;
   logic [3:0]             row_bad_q;
-  logic [3:0][6:0]        row_bad_index_q;
   logic                   row_arrive_q;
   logic                   row_first_q;
+  logic                   row_buffer_q;
   logic [10:0]            row_sum;
   logic                   row_any_bad;
-  logic [6:0]             row_first_bad;
+  logic                   tail_bad;
+  logic                   tail_bad_q;
 
   // compress select pipeline
-  logic [1023:0]          mask_bits;
-  logic [4:0]             mask_index_q;
+  logic [2047:0]          mask_bits;
+  logic [255:0]           mask_bad_bits;
+  logic [5:0]             mask_index_q;
   logic [31:0]            mask_word;
+  logic [3:0]             word_bad;
   logic [31:0]            byte_mask;
+  logic [3:0]             block_bad;
   logic [31:0]            mask1_q;
+  logic [3:0]             bad1_q;
   logic [3:0][3:0]        block_zeros;
   logic [3:0][3:0]        zeros1_q;
   logic [31:0][4:0]       shift_next;
-  logic signed [11:0]     poison_from;
+  logic                   earlier_bad;
+  logic                   earlier_bad_q;
   logic [31:0][4:0]       shift3_q;
   logic [31:0]            mask3_q;
   logic [31:0]            bad3_q;
@@ -245,49 +247,45 @@ module vrf_spine_xbar
   assign store_data = pair_data[beat[5].store_pair];
   assign store_parity = pair_parity[beat[5].store_pair];
 
-  // A compress's mask moves from the fill buffer to the one its groups read
-  // as group 0 leaves the sequencer, so the next compress may fetch its mask
-  // at once. The running compress read its last word from the old copy by
-  // then, and the next mask's first row arrives five cycles later.
-  assign mask_take = beat[1].valid & (beat[1].op == OP_COMPRESS) & (beat[1].group == 5'd0);
-
-  for (genvar m = 0; m < 8; m++) begin : g_take
-    logic         take_clk;
-    logic [127:0] take_q;
-
-    vrf_clock_gate u_gate (
-      .clk     (clk),
-      .enable  (mask_take),
-      .test_en (scan_en),
-      .gclk    (take_clk)
-    );
-
-    always_ff @(posedge take_clk) begin
-      take_q <= mask_fill[m];
+  // mask rows and the parity of each mask byte, into the buffer of their compress
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < 16; i++) begin
+        lane_bad[k][i] = ^{up_data_q[k][8*i +: 8], up_parity_q[k][i]};
+      end
     end
-
-    assign mask[m] = take_q;
+    for (int b = 0; b < 2; b++) begin
+      for (int m = 0; m < 8; m++) begin
+        row_write[b][m] = beat[5].mask_arrive[m % 4] & (beat[5].mask_local[m % 4] == 1'(m / 4))
+                        & (beat[5].mask_buffer == 1'(b));
+      end
+    end
   end
 
-  // mask rows: keep, count and check
-  for (genvar m = 0; m < 8; m++) begin : g_row
-    logic         row_clk;
-    logic [127:0] row_q;
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    for (genvar m = 0; m < 8; m++) begin : g_row
+      logic         row_clk;
+      logic [127:0] row_q;
+      logic [15:0]  bad_q;
 
-    vrf_clock_gate u_gate (
-      .clk     (clk),
-      .enable  (beat[5].mask_arrive[m % 4] & (beat[5].mask_local[m % 4] == 1'(m / 4))),
-      .test_en (scan_en),
-      .gclk    (row_clk)
-    );
+      vrf_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (row_write[b][m]),
+        .test_en (scan_en),
+        .gclk    (row_clk)
+      );
 
-    always_ff @(posedge row_clk) begin
-      row_q <= up_data_q[m % 4];
+      always_ff @(posedge row_clk) begin
+        row_q <= up_data_q[m % 4];
+        bad_q <= lane_bad[m % 4];
+      end
+
+      assign mask_rows[b][m] = row_q;
+      assign mask_byte_bad[b][m] = bad_q;
     end
-
-    assign mask_fill[m] = row_q;
   end
 
+  // element count and any bad byte of each buffer, summed as rows arrive
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       row_arrive_q <= 1'b0;
@@ -298,77 +296,120 @@ module vrf_spine_xbar
 
   always_ff @(posedge clk) begin
     row_first_q <= beat[5].mask_first;
+    row_buffer_q <= beat[5].mask_buffer;
     for (int k = 0; k < 4; k++) begin
       row_count_q[k] <= '0;
       row_bad_q[k] <= 1'b0;
-      row_bad_index_q[k] <= '0;
       if (beat[5].mask_arrive[k]) begin
         row_count_q[k][0] <= 7'($countones(up_data_q[k][63:0]));
         row_count_q[k][1] <= 7'($countones(up_data_q[k][127:64]));
-        for (int b = 15; b >= 0; b--) begin
-          if (^{up_data_q[k][8*b +: 8], up_parity_q[k][b]}) begin
-            row_bad_q[k] <= 1'b1;
-            row_bad_index_q[k] <= {beat[5].mask_local[k], 2'(k), 4'(b)};
+        row_bad_q[k] <= |lane_bad[k];
+      end
+    end
+  end
+
+  // the first row of a compress clears what the buffer held
+  always_comb begin
+    row_sum = (row_first_q ? 11'd0 : buffer_total[row_buffer_q])
+            + 11'(row_count_q[0][0]) + 11'(row_count_q[0][1]) + 11'(row_count_q[1][0]) + 11'(row_count_q[1][1])
+            + 11'(row_count_q[2][0]) + 11'(row_count_q[2][1]) + 11'(row_count_q[3][0]) + 11'(row_count_q[3][1]);
+    row_any_bad = (~row_first_q & buffer_bad[row_buffer_q]) | (|row_bad_q);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      buffer_total <= '0;
+      buffer_bad <= '0;
+    end else if (row_arrive_q) begin
+      buffer_total[row_buffer_q] <= row_sum;
+      buffer_bad[row_buffer_q] <= row_any_bad;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Rows written for the buffer's own compress and rows its word select has
+  // read, both cleared as the sequencer gives the buffer to a compress.
+  logic [1:0][7:0] row_fresh;
+  logic [1:0][7:0] row_read;
+  logic [1:0]      buffer_reading;
+  logic            given;
+  logic            select_valid;
+  logic            place_first;
+  logic [7:0]      rows_needed;
+
+  assign given = (|beat[1].mask_arrive) & beat[1].mask_first;
+  assign select_valid = beat[2].valid & (beat[2].op == OP_COMPRESS);
+  assign place_first = beat[5].valid & (beat[5].op == OP_COMPRESS) & (beat[5].group == 5'd0);
+  always_comb begin
+    case (beat[5].eew)
+      2'd0: rows_needed = 8'hFF;
+      2'd1: rows_needed = 8'h0F;
+      2'd2: rows_needed = 8'h03;
+      default: rows_needed = 8'h01;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      row_fresh <= '0;
+      row_read <= '0;
+      buffer_reading <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (given && beat[1].mask_buffer == 1'(b)) begin
+          row_fresh[b] <= '0;
+          row_read[b] <= '0;
+        end else begin
+          row_fresh[b] <= row_fresh[b] | row_write[b];
+          if (select_valid && mask_index_q[5] == 1'(b)) begin
+            row_read[b][mask_index_q[4:2]] <= 1'b1;
           end
+        end
+        if (select_valid && mask_index_q[5] == 1'(b)) begin
+          buffer_reading[b] <= beat[2].group != 5'd31;
         end
       end
     end
   end
 
-  always_comb begin
-    row_sum = (row_first_q ? 11'd0 : mask_total)
-            + 11'(row_count_q[0][0]) + 11'(row_count_q[0][1]) + 11'(row_count_q[1][0]) + 11'(row_count_q[1][1])
-            + 11'(row_count_q[2][0]) + 11'(row_count_q[2][1]) + 11'(row_count_q[3][0]) + 11'(row_count_q[3][1]);
-    row_any_bad = ~row_first_q & mask_bad;
-    row_first_bad = mask_first_bad;
-    for (int k = 0; k < 4; k++) begin
-      if (row_bad_q[k] && (!row_any_bad || row_bad_index_q[k] < row_first_bad)) begin
-        row_first_bad = row_bad_index_q[k];
-      end
-      row_any_bad |= row_bad_q[k];
-    end
-  end
-
   always_ff @(posedge clk) begin
-    if (!srst_n) begin
-      mask_total <= '0;
-      mask_bad <= '0;
-      mask_first_bad <= '0;
-    end else if (row_arrive_q) begin
-      mask_total <= row_sum;
-      mask_bad <= row_any_bad;
-      mask_first_bad <= row_first_bad;
-    end
-  end
-
-  // The next compress may fetch its mask while this one runs, so each
-  // stage takes its own copy of the mask figures as group 0 reaches it.
-  always_ff @(posedge clk) begin
-    if (!srst_n) begin
-      poison_bad <= 1'b0;
-      poison_first_bad <= '0;
-      place_total <= '0;
-      place_bad <= 1'b0;
-    end else begin
-      if (beat[2].valid && beat[2].op == OP_COMPRESS && beat[2].group == 5'd0) begin
-        poison_bad <= mask_bad;
-        poison_first_bad <= mask_first_bad;
+    if (checks_armed && srst_n) begin
+      if (select_valid) begin
+        assert (row_fresh[mask_index_q[5]][mask_index_q[4:2]])
+          else $error("word select of group %0d reads mask row %0d before it arrives", beat[2].group, mask_index_q[4:2]);
       end
-      if (beat[4].valid && beat[4].op == OP_COMPRESS && beat[4].group == 5'd0) begin
-        place_total <= mask_total;
-        place_bad <= mask_bad;
+      for (int b = 0; b < 2; b++) begin
+        for (int m = 0; m < 8; m++) begin
+          if (row_write[b][m]) begin
+            assert (!row_read[b][m]) else $error("mask row %0d written into buffer %0d after its compress read it", m, b);
+          end
+        end
+        if (given && beat[1].mask_buffer == 1'(b)) begin
+          assert (!buffer_reading[b] && !(select_valid && mask_index_q[5] == 1'(b)))
+            else $error("mask buffer %0d given to a compress while another one reads it", b);
+        end
+      end
+      if (place_first) begin
+        assert ((row_fresh[beat[5].buffer] & rows_needed) == rows_needed)
+          else $error("compress places group 0 before its mask rows arrive");
+        assert (!(row_arrive_q && row_buffer_q == beat[5].buffer) && !(|beat[5].mask_arrive && beat[5].mask_buffer == beat[5].buffer))
+          else $error("compress places group 0 before its element count is complete");
       end
     end
   end
+`endif
 
   // compress stage 1: mask bits of the group, one per byte
-  assign mask_bits = mask;
+  assign mask_bits = mask_rows;
+  assign mask_bad_bits = mask_byte_bad;
+
   // the word index is taken a cycle early, off the mask select path
   always_ff @(posedge clk) begin
-    mask_index_q <= beat[1].group >> beat[1].eew;
+    mask_index_q <= {beat[1].buffer, 5'(beat[1].group >> beat[1].eew)};
   end
 
   assign mask_word = mask_bits[32*mask_index_q +: 32];
+  assign word_bad = mask_bad_bits[4*mask_index_q +: 4];
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
@@ -379,6 +420,19 @@ module vrf_spine_xbar
         default: byte_mask[i] = mask_word[4*beat[2].group[2:0] + i/8];
       endcase
     end
+  end
+
+  // bad mask bytes up to each block of eight data bytes, within the group
+  always_comb begin
+    case (beat[2].eew)
+      2'd0: block_bad = {|word_bad, |word_bad[2:0], |word_bad[1:0], word_bad[0]};
+      2'd1: begin
+        block_bad[1:0] = {2{word_bad[2*beat[2].group[0]]}};
+        block_bad[3:2] = {2{|word_bad[2*beat[2].group[0] +: 2]}};
+      end
+      2'd2: block_bad = {4{word_bad[beat[2].group[1:0]]}};
+      default: block_bad = {4{word_bad[beat[2].group[2:1]]}};
+    endcase
   end
 
   // bytes dropped in each block of eight, counted a stage early
@@ -393,6 +447,7 @@ module vrf_spine_xbar
 
   always_ff @(posedge clk) begin
     mask1_q <= byte_mask;
+    bad1_q <= block_bad;
     zeros1_q <= block_zeros;
   end
 
@@ -411,15 +466,17 @@ module vrf_spine_xbar
     end
   end
 
-  assign poison_from = $signed({2'b0, poison_first_bad, 3'b0})
-                     - $signed({2'b0, 10'(beat[3].group) << (3'd5 - 3'(beat[3].eew))});
+  // A data byte is poisoned from the first element of a bad mask byte on, so
+  // each group adds a flag of the bad bytes of the groups before it.
+  assign earlier_bad = (beat[3].group != 5'd0) & earlier_bad_q;
 
   always_ff @(posedge clk) begin
     mask3_q <= mask1_q;
     count3_q <= 6'd32 - 6'(zeros1_q[0]) - 6'(zeros1_q[1]) - 6'(zeros1_q[2]) - 6'(zeros1_q[3]);
     shift3_q <= shift_next;
+    earlier_bad_q <= earlier_bad | bad1_q[3];
     for (int i = 0; i < 32; i++) begin
-      bad3_q[i] <= poison_bad & ($signed(12'(i >> beat[3].eew)) >= poison_from);
+      bad3_q[i] <= earlier_bad | bad1_q[i / 8];
     end
   end
 
@@ -463,7 +520,7 @@ module vrf_spine_xbar
   // compress stage 4: rotate behind the carried bytes and place the group
   assign carry = (beat[5].group == 5'd0) ? 5'd0 : carry_q;
   assign done = (beat[5].group == 5'd0) ? 6'd0 : done_q;
-  assign packed_bytes = place_total << beat[5].eew;
+  assign packed_bytes = buffer_total[beat[5].buffer] << beat[5].eew;
   assign packed_groups = 6'((packed_bytes + 11'd31) >> 5);
   assign tail = (beat[5].group == 5'd0) ? packed_groups : tail_q;
   assign fill_to = 6'(carry) + count4_q;
@@ -471,6 +528,7 @@ module vrf_spine_xbar
   assign emit1 = full | ((beat[5].group == 5'd31) & (fill_to != 6'd0));
   assign emit2 = (beat[5].group == 5'd31) & (fill_to > 6'd32);
   assign tail_go = ~emit1 & ~tail[5];
+  assign tail_bad = (beat[5].group == 5'd0) ? buffer_bad[beat[5].buffer] : tail_bad_q;
 
   assign rot_valid[0] = packed4_valid;
   assign rot_index[0] = packed4_index;
@@ -490,10 +548,12 @@ module vrf_spine_xbar
       carry_q <= '0;
       done_q <= '0;
       tail_q <= '0;
+      tail_bad_q <= 1'b0;
     end else if (beat[5].valid && beat[5].op == OP_COMPRESS) begin
       carry_q <= fill_to[4:0];
       done_q <= done + 6'(emit1) + 6'(emit2);
       tail_q <= tail + 6'(tail_go);
+      tail_bad_q <= tail_bad;
     end
   end
 
@@ -592,7 +652,7 @@ module vrf_spine_xbar
         OP_COMPRESS: begin
           acc_write_next = 1'b1;
           acc_from_x_next = full;
-          fill_bad_next = place_bad;
+          fill_bad_next = tail_bad;
           valid1_next = emit1 | tail_go;
           group1_next = emit1 ? done[4:0] : tail[4:0];
           valid2_next = emit2;

@@ -44,6 +44,8 @@ package vrf_top_pkg;
     logic [3:0] mask_arrive;
     logic [3:0] mask_local;
     logic       mask_first;
+    logic       mask_buffer;
+    logic       buffer;
   } beat_t;
 
 endpackage
