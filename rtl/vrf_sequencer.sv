@@ -46,6 +46,7 @@ module vrf_sequencer
   logic            cur_valid;
   logic [4:0]      cur_t;
   logic [5:0]      cur_count;
+  logic            cur_buffer;
   logic            cur_vs1_open;
   logic            cur_vs2_open;
 
@@ -61,11 +62,12 @@ module vrf_sequencer
   logic            nxt_valid;
   logic [3:0][1:0] nxt_rows;
   logic [3:0][1:0] rows_needed;
-  logic [2:0]      nxt_age;
+  logic [1:0]      nxt_hold;
+  logic [1:0]      hold_next;
   logic            nxt_mask_done;
   logic            nxt_ready;
-  logic            nxt_first_high;
   logic            nxt_fetching;
+  logic            mask_owner;
 
   logic            trail_valid;
   logic [5:0]      trail_vs1;
@@ -91,6 +93,8 @@ module vrf_sequencer
   logic            up_hit;
   logic [4:0]      up_group;
   logic [5:0]      down_sum;
+  logic            down_swap;
+  logic [5:0]      down_group;
   logic            down_hit;
   logic            store_go;
   logic            a_valid;
@@ -145,14 +149,14 @@ module vrf_sequencer
   assign nxt_mask_done = nxt_rows == rows_needed;
   assign nxt_fetching = nxt_valid & (nxt.op == OP_COMPRESS) & ~nxt_mask_done;
 
-  // A compress starts five cycles after its last mask request, so that the
-  // packed length and the first bad mask byte are known to its first group.
-  assign nxt_ready = (nxt.op != OP_COMPRESS) | (nxt_mask_done & (nxt_age >= 3'd5));
-  assign nxt_first_high = (nxt.op == OP_SLIDE_DOWN) & (nxt.blocks[7:5] == 3'd0) & nxt.blocks[0];
+  // A compress starts 4 cycles after it requests mask row 0, which its first
+  // group's word select needs, and 2 after its last request, whose element
+  // count the fourth stage of that group needs.
+  assign nxt_ready = (nxt.op != OP_COMPRESS) | (nxt_mask_done & (nxt_hold == 2'd0));
 
   // slot start
-  assign start_nxt = ~cur_valid & nxt_valid & nxt_ready & ~(trail_valid & nxt_first_high);
-  assign start_head = ~cur_valid & ~nxt_valid & ~trail_valid & perm_go & (head_op != OP_COMPRESS);
+  assign start_nxt = ~cur_valid & nxt_valid & nxt_ready;
+  assign start_head = ~cur_valid & ~nxt_valid & perm_go & (head_op != OP_COMPRESS);
   assign wait_push = perm_go & ~start_head;
   assign wait_kept = wait_count - 2'(start_nxt);
   assign perm_room = wait_kept != 2'(WAITS);
@@ -189,7 +193,12 @@ module vrf_sequencer
   assign up_hit = slide_up & in_range & (src_t >= near);
   assign up_group = src_t - near;
   assign down_sum = {1'b0, src_t} + {1'b0, near};
-  assign down_hit = slide_down & in_range & ~down_sum[5];
+
+  // An odd group count reads group k + 1 first and then group k, so that the
+  // first read is on pair 0, which a gather's trailing read leaves free.
+  assign down_swap = slide_down & in_range & near[0] & (src_t[4:1] == 4'd0);
+  assign down_group = down_swap ? {{1'b0, near[4:1]} + {4'd0, ~src_t[0]}, src_t[0]} : down_sum;
+  assign down_hit = slide_down & in_range & ~down_group[5];
   assign store_go = store & (store_credit != 4'd0) & ~src_count[5];
 
   assign a_valid = up_hit | down_hit | compress | (gather & (src_t != 5'd0)) | store_go;
@@ -199,7 +208,7 @@ module vrf_sequencer
     if (slide_up) begin
       a_group = up_group;
     end else if (slide_down) begin
-      a_group = down_sum[4:0];
+      a_group = down_group[4:0];
     end else if (gather) begin
       a_group = src_t - 5'd1;
     end else if (store) begin
@@ -209,10 +218,10 @@ module vrf_sequencer
     end
   end
 
-  // per-lane up-bus requests, mask rows in the lanes left free. A mask row is
-  // fetched as soon as its lane is free: the spine copies a compress's mask
-  // into a second buffer as its slot starts, so the next mask never
-  // overwrites a row that a running compress still reads.
+  // Per-lane up-bus requests, mask rows in the lanes left free. A mask row is
+  // fetched as soon as its lane is free, into the buffer that the previous
+  // compress did not use, so it never overwrites a row that a running
+  // compress still reads.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       hit_a[k] = a_valid & (a_group[0] == k[1]);
@@ -244,9 +253,20 @@ module vrf_sequencer
     now.vd = src.vd;
     now.eew = src.eew;
     now.shift = src.shift;
-    now.low_ok = slide_up ? (in_range & (src_t > near)) : down_hit;
-    now.high_ok = slide_up ? up_hit : (in_range & (down_sum < 6'd31));
-    now.cur_pair = gather ? src_t[0] : ~down_sum[0];
+    if (slide_up) begin
+      now.low_from = (in_range & (src_t > near)) ? WINDOW_PREV2 : WINDOW_NONE;
+      now.high_from = up_hit ? WINDOW_PREV : WINDOW_NONE;
+    end else if (down_swap && !src_t[0]) begin
+      now.low_from = WINDOW_CUR;
+      now.high_from = (near != 5'd31) ? WINDOW_PREV : WINDOW_NONE;
+    end else if (down_swap) begin
+      now.low_from = (near != 5'd31) ? WINDOW_PREV2 : WINDOW_NONE;
+      now.high_from = (near < 5'd30) ? WINDOW_CUR : WINDOW_NONE;
+    end else begin
+      now.low_from = down_hit ? WINDOW_PREV : WINDOW_NONE;
+      now.high_from = (in_range & (down_sum < 6'd31)) ? WINDOW_CUR : WINDOW_NONE;
+    end
+    now.cur_pair = gather ? src_t[0] : (down_swap | ~down_sum[0]);
     now.data_arrive = up_hit | down_hit | compress;
     now.data_pair = a_group[0];
     now.store_arrive = store_go;
@@ -256,6 +276,8 @@ module vrf_sequencer
       now.mask_local[k] = nxt_rows[k][0];
     end
     now.mask_first = nxt_rows == '0;
+    now.mask_buffer = mask_owner ^ now.mask_first;
+    now.buffer = cur_valid ? cur_buffer : mask_owner;
   end
 
   always_ff @(posedge clk) begin
@@ -272,7 +294,7 @@ module vrf_sequencer
   assign load_end = cur_valid & (cur.op == OP_LOAD) & load_take & (cur_count == 6'd31);
 
   assign vs1_last = src_vs1_open & ((slide_up & (in_range ? (src_t == 5'd31) : (src_t == 5'd0)))
-                                  | (slide_down & (in_range ? (down_sum == 6'd31) : (src_t == 5'd0)))
+                                  | (slide_down & (in_range ? (down_group == 6'd31) : (src_t == 5'd0)))
                                   | (compress & (src_t == 5'd31))
                                   | store_end);
   assign vs2_last = src_vs2_open & gather & (src_t == 5'd31);
@@ -304,6 +326,7 @@ module vrf_sequencer
       cur <= src;
       cur_t <= 5'd1;
       cur_count <= 6'(store_go);
+      cur_buffer <= mask_owner;
       cur_vs1_open <= src_vs1_open & ~vs1_last;
       cur_vs2_open <= src_vs2_open & ~vs2_last;
     end else begin
@@ -318,6 +341,29 @@ module vrf_sequencer
     end
     trail_vs1 <= cur.vs1;
   end
+
+`ifndef SYNTHESIS
+  // The checks start once the internal reset has been seen, so that a random
+  // start state ahead of the reset fires none of them.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && srst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        assert ($countones({hit_a[k], hit_b[k], hit_trail[k], fetch[k]}) <= 1)
+          else $error("lane %0d: two up-bus requests in one cycle", k);
+      end
+      assert (!(vs1_last && (slide_up || slide_down) && in_range && !a_valid))
+        else $error("slide retires its source on a cycle without a read");
+    end
+  end
+`endif
 
   // commands waiting for the slot, the oldest fetching its mask
   always_ff @(posedge clk) begin
@@ -348,19 +394,34 @@ module vrf_sequencer
     end
   end
 
+  // cycles the mask still holds a compress back
+  always_comb begin
+    hold_next = (nxt_hold == 2'd0) ? 2'd0 : nxt_hold - 2'd1;
+    if (fetch[0] && nxt_rows[0] == 2'd0) begin
+      hold_next = 2'd3;
+    end else if (|fetch && hold_next == 2'd0) begin
+      hold_next = 2'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (start_nxt || (wait_push && wait_kept == 2'd0)) begin
       nxt_rows <= '0;
-      nxt_age <= '0;
+      nxt_hold <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
         nxt_rows[k] <= nxt_rows[k] + 2'(fetch[k]);
       end
-      if (|fetch) begin
-        nxt_age <= 3'd1;
-      end else if (nxt_age != 3'd7) begin
-        nxt_age <= nxt_age + 3'd1;
-      end
+      nxt_hold <= hold_next;
+    end
+  end
+
+  // each compress takes the other mask buffer as it begins fetching
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      mask_owner <= 1'b0;
+    end else if (|fetch && nxt_rows == '0) begin
+      mask_owner <= ~mask_owner;
     end
   end
 
