@@ -1496,19 +1496,18 @@ module vrf_tb;
   endtask
 
   // slot start of a permute-class command after the one before it in a chain, or on an
-  // idle block when previous_slot is negative; -1 where the interface leaves it open
+  // idle block when previous_slot is negative; -1 after a load or a store, whose port
+  // decides the next start
   function automatic int slot_start(logic [63:0] cmd, int accepted, logic [63:0] previous, int previous_slot);
-    int op, eew, skip, earliest, usual;
+    int op, earliest, usual;
     op = cmd[3:0];
-    eew = cmd[33:32];
-    skip = (int'(cmd[43:34]) << eew) / 32;
-    earliest = accepted + (op == OP_COMPRESS ? (eew == 0 ? 10 : 9) : 3);
+    earliest = accepted + (op == OP_COMPRESS ? 8 : 3);
     if (previous_slot < 0) return earliest;
     if (previous[3:0] == OP_LOAD || previous[3:0] == OP_STORE) return -1;
     usual = previous_slot + 32;
-    if (previous[3:0] == OP_GATHER && op == OP_SLIDE_DOWN && skip < 32 && skip % 2 == 1) usual++;
-    // the gather holds every lane's up bus to its S + 32, so a compress fetches its mask after it
-    if (op == OP_COMPRESS && previous[3:0] == OP_GATHER) usual = previous_slot + (eew == 0 ? 39 : eew == 1 ? 38 : 37);
+    // mask row 0 lies in lane 0, which the gather holds to its S + 31, and the compress
+    // starts 4 cycles after that row is read
+    if (op == OP_COMPRESS && previous[3:0] == OP_GATHER) usual = previous_slot + 36;
     return usual > earliest ? usual : earliest;
   endfunction
 
@@ -1848,6 +1847,15 @@ module vrf_tb;
   logic [135:0] pair_cases [80];
   int pair_count = 80;
 
+  // back-to-back permute triples and the model's gaps before the clamp to the idle start:
+  // {gap of the third, gap of the second, third, second, first} a line, from model/make_cases.py
+  logic [207:0] triple_cases [48];
+
+  // worst measured gap by earlier kind, later kind (both op - 1) and later width
+  int gap_worst [4][4][4];
+  int pairs_worst;
+  int triples_worst;
+
   function automatic int pair_kind(logic [63:0] cmd);
     case (int'(cmd[3:0]))
       OP_SLIDE_UP, OP_SLIDE_DOWN: return 0;
@@ -1856,57 +1864,141 @@ module vrf_tb;
     endcase
   endfunction
 
-  // Each pair runs on an idle block. The first's slot is its idle start, which test_latency
-  // checks; the second's is seen exactly in its dependent read's first operand (slot + 45).
-  task automatic test_permute_pairs();
-    logic [63:0] previous, cmd;
-    int model_gap, accepted, slot, next_accepted, next_slot, earliest, model_slot, t [2], measured;
-    int worst [3], worst_all, pair_worst [3][3];
-    string names [3];
-    names = '{"slide", "gather", "compress"};
-    $readmemh("tests/cases/permute_pairs.hex", pair_cases);
-    for (int i = 0; i < 3; i++) begin
-      worst[i] = 0;
-      for (int j = 0; j < 3; j++) pair_worst[i][j] = 0;
+  task automatic note_gap(logic [63:0] previous, logic [63:0] cmd, int gap);
+    int earlier, later;
+    earlier = int'(previous[3:0]) - 1;
+    later = int'(cmd[3:0]) - 1;
+    if (gap > gap_worst[earlier][later][cmd[33:32]]) gap_worst[earlier][later][cmd[33:32]] = gap;
+  endtask
+
+  // Issues a chain back to back on an idle block, checks the bench's slot starts against the
+  // model's, and returns each slot start the bench expects and the last one as its dependent
+  // read shows it (slot + 45). The first slot is the idle start, which test_latency checks.
+  task automatic permute_chain(string name, logic [63:0] chain [3], int model_gap [3], int length,
+                               output int slot [3], output int measured);
+    int accepted, earliest, model_slot, first;
+    int t [3];
+    for (int j = 0; j < length; j++) begin
+      issue(chain[j], accepted);
+      earliest = slot_start(chain[j], accepted, '0, -1);
+      if (j == 0) begin
+        slot[j] = earliest;
+        model_slot = earliest;
+        continue;
+      end
+      slot[j] = slot_start(chain[j], accepted, chain[j - 1], slot[j - 1]);
+      model_slot = model_slot + model_gap[j] > earliest ? model_slot + model_gap[j] : earliest;
+      if (slot[j] != model_slot)
+        fail($sformatf("%s (%h after %h): bench's slot start %0d, model's %0d", name, chain[j], chain[j - 1],
+                       slot[j], model_slot));
     end
-    worst_all = 0;
+    for (int j = 0; j < length; j++) read(chain[j][9:4], 0, 0, 1, 1'b0, 0, t[j], first);
+    if (first >= model_slot + 40) fail($sformatf("%s: bench issued the last dependent read too late", name));
+    tag_first[t[length - 1]] = model_slot + 45;
+    tag_contiguous[t[length - 1]] = 1'b1;
+    for (int j = 0; j < length; j++) wait_tag(t[j]);
+    for (int j = 0; j < length - 1; j++) check_release(t[j], slot[j] + 45);
+    measured = tag_start[t[length - 1]][0] - 45;
+  endtask
+
+  task automatic test_permute_pairs();
+    logic [63:0] chain [3];
+    int gaps [3], slot [3], measured;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        for (int w = 0; w < 4; w++) gap_worst[i][j][w] = 0;
+      end
+    end
+    pairs_worst = 0;
+    triples_worst = 0;
+    $readmemh("tests/cases/permute_pairs.hex", pair_cases);
+    chain[2] = '0;
+    gaps = '{0, 0, 0};
     for (int i = 0; i < pair_count; i++) begin
-      previous = pair_cases[i][63:0];
-      cmd = pair_cases[i][127:64];
-      model_gap = int'(pair_cases[i][135:128]);
-      issue(previous, accepted);
-      slot = slot_start(previous, accepted, '0, -1);
-      issue(cmd, next_accepted);
-      next_slot = slot_start(cmd, next_accepted, previous, slot);
-      earliest = slot_start(cmd, next_accepted, '0, -1);
-      model_slot = slot + model_gap > earliest ? slot + model_gap : earliest;
-      if (next_slot != model_slot)
-        fail($sformatf("pair %0d (%h after %h): bench's slot start %0d, model's %0d", i, cmd, previous, next_slot, model_slot));
-      read(previous[9:4], 0, 0, 1, 1'b0, 0, t[0], measured);
-      read(cmd[9:4], 0, 0, 1, 1'b0, 0, t[1], measured);
-      tag_first[t[1]] = model_slot + 45;
-      tag_contiguous[t[1]] = 1'b1;
-      wait_tag(t[0]);
-      wait_tag(t[1]);
-      check_release(t[0], slot + 45);
-      measured = tag_start[t[1]][0] - 45 - slot;
-      if ($test$plusargs("pairs")) $display("pair %0d: op %0d eew %0d after op %0d eew %0d: %0d cycles", i, cmd[3:0], cmd[33:32],
-                            previous[3:0], previous[33:32], measured);
-      if (measured > worst[pair_kind(cmd)]) worst[pair_kind(cmd)] = measured;
-      if (measured > pair_worst[pair_kind(previous)][pair_kind(cmd)]) pair_worst[pair_kind(previous)][pair_kind(cmd)] = measured;
-      if (measured > worst_all) worst_all = measured;
+      chain[0] = pair_cases[i][63:0];
+      chain[1] = pair_cases[i][127:64];
+      gaps[1] = int'(pair_cases[i][135:128]);
+      permute_chain($sformatf("pair %0d", i), chain, gaps, 2, slot, measured);
+      measured -= slot[0];
+      if ($test$plusargs("pairs")) $display("pair %0d: op %0d eew %0d after op %0d eew %0d: %0d cycles", i, chain[1][3:0],
+                                            chain[1][33:32], chain[0][3:0], chain[0][33:32], measured);
+      note_gap(chain[0], chain[1], measured);
+      if (measured > pairs_worst) pairs_worst = measured;
       settle();
     end
-    for (int i = 0; i < 3; i++) begin
-      $display("permute pairs: worst %s after slide %0d, after gather %0d, after compress %0d", names[i],
-               pair_worst[0][i], pair_worst[1][i], pair_worst[2][i]);
+  endtask
+
+  // Each triple runs twice, first its first two alone, whose second dependent read shows the
+  // second slot start exactly, and then whole. The whole run measures the third only, because a
+  // read released while the next permute still runs can start a few cycles off.
+  task automatic test_permute_triples();
+    logic [63:0] chain [3];
+    int gaps [3], slot [3], second, third, count;
+    bit known;
+    string path;
+    path = "tests/cases/permute_triples.hex";
+    void'($value$plusargs("triples=%s", path));
+    for (int i = 0; i < 48; i++) triple_cases[i] = '0;
+    $readmemh(path, triple_cases);
+    count = 0;
+    while (count < 48 && triple_cases[count][3:0] != 0) count++;
+    if (count == 0) fail({"no permute triples in ", path});
+    gaps[0] = 0;
+    for (int i = 0; i < count; i++) begin
+      known = 1'b1;
+      for (int j = 0; j < 3; j++) begin
+        chain[j] = triple_cases[i][64*j +: 64];
+        if (chain[j][3:0] < OP_SLIDE_UP || chain[j][3:0] > OP_COMPRESS) known = 1'b0;
+      end
+      if (!known) begin
+        fail($sformatf("triple %0d: the bench runs slides, gathers and compresses only", i));
+        continue;
+      end
+      gaps[1] = int'(triple_cases[i][199:192]);
+      gaps[2] = int'(triple_cases[i][207:200]);
+      permute_chain($sformatf("triple %0d", i), chain, gaps, 2, slot, second);
+      second -= slot[0];
+      settle();
+      permute_chain($sformatf("triple %0d", i), chain, gaps, 3, slot, third);
+      third -= slot[0] + second;
+      if ($test$plusargs("pairs")) $display("triple %0d: op %0d eew %0d, op %0d eew %0d after %0d cycles, op %0d eew %0d after %0d",
+                                            i, chain[0][3:0], chain[0][33:32], chain[1][3:0], chain[1][33:32], second,
+                                            chain[2][3:0], chain[2][33:32], third);
+      note_gap(chain[0], chain[1], second);
+      note_gap(chain[1], chain[2], third);
+      if (second > triples_worst) triples_worst = second;
+      if (third > triples_worst) triples_worst = third;
+      settle();
     end
-    figure("permute_register_cycles", worst_all);
+  endtask
+
+  // worst gaps by kind and width, and the figures
+  task automatic permute_gap_figures();
+    string kinds [4];
+    int worst [3], not_after_gather, gap;
+    kinds = '{"slide up", "slide down", "gather", "compress"};
+    worst = '{0, 0, 0};
+    not_after_gather = 0;
+    for (int w = 0; w < 4; w++) begin
+      for (int later = 0; later < 4; later++) begin
+        $display("permute gaps: %0d-bit %s after slide up %0d, slide down %0d, gather %0d, compress %0d", 8 << w,
+                 kinds[later], gap_worst[0][later][w], gap_worst[1][later][w], gap_worst[2][later][w], gap_worst[3][later][w]);
+        for (int earlier = 0; earlier < 4; earlier++) begin
+          gap = gap_worst[earlier][later][w];
+          if (gap > worst[pair_kind(64'(later + 1))]) worst[pair_kind(64'(later + 1))] = gap;
+          if (later + 1 == OP_COMPRESS && earlier + 1 != OP_GATHER && gap > not_after_gather) not_after_gather = gap;
+        end
+      end
+    end
+    figure("permute_register_cycles", pairs_worst > triples_worst ? pairs_worst : triples_worst);
+    figure("permute_register_cycles_pairs", pairs_worst);
+    figure("permute_register_cycles_triples", triples_worst);
     figure("permute_register_cycles_slide", worst[0]);
     figure("permute_register_cycles_gather", worst[1]);
     figure("permute_register_cycles_compress", worst[2]);
-    figure("permute_register_cycles_compress_not_after_gather",
-           pair_worst[0][2] > pair_worst[2][2] ? pair_worst[0][2] : pair_worst[2][2]);
+    figure("permute_register_cycles_compress_not_after_gather", not_after_gather);
+    for (int w = 0; w < 4; w++)
+      figure($sformatf("permute_register_cycles_compress_after_gather_%0d", 8 << w), gap_worst[OP_GATHER - 1][OP_COMPRESS - 1][w]);
   endtask
 
   task automatic test_permute();
@@ -1960,6 +2052,8 @@ module vrf_tb;
 
     // every kind after every kind, against the model's slot starts, and the figures
     test_permute_pairs();
+    test_permute_triples();
+    permute_gap_figures();
 
     // a compress keeps its own mask figures while the next one fetches its mask; the
     // second has 16-bit elements, so its whole mask arrives early in the first one's slot
