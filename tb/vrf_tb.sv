@@ -2178,11 +2178,11 @@ module vrf_tb;
     settle();
     for (int round = 0; round < 9; round++) begin
       run(OP_COMPRESS, 48, 45, 46, 0, 0, first);
-      cycles(first + 45 - cyc);
+      cycles(first + 43 - cyc);
       run(OP_COMPRESS, 49, 45, round == 0 ? 52 : 47, 3, 0, second);
       read(48, 0, 0, 1, 1'b0, 0, t, spare);
       wait_tag(t);
-      if (second != first + 46) fail($sformatf("bench took the second compress %0d cycles after the first", second - first));
+      if (second != first + 44) fail($sformatf("bench took the second compress %0d cycles after the first", second - first));
       for (int k = 0; k < lanes; k++) begin
         start = tag_start[t][k] - first;
         if (round == 0) base[k] = start;
