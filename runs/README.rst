@@ -69,6 +69,9 @@ r28    release 1.0, make signoff    whole sign-off,   +2.5      0        +4.8 FF
 r29    both levels, hand-off SPEF   extraction, flat  +42.8     0        +14.0 SS  n/a          n/a    7.0% and 8.2%
        against sign-off's           timing            +51.3     0        +12.9 SS                      more C than
        extraction                                                                                      sign-off
+r30    slot schedule model, 1.0     model             n/a       n/a      n/a       n/a          n/a    36 against 39
+       and 1.1 rules, pairs and                                                                        behind a gather
+       triples
 =====  ===========================  ================  ========  =======  ========  ===========  =====  ==============
 
 Records of the runs that decided something:
@@ -102,3 +105,5 @@ Records of the runs that decided something:
   ``excerpts/r28_*.txt``
 * ``r29_parasitics.rst``: the hand-off parasitics against sign-off's
   extraction, with flat timing on each
+* ``r30_schedule.rst``: the permute slot schedule of release 1.1 worked
+  cycle by cycle in the model, every pair and the triples
