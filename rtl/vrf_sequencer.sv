@@ -96,12 +96,14 @@ module vrf_sequencer
   logic            down_swap;
   logic [5:0]      down_group;
   logic            down_hit;
+  logic            down_again;
   logic            store_go;
   logic            a_valid;
   logic [4:0]      a_group;
   logic            b_valid;
   logic [3:0]      hit_a;
   logic [3:0]      hit_b;
+  logic [3:0]      hit_again;
   logic [3:0]      hit_trail;
   logic [3:0]      fetch;
   logic            fixed_end;
@@ -196,9 +198,12 @@ module vrf_sequencer
 
   // An odd group count reads group k + 1 first and then group k, so that the
   // first read is on pair 0, which a gather's trailing read leaves free.
+  // Group k + 1 is read again on pair 0 beside group k, into the older
+  // window, so that destination group 1 keeps its pipeline of 9 cycles.
   assign down_swap = slide_down & in_range & near[0] & (src_t[4:1] == 4'd0);
   assign down_group = down_swap ? {{1'b0, near[4:1]} + {4'd0, ~src_t[0]}, src_t[0]} : down_sum;
   assign down_hit = slide_down & in_range & ~down_group[5];
+  assign down_again = down_swap & src_t[0] & (near != 5'd31);
   assign store_go = store & (store_credit != 4'd0) & ~src_count[5];
 
   assign a_valid = up_hit | down_hit | compress | (gather & (src_t != 5'd0)) | store_go;
@@ -226,12 +231,17 @@ module vrf_sequencer
     for (int k = 0; k < 4; k++) begin
       hit_a[k] = a_valid & (a_group[0] == k[1]);
       hit_b[k] = b_valid & (src_t[0] == k[1]);
+      hit_again[k] = down_again & ~k[1];
       hit_trail[k] = trail_valid & k[1];
-      fetch[k] = nxt_fetching & ~start_nxt & (nxt_rows[k] != rows_needed[k]) & ~(hit_a[k] | hit_b[k] | hit_trail[k]);
-      upreq_valid[k] = hit_a[k] | hit_b[k] | hit_trail[k] | fetch[k];
+      fetch[k] = nxt_fetching & ~start_nxt & (nxt_rows[k] != rows_needed[k])
+               & ~(hit_a[k] | hit_b[k] | hit_again[k] | hit_trail[k]);
+      upreq_valid[k] = hit_a[k] | hit_b[k] | hit_again[k] | hit_trail[k] | fetch[k];
       if (hit_a[k]) begin
         upreq_reg[k] = src.vs1;
         upreq_row[k] = a_group[4:1];
+      end else if (hit_again[k]) begin
+        upreq_reg[k] = src.vs1;
+        upreq_row[k] = near[4:1] + 4'd1;
       end else if (hit_b[k]) begin
         upreq_reg[k] = src.vs2;
         upreq_row[k] = src_t[4:1];
@@ -260,7 +270,7 @@ module vrf_sequencer
       now.low_from = WINDOW_CUR;
       now.high_from = (near != 5'd31) ? WINDOW_PREV : WINDOW_NONE;
     end else if (down_swap) begin
-      now.low_from = (near != 5'd31) ? WINDOW_PREV2 : WINDOW_NONE;
+      now.low_from = down_again ? WINDOW_PREV : WINDOW_NONE;
       now.high_from = (near < 5'd30) ? WINDOW_CUR : WINDOW_NONE;
     end else begin
       now.low_from = down_hit ? WINDOW_PREV : WINDOW_NONE;
@@ -268,7 +278,7 @@ module vrf_sequencer
     end
     now.cur_pair = gather ? src_t[0] : (down_swap | ~down_sum[0]);
     now.data_arrive = up_hit | down_hit | compress;
-    now.data_pair = a_group[0];
+    now.data_pair = a_group[0] & ~down_again;
     now.store_arrive = store_go;
     now.store_pair = src_count[0];
     now.mask_arrive = fetch;
@@ -356,7 +366,7 @@ module vrf_sequencer
   always_ff @(posedge clk) begin
     if (checks_armed && srst_n) begin
       for (int k = 0; k < 4; k++) begin
-        assert ($countones({hit_a[k], hit_b[k], hit_trail[k], fetch[k]}) <= 1)
+        assert ($countones({hit_a[k], hit_b[k], hit_again[k], hit_trail[k], fetch[k]}) <= 1)
           else $error("lane %0d: two up-bus requests in one cycle", k);
       end
       assert (!(vs1_last && (slide_up || slide_down) && in_range && !a_valid))
