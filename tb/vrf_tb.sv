@@ -2110,6 +2110,54 @@ module vrf_tb;
     issue(command(15, 6), first);
     read(1, 2, 5, 7, 1'b0, 0, t[0], first);
     check_counters();
+
+    slide_down_offsets();
+    compress_skip_between();
+  endtask
+
+  // A compress not executed between two compresses must leave both masks alone. The masks
+  // are sparse, so a count taken from the wrong buffer still fits a register.
+  task automatic compress_skip_between();
+    int t, accepted;
+    logic [127:0] data;
+    logic [15:0] parity;
+    for (int n = 0; n < rows; n++) begin
+      for (int i = 0; i < row_bytes; i++) data[8*i +: 8] = fill_byte(40, 38, 16 * n + i) & 8'h33;
+      push_row(38, n, data, parity16(data));
+      for (int i = 0; i < row_bytes; i++) data[8*i +: 8] = fill_byte(41, 39, 16 * n + i) & 8'hCC;
+      parity = parity16(data);
+      if (n == 6) parity[9] = ~parity[9];
+      push_row(39, n, data, parity);
+    end
+    settle();
+    for (int round = 0; round < 4; round++) begin
+      run(OP_COMPRESS, 41, 1, 38, 0, 0, accepted);
+      if (round % 2 == 0) run(OP_COMPRESS, 43, 43, 39, 0, 0, accepted);
+      else run(OP_COMPRESS, 39, 2, 39, 0, 0, accepted);
+      run(OP_COMPRESS, 42, 3, 39, round / 2, 0, accepted);
+      read(41, 42, 0, 3, 1'b0, 0, t, accepted);
+      settle();
+    end
+    check_counters();
+  endtask
+
+  // slide downs by an odd group count with a byte offset, idle and behind a gather
+  task automatic slide_down_offsets();
+    int counts [4], widths [3], amounts [3], accepted;
+    counts = '{1, 3, 29, 31};
+    widths = '{0, 0, 2};
+    foreach (counts[c]) begin
+      amounts = '{32 * counts[c] + 5, 32 * counts[c] + 17, 8 * counts[c] + 5};
+      foreach (widths[w]) begin
+        run(OP_SLIDE_DOWN, 46, 1, 0, widths[w], amounts[w], accepted);
+        read_back(46);
+        settle();
+        run(OP_GATHER, 45, 2, 3, w, 0, accepted);
+        run(OP_SLIDE_DOWN, 47, 1, 0, widths[w], amounts[w], accepted);
+        read_back(47);
+        settle();
+      end
+    end
   endtask
 
   task automatic test_order();
@@ -2308,6 +2356,47 @@ module vrf_tb;
       end
       settle();
       check_kept();
+      check_counters();
+    end
+
+    reset_in_mask_fetch();
+  endtask
+
+  // A core reset during a compress's mask fetch, then two compresses, one in each mask
+  // buffer. The interrupted mask has a bad word, so a stale bad flag poisons a clean result.
+  task automatic reset_in_mask_fetch();
+    int t, accepted;
+    logic [127:0] data;
+    logic [15:0] parity;
+    for (int n = 0; n < rows; n++) begin
+      for (int i = 0; i < row_bytes; i++) data[8*i +: 8] = fill_byte(23, 10, 16 * n + i) & 8'h11;
+      parity = parity16(data);
+      if (n == 3) parity[2] = ~parity[2];
+      push_row(10, n, data, parity);
+    end
+    preload(11, 24);
+    preload(15, 25);
+    settle();
+    // reset from the mask reads at A + 4 and A + 5 until the rows reach the buffer
+    for (int offset = 1; offset <= 8; offset++) begin
+      run(OP_COMPRESS, 12, 1, 10, 0, 0, accepted);
+      cycles(offset);
+      #(0.5 * period_ns);
+      core_rst_n = 1'b0;
+      ref_written[12] = 1'b0;
+      cycles(3);
+      @(posedge core_clk);
+      #(0.3 * period_ns);
+      core_rst_n = 1'b1;
+      settle();
+
+      // the cut-off compress's counts went with the reset
+      mask_count_unsure = 1'b0;
+      poison_count_unsure = 1'b0;
+      run(OP_COMPRESS, 13, 2, 11, 0, 0, accepted);
+      run(OP_COMPRESS, 14, 3, 15, offset % 4, 0, accepted);
+      read(13, 14, 0, 3, 1'b0, 0, t, accepted);
+      settle();
       check_counters();
     end
   endtask
@@ -2627,6 +2716,53 @@ module vrf_tb;
     if (total != 96 || expect_count[4][1] != 96) fail($sformatf("CORRECTED_COUNT read in pieces: %0d, expected %0d", total, expect_count[4][1]));
     expect_count[4][1] = 0;
     expect_last[3][0] = last_record(29, 15, 1, H[17]);
+    check_counters();
+
+    compress_fill_poison();
+  endtask
+
+  // words of r that must read back uncorrectable, from byte first on
+  task automatic check_poisoned_from(int r, int first, string what);
+    bit expected;
+    for (int n = 0; n < rows; n++) begin
+      for (int w = 0; w < words; w++) begin
+        expected = 16 * n + 4 * w + 3 >= first;
+        if (ref_unknown[r][n][w] != expected) begin
+          fail($sformatf("%s: reference of v%0d row %0d word %0d %s poisoned", what, r, n, w, expected ? "not" : "wrongly"));
+          return;
+        end
+      end
+    end
+  endtask
+
+  // A bad mask byte after the last selected element poisons the zero bytes of the last,
+  // partial group as well as the tail. Elements 0 to 9 are selected, and the bad word is
+  // written with zero bytes so that it selects nothing.
+  task automatic compress_fill_poison();
+    int masks [3], widths [3], bad_rows [3], bad_bytes [3], first [3];
+    int t, accepted;
+    logic [127:0] data;
+    logic [15:0] parity;
+    masks = '{57, 58, 59};
+    widths = '{0, 0, 3};
+    bad_rows = '{7, 0, 0};
+    bad_bytes = '{4, 4, 12};
+    first = '{10, 10, 80};
+    preload(56, 19);
+    foreach (masks[m]) begin
+      for (int n = 0; n < rows; n++) begin
+        for (int i = 0; i < row_bytes; i++) data[8*i +: 8] = n < 8 ? 8'h00 : fill_byte(19, masks[m], 16 * n + i);
+        if (n == 0) data[15:0] = 16'h03FF;
+        parity = parity16(data);
+        if (n == bad_rows[m]) parity[bad_bytes[m]] = ~parity[bad_bytes[m]];
+        push_row(masks[m], n, data, parity);
+      end
+    end
+    settle();
+    foreach (masks[m]) run(OP_COMPRESS, 60 + m, 56, masks[m], widths[m], 0, accepted);
+    settle();
+    foreach (masks[m]) check_poisoned_from(60 + m, first[m], $sformatf("compress by v%0d", masks[m]));
+    read(60, 61, 62, 7, 1'b0, 0, t, accepted);
     check_counters();
   endtask
 
