@@ -333,11 +333,13 @@ are listed after them.
        need the current window from both pairs in one cycle, a new input on
        the crossbar's output stage, which had 70 ps of setup slack in run
        r28.
-     - none yet. The bench measures latency at group 31, which a slide down
-       by ``k`` of 1 or more leaves zero, and a row's write edge is not seen
-       at the ports. A model schedule test of every destination row's write
-       edge against its last source read (``k`` 0 to 31, offsets 0, 16, 17
-       and 31, every bank residue) would cover it.
+     - The model's ``test_slide_row_bound`` holds every destination row's
+       write edge to 10 cycles after its last source read, for ``k`` 0 to 31,
+       byte offsets 0, 15, 16, 17 and 31 and ``vd`` 40 to 43. The write edge
+       is not seen at the ports, so the bench checks the contents only:
+       ``slide_down_offsets`` in ``+test=permute`` slides down by ``k`` = 1,
+       3, 29 and 31 with byte offsets 5 and 17 at 8-bit and 20 at 32-bit, on
+       an idle block and behind a gather.
    * - 2
      - The plan poisons data bytes per data group and the tail groups when
        any mask byte is bad, but says nothing of the zero bytes after the
@@ -352,9 +354,10 @@ are listed after them.
        the tail groups, are poisoned when any mask byte is bad. The any-bad
        flag taken at the fourth stage of data group 0 serves both. Corrected
        in the plan.
-     - none yet. The bench's mask errors fall before the last selected
-       element. A case in ``+test=errors`` with the masks above, against the
-       model, which already poisons from the packed position.
+     - ``compress_fill_poison`` in ``+test=errors``: elements 0 to 9 with a
+       bad mask word in row 7 and after element 9 in row 0 at 8-bit, and late
+       in row 0 at 64-bit. Every word from the one holding byte 10 (byte 80
+       at 64-bit) must read back uncorrectable.
    * - 3
      - "Each compress takes the one that the compress before it did not
        use" leaves three cases open. A compress that is accepted but not
@@ -376,8 +379,11 @@ are listed after them.
        themselves need no reset, because a compress reads only rows that it
        has fetched.
      - ``+test=permute`` (commands 12 and 13 reuse both buffers after 10 and
-       11). The not-executed compress and the reset during a fetch: none
-       yet.
+       11). ``compress_skip_between`` in ``+test=permute`` puts a compress
+       with ``vd`` equal to ``vs1`` or ``vs2`` between two compresses.
+       ``reset_in_mask_fetch`` in ``+test=reset_core`` resets the core 1 to
+       8 cycles after a byte compress with a bad mask word is accepted, and
+       then checks two compresses, one in each buffer.
    * - 4
      - "Queued right behind a slide or a compress, a compress fetches its
        mask in the first cycles of that slot." On an idle block a byte
