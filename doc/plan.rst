@@ -711,7 +711,7 @@ The south pins use every second track on both layers (875 places).
 Top's own cells
 ^^^^^^^^^^^^^^^
 
-The top's own logic (``vrf_top`` without the four lanes) is planned at 39,550
+The top's own logic (``vrf_top`` without the four lanes) is planned at 38,620
 cells, the sum of the units below. The requirement's estimate of 18,000 cells
 stands as the customer wrote it. The specification's limit is 36,000 cells,
 and synthesis may hold up to 1.5 times that (54,000).
@@ -730,7 +730,7 @@ from the mapping of run r28's synthesis:
 =========================  ==================================================  =======
 unit                       structure that sets the size                        derived
 =========================  ==================================================  =======
-spine crossbar             byte select, mask buffers, compress networks,       25,370
+spine crossbar             byte select, mask buffers, compress networks,       24,440
 (``vrf_spine_xbar``)       window registers, by part below
 sequencer                  290 flops (three waiting commands of 37 bits, the   1,200
 (``vrf_sequencer``)        current command, beat register, two retire
@@ -764,7 +764,7 @@ block port logic           42 flops (five synchronizers, four reset copies,    1
 (``vrf_top``)              ring input and output registers, error-count
                            registers), port gates, the poisoned-count add
                            and 32 buffers on the unused scan outputs (90)
-total                                                                          39,550
+total                                                                          38,620
 =========================  ==================================================  =======
 
 =========================  ==================================================  =======
@@ -775,10 +775,9 @@ registers                  from the three-group window (9,216), merge, fill
                            and the second output at 3 cells on 320 bits
                            (960), output registers 2 x 331 and compress
                            carry register 310 (972 flops)
-mask buffers               2 x 8 rows of 128 bits (2,048 flops), 1,024         3,090
-                           inverters for the copy as a compress's slot
-                           starts, 16 clock gates
-compress pipeline          658 flops, mask word select 32 bits at 32:1         5,070
+mask buffers               2 x 8 rows of 128 bits with 16 bad-byte flags       2,340
+                           (2,304 flops), 32 clock gates
+compress pipeline          623 flops, mask word select 32 bits at 32:1         4,890
                            (1,024), pack network of 5 stages x 32 bytes x 12
                            bits at 2:1 (1,760), mask row counts and byte
                            shifts in about 750 full adders (1,500), byte mask
@@ -802,45 +801,45 @@ them that also feeds it, or else counts as between units. Each unit is also
 synthesized on its own with the flow's synthesis script and settings, its
 ports taken at the clock edge (``constraints/vrf_units.sdc``), and the top's
 own registers and gates are synthesized with the units and lanes as boxes.
-The measured figures below come from run r28 (release 1.0). The sequencer and
-the crossbar change in release 1.1, and rerunning ``make unit-cells`` on its
-netlist replaces them.
+The measured figures below come from run r31, the release 1.1 RTL (the
+netlist of release 1.0, run r28, gave 40,603 flat and 38,233 alone). The
+mask buffers and the compress pipeline were derived again for the streamed
+mask of release 1.1.
 
 =========================  =======  ==========  =====================
-unit                       derived  flat (r28)  synthesized alone
+unit                       derived  flat (r31)  synthesized alone
 =========================  =======  ==========  =====================
-spine crossbar             25,370   25,659      24,224
-sequencer                  1,200    1,192       1,255
-issue and hazard tables    3,000    3,095       3,165
-check-bit generation (2)   2,600    3,037       2,472
-load and store port        6,400    6,501       6,223
-ring node                  850      849         744
+spine crossbar             24,440   23,855      24,045
+sequencer                  1,200    1,277       1,302
+issue and hazard tables    3,000    3,120       3,165
+check-bit generation (2)   2,600    3,004       2,472
+load and store port        6,400    6,209       6,223
+ring node                  850      893         744
 block port logic           130      128         150
-between units                       142
-total                      39,550   40,603      38,233
+between units                       143
+total                      38,620   38,629      38,101
 =========================  =======  ==========  =====================
 
 =========================  =======  ==========  =====================
-crossbar part              derived  flat (r28)  synthesized alone
+crossbar part              derived  flat (r31)  synthesized alone
 =========================  =======  ==========  =====================
-byte select and output     11,150   11,496      10,362
-mask buffers               3,090    3,096       3,096
-compress pipeline          5,070    4,858       4,879
-select controls            3,040    3,290       2,941
-window registers           3,020    2,825       2,914
-between parts                       94          32
+byte select and output     11,150   10,247      10,316
+mask buffers               2,340    2,340       2,340
+compress pipeline          4,890    4,889       5,000
+select controls            3,040    3,093       3,105
+window registers           3,020    2,846       2,940
+between parts                       440         344
 =========================  =======  ==========  =====================
 
-The flat counts add up to the netlist's 40,603 cells, and the flops of the
-two methods agree within one (10,393 flat, 10,394 alone, one more in the
-sequencer on its own). The units
-synthesized alone add up to 38,233 cells, 5.8% fewer than the flat netlist.
-Most of the difference lies in the byte select (1,134 more cells flat) and the
-check-bit generators (565 more), where the flat netlist maps part of the
-parity trees as AND-OR gates instead of XOR cells. The flat rule also counts
-the store port's pair select (288 cells) with the load and store port, whose
-registers it loads. The plan lies 2.6% below the flat count and 3.4% above the
-units synthesized alone.
+The flat counts add up to the netlist's 38,629 cells, and the flops of the
+two methods agree within one (10,635 flat, 10,636 alone, one more in the
+sequencer on its own). The units synthesized alone add up to 38,101 cells,
+1.4% fewer than the flat netlist. The check-bit generators take 532 more
+cells flat, where the flat netlist maps part of the parity trees as AND-OR
+gates instead of XOR cells. The flat rule also counts the store port's pair
+select (288 cells) with the load and store port, whose registers it loads.
+The plan lies within 0.1% of the flat count and 1.4% above the units
+synthesized alone.
 
 Clock
 -----
@@ -968,10 +967,10 @@ permute                    8 + 2 or     pipeline plus waits within a command
 full-register read         16 cycles    one beat per port per cycle
 full-register permute      32 cycles    one group per cycle
 lane cells                 24,000       estimate, limit 48,000
-top own cells              39,550       plan by unit (Sizes), limit 36,000
+top own cells              38,620       plan by unit (Sizes), limit 36,000
                                         with 1.5 times for synthesis,
                                         requirement's estimate 18,000
-all cells as placed        135,550      plan, 4 x 24,000 + 39,550,
+all cells as placed        134,620      plan, 4 x 24,000 + 38,620,
                                         requirement's estimate 114,000
 lane outline               153.8 x      from the macro row, 54%
                            138.2 um     utilization and the synthesized

@@ -17,9 +17,10 @@ UNITS = [
 
 # crossbar parts by the registers they load, first match wins
 XBAR_PARTS = [
-    ("mask buffers", r"u_xbar\.g_(take|row)\["),
+    ("mask buffers", r"u_xbar\.g_(take|row|buffer)\["),
     ("compress pipeline", r"u_xbar\.(row_|mask_|mask[13]_q|poison_bad|poison_first_bad|place_|zeros1_q|shift3_q"
-                          r"|bad3_q|count3_q|packed4_|count4_q|carry_q|done_q|tail_q)"),
+                          r"|bad[13]_q|count3_q|packed4_|count4_q|carry_q|done_q|tail_q|buffer_|earlier_bad_q"
+                          r"|tail_bad_q)"),
     ("select controls", r"u_xbar\.(src_q|sel_q|zero_q|poison_q|merge_q|fill_|cur_pair_q|acc_write_q"
                         r"|acc_from_x_q|valid[12]_q|group[12]_q|vd_q)"),
     ("window registers", r"u_xbar\.(up_|prev_|prev2_|beat)"),
