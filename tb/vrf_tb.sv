@@ -1803,6 +1803,42 @@ module vrf_tb;
     read(60, 61, 62, 7, 1'b0, 0, t, accepted);
   endtask
 
+  // Both lanes of a pair get the same up-bus reads, down-bus rows and operand streams. With
+  // the same writeback latency they must then stream, stagger and take writebacks in the
+  // same cycles, including a writeback that reaches its 8-cycle age behind two gathers.
+  bit pair_compare = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (pair_compare && checks_on && core_rst_n) begin
+      for (int k = 0; k < lanes; k += 2) begin
+        if ({op_valid[k][2], op_valid[k][1], op_valid[k][0], op_row[k], wb_ready[k]} !==
+            {op_valid[k+1][2], op_valid[k+1][1], op_valid[k+1][0], op_row[k+1], wb_ready[k+1]})
+          fail($sformatf("lanes %0d and %0d: ports %b%b%b row %0d wb_ready %b against ports %b%b%b row %0d wb_ready %b",
+                         k, k + 1, op_valid[k][2], op_valid[k][1], op_valid[k][0], op_row[k], wb_ready[k],
+                         op_valid[k+1][2], op_valid[k+1][1], op_valid[k+1][0], op_row[k+1], wb_ready[k+1]));
+      end
+    end
+  end
+
+  task automatic age_in_pairs();
+    int t, accepted;
+    for (int r = 41; r <= 52; r++) preload(r, 24);
+    settle();
+    latency = '{4, 4, 3, 3};
+    pair_compare = 1'b1;
+    read(47, 47, 49, 7, 1'b1, 57, t, accepted);
+    run(OP_GATHER, 54, 50, 50, 0, 0, accepted);
+    run(OP_GATHER, 55, 45, 45, 0, 0, accepted);
+    cycles(13);
+    read(43, 42, 43, 7, 1'b0, 0, t, accepted);
+    read(43, 43, 42, 7, 1'b1, 61, t, accepted);
+    settle();
+    pair_compare = 1'b0;
+    latency = '{3, 3, 3, 3};
+    read(54, 55, 57, 7, 1'b0, 0, t, accepted);
+    read_back(61);
+  endtask
+
   task automatic test_stagger();
     int t [4], accepted;
     for (int r = 0; r <= 8; r++) preload(r, 4);
@@ -1836,6 +1872,8 @@ module vrf_tb;
     read_back(23);
     check_counters();
     age_writebacks();
+    check_counters();
+    age_in_pairs();
     check_counters();
   endtask
 
