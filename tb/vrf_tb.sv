@@ -1839,6 +1839,67 @@ module vrf_tb;
     read_back(61);
   endtask
 
+  // Operand reads outrank a writeback until it has waited 8 cycles. The mix below runs
+  // twice, with and without its writebacks. With a writeback latency of 1 no writeback waits
+  // 8 cycles, so every operand beat must come in the same cycle both times.
+  int beat_cycles [4][$];
+  bit beat_record = 1'b0;
+  int beat_origin = 0;
+
+  always @(posedge core_clk) begin
+    if (beat_record && core_rst_n) begin
+      for (int k = 0; k < lanes; k++) begin
+        if (op_valid[k][0] === 1'b1 || op_valid[k][1] === 1'b1 || op_valid[k][2] === 1'b1)
+          beat_cycles[k].push_back(cyc - beat_origin);
+      end
+    end
+  end
+
+  task automatic young_writeback_mix(bit wb);
+    int t, accepted;
+    latency = '{1, 1, 1, 1};
+    beat_record = 1'b1;
+    read(47, 47, 49, 7, wb, 57, t, beat_origin);
+    run(OP_GATHER, 54, 50, 50, 0, 0, accepted);
+    run(OP_GATHER, 55, 45, 45, 0, 0, accepted);
+    cycles(13);
+    read(43, 42, 43, 7, 1'b0, 0, t, accepted);
+    read(43, 43, 42, 7, wb, 61, t, accepted);
+    settle();
+    beat_record = 1'b0;
+    latency = '{3, 3, 3, 3};
+  endtask
+
+  task automatic young_writebacks();
+    int with_writebacks [4][$];
+    int t, accepted;
+    for (int r = 41; r <= 52; r++) preload(r, 25);
+    settle();
+    young_writeback_mix(1'b1);
+    for (int k = 0; k < lanes; k++) begin
+      with_writebacks[k] = beat_cycles[k];
+      beat_cycles[k].delete();
+    end
+    young_writeback_mix(1'b0);
+    for (int k = 0; k < lanes; k++) begin
+      if (with_writebacks[k].size() != beat_cycles[k].size()) begin
+        fail($sformatf("lane %0d: %0d operand beats with writebacks, %0d without", k, with_writebacks[k].size(),
+                       beat_cycles[k].size()));
+        continue;
+      end
+      foreach (beat_cycles[k][i]) begin
+        if (with_writebacks[k][i] != beat_cycles[k][i]) begin
+          fail($sformatf("lane %0d: operand beat %0d in cycle %0d with writebacks, %0d without", k, i,
+                         with_writebacks[k][i], beat_cycles[k][i]));
+          break;
+        end
+      end
+      beat_cycles[k].delete();
+    end
+    read(54, 55, 57, 7, 1'b0, 0, t, accepted);
+    read_back(61);
+  endtask
+
   task automatic test_stagger();
     int t [4], accepted;
     for (int r = 0; r <= 8; r++) preload(r, 4);
@@ -1874,6 +1935,8 @@ module vrf_tb;
     age_writebacks();
     check_counters();
     age_in_pairs();
+    check_counters();
+    young_writebacks();
     check_counters();
   endtask
 
