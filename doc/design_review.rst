@@ -275,3 +275,202 @@ held for the plan, and the fixes are in both documents.
        elements and compresses of every pair of widths against the model's
        slot starts; permute_register_cycles is the worst of them, with a
        figure for each kind)
+
+Surviving mutants for release 1.1
+---------------------------------
+
+The sign-off of release 1.0 (run r28) left five testbench mutants alive, two
+at the top's level and three at the lane's. The two numbered 95 are different
+edits of one line. Each mutant was applied by hand to a copy of the RTL, on
+the instance that sign-off named, and the copy was run through every
+testbench run. Sign-off applies a lane's mutant to all four lanes when it runs
+the bench at the top, so the lane's writeback mutant was also run that way.
+The two writeback mutants are now caught by two new tasks in
+``+test=stagger``. The other three change no value that the block uses, and
+each is answered by a proof on its own module against a copy with the
+mutant's edit (``make -C formal``, with Yosys, SBY, ABC's PDR and Yices).
+Every proof also runs once on a bad input, which must fail on the named
+assertion. Two of them end in a counterexample from reset. The compress
+network's fails in the induction step, because a bounded search from reset
+had found no counterexample after 10 solver steps and 4 minutes, its mask
+poison lying deeper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 34 22
+
+   * - mutant (r28)
+     - change
+     - answer
+     - result
+   * - top 24
+     - ``u_xbar.rot_valid[1][15]``, the valid bit at byte 15 after the first
+       rotate stage of the compress network, stuck at 1
+     - proof on ``vrf_spine_xbar``: ``out_valid`` and ``store_push`` equal in
+       every cycle, row, register and poison while valid
+       (``formal/xbar_miter.sv``)
+     - proved by induction in 128 s on the 1.0 crossbar, not yet on 1.1;
+       stuck at 0 instead, the induction fails on the window invariant
+   * - top 95
+     - ``u_lane1.u_writeback``: the head's age cleared in every cycle, so a
+       writeback never goes ahead of operand reads
+     - ``+test=stagger``: the lanes of each pair compared in every cycle
+     - fails at cycle 3928
+   * - lane 95
+     - ``u_writeback``: the age restarts at 4 instead of 0, so a writeback
+       goes ahead after 4 cycles
+     - ``+test=stagger``: the mix with and without its writebacks
+     - fails at cycle 5538 in all four lanes, at 3930 in lane 0 alone
+   * - lane 10
+     - the clock of entry 2 of port 2's staging buffer inverted at its clock
+       gate
+     - proof on ``vrf_lane_arbiter``: port 2's staging buffer never fills
+       (``formal/staging_depth.sv``)
+     - proved by 6-step induction in 1 s; on port 0 a counterexample in 7
+       steps
+   * - lane 92
+     - ``u_spine_port.older_q`` stuck at 0, so the younger of two buffered
+       rows of one bank may be written first
+     - proof on ``vrf_lane_spine_port``: outputs and SRAM contents equal
+       (``formal/spine_port_miter.sv``)
+     - proved for four bits of the SRAM word; without the one-row-per-word
+       assumption a counterexample in 23 steps
+
+Compress network
+~~~~~~~~~~~~~~~~
+
+``rot_valid`` feeds only the poison of the rotated bytes. After the pack
+stage the selected bytes of a group sit at positions 0 to ``count - 1``, and
+the rotate stage moves them to the window from the carry to carry + count,
+modulo 32, so ``rot_valid`` at the last stage is 1 exactly in that window. The
+bit forced to 1 lands at one position of the rotated group. Inside the window
+it was 1 already. Outside it, the output takes the carried bytes, the tail
+fill or nothing, and the accumulator keeps the byte only at or above the new
+carry, which the next group does not merge. The mutant therefore changes
+``out_poison`` only for a pair whose ``out_valid`` is low. The top takes a
+down-bus group only with ``out_valid`` (``vrf_check_gen``) and a store group
+only with ``store_push``.
+
+The proof compares ``vrf_spine_xbar`` with the copy under every input
+sequence, with ``scan_en`` low and no load group in the output stage together
+with a beat of another command (the slot after a load starts 3 cycles after
+its last transfer, and its groups reach that stage 4 cycles after theirs). It
+asserts ``out_valid`` and ``store_push`` in every cycle and the rest of each
+output while its valid is high. It closes by induction with these invariants:
+every register outside the poison path equal in both copies, the pack
+pipeline consistent once it has been loaded, ``poison_q`` different only
+outside the placed window, and ``acc_poison`` different only at or above the
+carry of the next merge. Data and parity are not compared, because
+``formal/prove.py`` first checks with Yosys that the fan-out of ``rot_valid``
+reaches no output but ``out_poison``. With them compared the induction did
+not finish in 15 minutes. The streamed compress mask of release 1.1 changes
+the registers around this stage (see Runs below).
+
+Writeback age
+~~~~~~~~~~~~~
+
+Two tasks of ``+test=stagger`` cover the 8-cycle age, one for each side of it.
+Both replay the first mix of ``age_writebacks`` (a three-source read with
+``wb``, two gathers, then two three-source reads).
+
+``age_in_pairs`` runs the mix with writeback latencies 4, 4, 3 and 3, so that
+a writeback in every lane waits 8 cycles behind the gathers' up-bus reads and
+the operand streams and then takes its bank. Both lanes of a pair get the same
+up-bus reads and down-bus rows, because a group lies in both lanes of its pair
+at one local row and so in one bank, and the same operand streams. With the
+same writeback latency they must stream, stagger and take writebacks in the
+same cycles, and the task compares ``op_valid``, ``op_row`` and ``wb_ready``
+of lanes 0 and 1, and of lanes 2 and 3, in every cycle. A lane whose
+writeback never goes ahead falls one cycle out of step with the other lane of
+its pair. Compresses are kept out of the mix, because their mask rows are read
+a row a lane.
+
+Sign-off applies a lane's mutant to all four lanes, where the pairs stay in
+step. ``young_writebacks`` therefore runs the mix twice, with latency 1, once
+with its writebacks and once without. No writeback then waits more than 5
+cycles, so operand reads always outrank it and every operand beat must come in
+the same cycle both times. A writeback that goes ahead after 4 cycles moves a
+beat. With latency 4 a writeback reaches 8 cycles and does move a beat, as it
+should, which is why the latency is kept at 1.
+
+The two tasks add 2,959 cycles (0.05 s) to the run.
+
+Staging clock
+~~~~~~~~~~~~~
+
+With its clock inverted, the entry is loaded at the falling edge of the cycle
+in which it is pushed instead of the rising edge that ends it. Its enable
+(push and the write pointer) and its data (the corrected row behind the read
+data register, through the one-hot crossbar) come from ``core_clk`` registers
+and hold for the whole cycle, so the entry takes the same value half a cycle
+early. Only the port register could see that, by loading the entry at the edge
+that ends its push cycle, which needs the buffer full and pushed and popped in
+one cycle. The proof covers the arbiter with every input free, and shows by
+induction that port 2's lead over the slowest stream of its command stays
+below the depth of 4, so its buffer never fills. A stream is granted only on
+a bank that no stream of a lower port within its depth holds, so port 2's
+count never passes that of port ``q`` (0 or 1) by more than
+``(src_q - src_2) mod 4``. The same property fails on port 0, which no other
+port holds back. The mutant shows only in shift, where ``scan_en`` opens
+every gate and which sign-off holds off.
+
+Write buffer order
+~~~~~~~~~~~~~~~~~~
+
+``older_q`` marks which of two buffered down-bus rows of one bank came first,
+so that it is written first. Two such rows never have one address. A command
+writes each row of its destination once, and a command that writes ``vd``
+waits until the last row of the earlier writer of ``vd`` is in the SRAM
+(*Bistort-VRF interface*, Command port). The early release of up to 2 cycles
+(*Bistort-VRF interface*, Release of dependent commands) is far shorter than
+the 12 cycles from a permute's acceptance to its first write. Rows with
+different addresses leave the same SRAM contents in either order, and the
+bank is claimed and written in the same cycles.
+
+The proof compares the port with a copy that has the mutant. Every output
+except the write address and data must be equal in every cycle. One SRAM
+word, chosen freely, must hold the same value in both whenever neither copy
+has a row for it on its way. It assumes that no row for a word arrives while
+an earlier one is on its way, that ``scan_en`` is low, and that the port
+starts from reset with no later reset, and it takes the port's own checks on
+its input (no row into a full buffer, one report pending) as assumptions.
+The bits of the word are separate copies of one slice. Check bits 0 and 27
+and data bits 0 and 127 were each proved in under 30 s. The whole 156-bit
+word at once did not converge in 11 minutes. A core reset that drops
+two buffered rows of one bank can leave a different row written, and which
+rows of a command interrupted by a core reset reach the SRAM is not
+specified.
+
+Runs
+~~~~
+
+The bench was built as sign-off builds it, against a copy of the RTL in which
+each of the five edits could be switched on by a plusarg. All twelve runs
+pass with every edit off. ``+test=stagger`` fails on both writeback mutants,
+in their own lane and, for the lane's, in all four lanes, and passes on the
+other three, as their proofs lead one to expect. Sign-off's own draw was
+then run on both levels with ``--only lock,design,bench,coverage,mutants``.
+
+==================  ==================  ======================
+mutants caught      r28 (release 1.0)   this change
+==================  ==================  ======================
+lane, all drawn     29 of 30            29 of 30
+lane, control       18 of 20            19 of 20
+lane survivors      10, 92, 95          10, 92 (both proved)
+top, all drawn      29 of 30            29 of 30
+top, control        19 of 20            20 of 20
+top survivors       24, 95              24 (proved)
+==================  ==================  ======================
+
+``make -C formal`` passed all six proofs and failed, as it must, on all
+three bad inputs, in 5 minutes.
+
+The release 1.1 crossbar and sequencer were merged on the main branch while
+this work was done. With these tasks applied to that tree, all twelve runs
+pass, ``+test=stagger`` still fails on both writeback mutants, and the lane
+proofs still pass (the lane's RTL did not change). The compress network's
+proof does not elaborate there: its invariants name registers of the 1.0
+mask store (``mask_bad``, ``place_total``, ``poison_bad`` and others) that the
+streamed mask removed. The edited line is still in the new crossbar, so the
+mutant is still drawn, and until the invariants are rewritten for the new
+compress stage it stands as a survivor at the top.
