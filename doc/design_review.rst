@@ -564,8 +564,9 @@ poison lying deeper.
      - proof on ``vrf_spine_xbar``: ``out_valid`` and ``store_push`` equal in
        every cycle, row, register and poison while valid
        (``formal/xbar_miter.sv``)
-     - proved by induction in 128 s on the 1.0 crossbar, not yet on 1.1;
-       stuck at 0 instead, the induction fails on the window invariant
+     - proved by induction in 128 s on the 1.0 crossbar, and in 334 s on
+       the 1.1 crossbar; stuck at 0 instead, the induction fails on the
+       window invariant
    * - top 95
      - ``u_lane1.u_writeback``: the head's age cleared in every cycle, so a
        writeback never goes ahead of operand reads
@@ -724,8 +725,10 @@ The release 1.1 crossbar and sequencer were merged on the main branch while
 this work was done. With these tasks applied to that tree, all twelve runs
 pass, ``+test=stagger`` still fails on both writeback mutants, and the lane
 proofs still pass (the lane's RTL did not change). The compress network's
-proof does not elaborate there: its invariants name registers of the 1.0
-mask store (``mask_bad``, ``place_total``, ``poison_bad`` and others) that the
-streamed mask removed. The edited line is still in the new crossbar, so the
-mutant is still drawn, and until the invariants are rewritten for the new
-compress stage it stands as a survivor at the top.
+proof did not elaborate there at first: its invariants named registers of the
+1.0 mask store (``mask_bad``, ``place_total``, ``poison_bad`` and others) that
+the streamed mask removed. The list of registers that must agree in both
+copies was then written for the 1.1 crossbar (the two mask buffers' rows and
+bad-byte flags, their element counts and bad flags, the per-group bad flags
+and the tail's flag), with the window invariants unchanged. On the 1.1
+crossbar the proof passed by induction in 334 s.
