@@ -261,7 +261,7 @@ edge.
 ============  ========================================  ========  ======  =====
 command       source reads (edge)                       pipeline  wait    bound
 ============  ========================================  ========  ======  =====
-slide up      group ``c`` at ``S + k + c``              9         1       10
+slide up      group ``c`` at ``S + k + c``              9 or 10   1       11
 slide down    group ``k + c`` at ``S + c``, group       8 or 9    1       10
               ``k + 1`` first for an odd ``k``
 gather        index ``g`` at ``S + g``, data ``g`` at   8         2       10
@@ -277,8 +277,18 @@ Here ``k = s div 32`` for a slide by ``s`` bytes, and ``c`` runs from 0 to
 in their own cycle. The pipeline column is the number of cycles from the read
 of the last source row a destination row needs to its write edge without
 waits. For a slide up that last row is group ``c - k``, read at ``S + c``.
-The wait column is the longest down-bus wait within the command. Each command
-therefore meets the 10-cycle bound in every row. Where two permute-class
+The wait column is the longest down-bus wait within the command. Every
+command but a slide up therefore meets the 10-cycle bound in every row. At a
+byte offset of 16 or more in the group, the lower row of a slide up's
+destination group ``c`` needs only source group ``c - k - 1``, read at
+``S + c - 1``, so its pipeline is 10 cycles. With an odd ``k`` the read at its
+write edge lies on the same lane pair and can take its bank, and the row is
+then written 11 cycles after its source (run r30, in release 1.0 as well).
+This misses the requirement's bound by one cycle. The testbench's figure,
+taken at destination group 31 on an idle block, does not see it. Writing a
+slide up's groups a cycle earlier, from the current and older windows as a
+slide down does, would bring the pipeline to 9 but moves every slide up's
+writes and release, and is not done in release 1.1. Where two permute-class
 commands meet, a row of the first can wait up to 4 cycles behind the second's
 first reads or mask reads. It is then written up to 12 cycles (gather) or 13
 cycles (slide, compress) after its last source read. The requirement's bound
