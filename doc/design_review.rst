@@ -452,7 +452,25 @@ are listed after them.
        hold the middle one to the release window of ``check_release`` (2
        early to 8 late), because its 64th report can come 2 cycles late
        behind the third's first reads.
-     - none yet
+     - the model's slot functions and schedule tests (run r30), the bench's
+       slot starts and ``test_permute_triples`` (48 triples, each second
+       command taken from a run of the first two alone, so its start is
+       exact)
+   * - 8
+     - Found by the model's row-bound sweep (run r30), outside the change:
+       a slide up at a byte offset of 16 or more writes the lower row of
+       destination group ``c`` 10 cycles after its only source, group
+       ``c - k - 1`` read at ``S + c - 1``, and with an odd ``k`` a read of
+       its own pair can take that row's bank, which makes it 11 cycles
+       (1,936 rows over every ``k``, offset and bank). Release 1.0 has the
+       same rows.
+     - serious
+     - Not fixed in release 1.1. Writing a slide up's groups a cycle
+       earlier from the current and older windows, as a slide down does,
+       gives a pipeline of 9 but moves every slide up's writes and its
+       release. The plan states the miss (Permute slots).
+     - the model's row-bound test records it; the bench cannot see a row's
+       write edge
 
 The cases below were worked through the changed rules and held. Waits are
 the longest down-bus wait of a row, in cycles, and buffer use is the most
