@@ -72,6 +72,12 @@ r29    both levels, hand-off SPEF   extraction, flat  +42.8     0        +14.0 S
 r30    slot schedule model, 1.0     model             n/a       n/a      n/a       n/a          n/a    36 against 39
        and 1.1 rules, pairs and                                                                        behind a gather
        triples
+r31    top on the release 1.1       GDS, eco,         +56.0     0        +2.6 FF   n/a          0      38,629 synthesized,
+       RTL, lane's views            sign-off but                                                       52,054 routed
+                                    lock and mutants
+r32    release 1.1, make signoff    whole sign-off,   +2.5      0        +4.8 FF   n/a          0      lane PASS,
+       and make handoff from a      flat timing,      +56.0     0        +2.6 FF                         top OPEN
+       clean checkout               hand-off views
 =====  ===========================  ================  ========  =======  ========  ===========  =====  ==============
 
 Records of the runs that decided something:
@@ -107,3 +113,5 @@ Records of the runs that decided something:
   extraction, with flat timing on each
 * ``r30_schedule.rst``: the permute slot schedule of release 1.1 worked
   cycle by cycle in the model, every pair and the triples
+* ``r32_release.rst``: the top on the release 1.1 RTL (r31) and release 1.1
+  with its hand-off views (r32), with excerpts in ``excerpts/r32_*.txt``

@@ -2,11 +2,17 @@ name,figure,value
 vrf_lane,bench_operand_latency_cycles,5
 vrf_lane,bench_operand_register_cycles,16
 vrf_lane,bench_permute_latency_cycles,9
-vrf_lane,bench_permute_register_cycles,39
-vrf_lane,bench_permute_register_cycles_compress,39
+vrf_lane,bench_permute_register_cycles,36
+vrf_lane,bench_permute_register_cycles_compress,36
+vrf_lane,bench_permute_register_cycles_compress_after_gather_16,36
+vrf_lane,bench_permute_register_cycles_compress_after_gather_32,36
+vrf_lane,bench_permute_register_cycles_compress_after_gather_64,36
+vrf_lane,bench_permute_register_cycles_compress_after_gather_8,36
 vrf_lane,bench_permute_register_cycles_compress_not_after_gather,32
 vrf_lane,bench_permute_register_cycles_gather,32
-vrf_lane,bench_permute_register_cycles_slide,33
+vrf_lane,bench_permute_register_cycles_pairs,36
+vrf_lane,bench_permute_register_cycles_slide,32
+vrf_lane,bench_permute_register_cycles_triples,36
 vrf_lane,bench_permute_slide_chain_cycles,32
 vrf_lane,cell_area_um2,4203.88
 vrf_lane,core_area_um2,20017.3
@@ -16,7 +22,7 @@ vrf_lane,exceptions,18
 vrf_lane,hold_slack_ns,0.004806
 vrf_lane,max_delays_ns,15.609
 vrf_lane,period_ns,0.909
-vrf_lane,power_mw,53.3955
+vrf_lane,power_mw,53.3853
 vrf_lane,setup_slack_ns,0.002478
 vrf_lane,synth_cells,19719
 vrf_lane,timed_endpoints,24802
@@ -24,22 +30,28 @@ vrf_lane,wire_length_um,353755
 vrf_top,bench_operand_latency_cycles,5
 vrf_top,bench_operand_register_cycles,16
 vrf_top,bench_permute_latency_cycles,9
-vrf_top,bench_permute_register_cycles,39
-vrf_top,bench_permute_register_cycles_compress,39
+vrf_top,bench_permute_register_cycles,36
+vrf_top,bench_permute_register_cycles_compress,36
+vrf_top,bench_permute_register_cycles_compress_after_gather_16,36
+vrf_top,bench_permute_register_cycles_compress_after_gather_32,36
+vrf_top,bench_permute_register_cycles_compress_after_gather_64,36
+vrf_top,bench_permute_register_cycles_compress_after_gather_8,36
 vrf_top,bench_permute_register_cycles_compress_not_after_gather,32
 vrf_top,bench_permute_register_cycles_gather,32
-vrf_top,bench_permute_register_cycles_slide,33
+vrf_top,bench_permute_register_cycles_pairs,36
+vrf_top,bench_permute_register_cycles_slide,32
+vrf_top,bench_permute_register_cycles_triples,36
 vrf_top,bench_permute_slide_chain_cycles,32
-vrf_top,cell_area_um2,7913.47
+vrf_top,cell_area_um2,8030.02
 vrf_top,core_area_um2,107273
 vrf_top,die_area_um2,110146
 vrf_top,excepted_endpoints,1032
 vrf_top,exceptions,18
-vrf_top,hold_slack_ns,0.003601
+vrf_top,hold_slack_ns,0.002557
 vrf_top,max_delays_ns,14.909
 vrf_top,period_ns,0.909
-vrf_top,power_mw,229.796
-vrf_top,setup_slack_ns,0.061579
-vrf_top,synth_cells,40603
-vrf_top,timed_endpoints,49106
-vrf_top,wire_length_um,506159
+vrf_top,power_mw,229.711
+vrf_top,setup_slack_ns,0.056029
+vrf_top,synth_cells,38629
+vrf_top,timed_endpoints,50084
+vrf_top,wire_length_um,511892
