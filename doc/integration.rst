@@ -6,8 +6,8 @@ contains four hardened copies of the lane partition ``vrf_lane`` and the spine
 between them, and is routed on M1 to M7 with power on M8 and M9. The ports,
 their budgets and the behaviour seen at them are specified in *Bistort-VRF
 interface*. These notes give what the chip integrator needs beyond that.
-Every figure names the run that made it. Release 1.0 and its views come from
-run r28, one ``make signoff`` and ``make handoff`` on a clean checkout.
+Every figure names the run that made it. Release 1.1 and its views come from
+run r32, one ``make signoff`` and ``make handoff`` on a clean checkout.
 
 Every input is timed as driven by ``BUFx4_ASAP7_75t_L`` and every output as
 loading 5 fF, in both modes. Port budgets count from the mean clock arrival
@@ -28,7 +28,7 @@ only pin on the north edge. The supply pins are M9 straps over the whole block
 
 Positions are pin centres in um from the block's lower-left corner, measured
 along the edge. A bus is written with the bit nearest that corner first. The
-tables are generated from the final DEF of run r28.
+tables are generated from the final DEF of run r32.
 
 .. include:: block_pins.rst
 
@@ -69,22 +69,22 @@ midpoint of its early and late arrival in the mean, and the range runs from
 the earliest early arrival to the latest late one, over the registers of both
 levels (SRAMs left out). The hand-off constraints add the mean arrival of the
 top's own registers, taken with the constraints' ``BUFx4_ASAP7_75t_L`` on the
-clock pin, about 28 ps later at SS.
+clock pin, about 34 ps later at SS.
 
 ========  ======  ==========================  ===================  ====
 clock     corner  block registers (ps)        added in the hand-   run
                   earliest, mean, latest      off SDC (ps)
 ========  ======  ==========================  ===================  ====
-core_clk  SS      313.8, 357.1, 402.1         385.4                r28
-core_clk  TT      243.5, 276.6, 315.1         289.2                r28
-core_clk  FF      203.2, 231.2, 266.6         235.0                r28
-ring_clk  SS      179.9, 199.5, 220.2         228.4                r28
-ring_clk  TT      139.8, 154.4, 169.3         172.1                r28
-ring_clk  FF      116.7, 128.8, 141.5         139.9                r28
+core_clk  SS      310.2, 356.8, 399.7         390.8                r32
+core_clk  TT      241.3, 276.0, 313.3         292.1                r32
+core_clk  FF      201.3, 230.2, 265.2         236.3                r32
+ring_clk  SS      177.4, 195.9, 216.9         225.6                r32
+ring_clk  TT      138.5, 152.0, 167.0         170.1                r32
+ring_clk  FF      115.9, 127.0, 138.8         138.2                r32
 ========  ======  ==========================  ===================  ====
 
 Flat timing with the driver and sign-off's parasitics gave a core_clk skew of
-92.2 ps at SS across both levels (run r28), against 100 ps.
+92.8 ps at SS across both levels (run r32), against 100 ps.
 
 Power
 -----
@@ -104,17 +104,17 @@ VDD   29.360 to 374.960    20.530 to 270.530    54
 ====  ===================  ===================  =====
 
 The points are those of the top's sign-off configuration, which
-``flow/power_sources.py`` made from the final DEF of run r28.
+``flow/power_sources.py`` made from the final DEF of run r32.
 
 The table gives the power at TT (0.70 V) on the testbench's sustained
-workload (2,098 ns) in run r28, and the current that it draws in each rail.
+workload in run r32, and the current that it draws in each rail.
 The top counts each lane copy at the power of the lane's own sign-off run, so
 the spine draws the rest.
 
 =========  ==========  =========  ====================================================
 part       power (mW)  rail (mA)  source in each level's sign-off run
 =========  ==========  =========  ====================================================
-block      229.8       328        top: ``report.json`` (``power_mw``), and the total
+block      229.7       328        top: ``report.json`` (``power_mw``), and the total
                                   power and supply in ``ir/VDD.log`` and ``ir/VSS.log``
 each lane  53.4        76         lane: ``report.json`` (``power_mw``)
 spine      16.2        23         top: ``power_mw`` less ``macro_power_mw`` (213.6 mW,
@@ -137,7 +137,7 @@ both levels  3.0%   2.00%            2.22%
 ===========  =====  ===============  ===============
 
 The drops are the worst case of each level's ``ir/VDD.log`` and
-``ir/VSS.log`` in run r28.
+``ir/VSS.log`` in run r32.
 
 Resets
 ------
@@ -164,10 +164,10 @@ ring_rst_n  The ring-clock state of every ring node and both sides of the
 The delay from ``core_rst_n`` to every synchronizer and port gate is bounded
 by one ``core_clk`` cycle (909 ps). The lane takes 700 ps of it, and the top
 the rest, 209 ps, for its buffered wire from the south-end pin to the lane
-pins, which took at most 174.8 ps at SS in flat timing in run r28.
+pins, which took at most 156.0 ps at SS in flat timing in run r32.
 ``ring_rst_n`` is bounded by one ``ring_clk`` cycle, which leaves
 ``ring_out_frame`` its output budget behind the ring port gate. A four-state
-simulation of the routed netlists of run r28, started with every flop
+simulation of the routed netlists of run r32, started with every flop
 unknown, left none of the block's 28 control outputs (ready, valid, tag, row
 and ring frame) unknown after reset.
 
@@ -203,7 +203,7 @@ the ECC logic behind them are covered by the chains (*Bistort-VRF interface*,
 section Test mode).
 
 The table is generated from the chain trace of the routed netlists in run
-r28, in which every chain shifted a pattern through in gate-level simulation
+r32, in which every chain shifted a pattern through in gate-level simulation
 without a failure.
 
 .. include:: scan_chains.rst
@@ -243,7 +243,7 @@ that face a lane follow its order. The hand-off file
 ``flow/pins.py --order`` writes it.
 
 The lane exposes M6 supply straps as pins. The top's M7 straps must cross
-them at a pitch of 20 um or less (10.8 um for each rail in run r28), and the
+them at a pitch of 20 um or less (10.8 um for each rail in run r32), and the
 lane's own drop is computed with its supply fed only where those straps land.
 
 Lane port budgets
@@ -318,7 +318,7 @@ Hand-off views
 The views are handed off in ``build/handoff/``. ``make signoff`` takes both
 levels from a clean checkout to their final layouts and signs them off, and
 ``make handoff`` then builds every view from the final databases of both
-levels. The released views were made by run r28.
+levels. The released views were made by run r32 (release 1.1).
 
 =======  =============================================  ===============================================
 view     files in build/handoff/                        content
@@ -366,8 +366,8 @@ it. Each file is read again in a second session and the slack at every port
 is compared with the project's constraints. The timer takes a reference
 register's late arrival for setup and its early arrival for hold, so the
 project's constraints, and sign-off, are stricter at the ports than the mean
-by half that register's early and late spread: 29.6 ps for core_clk at SS,
-21.7 ps at TT and 17.3 ps at FF in run r28. The check holds every port within
+by half that register's early and late spread: 27.9 ps for core_clk at SS,
+21.6 ps at TT and 16.1 ps at FF in run r32. The check holds every port within
 that spread and 2 ps.
 
 The Liberty views are written without input drivers, because the clock
@@ -388,7 +388,9 @@ OpenROAD's extractor with the kit's rules, default options and the
 platform's via resistances (``flow/handoff_rcx.tcl``). Sign-off extracts the
 same layouts the same way, and on the layouts of run r28 the two agree on
 every net in capacitance and resistance (lane 60.23 pF, top 88.44 pF). The
-rules hold one model, so the three corners' files agree.
+read-back of run r32 found the top's file equal to sign-off's again
+(90.41 pF on 56,246 nets). The rules hold one model, so the three corners'
+files agree.
 
 The layout flow's own extraction, which the flow's timing and the lane's
 Liberty views use, reads 7.0% more capacitance than sign-off's in the lane
@@ -402,11 +404,16 @@ hand-off SPEF files and match sign-off's parasitics.
 
 The block's Liberty at SS was compared with flat timing of the hand-off
 netlist and parasitics under the same hand-off SDC on eight ports. The model
-reads setup about 4 ps better than flat timing at the core_clk inputs and
-5 ps worse at the outputs, and hold the other way round, within 5.4 ps at
-every port, and within 0.2 ps on ``ring_in`` (run r28, ``readback/summary.txt``).
+reads setup up to 2.8 ps better than flat timing at the core_clk inputs and
+4.0 ps worse at the outputs, and hold the other way round, within 4.0 ps at
+every port, and within 0.5 ps on ``ring_in`` (run r32, ``readback/summary.txt``).
+The session that writes the block's Liberty at SS, without input drivers,
+has its worst hold at -8.8 ps, from ``scan_in[102]`` to the first flop of
+its chain. With the specification's driver on the port, flat timing gives
+that path +7.2 ps (run r32). The chip's timing must check that hold with
+its own driver on ``scan_in``.
 The model leaves out path exceptions with ``-through`` or ``-to``. Its cell
-area is the sum of the cells' areas (52,260 um2), not the outline.
+area is the sum of the cells' areas (52,364 um2 in run r32), not the outline.
 
 The placed lane's views (``make views``, in ``build/vrf_lane/``) serve only
 the top's synthesis and placement, which start before the lane is routed. The
