@@ -82,4 +82,54 @@ package vrf_tb_pkg;
     return cmd;
   endfunction
 
+  function automatic bit is_digit(byte c);
+    /*verilator no_inline_task*/
+    return c >= "0" && c <= "9";
+  endfunction
+
+  function automatic bit is_word(byte c);
+    /*verilator no_inline_task*/
+    return is_digit(c) || (c >= "a" && c <= "z") || (c >= "A" && c <= "Z") || c == "_";
+  endfunction
+
+  // Number after the one occurrence of key in path, -1 if there is none or more than one.
+  // The key must start a name, so a netlist's escaped "\g_bank[2].u_bank..." and the
+  // RTL's "g_bank[2].u_bank..." read alike.
+  function automatic int path_number(string path, string key, string close);
+    /*verilator no_inline_task*/
+    int found, value, j;
+    found = -1;
+    for (int i = 0; i + key.len() <= path.len(); i++) begin
+      if (path.substr(i, i + key.len() - 1) != key) continue;
+      if (i > 0 && is_word(path.getc(i - 1))) continue;
+      j = i + key.len();
+      value = 0;
+      while (j < path.len() && is_digit(path.getc(j)) && value < 1000) begin
+        value = value * 10 + (path.getc(j) - "0");
+        j++;
+      end
+      if (j == i + key.len()) continue;
+      if (close.len() > 0 && (j >= path.len() || path.getc(j) != close.getc(0))) continue;
+      if (close.len() == 0 && j < path.len() && is_word(path.getc(j))) continue;
+      if (found >= 0) return -1;
+      found = value;
+    end
+    return found;
+  endfunction
+
+  // lane and bank of a data macro from its instance path
+  function automatic bit macro_place(string path, output int lane, output int bank);
+    /*verilator no_inline_task*/
+    lane = path_number(path, "u_lane", "");
+    bank = path_number(path, "g_bank[", "]");
+    return lane >= 0 && lane < 4 && bank >= 0 && bank < 4;
+  endfunction
+
+  // register and row held at an address of a lane's bank
+  function automatic void macro_row(int lane, int bank, int address, output int register, output int row);
+    /*verilator no_inline_task*/
+    register = address / 4;
+    row = 4 * (4 * (address % 4) + (bank - register % 4 + 4) % 4) + lane;
+  endfunction
+
 endpackage
