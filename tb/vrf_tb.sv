@@ -1529,6 +1529,362 @@ module vrf_tb;
     $display("FIGURE %s %0d", name, value);
   endtask
 
+  // row latency of a permute from the data macros' own accesses
+  realtime clock_period = 0.0;
+  realtime monitor_time;
+  int monitor_cycle;
+  int latency_skew = 0;
+  string latency_bad = "";
+
+  int row_writes [64];
+  int row_written [64];
+  int data_reads [64][$];
+  int aux_reads [64][$];
+  int packed_element [1024];
+
+  // worst rows: all, by kind (op - 1), slides by direction, byte offset and odd group count
+  int slide_offsets [4] = '{0, 15, 16, 31};
+  int row_worst;
+  int fill_worst;
+  int kind_worst [4];
+  int slide_worst [2][4][2];
+  int kind_rows [4];
+  int kind_fill [4];
+
+  task automatic monitor_start();
+    sram_monitor::accesses.delete();
+    @(posedge core_clk);
+    monitor_time = $realtime;
+
+    // numbered as edges, where edge A + 1 ends cycle A
+    monitor_cycle = cyc + 1;
+    sram_monitor::recording = 1'b1;
+  endtask
+
+  function automatic int monitor_cycle_of(realtime stamp);
+    return monitor_cycle + $rtoi((stamp - monitor_time) / clock_period + 0.5);
+  endfunction
+
+  function automatic logic [7:0] ref_byte(int r, int b);
+    return ref_data[r][b / 16][(b % 16) / 4][8 * (b % 4) +: 8];
+  endfunction
+
+  // last read of a source row at or before a write, -1 if the monitor saw none
+  function automatic int last_read(bit aux, int n, int limit);
+    int latest;
+    latest = -1;
+    if (aux) begin
+      for (int j = 0; j < aux_reads[n].size(); j++)
+        if (aux_reads[n][j] <= limit && aux_reads[n][j] > latest) latest = aux_reads[n][j];
+    end else begin
+      for (int j = 0; j < data_reads[n].size(); j++)
+        if (data_reads[n][j] <= limit && data_reads[n][j] > latest) latest = data_reads[n][j];
+    end
+    return latest;
+  endfunction
+
+  // sort the recorded accesses by register row; the bad inputs exist only to show the checks fail
+  task automatic monitor_rows(logic [63:0] cmd, string name);
+    int op, vd, vs1, vs2, lane, bank, r, n, cycle;
+    bit dropped;
+    sram_monitor::access_t access;
+    op = cmd[3:0];
+    vd = cmd[9:4];
+    vs1 = cmd[15:10];
+    vs2 = cmd[21:16];
+    for (int m = 0; m < rows; m++) begin
+      row_writes[m] = 0;
+      row_written[m] = -1;
+      data_reads[m].delete();
+      aux_reads[m].delete();
+    end
+    dropped = 1'b0;
+    foreach (sram_monitor::accesses[j]) begin
+      access = sram_monitor::accesses[j];
+      if (latency_bad == "path" && j == 0) access.path = "vrf_tb.dut.u_macro";
+      if (!dropped && access.write === 1'b1 && latency_bad == "write" ||
+          !dropped && access.write === 1'b0 && latency_bad == "read") begin
+        dropped = 1'b1;
+        continue;
+      end
+      if (!macro_place(access.path, lane, bank)) begin
+        fail($sformatf("%s: no lane and bank in the macro path %s", name, access.path));
+        continue;
+      end
+      cycle = monitor_cycle_of(access.stamp);
+      if (access.enable !== 1'b1 || access.write === 1'bx || ^access.address === 1'bx) begin
+        fail($sformatf("%s: unknown access of %s in cycle %0d", name, access.path, cycle));
+        continue;
+      end
+      macro_row(lane, bank, access.address, r, n);
+      if (access.write) begin
+        if (r != vd) fail($sformatf("%s: register %0d row %0d written in cycle %0d", name, r, n, cycle));
+        else begin
+          row_writes[n]++;
+          row_written[n] = cycle + latency_skew;
+        end
+      end else if (r == vs1) begin
+        data_reads[n].push_back(cycle);
+      end else if (r == vs2 && (op == OP_GATHER || op == OP_COMPRESS)) begin
+        aux_reads[n].push_back(cycle);
+      end
+    end
+  endtask
+
+  // Every destination row against the source rows its bytes need. Rows that take no source
+  // byte are fill rows, timed from their index row or the last mask row (slides: not timed).
+  task automatic row_latency(logic [63:0] cmd, int slot, string name, int offset, int parity);
+    int op, vd, vs1, vs2, eew, size, count, shift, source, mask_rows, position, e, latest, read, latency;
+    int worst, worst_row, worst_read, fills, fill_case;
+    logic [63:0] data_need, aux_need, index;
+    logic [7:0] mask;
+    bit fill, missing;
+    string fill_note;
+    op = cmd[3:0];
+    vd = cmd[9:4];
+    vs1 = cmd[15:10];
+    vs2 = cmd[21:16];
+    eew = cmd[33:32];
+    size = 1 << eew;
+    count = 32 / size;
+    shift = int'(cmd[43:34]) << eew;
+    mask_rows = eew == 3 ? 1 : 8 >> eew;
+    monitor_rows(cmd, name);
+
+    // destination byte to the compress element it holds
+    if (op == OP_COMPRESS) begin
+      position = 0;
+      for (int element = 0; element < 1024 / size; element++) begin
+        mask = ref_byte(vs2, element / 8);
+        if (mask[element % 8]) begin
+          for (int i = 0; i < size; i++) packed_element[position++] = element;
+        end
+      end
+      while (position < 1024) packed_element[position++] = -1;
+    end
+
+    worst = -1;
+    worst_row = 0;
+    worst_read = 0;
+    fills = 0;
+    fill_case = -1;
+    for (int n = 0; n < rows; n++) begin
+      if (row_writes[n] != 1) begin
+        fail($sformatf("%s: row %0d of v%0d written %0d times", name, n, vd, row_writes[n]));
+        continue;
+      end
+      data_need = '0;
+      aux_need = '0;
+      for (int b = 16 * n; b < 16 * n + 16; b++) begin
+        case (op)
+          OP_SLIDE_UP, OP_SLIDE_DOWN: begin
+            source = op == OP_SLIDE_UP ? b - shift : b + shift;
+            if (source >= 0 && source < 1024) data_need[source / 16] = 1'b1;
+          end
+          OP_GATHER: begin
+            index = '0;
+            for (int i = 0; i < size; i++) index[8*i +: 8] = ref_byte(vs2, b - b % size + i);
+            aux_need[n] = 1'b1;
+            if (index < 64'(count)) data_need[(b - b % 32 + int'(index) * size + b % size) / 16] = 1'b1;
+          end
+          default: begin
+            e = packed_element[b];
+            if (e >= 0) begin
+              data_need[(e * size + b % size) / 16] = 1'b1;
+              for (int m = 0; m <= e / 128; m++) aux_need[m] = 1'b1;
+            end else begin
+              for (int m = 0; m < mask_rows; m++) aux_need[m] = 1'b1;
+            end
+          end
+        endcase
+      end
+
+      // the last of the reads that the row needs
+      fill = data_need == 0;
+      latest = -1;
+      missing = 1'b0;
+      for (int m = 0; m < rows; m++) begin
+        for (int aux = 0; aux < 2; aux++) begin
+          if (!(aux ? aux_need[m] : data_need[m])) continue;
+          read = last_read(aux, m, row_written[n]);
+          if (read < 0) begin
+            fail($sformatf("%s: row %0d of v%0d needs row %0d of v%0d, not read by cycle %0d", name, n, vd, m,
+                           aux ? vs2 : vs1, row_written[n]));
+            missing = 1'b1;
+          end else if (read > latest) latest = read;
+        end
+      end
+      if (missing) continue;
+      if (fill) begin
+        fills++;
+        kind_fill[op - 1]++;
+        if (op == OP_SLIDE_UP || op == OP_SLIDE_DOWN) begin
+          if (verbose) $display("%s: row %0d fill, written at S + %0d", name, n, row_written[n] - slot);
+          continue;
+        end
+      end
+      latency = row_written[n] - latest;
+      fill_note = "";
+      if (fill) fill_note = " fill";
+      if (verbose) $display("%s: row %0d%s written at S + %0d, last read at S + %0d: %0d cycles", name, n,
+                            fill_note, row_written[n] - slot, latest - slot, latency);
+      if (fill) begin
+        if (latency > fill_case) fill_case = latency;
+        if (latency > fill_worst) fill_worst = latency;
+        continue;
+      end
+      kind_rows[op - 1]++;
+      if (latency > worst) begin
+        worst = latency;
+        worst_row = n;
+        worst_read = latest;
+      end
+    end
+
+    fill_note = "";
+    if (fill_case >= 0) fill_note = $sformatf(", %0d cycles", fill_case);
+    if (worst >= 0) begin
+      $display("row latency: %s: %0d cycles at row %0d (lane %0d), written at S + %0d, last read at S + %0d; %0d fill rows%s",
+               name, worst, worst_row, worst_row % 4, row_written[worst_row] - slot, worst_read - slot, fills, fill_note);
+    end else begin
+      $display("row latency: %s: all %0d rows fill%s", name, fills, fill_note);
+    end
+    if (worst > row_worst) row_worst = worst;
+    if (worst > kind_worst[op - 1]) kind_worst[op - 1] = worst;
+    if (offset >= 0 && worst > slide_worst[op - 1][offset][parity]) slide_worst[op - 1][offset][parity] = worst;
+  endtask
+
+  // one permute on an idle block
+  task automatic latency_case(logic [63:0] cmd, string name, int offset = -1, int parity = 0);
+    int accepted;
+    monitor_start();
+    issue(cmd, accepted);
+    settle();
+    sram_monitor::recording = 1'b0;
+    row_latency(cmd, slot_start(cmd, accepted, '0, -1), name, offset, parity);
+  endtask
+
+  // gather index of element e in row n: in range, a row out of range (fill), and a row with
+  // every other index out of range
+  function automatic logic [63:0] gather_index(int eew, int n, int e);
+    int count;
+    count = 32 >> eew;
+    if (n == 13 || n == 18) return 64'(count + e % 3);
+    if ((n == 22 || n == 23) && e % 2 == 1) return 64'(1) << (8 * (1 << eew) - 1);
+    return 64'((5 * e + n / 2 + 3) % count);
+  endfunction
+
+  task automatic test_row_latency();
+    int vs1, vd, eew, shift, size, lane, bank;
+    realtime first_edge;
+    logic [127:0] data;
+    logic [63:0] index;
+    string directions [2], parities [2], masks [4];
+    directions = '{"up", "down"};
+    parities = '{"even", "odd"};
+    masks = '{"all", "none", "alternate", "last"};
+
+    // the parser reads netlist names as well as the simulator's own
+    if (!macro_place("vrf_tb.dut.u_lane3.\\g_bank[2].u_bank.u_data.u_macro ", lane, bank) || lane != 3 || bank != 2)
+      fail("macro path of a netlist not parsed");
+    if (macro_place("vrf_tb.dut.u_lane1.u_check.u_macro", lane, bank)) fail("macro path without a bank parsed");
+
+    @(posedge core_clk);
+    first_edge = $realtime;
+    @(posedge core_clk);
+    clock_period = $realtime - first_edge;
+    void'($value$plusargs("latency_skew=%d", latency_skew));
+    void'($value$plusargs("latency_bad=%s", latency_bad));
+    row_worst = -1;
+    fill_worst = -1;
+    for (int k = 0; k < 4; k++) begin
+      kind_worst[k] = -1;
+      kind_rows[k] = 0;
+      kind_fill[k] = 0;
+    end
+    for (int d = 0; d < 2; d++) begin
+      for (int o = 0; o < 4; o++) slide_worst[d][o] = '{-1, -1};
+    end
+
+    // index registers by width, masks all, none, alternate and last element by width
+    for (int w = 0; w < 4; w++) begin
+      size = 1 << w;
+      for (int n = 0; n < rows; n++) begin
+        for (int i = 0; i < row_bytes; i += size) begin
+          index = gather_index(w, n, (16 * (n % 2) + i) / size);
+          for (int j = 0; j < size; j++) data[8 * (i + j) +: 8] = index[8*j +: 8];
+        end
+        push_row(12 + w, n, data, parity16(data));
+      end
+    end
+    for (int n = 0; n < rows; n++) begin
+      push_row(50, n, {16{8'hFF}}, parity16({16{8'hFF}}));
+      push_row(51, n, '0, '0);
+      push_row(52, n, {16{8'h55}}, parity16({16{8'h55}}));
+      for (int w = 0; w < 4; w++) begin
+        data = '0;
+        if (n == ((1024 >> w) - 1) / 128) data[127] = 1'b1;
+        push_row(53 + w, n, data, parity16(data));
+      end
+    end
+    settle();
+
+    // An odd k puts the slide's own read at a row's write edge on that row's lane pair, and
+    // the write waits where the read takes its bank, so odd k runs at every bank offset.
+    for (int up = 1; up >= 0; up--) begin
+      for (int k = 0; k < 4; k++) begin
+        for (int o = 0; o < 4; o++) begin
+          if (slide_offsets[o] % 2 == 1) eew = 0;
+          else if (slide_offsets[o] == 16) eew = k % 2 ? 2 : 1;
+          else eew = k % 2 ? 1 : 3;
+          shift = 32 * k + slide_offsets[o];
+          vs1 = 1 + (k + o) % 4;
+          for (int bank_offset = 0; bank_offset < 4; bank_offset++) begin
+            if (k % 2 == 0 && bank_offset != (k + o + up) % 4) continue;
+            vd = 40 + (vs1 + bank_offset) % 4;
+            latency_case(command(up ? OP_SLIDE_UP : OP_SLIDE_DOWN, vd, vs1, 0, 0, 0, 0, eew, shift >> eew),
+                         $sformatf("slide %s v%0d from v%0d, %0d-bit by %0d (k %0d, offset %0d, bank offset %0d)",
+                                   directions[1 - up], vd, vs1, 8 << eew, shift >> eew, k, slide_offsets[o], bank_offset),
+                         o, k % 2);
+          end
+        end
+      end
+    end
+
+    for (int w = 0; w < 4; w++) begin
+      latency_case(command(OP_GATHER, 44 + (w + 1) % 4, 1 + w, 12 + w, 0, 0, 0, w),
+                   $sformatf("gather v%0d from v%0d by v%0d, %0d-bit", 44 + (w + 1) % 4, 1 + w, 12 + w, 8 << w));
+    end
+
+    for (int w = 0; w < 4; w++) begin
+      for (int m = 0; m < 4; m++) begin
+        vs1 = 1 + (w + m) % 4;
+        vd = 44 + (w + 2 * m) % 4;
+        latency_case(command(OP_COMPRESS, vd, vs1, m == 3 ? 53 + w : 50 + m, 0, 0, 0, w),
+                     $sformatf("compress v%0d from v%0d by v%0d (%s), %0d-bit", vd, vs1, m == 3 ? 53 + w : 50 + m,
+                               masks[m], 8 << w));
+      end
+    end
+
+    figure("permute_latency_cycles", row_worst);
+    figure("permute_latency_cycles_slide_up", kind_worst[OP_SLIDE_UP - 1]);
+    figure("permute_latency_cycles_slide_down", kind_worst[OP_SLIDE_DOWN - 1]);
+    figure("permute_latency_cycles_gather", kind_worst[OP_GATHER - 1]);
+    figure("permute_latency_cycles_compress", kind_worst[OP_COMPRESS - 1]);
+    for (int d = 0; d < 2; d++) begin
+      for (int o = 0; o < 4; o++) begin
+        for (int p = 0; p < 2; p++)
+          figure($sformatf("permute_latency_cycles_slide_%s_offset%0d_%s", directions[d], slide_offsets[o], parities[p]),
+                 slide_worst[d][o][p]);
+      end
+    end
+    figure("permute_fill_latency_cycles", fill_worst);
+    $display("row latency: rows timed: slide up %0d, slide down %0d, gather %0d, compress %0d", kind_rows[0], kind_rows[1],
+             kind_rows[2], kind_rows[3]);
+    $display("row latency: fill rows: slide up %0d, slide down %0d (not timed), gather %0d, compress %0d", kind_fill[0],
+             kind_fill[1], kind_fill[2], kind_fill[3]);
+  endtask
+
   // runs
   task automatic test_latency();
     int t, accepted, first, latency, worst, load_accept, slot;
@@ -1576,7 +1932,8 @@ module vrf_tb;
       if (latency > worst) worst = latency;
       settle();
     end
-    figure("permute_latency_cycles", worst);
+    figure("permute_dependent_latency_cycles", worst);
+    test_row_latency();
 
     // load release
     make_load(5);
