@@ -78,6 +78,9 @@ r31    top on the release 1.1       GDS, eco,         +56.0     0        +2.6 FF
 r32    release 1.1, make signoff    whole sign-off,   +2.5      0        +4.8 FF   n/a          0      lane PASS,
        and make handoff from a      flat timing,      +56.0     0        +2.6 FF                         top OPEN
        clean checkout               hand-off views
+r33    testbench, permute latency   simulation        n/a       n/a      n/a       n/a          n/a    12 of 12 runs
+       over every destination row                                                                      pass, latency
+                                                                                                       11 against 10
 =====  ===========================  ================  ========  =======  ========  ===========  =====  ==============
 
 Records of the runs that decided something:
@@ -115,3 +118,5 @@ Records of the runs that decided something:
   cycle by cycle in the model, every pair and the triples
 * ``r32_release.rst``: the top on the release 1.1 RTL (r31) and release 1.1
   with its hand-off views (r32), with excerpts in ``excerpts/r32_*.txt``
+* ``r33_latency_figure.rst``: the permute latency figure taken over every
+  destination row from the macros' own accesses, on the release 1.1 RTL
