@@ -5,7 +5,7 @@ from collections import namedtuple
 from vrf_model import (GROUPS, LANES, GROUP_BYTES, OP_SLIDE_UP, OP_SLIDE_DOWN, OP_GATHER,
                        OP_COMPRESS, OP_LOAD, OP_STORE, bank, lane_of_row, local_row, slide_skip, compress_selection)
 
-RELEASES = ("1.0", "1.1")
+RELEASES = ("1.0", "1.1", "1.2")
 SLOT_CYCLES = 32
 FIRST_WRITE = 9
 LOAD_WRITE = 10
@@ -15,6 +15,11 @@ REPORT_TO_OPERAND = 5
 
 # the bench takes a permute's slot start as its dependent read's first operand less 45
 MEASURE_OFFSET = 45
+
+# 1.2: row 0 taken from the spine's capture register, element count at the crossbar stage
+MASK_FORWARD = 3
+COUNT_LATE = 1
+SLIDE_UP_EARLY = "odd"
 
 Read = namedtuple("Read", "edge lane reg local owner what")
 Row = namedtuple("Row", "lane bank edge owner group")
@@ -56,6 +61,15 @@ def source_reads(cmd, start, owner, release):
     return reads
 
 
+def early_slide_up(cmd):
+    """A slide up whose groups are formed from the current and older windows, a cycle
+    early, with destination group 0 (all zero) in the slot's last cycle."""
+    skip = slide_skip(cmd)
+    if not 1 <= skip < GROUPS:
+        return False
+    return SLIDE_UP_EARLY == "all" or skip % 2 == 1
+
+
 def mask_row_count(eew):
     return max(1, 8 >> eew)
 
@@ -86,8 +100,44 @@ def compress_writes(mask, eew):
     return sorted(writes)
 
 
+def compress_row_writes(mask, eew):
+    """(slot cycle, destination row) of every row of a compress that writes rows as they
+    complete: a packed row at the data group that gives its last byte, the partial row at
+    the group of the last selected element, and fill rows in increasing order on each lane
+    in the cycles that lane takes no packed row, the last one of lanes 2 and 3 in cycle 31
+    (30 where the lane takes a packed row in 31)."""
+    size = 1 << eew
+    per_group = [0] * GROUPS
+    for element in compress_selection(mask, eew):
+        per_group[element * size // GROUP_BYTES] += size
+    total = sum(per_group)
+    packed_rows = (total + 15) // 16
+
+    writes = []
+    busy = set()
+    done = 0
+    for g in range(GROUPS):
+        done += per_group[g]
+        rows = [r for r in range(packed_rows) if 16 * r < done and (16 * (r + 1) <= done or done == total)]
+        for r in rows:
+            if all(r != row for _, row in writes):
+                writes.append((g, r))
+                busy.add((g, r % LANES))
+    for lane in range(LANES):
+        fill = [r for r in range(packed_rows, 2 * GROUPS) if r % LANES == lane]
+        for g in range(GROUPS):
+            if not fill or (g, lane) in busy:
+                continue
+            # the last fill row of lanes 2 and 3 waits for cycle 31, or 30 where the lane is busy at 31
+            if lane >= 2 and len(fill) == 1 and not (g == GROUPS - 1 or (g == GROUPS - 2 and (GROUPS - 1, lane) in busy)):
+                continue
+            writes.append((g, fill.pop(0)))
+        assert not fill, "fill rows left over on lane %d" % lane
+    return sorted(writes)
+
+
 class Schedule:
-    def __init__(self, release="1.1", registers=None):
+    def __init__(self, release="1.2", registers=None):
         assert release in RELEASES
         self.release = release
         self.registers = registers or {}
@@ -127,8 +177,10 @@ class Schedule:
                 first, last = mask
                 if self.release == "1.0":
                     floor = max(floor, last + 5)
-                else:
+                elif self.release == "1.1":
                     floor = max(floor, first + 4, last + 2)
+                else:
+                    floor = max(floor, first + MASK_FORWARD, last + COUNT_LATE)
             self.masks.append(mask)
 
             # the gather's trailing read and any other lane still taken
@@ -172,8 +224,17 @@ class Schedule:
             for g in range(GROUPS):
                 rows += group_rows(start + LOAD_WRITE + g, g, cmd.vd, j)
             return rows
+        if cmd.op == OP_COMPRESS and self.release == "1.2":
+            rows = []
+            for cycle, number in compress_row_writes(self.mask_bytes(cmd), cmd.eew):
+                group = number // 2
+                rows += [row for row in group_rows(start + FIRST_WRITE + cycle, group, cmd.vd, j)
+                         if row.lane % 2 == number % 2]
+            return rows
         if cmd.op == OP_COMPRESS:
             writes = compress_writes(self.mask_bytes(cmd), cmd.eew)
+        elif cmd.op == OP_SLIDE_UP and self.release == "1.2" and early_slide_up(cmd):
+            writes = [(c - 1, c) for c in range(1, GROUPS)] + [(GROUPS - 1, 0)]
         else:
             writes = [(c, c) for c in range(GROUPS)]
         rows = []
@@ -277,5 +338,71 @@ class Schedule:
         return out
 
 
-def schedule(commands, release="1.1", registers=None, accepted=None):
+def row_needs(cmd, registers, number):
+    """Source rows (register, row) that destination row `number` takes bytes from or is
+    decided by, and whether it takes no byte from a source row (a fill row)."""
+    size = 1 << cmd.eew
+    data, control = set(), set()
+    if cmd.op in (OP_SLIDE_UP, OP_SLIDE_DOWN):
+        shift = cmd.amount << cmd.eew
+        for b in range(16 * number, 16 * number + 16):
+            src = b - shift if cmd.op == OP_SLIDE_UP else b + shift
+            if 0 <= src < 1024:
+                data.add((cmd.vs1, src // 16))
+    elif cmd.op == OP_GATHER:
+        index = registers.get(cmd.vs2, [0] * 1024)
+        group = number // 2
+        control.add((cmd.vs2, number))
+        for b in range(16 * number, 16 * number + 16, size):
+            value = sum(index[b + i] << (8 * i) for i in range(size))
+            if value < GROUP_BYTES // size:
+                data.add((cmd.vs1, 2 * group + (value * size) // 16))
+    elif cmd.op == OP_COMPRESS:
+        mask = registers.get(cmd.vs2, [0] * 1024)
+        selected = compress_selection(mask, cmd.eew)
+        rows = mask_row_count(cmd.eew)
+        fill = False
+        for b in range(16 * number, 16 * number + 16, size):
+            position = b // size
+            if position < len(selected):
+                element = selected[position]
+                data.add((cmd.vs1, element * size // 16))
+                control.update((cmd.vs2, r) for r in range(element // 128 + 1))
+            else:
+                fill = True
+        if fill:
+            # fill bytes follow the element count and take poison from any mask byte
+            control.update((cmd.vs2, r) for r in range(rows))
+    return data, control
+
+
+def row_latencies(plan, owner):
+    """Cycles from the read of the last source row each destination row of `owner` needs
+    to its write, for rows that take a byte from a source row and for fill rows."""
+    cmd = plan.commands[owner]
+    last = {}
+    for read in plan.reads.values():
+        if read.owner == owner:
+            last.setdefault((read.reg, 4 * read.local + read.lane, read.what), []).append(read.edge)
+    out = {"data": {}, "fill": {}}
+    for row in plan.rows:
+        if row.owner != owner:
+            continue
+        number = 2 * row.group + row.lane % 2
+        written = plan.result["written"][row]
+        data, control = row_needs(cmd, plan.registers, number)
+        edges = []
+        for reg, source in sorted(data | control):
+            what = [w for w in ("data", "index", "mask") if (reg, source, w) in last]
+            candidates = [e for w in what for e in last[(reg, source, w)] if e <= written]
+            assert candidates, "row %d of owner %d needs row %d of v%d, never read" % (number, owner, source, reg)
+            edges.append(max(candidates))
+        if data:
+            out["data"][number] = written - max(edges)
+        elif edges:
+            out["fill"][number] = written - max(edges)
+    return out
+
+
+def schedule(commands, release="1.2", registers=None, accepted=None):
     return Schedule(release, registers).run(commands, accepted)

@@ -7,7 +7,8 @@ from vrf_model import (Command, VrfModel, H, encode, decode, poison, bank, sram_
                        OP_READ, OP_SLIDE_UP, OP_SLIDE_DOWN, OP_GATHER, OP_COMPRESS, OP_LOAD,
                        OP_STORE, LANE_HOP, REG_BYTES, slot_gap, slot_start, first_slot)
 import make_cases
-from slot_schedule import Read, Row, Schedule, compress_writes, schedule
+from slot_schedule import (Read, Row, Schedule, compress_row_writes, compress_writes, row_latencies,
+                           schedule)
 
 
 def random_register(rng):
@@ -266,7 +267,7 @@ def test_slot_gap(first, second, eew):
     gap = slot_gap(previous, cmd)
     if first == OP_GATHER and second == OP_COMPRESS:
         # mask row 0 waits for lane 0, which the gather holds to its S + 31
-        assert gap == 36
+        assert gap == 35
     else:
         assert gap == 32
 
@@ -291,10 +292,10 @@ def test_compress_after_compress(first, second):
 
 def test_slot_start_idle_and_ports():
     assert first_slot(Command(OP_SLIDE_UP, vd=1, vs1=2), 50) == 53
-    assert first_slot(Command(OP_COMPRESS, vd=1, vs1=2, vs2=3, eew=0), 50) == 58
-    assert first_slot(Command(OP_COMPRESS, vd=1, vs1=2, vs2=3, eew=2), 50) == 58
+    assert first_slot(Command(OP_COMPRESS, vd=1, vs1=2, vs2=3, eew=0), 50) == 57
+    assert first_slot(Command(OP_COMPRESS, vd=1, vs1=2, vs2=3, eew=2), 50) == 57
     late = Command(OP_COMPRESS, vd=1, vs1=2, vs2=3, eew=0)
-    assert slot_start(late, 200, Command(OP_SLIDE_UP, vd=4, vs1=5), 100) == 208
+    assert slot_start(late, 200, Command(OP_SLIDE_UP, vd=4, vs1=5), 100) == 207
     assert slot_gap(Command(OP_LOAD, vd=4), late) is None
     assert slot_start(late, 101, Command(OP_STORE, vs1=4), 100) is None
 
@@ -321,7 +322,8 @@ def test_release_10_pairs_reproduced():
 
 
 @pytest.mark.parametrize("release,eew,start", [("1.0", 0, 10), ("1.0", 1, 9), ("1.0", 3, 9),
-                                               ("1.1", 0, 8), ("1.1", 1, 8), ("1.1", 3, 8)])
+                                               ("1.1", 0, 8), ("1.1", 1, 8), ("1.1", 3, 8),
+                                               ("1.2", 0, 7), ("1.2", 1, 7), ("1.2", 3, 7)])
 def test_idle_compress_start(release, eew, start):
     result = schedule([Command(OP_COMPRESS, vd=40, vs1=1, vs2=9, eew=eew)], release, registers())
     assert result[0]["start"] == start
@@ -375,13 +377,14 @@ def slide_sources(op, shift, row):
 
 @pytest.mark.parametrize("op", [OP_SLIDE_UP, OP_SLIDE_DOWN])
 @pytest.mark.parametrize("vd", [40, 41, 42, 43])
-def test_slide_row_bound(op, vd):
+@pytest.mark.parametrize("release", ["1.1", "1.2"])
+def test_slide_row_bound(op, vd, release):
     # every destination row on an idle block, against the read of its last source row
     over = set()
     for groups in range(32):
         for offset in (0, 15, 16, 17, 31):
             cmd = Command(op, vd=vd, vs1=1, eew=0, amount=32 * groups + offset)
-            plan = Schedule("1.1", registers())
+            plan = Schedule(release, registers())
             plan.run([cmd])
             last = last_reads(plan, 0, 1)
             for row in plan.rows:
@@ -394,9 +397,15 @@ def test_slide_row_bound(op, vd):
                 if cycles > 10:
                     over.add((number % 2, offset >= 16, groups % 2))
 
-    # a slide up's lower row at a byte offset of 16 or more needs only the older group,
-    # read a cycle earlier, and with an odd k a bank wait takes it to 11
-    assert over <= ({(0, True, 1)} if op == OP_SLIDE_UP else set())
+    # in 1.1 a slide up's lower row at a byte offset of 16 or more needs only the older
+    # group, read a cycle earlier, and with an odd k a bank wait takes it to 11; 1.2 forms
+    # an odd k's groups a cycle early
+    assert over <= ({(0, True, 1)} if op == OP_SLIDE_UP and release == "1.1" else set())
+    for cmd in [Command(op, vd=vd, vs1=1, eew=0, amount=32 * groups + offset)
+                for groups in range(32) for offset in (0, 15, 16, 17, 31)]:
+        plan = Schedule(release, registers())
+        plan.run([cmd])
+        assert max(row_latencies(plan, 0)["data"].values(), default=0) <= (11 if release == "1.1" else 10)
 
 
 def test_mask_rows_after_gather():
@@ -451,7 +460,7 @@ def rule_gaps(commands):
 
 def test_slot_functions_match_schedule():
     for commands in sequences():
-        result = schedule(commands, "1.1", registers())
+        result = schedule(commands, "1.2", registers())
         assert [r["gap"] for r in result[1:]] == rule_gaps(commands)
         starts = [first_slot(commands[0], 0)]
         for j in range(1, len(commands)):
@@ -462,7 +471,7 @@ def test_slot_functions_match_schedule():
 def test_bench_measures_slot_gaps():
     # the bench takes each slot from its dependent read, so no row of these may wait at the end
     for commands in sequences():
-        result = schedule(commands, "1.1", registers())
+        result = schedule(commands, "1.2", registers())
         assert all(r["measured"] == r["start"] for r in result)
         assert all(not r["violations"] for r in result)
 
@@ -472,9 +481,9 @@ def test_mask_waits_for_an_open_entry():
     # compress and gather cannot fetch its mask in the first compress's slot
     commands = [Command(OP_COMPRESS, vd=40, vs1=1, vs2=9), Command(OP_GATHER, vd=41, vs1=2, vs2=3),
                 Command(OP_COMPRESS, vd=42, vs1=3, vs2=13)]
-    result = schedule(commands, "1.1", registers())
+    result = schedule(commands, "1.2", registers())
     assert result[2]["mask"][0] == result[1]["start"] + 32
-    assert result[2]["gap"] == 36
+    assert result[2]["gap"] == 35
 
 
 def check_lines(lines, expected):
@@ -524,3 +533,46 @@ def test_injection_modes():
     model.writeback(lane, 5, 4, data, parity)
     assert [corrected_words(5, local) for local in range(1, 5)] == [1, 0, 1, 0]
     assert model.ring_read(LANE_HOP[lane], 8) == (1 << 10) | (2 << 8)
+
+
+def compress_masks(eew):
+    count = 1024 >> eew
+    masks = {"all": [0xFF] * 128, "none": [0] * 128, "half": [0x55] * 128}
+    for name, elements in (("last", [count - 1]), ("first", [0]), ("one a group", range(0, count, 32 >> eew))):
+        mask = [0] * 128
+        for element in elements:
+            mask[element // 8] |= 1 << (element % 8)
+        masks[name] = mask
+    return masks
+
+
+@pytest.mark.parametrize("eew", range(4))
+@pytest.mark.parametrize("vd", [40, 41, 42, 43])
+def test_compress_row_bound(eew, vd):
+    # 1.1 writes a group when it completes, so its lower row can wait for the upper one
+    worst = {}
+    for release in ("1.1", "1.2"):
+        for name, mask in compress_masks(eew).items():
+            values = registers()
+            values[9] = mask + [0] * 896
+            plan = Schedule(release, values)
+            result = plan.run([Command(OP_COMPRESS, vd=vd, vs1=1, vs2=9, eew=eew)])
+            latency = max(row_latencies(plan, 0)["data"].values(), default=0)
+            worst[release] = max(worst.get(release, 0), latency)
+            assert result[0]["last_write"] == result[0]["start"] + 40
+    assert worst["1.2"] <= 10 < worst["1.1"]
+
+
+def test_compress_row_writes():
+    # 16 bytes of group 0 and all of group 1: row 0 at group 0, rows 1 and 2 at group 1,
+    # fill rows from row 3 on in the free cycles of each lane
+    mask = [0xFF, 0xFF, 0, 0] + [0xFF] * 4 + [0] * 120
+    writes = compress_row_writes(mask, 0)
+    assert writes[:4] == [(0, 0), (0, 3), (0, 5), (0, 6)]
+    assert (1, 1) in writes and (1, 2) in writes
+    assert sorted(row for _, row in writes) == list(range(64))
+    lanes = {}
+    for cycle, row in writes:
+        assert (cycle, row % 4) not in lanes
+        lanes[(cycle, row % 4)] = row
+    assert (31, 2) in lanes and (31, 3) in lanes

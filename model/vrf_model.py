@@ -78,11 +78,11 @@ def lane_of_group(group, upper):
 SLOT_CYCLES = 32
 
 # Behind a gather a compress reads mask row 0 in lane 0 at the gather's S + 32, the first
-# edge that lane is free, and its slot starts once the row is in the mask buffer (F0 + 4).
-COMPRESS_AFTER_GATHER = 36
+# edge that lane is free, and its slot starts once the row is in the capture register (F0 + 3).
+COMPRESS_AFTER_GATHER = 35
 
-# a compress's first mask read is at A + 4 and its slot starts 4 edges later
-COMPRESS_IDLE_START = 8
+# a compress's first mask read is at A + 4 and its slot starts 3 edges later
+COMPRESS_IDLE_START = 7
 IDLE_START = 3
 
 
