@@ -2,8 +2,8 @@ module vrf_check_gen (
   input  logic                  clk,
   input  logic                  srst_n,
 
-  input  logic                  in_valid,
-  input  logic [3:0]            in_row,
+  input  logic [1:0]            in_valid,
+  input  logic [1:0][3:0]       in_row,
   input  logic [5:0]            in_vd,
   input  logic [31:0][7:0]      in_data,
   input  logic [31:0]           in_parity,
@@ -45,15 +45,15 @@ module vrf_check_gen (
       down_valid <= '0;
       poisoned <= '0;
     end else begin
-      down_valid <= {2{in_valid}};
-      poisoned <= in_valid ? 4'($countones(word_bad)) : 4'd0;
+      down_valid <= in_valid;
+      poisoned <= 4'($countones(word_bad & {{4{in_valid[1]}}, {4{in_valid[0]}}}));
     end
   end
 
   always_ff @(posedge clk) begin
     for (int h = 0; h < 2; h++) begin
       down_reg[h] <= in_vd;
-      down_row[h] <= in_row;
+      down_row[h] <= in_row[h];
       down_data[h] <= in_data[16*h +: 16];
       down_parity[h] <= byte_parity[16*h +: 16];
       down_check[h] <= check[4*h +: 4];

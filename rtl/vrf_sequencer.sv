@@ -92,6 +92,8 @@ module vrf_sequencer
   logic [4:0]      near;
   logic            up_hit;
   logic [4:0]      up_group;
+  logic            up_early;
+  logic [4:0]      early_group;
   logic [5:0]      down_sum;
   logic            down_swap;
   logic [5:0]      down_group;
@@ -151,9 +153,10 @@ module vrf_sequencer
   assign nxt_mask_done = nxt_rows == rows_needed;
   assign nxt_fetching = nxt_valid & (nxt.op == OP_COMPRESS) & ~nxt_mask_done;
 
-  // A compress starts 4 cycles after it requests mask row 0, which its first
-  // group's word select needs, and 2 after its last request, whose element
-  // count the fourth stage of that group needs.
+  // A compress starts 3 cycles after it requests mask row 0, which its first
+  // group's word select takes from the capture register, and a cycle after
+  // its last request, whose element count the crossbar stage of that group
+  // needs.
   assign nxt_ready = (nxt.op != OP_COMPRESS) | (nxt_mask_done & (nxt_hold == 2'd0));
 
   // slot start
@@ -194,6 +197,13 @@ module vrf_sequencer
   assign near = src.blocks[4:0];
   assign up_hit = slide_up & in_range & (src_t >= near);
   assign up_group = src_t - near;
+
+  // A slide up by an odd group count forms destination group t + 1 from the
+  // current and older windows at beat t, a cycle early, so that a lower row at
+  // a byte offset of 16 or more meets the permute bound despite a bank wait.
+  // Its group 0 holds no source byte and takes the last beat.
+  assign up_early = slide_up & in_range & near[0];
+  assign early_group = (src_t == 5'd31) ? 5'd0 : src_t + 5'd1;
   assign down_sum = {1'b0, src_t} + {1'b0, near};
 
   // An odd group count reads group k + 1 first and then group k, so that the
@@ -259,11 +269,14 @@ module vrf_sequencer
   always_comb begin
     now.valid = slide_up | slide_down | gather | compress;
     now.op = src.op;
-    now.group = src_t;
+    now.group = up_early ? early_group : src_t;
     now.vd = src.vd;
     now.eew = src.eew;
     now.shift = src.shift;
-    if (slide_up) begin
+    if (up_early) begin
+      now.low_from = (up_hit & (src_t != 5'd31)) ? WINDOW_PREV : WINDOW_NONE;
+      now.high_from = ((src_t >= near - 5'd1) & (src_t != 5'd31)) ? WINDOW_CUR : WINDOW_NONE;
+    end else if (slide_up) begin
       now.low_from = (in_range & (src_t > near)) ? WINDOW_PREV2 : WINDOW_NONE;
       now.high_from = up_hit ? WINDOW_PREV : WINDOW_NONE;
     end else if (down_swap && !src_t[0]) begin
@@ -408,9 +421,7 @@ module vrf_sequencer
   always_comb begin
     hold_next = (nxt_hold == 2'd0) ? 2'd0 : nxt_hold - 2'd1;
     if (fetch[0] && nxt_rows[0] == 2'd0) begin
-      hold_next = 2'd3;
-    end else if (|fetch && hold_next == 2'd0) begin
-      hold_next = 2'd1;
+      hold_next = 2'd2;
     end
   end
 

@@ -20,8 +20,8 @@ module vrf_spine_xbar
   output logic [31:0][7:0]       store_data,
   output logic [31:0]            store_parity,
 
-  output logic [1:0]             out_valid,
-  output logic [1:0][3:0]        out_row,
+  output logic [3:0]             out_valid,
+  output logic [3:0][3:0]        out_row,
   output logic [1:0][5:0]        out_vd,
   output logic [1:0][31:0][7:0]  out_data,
   output logic [1:0][31:0]       out_parity,
@@ -68,13 +68,12 @@ module vrf_spine_xbar
   logic                   row_buffer_q;
   logic [10:0]            row_sum;
   logic                   row_any_bad;
-  logic                   tail_bad;
-  logic                   tail_bad_q;
 
   // compress select pipeline
   logic [2047:0]          mask_bits;
   logic [255:0]           mask_bad_bits;
   logic [5:0]             mask_index_q;
+  logic                   mask_bypass;
   logic [31:0]            mask_word;
   logic [3:0]             word_bad;
   logic [31:0]            byte_mask;
@@ -102,18 +101,42 @@ module vrf_spine_xbar
   logic [5:0][31:0][4:0]  rot_index;
   logic [5:0][31:0]       rot_bad;
   logic [4:0]             carry_q;
-  logic [5:0]             done_q;
-  logic [5:0]             tail_q;
+  logic [4:0]             done_q;
   logic [4:0]             carry;
-  logic [5:0]             done;
-  logic [5:0]             tail;
-  logic [10:0]            packed_bytes;
-  logic [5:0]             packed_groups;
+  logic [4:0]             done;
   logic [5:0]             fill_to;
   logic                   full;
-  logic                   emit1;
-  logic                   emit2;
-  logic                   tail_go;
+
+  // compress rows, decided at the crossbar stage
+  logic                   pack_valid_q;
+  logic                   pack_first_q;
+  logic [4:0]             pack_group_q;
+  logic [10:0]            next_after;
+  logic                   next_last;
+  logic [3:0]             next_rows;
+  logic [3:0]             next_emit;
+  logic                   pack_buffer_q;
+  logic [1:0]             pack_eew_q;
+  logic [4:0]             pack_carry_q;
+  logic [4:0]             pack_done_q;
+  logic [5:0]             pack_fill_q;
+  logic [5:0]             pack_count_q;
+  logic [10:0]            total_q;
+  logic                   any_bad_q;
+  logic [10:0]            total;
+  logic                   any_bad;
+  logic [10:0]            packed_after;
+  logic                   last_here;
+  logic [3:0]             part_rows;
+  logic [3:0]             emit_rows;
+  logic [6:0]             packed_rows;
+  logic [3:0][4:0]        fill_count_q;
+  logic [3:0][4:0]        fill_count;
+  logic [3:0][4:0]        fill_local;
+  logic [3:0]             lane_emit;
+  logic [3:0]             lane_fill;
+  logic [3:0][3:0]        lane_row;
+  logic [1:0]             pair_open;
 
   // gather index
   logic [31:0][7:0]       index_data;
@@ -125,17 +148,13 @@ module vrf_spine_xbar
   logic [31:0]            zero_next;
   logic [31:0]            poison_next;
   logic [4:0]             merge_next;
-  logic                   fill_all_next;
   logic                   fill_tail_next;
   logic [5:0]             fill_from_next;
-  logic                   fill_bad_next;
   logic                   cur_pair_next;
   logic                   acc_write_next;
   logic                   acc_from_x_next;
   logic                   valid1_next;
   logic [4:0]             group1_next;
-  logic                   valid2_next;
-  logic [4:0]             group2_next;
   logic [5:0]             vd_next;
 
   logic [31:0][2:0]       src_q;
@@ -143,17 +162,13 @@ module vrf_spine_xbar
   logic [31:0]            zero_q;
   logic [31:0]            poison_q;
   logic [4:0]             merge_q;
-  logic                   fill_all_q;
   logic                   fill_tail_q;
   logic [5:0]             fill_from_q;
-  logic                   fill_bad_q;
   logic                   cur_pair_q;
   logic                   acc_write_q;
   logic                   acc_from_x_q;
   logic                   valid1_q;
   logic [4:0]             group1_q;
-  logic                   valid2_q;
-  logic [4:0]             group2_q;
   logic [5:0]             vd_q;
 
   // data path
@@ -375,7 +390,7 @@ module vrf_spine_xbar
   always_ff @(posedge clk) begin
     if (checks_armed && srst_n) begin
       if (select_valid) begin
-        assert (row_fresh[mask_index_q[5]][mask_index_q[4:2]])
+        assert (row_fresh[mask_index_q[5]][mask_index_q[4:2]] || mask_bypass)
           else $error("word select of group %0d reads mask row %0d before it arrives", beat[2].group, mask_index_q[4:2]);
       end
       for (int b = 0; b < 2; b++) begin
@@ -392,8 +407,10 @@ module vrf_spine_xbar
       if (place_first) begin
         assert ((row_fresh[beat[5].buffer] & rows_needed) == rows_needed)
           else $error("compress places group 0 before its mask rows arrive");
-        assert (!(row_arrive_q && row_buffer_q == beat[5].buffer) && !(|beat[5].mask_arrive && beat[5].mask_buffer == beat[5].buffer))
-          else $error("compress places group 0 before its element count is complete");
+      end
+      if (pack_valid_q && pack_first_q) begin
+        assert (!(row_arrive_q && row_buffer_q == pack_buffer_q) && !(|beat[5].mask_arrive && beat[5].mask_buffer == pack_buffer_q))
+          else $error("compress writes its first rows before its element count is complete");
       end
     end
   end
@@ -408,8 +425,13 @@ module vrf_spine_xbar
     mask_index_q <= {beat[1].buffer, 5'(beat[1].group >> beat[1].eew)};
   end
 
-  assign mask_word = mask_bits[32*mask_index_q +: 32];
-  assign word_bad = mask_bad_bits[4*mask_index_q +: 4];
+  // A row written into its buffer in this cycle is taken from the capture
+  // register instead, so that a compress can start 3 cycles after mask row 0.
+  assign mask_bypass = row_write[mask_index_q[5]][mask_index_q[4:2]];
+  assign mask_word = mask_bypass ? up_data_q[mask_index_q[3:2]][32*mask_index_q[1:0] +: 32]
+                                 : mask_bits[32*mask_index_q +: 32];
+  assign word_bad = mask_bypass ? lane_bad[mask_index_q[3:2]][4*mask_index_q[1:0] +: 4]
+                                : mask_bad_bits[4*mask_index_q +: 4];
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
@@ -519,16 +541,9 @@ module vrf_spine_xbar
 
   // compress stage 4: rotate behind the carried bytes and place the group
   assign carry = (beat[5].group == 5'd0) ? 5'd0 : carry_q;
-  assign done = (beat[5].group == 5'd0) ? 6'd0 : done_q;
-  assign packed_bytes = buffer_total[beat[5].buffer] << beat[5].eew;
-  assign packed_groups = 6'((packed_bytes + 11'd31) >> 5);
-  assign tail = (beat[5].group == 5'd0) ? packed_groups : tail_q;
+  assign done = (beat[5].group == 5'd0) ? 5'd0 : done_q;
   assign fill_to = 6'(carry) + count4_q;
   assign full = fill_to[5];
-  assign emit1 = full | ((beat[5].group == 5'd31) & (fill_to != 6'd0));
-  assign emit2 = (beat[5].group == 5'd31) & (fill_to > 6'd32);
-  assign tail_go = ~emit1 & ~tail[5];
-  assign tail_bad = (beat[5].group == 5'd0) ? buffer_bad[beat[5].buffer] : tail_bad_q;
 
   assign rot_valid[0] = packed4_valid;
   assign rot_index[0] = packed4_index;
@@ -547,13 +562,91 @@ module vrf_spine_xbar
     if (!srst_n) begin
       carry_q <= '0;
       done_q <= '0;
-      tail_q <= '0;
-      tail_bad_q <= 1'b0;
     end else if (beat[5].valid && beat[5].op == OP_COMPRESS) begin
       carry_q <= fill_to[4:0];
-      done_q <= done + 6'(emit1) + 6'(emit2);
-      tail_q <= tail + 6'(tail_go);
-      tail_bad_q <= tail_bad;
+      done_q <= done + 5'(full);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      pack_valid_q <= 1'b0;
+    end else begin
+      pack_valid_q <= beat[5].valid & (beat[5].op == OP_COMPRESS) & ~load_pre_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pack_first_q <= beat[5].group == 5'd0;
+    pack_group_q <= beat[5].group;
+    pack_buffer_q <= beat[5].buffer;
+    pack_eew_q <= beat[5].eew;
+    pack_carry_q <= carry;
+    pack_done_q <= done;
+    pack_fill_q <= fill_to;
+    pack_count_q <= count4_q;
+  end
+
+  // Compress rows are written as they complete, and the partial row with the
+  // group of the last element. The packed length and any bad mask byte are
+  // first needed here, a stage after the placement, so that a compress can
+  // start a cycle after its last mask row.
+  assign total = pack_first_q ? buffer_total[pack_buffer_q] << pack_eew_q : total_q;
+  assign any_bad = pack_first_q ? buffer_bad[pack_buffer_q] : any_bad_q;
+  assign packed_after = {1'b0, pack_done_q, pack_carry_q} + 11'(pack_count_q);
+  assign last_here = (pack_count_q != 6'd0) & (packed_after == total) & (total[3:0] != 4'd0);
+  assign part_rows = {4{last_here}} & (4'b0001 << pack_fill_q[5:4]);
+
+  // rows of the open group (0, 1) and of the next (2, 3)
+  assign emit_rows[0] = ((pack_carry_q < 5'd16) & (pack_fill_q >= 6'd16)) | part_rows[0];
+  assign emit_rows[1] = pack_fill_q[5] | part_rows[1];
+  assign emit_rows[2] = (pack_fill_q >= 6'd48) | part_rows[2];
+  assign emit_rows[3] = part_rows[3];
+
+  // rows that data group 31, now at placement, will write on each lane
+  assign next_after = {1'b0, done, carry} + 11'(count4_q);
+  assign next_last = (count4_q != 6'd0) & (next_after == total) & (total[3:0] != 4'd0);
+  assign next_rows[0] = ((carry < 5'd16) & (fill_to >= 6'd16)) | (next_last & (fill_to[5:4] == 2'd0));
+  assign next_rows[1] = fill_to[5] | (next_last & (fill_to[5:4] == 2'd1));
+  assign next_rows[2] = (fill_to >= 6'd48) | (next_last & (fill_to[5:4] == 2'd2));
+  assign next_rows[3] = next_last & (fill_to[5:4] == 2'd3);
+
+  for (genvar k = 0; k < 4; k++) begin : g_next
+    assign next_emit[k] = (done[0] == 1'(k / 2)) ? next_rows[k % 2] : next_rows[2 + k % 2];
+  end
+
+  // Fill rows follow the packed rows in increasing order on each lane. The
+  // last one of lanes 2 and 3 waits for the slot's last cycle, or the one
+  // before where that lane takes a packed row then, so that the destination
+  // is released at S + 40 as for every other permute.
+  assign packed_rows = 7'((total + 11'd15) >> 4);
+
+  always_comb begin
+    pair_open = {pack_done_q[0], ~pack_done_q[0]};
+    for (int k = 0; k < 4; k++) begin
+      fill_count[k] = pack_first_q ? 5'd0 : fill_count_q[k];
+      fill_local[k] = 5'((packed_rows + 7'd3 - 7'(k)) >> 2) + fill_count[k];
+      lane_emit[k] = pair_open[k / 2] ? emit_rows[k % 2] : emit_rows[2 + k % 2];
+      lane_fill[k] = ~lane_emit[k] & ~fill_local[k][4]
+                   & ((k < 2) | (fill_local[k][3:0] != 4'd15) | (pack_group_q == 5'd31)
+                      | ((pack_group_q == 5'd30) & next_emit[k]));
+      if (lane_fill[k]) begin
+        lane_row[k] = fill_local[k][3:0];
+      end else if (pair_open[k / 2]) begin
+        lane_row[k] = pack_done_q[4:1];
+      end else begin
+        lane_row[k] = 4'((pack_done_q + 5'd1) >> 1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pack_valid_q) begin
+      total_q <= total;
+      any_bad_q <= any_bad;
+      for (int k = 0; k < 4; k++) begin
+        fill_count_q[k] <= fill_count[k] + 5'(lane_fill[k]);
+      end
     end
   end
 
@@ -573,17 +666,13 @@ module vrf_spine_xbar
     zero_next = '0;
     poison_next = '0;
     merge_next = '0;
-    fill_all_next = 1'b0;
     fill_tail_next = 1'b0;
     fill_from_next = fill_to;
-    fill_bad_next = 1'b0;
     cur_pair_next = beat[5].cur_pair;
     acc_write_next = 1'b0;
     acc_from_x_next = 1'b0;
     valid1_next = 1'b0;
     group1_next = beat[5].group;
-    valid2_next = 1'b0;
-    group2_next = done[4:0] + 5'd1;
     vd_next = beat[5].vd;
     if (load_pre_valid) begin
       valid1_next = 1'b1;
@@ -652,13 +741,8 @@ module vrf_spine_xbar
         OP_COMPRESS: begin
           acc_write_next = 1'b1;
           acc_from_x_next = full;
-          fill_bad_next = tail_bad;
-          valid1_next = emit1 | tail_go;
-          group1_next = emit1 ? done[4:0] : tail[4:0];
-          valid2_next = emit2;
           merge_next = carry;
-          fill_all_next = tail_go;
-          fill_tail_next = emit1 & ~full;
+          fill_tail_next = 1'b1;
           for (int j = 0; j < 32; j++) begin
             src_next[j] = FROM_PREV;
             sel_next[j] = rot_index[5][j];
@@ -677,25 +761,20 @@ module vrf_spine_xbar
     zero_q <= zero_next;
     poison_q <= poison_next;
     merge_q <= merge_next;
-    fill_all_q <= fill_all_next;
     fill_tail_q <= fill_tail_next;
     fill_from_q <= fill_from_next;
-    fill_bad_q <= fill_bad_next;
     cur_pair_q <= cur_pair_next;
     acc_from_x_q <= acc_from_x_next;
     group1_q <= group1_next;
-    group2_q <= group2_next;
     vd_q <= vd_next;
   end
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       valid1_q <= 1'b0;
-      valid2_q <= 1'b0;
       acc_write_q <= 1'b0;
     end else begin
       valid1_q <= valid1_next;
-      valid2_q <= valid2_next;
       acc_write_q <= acc_write_next;
     end
   end
@@ -718,17 +797,17 @@ module vrf_spine_xbar
       x_parity[j] = ~zero_q[j] & z_parity[sel_q[j]];
       x_poison[j] = poison_q[j];
       take_acc[j] = 5'(j) < merge_q;
-      fill1[j] = fill_all_q | (fill_tail_q & (6'(j) >= fill_from_q));
+      fill1[j] = fill_tail_q & (6'(j) >= fill_from_q);
       fill2[j] = 5'(j) >= fill_from_q[4:0];
       m_data[j] = take_acc[j] ? acc_data[j] : x_data[j];
       m_parity[j] = take_acc[j] ? acc_parity[j] : x_parity[j];
       m_poison[j] = take_acc[j] ? acc_poison[j] : x_poison[j];
       o1_data[j] = fill1[j] ? 8'd0 : m_data[j];
       o1_parity[j] = ~fill1[j] & m_parity[j];
-      o1_poison[j] = fill1[j] ? fill_bad_q : m_poison[j];
+      o1_poison[j] = fill1[j] ? any_bad : m_poison[j];
       o2_data[j] = fill2[j] ? 8'd0 : x_data[j];
       o2_parity[j] = ~fill2[j] & x_parity[j];
-      o2_poison[j] = fill2[j] ? fill_bad_q : x_poison[j];
+      o2_poison[j] = fill2[j] ? any_bad : x_poison[j];
     end
   end
 
@@ -745,30 +824,37 @@ module vrf_spine_xbar
     acc_poison <= acc_from_x_q ? x_poison : m_poison;
   end
 
-  // one output register per lane pair; a compress may fill both at once
+  // one output register per lane, a compress's rows on any of them at once
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       out_valid <= '0;
     end else begin
-      for (int p = 0; p < 2; p++) begin
-        out_valid[p] <= (valid1_q & (group1_q[0] == 1'(p))) | (valid2_q & (group2_q[0] == 1'(p)));
+      for (int k = 0; k < 4; k++) begin
+        out_valid[k] <= pack_valid_q ? lane_emit[k] | lane_fill[k] : valid1_q & (group1_q[0] == 1'(k / 2));
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      out_row[k] <= pack_valid_q ? lane_row[k] : group1_q[4:1];
+    end
     for (int p = 0; p < 2; p++) begin
       out_vd[p] <= vd_q;
-      if (valid1_q && group1_q[0] == 1'(p)) begin
-        out_row[p] <= group1_q[4:1];
-        out_data[p] <= o1_data;
-        out_parity[p] <= o1_parity;
-        out_poison[p] <= o1_poison;
-      end else begin
-        out_row[p] <= group2_q[4:1];
-        out_data[p] <= o2_data;
-        out_parity[p] <= o2_parity;
-        out_poison[p] <= o2_poison;
+      for (int h = 0; h < 2; h++) begin
+        if (pack_valid_q && lane_fill[2*p+h]) begin
+          out_data[p][16*h +: 16] <= '0;
+          out_parity[p][16*h +: 16] <= '0;
+          out_poison[p][16*h +: 16] <= {16{any_bad}};
+        end else if (!pack_valid_q || pair_open[p]) begin
+          out_data[p][16*h +: 16] <= o1_data[16*h +: 16];
+          out_parity[p][16*h +: 16] <= o1_parity[16*h +: 16];
+          out_poison[p][16*h +: 16] <= o1_poison[16*h +: 16];
+        end else begin
+          out_data[p][16*h +: 16] <= o2_data[16*h +: 16];
+          out_parity[p][16*h +: 16] <= o2_parity[16*h +: 16];
+          out_poison[p][16*h +: 16] <= o2_poison[16*h +: 16];
+        end
       end
     end
   end

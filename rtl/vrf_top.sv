@@ -170,8 +170,8 @@ module vrf_top
   logic [31:0]            store_push_parity;
   logic                   store_pop;
 
-  logic [1:0]             out_valid;
-  logic [1:0][3:0]        out_row;
+  logic [3:0]             out_valid;
+  logic [3:0][3:0]        out_row;
   logic [1:0][5:0]        out_vd;
   logic [1:0][255:0]      out_data;
   logic [1:0][31:0]       out_parity;
@@ -351,8 +351,8 @@ module vrf_top
     vrf_check_gen u_check_gen (
       .clk         (core_clk),
       .srst_n      (core_srst_q),
-      .in_valid    (out_valid[p]),
-      .in_row      (out_row[p]),
+      .in_valid    (out_valid[2*p +: 2]),
+      .in_row      (out_row[2*p +: 2]),
       .in_vd       (out_vd[p]),
       .in_data     (out_data[p]),
       .in_parity   (out_parity[p]),

@@ -1501,13 +1501,13 @@ module vrf_tb;
   function automatic int slot_start(logic [63:0] cmd, int accepted, logic [63:0] previous, int previous_slot);
     int op, earliest, usual;
     op = cmd[3:0];
-    earliest = accepted + (op == OP_COMPRESS ? 8 : 3);
+    earliest = accepted + (op == OP_COMPRESS ? 7 : 3);
     if (previous_slot < 0) return earliest;
     if (previous[3:0] == OP_LOAD || previous[3:0] == OP_STORE) return -1;
     usual = previous_slot + 32;
     // mask row 0 lies in lane 0, which the gather holds to its S + 31, and the compress
-    // starts 4 cycles after that row is read
-    if (op == OP_COMPRESS && previous[3:0] == OP_GATHER) usual = previous_slot + 36;
+    // starts 3 cycles after that row is read
+    if (op == OP_COMPRESS && previous[3:0] == OP_GATHER) usual = previous_slot + 35;
     return usual > earliest ? usual : earliest;
   endfunction
 
@@ -2660,12 +2660,12 @@ module vrf_tb;
     check_counters();
   endtask
 
-  // the byte compress below packs 991 bytes, so its tail group 31 leaves on lanes 2 and 3
-  // at S + 39 and its last packed group 30 on lanes 0 and 1 at S + 40. A 64-bit compress
-  // accepted at S + 36 requests its one mask row, held by lane 0, at S + 38 and reads it at
-  // S + 40. With v47 as its mask that read takes the bank of lane 0's last row, so lane 0
-  // alone finishes a cycle late and the read of v48 must start a cycle later than with v52.
-  // The slide moves the next compress to another destination entry.
+  // the byte compress below packs 960 bytes, so rows 60 to 63 are fill rows, and lanes 2
+  // and 3 write theirs at S + 40. A byte compress accepted at S + 35 requests its mask rows
+  // 0 to 3 at S + 38 and reads them at S + 40. With v47 as its mask those reads take the
+  // banks of the last rows of lanes 2 and 3, so those lanes finish a cycle late and the read
+  // of v48 must start a cycle later than with v52. The slide moves the next compress to
+  // another destination entry.
   task automatic check_last_lane();
     int first, second, t, spare, start;
     int base [4];
@@ -2675,25 +2675,22 @@ module vrf_tb;
     preload(52, 21);
     for (int n = 0; n < rows; n++) begin
       for (int i = 0; i < row_bytes; i++) data[8*i +: 8] = n < 8 ? 8'hFF : fill_byte(21, 46, 16 * n + i);
-      if (n == 7) begin
-        data[127:96] = '0;
-        data[94] = 1'b0;
-      end
+      if (n == 7) data[127:64] = '0;
       push_row(46, n, data, parity16(data));
     end
     settle();
     for (int round = 0; round < 9; round++) begin
       run(OP_COMPRESS, 48, 45, 46, 0, 0, first);
-      cycles(first + 43 - cyc);
-      run(OP_COMPRESS, 49, 45, round == 0 ? 52 : 47, 3, 0, second);
+      cycles(first + 42 - cyc);
+      run(OP_COMPRESS, 49, 45, round == 0 ? 52 : 47, 0, 0, second);
       read(48, 0, 0, 1, 1'b0, 0, t, spare);
       wait_tag(t);
-      if (second != first + 44) fail($sformatf("bench took the second compress %0d cycles after the first", second - first));
+      if (second != first + 43) fail($sformatf("bench took the second compress %0d cycles after the first", second - first));
       for (int k = 0; k < lanes; k++) begin
         start = tag_start[t][k] - first;
         if (round == 0) base[k] = start;
         else if (start <= base[k])
-          fail($sformatf("lane %0d: read of v48 began %0d cycles after its compress, %0d with lane 0 not held back", k, start,
+          fail($sformatf("lane %0d: read of v48 began %0d cycles after its compress, %0d with no lane held back", k, start,
                          base[k]));
       end
       settle();
