@@ -253,19 +253,21 @@ Permute timing
 --------------
 
 A permute-class command accepted in cycle ``A`` on an idle block has its slot
-start ``S = A + 3``, and a compress ``S = A + 8`` (below). Back-to-back
+start ``S = A + 3``, and a compress ``S = A + 7`` (below). Back-to-back
 permute-class commands have slot starts 32 cycles apart, so each takes 32
 cycles, except for a compress behind a gather as the table below gives. The
 slot writes one destination group a cycle, the ``c``-th at edge ``S + 9 + c``
-into both lanes of its pair. For slides, gathers and loads that is group
-``c``. A compress writes its packed groups in order as they complete and fills
-the other cycles with tail groups.
+into both lanes of its pair. For slide downs, gathers, loads and slide ups by
+an even ``k`` that is group ``c``. A slide up by an odd ``k`` writes group
+``c + 1`` there, and its group 0, which is zero, at ``S + 40``. A compress
+writes each destination row as its 16 bytes are packed, and its fill rows in
+the other cycles of each lane (below).
 
 =============  ====================================================  =====================
 command        source reads (edge)                                   last source of
                                                                      group 31, to write
 =============  ====================================================  =====================
-slide up       group ``c`` at ``S + k + c``, ``c`` = 0 to ``31-k``   9 cycles
+slide up       group ``c`` at ``S + k + c``, ``c`` = 0 to ``31-k``   9, odd ``k``: 8
 slide down     group ``k + c`` at ``S + c``, ``c`` = 0 to ``31-k``;  9 cycles
                for an odd ``k``, group ``k + 1`` at ``S``, and group
                ``k`` with group ``k + 1`` again at ``S + 1``
@@ -295,7 +297,7 @@ next, after     slide up    slide down  gather      compress
 slide up        32          32          32          32
 slide down      32          32          32          32
 gather          32          32          32          32
-compress        32          32          36          32
+compress        32          32          35          32
 ==============  ==========  ==========  ==========  ==========
 
 A compress behind a gather fetches its mask after it (see the compress
@@ -304,34 +306,41 @@ and the slot after a store at the later of ``S + 32`` and the cycle after its
 last source read; a compress after either also keeps to its mask rule below.
 Up to three permute-class commands wait behind the running one.
 
-Every destination row whose bytes come from source rows is written at most 10
-cycles after the read of the last source row it needs, when the command is not
-followed at once by another permute-class command. A down-bus row waits in its
+Every destination row that takes a byte from a source row is written at most
+10 cycles after the read of the last source row it needs, when the command is
+not followed at once by another permute-class command. The source rows that a
+row needs are the data rows of its bytes and the index or mask rows that
+decide them (for a compress, the mask rows of its elements and of every
+earlier element). Rows that take no byte from a source row (slide groups
+beyond the source range, compress fill rows) have no such bound. A down-bus row waits in its
 lane while an up-bus read takes its bank, at most 2 cycles within one command
 and at most 4 where two commands meet, so a row written in the last cycles of a
 command that meets the next one may take up to 13 cycles.
 
-The tail of a compress (the groups past the packed elements) is zero. A
+The fill rows of a compress (the rows past the packed elements) are zero. A
 compress reads its mask rows before its first data group, in up-bus slots that
 the previous permute-class command leaves free, a row a lane a cycle in the
 lanes that the slot leaves free, lower local rows first. Its slot starts at
-the later of the usual start, edge ``F + 4`` and edge ``L + 2``, where ``F``
+the later of the usual start, edge ``F + 3`` and edge ``L + 1``, where ``F``
 is the read edge of mask row 0 and ``L`` that of its last mask row. On an
-idle block that is ``A + 8`` for every width. Queued right behind a slide, a
+idle block that is ``A + 7`` for every width. Queued right behind a slide, a
 store or a compress of any width, a compress reads its mask in the free
 cycles of that slot and starts at ``S + 32``. It begins once the command
 before the running one, if any, has written its last row. On an idle block
 that can be before the running slot starts, and in a chain of three it is
 about ``S + 12``. A gather leaves lane pair 0 free only
 from its ``S + 32`` and lane pair 1 from its ``S + 33``, so a compress behind
-it reads mask row 0 at the gather's ``S + 32`` and starts at its ``S + 36``,
+it reads mask row 0 at the gather's ``S + 32`` and starts at its ``S + 35``,
 for every width. The spine keeps two mask buffers, and a compress takes the one
 that no other open compress holds, so the next compress's mask rows wait for
 no running compress. The packed length and whether any mask byte is
-bad are known when the first group of the compress decides its first tail
-write. Tail groups are written in slot cycles in which no packed group
-completes. When the last packed group and the group before it complete in the
-same cycle, the two leave on the two lane pairs together.
+bad are known when data group 0 reaches the crossbar stage, which decides the
+first fill rows. A destination row is written at ``S + 9 + g`` for the data
+group ``g`` that gives its last packed byte, and the partial row with the data
+group of the last selected element. Each lane writes its fill rows in
+increasing order in the cycles in which it takes no packed row, from
+``S + 9`` on, and lanes 2 and 3 keep their last fill row for ``S + 40``
+(``S + 39`` where that lane takes a packed row at ``S + 40``).
 
 Release of dependent commands
 -----------------------------
@@ -354,13 +363,15 @@ compress releases its mask register after the last mask read. A read that leaves
 its first operand in cycle ``Q + 4``. A read of a permute's ``vd`` accepted
 while the permute runs on an idle block gives its first operand in cycle
 ``W + 5``, where ``W`` is the edge of its last destination write. Without
-waits that is ``S + 40`` (``A + 43`` for a slide or gather, ``A + 48`` for a
-compress), and ``A + 44`` for a load fed without gaps. A
-compress whose last two packed groups leave together before data group 31
-leaves its last slot cycle free and has ``W = S + 39``.
+waits that is ``S + 40`` (``A + 43`` for a slide or gather, ``A + 47`` for a
+compress), and ``A + 44`` for a load fed without gaps.
 
-The testbench reports the permute latency as ``(first operand cycle of the
-dependent read) - 5 - (edge of the last source read that group 31 needs)``.
+The testbench reports the permute latency as the worst, over every destination
+row of each command on an idle block, of the cycles from the SRAM read of the
+last source row that the row needs to the row's SRAM write, both taken from
+the data macros' ports. It reports the earlier measure, ``(first operand cycle
+of the dependent read) - 5 - (edge of the last source read that group 31
+needs)``, as the dependent-read latency.
 
 Errors
 ------

@@ -255,18 +255,21 @@ R+8   SRAM write
 ====  ==============================================================
 
 Destination group ``c`` is written at edge ``S + 9 + c`` into both lanes of
-its pair. The slot's source reads are placed so that every group meets that
-edge.
+its pair, except where the table below says otherwise. The slot's source
+reads are placed so that every group meets its edge.
 
 ============  ========================================  ========  ======  =====
 command       source reads (edge)                       pipeline  wait    bound
 ============  ========================================  ========  ======  =====
-slide up      group ``c`` at ``S + k + c``              9 or 10   1       11
+slide up      group ``c`` at ``S + k + c``; for an odd  9 or 10,  0       10
+              ``k`` destination group ``c + 1`` is      8 or 9
+              written at ``S + 9 + c``                  (odd k)
 slide down    group ``k + c`` at ``S + c``, group       8 or 9    1       10
               ``k + 1`` first for an odd ``k``
 gather        index ``g`` at ``S + g``, data ``g`` at   8         2       10
               ``S + g + 1``
-compress      data ``g`` at ``S + g``, mask rows ahead  9         1       10
+compress      data ``g`` at ``S + g``, mask rows ahead, 9         1       10
+              rows written as they complete
 store         group ``g`` at ``S + g``                  (none)
 load          (none), group ``g`` written 9 cycles      (none)
               after it is taken
@@ -276,24 +279,30 @@ Here ``k = s div 32`` for a slide by ``s`` bytes, and ``c`` runs from 0 to
 ``31 - k``. Destination groups beyond the source range are written as zero
 in their own cycle. The pipeline column is the number of cycles from the read
 of the last source row a destination row needs to its write edge without
-waits. For a slide up that last row is group ``c - k``, read at ``S + c``.
-The wait column is the longest down-bus wait within the command. Every
-command but a slide up therefore meets the 10-cycle bound in every row. At a
-byte offset of 16 or more in the group, the lower row of a slide up's
-destination group ``c`` needs only source group ``c - k - 1``, read at
-``S + c - 1``, so its pipeline is 10 cycles. With an odd ``k`` the read at its
-write edge lies on the same lane pair and can take its bank, and the row is
-then written 11 cycles after its source (run r30, in release 1.0 as well).
-This misses the requirement's bound by one cycle. The testbench's figure,
-taken at destination group 31 on an idle block, does not see it. Writing a
-slide up's groups a cycle earlier, from the current and older windows as a
-slide down does, would bring the pipeline to 9 but moves every slide up's
-writes and release, and is not done in release 1.1. Where two permute-class
-commands meet, a row of the first can wait up to 4 cycles behind the second's
-first reads or mask reads. It is then written up to 12 cycles (gather) or 13
-cycles (slide, compress) after its last source read. The requirement's bound
-is a figure without contention, and the testbench measures it on an idle
-block.
+waits, and the wait column the longest down-bus wait within the command on an
+idle block. Every destination row that takes a byte from a source row
+therefore meets the requirement's bound of 10 cycles. Rows that take no byte
+from a source row (slide groups beyond the source range, and a compress's
+fill rows) are outside that bound, and the testbench reports them as a figure
+of their own.
+
+A slide up's destination group ``c`` needs source groups ``c - k`` and
+``c - k - 1``. At a byte offset of 16 or more in the group its lower row needs
+only the older one, read at ``S + c - 1``. Written at ``S + 9 + c`` that row
+has a pipeline of 10 cycles, and with an odd ``k`` the slide's own read at that
+edge lies on the same lane pair and can take its bank, which made 11 cycles in
+releases 1.0 and 1.1 (run r33). A slide up by an odd ``k`` therefore forms
+group ``c + 1`` from the current and older windows in the cycle that group
+``c`` would use, as a slide down does, and writes it at ``S + 9 + c``. Its
+group 0 holds no source byte, and it is written at ``S + 40`` in the cycle
+that the last group frees. The slide's reads at the new write edges lie on the
+other lane pair, and the lower row takes 9 cycles and the upper one 8. With an
+even ``k`` the read at the write edge lies on the other pair, so the 10-cycle
+rows keep their edge. Where two permute-class commands meet, a row of the
+first can wait up to 4 cycles behind the second's first reads or mask reads.
+It is then written up to 12 cycles (gather) or 13 cycles (slide, compress)
+after its last source read. The requirement's bound is a figure without
+contention, and the testbench measures it on an idle block.
 
 A gather reads data group 31 at ``S + 32`` on pair 1. A slide down by an odd
 ``k`` would read its first group on pair 1, so it reads group ``k + 1`` on
@@ -328,38 +337,39 @@ The spine keeps two mask buffers of eight rows. A compress takes the buffer
 that no other open compress holds when it starts its mask fetch, and clears
 that buffer's element count and bad flags. A core reset frees both buffers.
 The rows themselves need no reset, because a compress reads only rows that
-it has fetched (slot review finding 3). A row is written into its
-buffer at ``F + 4`` when it is read at ``F``. As each row arrives the spine
-adds its selected elements to the buffer's element count and notes which of
-its bytes have a bad parity. The data groups read their mask words from the
-buffer three stages ahead of the crossbar (word select, shift of each byte,
-pack), and the fourth stage rotates the packed bytes behind the carried ones.
-Mask row 0 must therefore be in the buffer when data group 0 is read, at
-``S``, so it is read at ``S - 4`` at the latest. The packed length and
-whether any mask byte is bad are needed by the fourth stage of data group 0,
-at ``S + 3``, and the element count is complete 5 cycles after the last row
-is read, so the last row is read at ``S - 2`` at the latest. Every other row
-is needed by a later group and arrives in time. The slot starts at the later
-of the usual start, ``F0 + 4`` and ``FL + 2`` for mask rows read at ``F0``
-(row 0) and ``FL`` (the last).
+it has fetched (slot review finding 3). A row read at ``F`` is in the spine's
+capture register at ``F + 3`` and in its buffer at ``F + 4``. As each row
+arrives the spine adds its selected elements to the buffer's element count
+and notes which of its bytes have a bad parity. The data groups read their
+mask words three stages ahead of the crossbar (word select, shift of each
+byte, pack), and the fourth stage rotates the packed bytes behind the carried
+ones. Word select takes a row from the capture register in the cycle that the
+row is written into its buffer, so mask row 0 is read at ``S - 3`` at the
+latest. The packed length and whether any mask byte is bad are first used at
+the crossbar stage of data group 0, at ``S + 4``, where the first fill rows
+and the poison of fill bytes are decided. The element count is complete 5
+cycles after the last row is read, so the last row is read at ``S - 1`` at the
+latest. Every other row is needed by a later group and arrives in time. The
+slot starts at the later of the usual start, ``F0 + 3`` and ``FL + 1`` for
+mask rows read at ``F0`` (row 0) and ``FL`` (the last).
 
 Poison follows the mask as it streams. A data byte is poisoned when a mask
 byte at or before its element is bad, so each data group ORs the bad bits of
 the mask bytes in its own element range, up to the byte's element, with a
 flag of any bad mask byte in earlier groups. The zero bytes after the last
-packed element, in its own group and in the tail groups, are poisoned when
-any mask byte is bad, from the flag taken at the fourth stage of data group 0.
+packed element, in its own row and in the fill rows, are poisoned when any
+mask byte is bad, from the flag taken at the crossbar stage of data group 0.
 
 ==============  ======================  ======================  ===================
 previous        mask row 0 read (edge)  last mask row read      slot start
 ==============  ======================  ======================  ===================
-none (idle)     ``A + 4``               ``A + 5`` (8-bit),      ``A + 8``
+none (idle)     ``A + 4``               ``A + 5`` (8-bit),      ``A + 7``
                                         ``A + 4``
 slide, store,   in its free cycles      in its free cycles      ``S' + 32``
 compress
 load            during the load         during the load         3 after its last
                                                                 transfer
-gather          ``S' + 32``             ``S' + 34`` (8-bit),    ``S' + 36``
+gather          ``S' + 32``             ``S' + 34`` (8-bit),    ``S' + 35``
                                         ``S' + 33`` (16-bit),
                                         ``S' + 32``
 ==============  ======================  ======================  ===================
@@ -369,48 +379,64 @@ that one, if any, has written its last row. A compress accepted right behind
 another on an idle block reads it before that slot starts, and the third
 compress of a chain from about ``S' + 12``.
 
-Behind a gather that started at ``S'`` the compress takes 36 cycles at every
-width, 4 more than the 32 of the requirement. The limit lies in lane 0 and
-the depth of the selection logic, cycle by cycle:
+Behind a gather that started at ``S'`` the compress takes 35 cycles at every
+width, 3 more than the 32 of the requirement. This is the third design of
+that start (release 1.0: 39 cycles with one fetch buffer, release 1.1: 36 with
+the mask streamed into two buffers). The limit lies in lane 0 and the depth of
+the selection logic, cycle by cycle:
 
 * The gather reads an index or a data group on lane pair 0 at every edge from
   ``S'`` to ``S' + 31`` and on pair 1 from ``S' + 1`` to ``S' + 32``. Mask row
   0, which every width needs for data group 0, lies in lane 0, so it is read
   at ``S' + 32`` at the earliest.
-* The row is captured in the spine at ``S' + 35`` and written into the mask
-  buffer at ``S' + 36``.
-* Data group 0 passes the word select at ``S``, the shift at ``S + 1``, the
-  pack at ``S + 2`` and the rotation at ``S + 3``, and the crossbar at
-  ``S + 4``. Each of these stages takes most of a cycle at the slow corner:
-  the worst paths into the word select, shift and pack registers had 217, 99
-  and 117 ps of setup slack in run r28, so each took 665 ps or more of the
-  882 ps left after the uncertainty, and no two fit in one cycle. Hence
-  ``S = S' + 36``.
+* The row is in the spine's capture register at ``S' + 35``, and word select
+  takes it from there for data group 0 in that cycle, so ``S = S' + 35``. The
+  byte-width element count, with its last rows read at ``S' + 34``, is
+  complete at ``S' + 39 = S + 4``, the crossbar stage of data group 0, which
+  is where it is first used.
+* Data group 0 passes the shift at ``S + 1``, the pack at ``S + 2`` and the
+  rotation at ``S + 3``, and the crossbar at ``S + 4``. Each of the three
+  selection stages takes most of a cycle at the slow corner (run r34, below),
+  so no two fit in one cycle.
 * The 31 further data groups pass one a cycle, and the last destination group
-  is written at ``S + 40 = S' + 76``, where the requirement's 32 cycles give
+  is written at ``S + 40 = S' + 75``, where the requirement's 32 cycles give
   ``S' + 72``.
 
-The lanes' up buses carry the mask in time: between ``S' + 32`` and ``S`` the
-eight byte-width mask rows take 8 of the 14 lane cycles left free. Reaching
-32 behind a gather needs mask row 0 read by ``S' + 28`` and the last mask row
-by ``S' + 30``, while the gather holds every lane's up bus. Shorter selection
-logic does not get there. With all four stages in one cycle from the buffer
-the start is ``S' + 33`` at best, and the element count holds it at
-``S' + 36`` for 8-bit, ``S' + 35`` for 16-bit and ``S' + 34`` for 32 and
-64-bit elements.
+The floor of this architecture is ``S' + 35``. Lane 0 is busy to ``S' + 31``,
+and a row takes 3 cycles from its SRAM read to the spine, so no selection
+logic can see mask row 0 before ``S' + 35``. A start at ``S' + 34`` would
+need word select and shift in one cycle from the capture register, and the
+byte-width element count one cycle after its last row is captured, in the
+crossbar stage of group 0, beside the fill decisions. Reaching 32 would need
+mask row 0 read by ``S' + 28``, while the gather holds every lane's up bus.
+
+==================  ======================  ==========================
+stage (data group)  registers               setup slack at SS
+==================  ======================  ==========================
+word select         ``mask1_q``, ``bad1_q``  (run r34)
+shift               ``shift3_q``            (run r34)
+pack                ``packed4_*``           (run r34)
+==================  ======================  ==========================
 
 The crossbar appends the selected elements of each data group to a carry
-buffer of less than 32 bytes, so a packed group completes in the cycle of the
-data group that fills it, at most one per data group. Packed groups are
-written in order at ``S + 9 + g``, where ``g`` is the data group that
-completed them. The groups past the packed elements (the tail) are zero, and
-they are written in increasing order in slot cycles in which no packed group
-completes. The data group that holds the last selected element completes the
-last, partial group, and may complete the full group before it in the same
-cycle. Those two groups lie on different pairs and are written together. The
-slot has ``32 - P`` cycles free of packed groups for ``32 - P`` tail groups,
-or one more where the last two packed groups share a cycle (``P`` is the
-number of packed groups), so a compress takes 32 cycles for any mask.
+buffer of less than 32 bytes, and writes each destination row as soon as its
+16 bytes are packed, at ``S + 9 + g`` for the data group ``g`` that gives its
+last byte. Up to three rows leave in one cycle (the rest of the open group and
+the lower row of the next, or the partial row), and each goes to its own
+lane. The data group that holds the last selected element writes the last,
+partial row, whose bytes past that element are zero. The rows past the packed
+elements (the fill rows) are zero, and each lane writes its own in increasing
+order in the cycles that it takes no packed row, from data group 0 on. A lane
+takes a packed row at most every other cycle, so its 16 rows fit in the slot.
+The last fill row of lanes 2 and 3 waits for the slot's last cycle, or the
+one before where that lane takes a packed row in the last cycle, so that the
+destination's last row is written at ``S + 40`` as for every other permute.
+A packed row is therefore written 9 cycles after the read of the data group
+that gives its last byte, the mask rows having been read earlier, and a bank
+wait gives 10. In release 1.1 a packed group left only when both of its rows
+were complete, so a lower row could wait for the data groups of the upper one
+(11 cycles with the alternate-element mask, 25 with one element in four mask
+bytes, 40 for 16 elements and the last, run r33).
 
 Load and store
 ~~~~~~~~~~~~~~
