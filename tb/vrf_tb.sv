@@ -1779,10 +1779,12 @@ module vrf_tb;
     realtime first_edge;
     logic [127:0] data;
     logic [63:0] index;
-    string directions [2], parities [2], masks [4];
+    string directions [2], parities [2], masks [4], sparse [3];
+    int element;
     directions = '{"up", "down"};
     parities = '{"even", "odd"};
     masks = '{"all", "none", "alternate", "last"};
+    sparse = '{"first element", "one element a group", "elements 0 to 15 and the last"};
 
     // the parser reads netlist names as well as the simulator's own
     if (!macro_place("vrf_tb.dut.u_lane3.\\g_bank[2].u_bank.u_data.u_macro ", lane, bank) || lane != 3 || bank != 2)
@@ -1826,6 +1828,25 @@ module vrf_tb;
         if (n == ((1024 >> w) - 1) / 128) data[127] = 1'b1;
         push_row(53 + w, n, data, parity16(data));
       end
+
+      // sparse masks: element 0 alone, the first element of each data group by width, and
+      // elements 0 to 15 with the last at 8 and 64 bits
+      data = n == 0 ? 128'd1 : '0;
+      push_row(57, n, data, parity16(data));
+      for (int w = 0; w < 4; w++) begin
+        data = '0;
+        for (int g = 0; g < 32; g++) begin
+          element = g * (32 >> w);
+          if (element / 128 == n) data[element % 128] = 1'b1;
+        end
+        push_row(58 + w, n, data, parity16(data));
+      end
+      for (int w = 0; w < 4; w += 3) begin
+        data = '0;
+        if (n == 0) data[15:0] = '1;
+        if (n == ((1024 >> w) - 1) / 128) data[((1024 >> w) - 1) % 128] = 1'b1;
+        push_row(w == 0 ? 62 : 63, n, data, parity16(data));
+      end
     end
     settle();
 
@@ -1863,6 +1884,16 @@ module vrf_tb;
         latency_case(command(OP_COMPRESS, vd, vs1, m == 3 ? 53 + w : 50 + m, 0, 0, 0, w),
                      $sformatf("compress v%0d from v%0d by v%0d (%s), %0d-bit", vd, vs1, m == 3 ? 53 + w : 50 + m,
                                masks[m], 8 << w));
+      end
+    end
+
+    for (int w = 0; w < 4; w++) begin
+      for (int m = 0; m < 3; m++) begin
+        if (m == 2 && w % 3 != 0) continue;
+        vs1 = 1 + (w + m) % 4;
+        vd = 44 + (w + 2 * m + 1) % 4;
+        latency_case(command(OP_COMPRESS, vd, vs1, m == 0 ? 57 : m == 1 ? 58 + w : w == 0 ? 62 : 63, 0, 0, 0, w),
+                     $sformatf("compress v%0d from v%0d (%s), %0d-bit", vd, vs1, sparse[m], 8 << w));
       end
     end
 
