@@ -6,7 +6,7 @@ import multiprocessing
 
 from vrf_model import (Command, OP_SLIDE_UP, OP_SLIDE_DOWN, OP_GATHER, OP_COMPRESS, OP_LOAD, OP_STORE,
                        GROUP_BYTES)
-from slot_schedule import RELEASES, schedule
+from slot_schedule import RELEASES, Schedule, row_latencies, schedule
 import make_cases
 
 GATHER_INDEX = make_cases.GATHER_INDEX
@@ -15,6 +15,9 @@ SOURCE = (1, 2, 3)
 MASK = (9, 11, 13)
 SLIDE_GROUPS = (0, 1, 2, 31)
 MASKS = ("all", "none", "some", "bad first", "bad last")
+
+# each table gives the newest release and, in parentheses, the one before
+NEW, OLD = RELEASES[-1], RELEASES[-2]
 NAMES = {OP_SLIDE_UP: "slide up", OP_SLIDE_DOWN: "slide down", OP_GATHER: "gather", OP_COMPRESS: "compress",
          OP_LOAD: "load", OP_STORE: "store"}
 
@@ -89,6 +92,25 @@ def sequences():
     return pairs + [(family, chain, (shift, shift, shift)) for family, chain in triples for shift in range(4)]
 
 
+def idle_rows(variant):
+    """Worst cycles from the last source read to the write over the rows of one command on
+    an idle block, at every bank offset, for rows with a source byte and for fill rows."""
+    out = {}
+    for release in RELEASES[-2:]:
+        data = fill = 0
+        for shift in range(4):
+            registers = make_cases.permute_registers()
+            if variant.op == OP_COMPRESS:
+                registers[MASK[0]] = mask_bytes(variant.mask)
+            plan = Schedule(release, registers)
+            plan.run([variant.command(0, shift)])
+            latency = row_latencies(plan, 0)
+            data = max([data] + list(latency["data"].values()))
+            fill = max([fill] + list(latency["fill"].values()))
+        out[release] = (data, fill)
+    return variant, out
+
+
 def run(item):
     family, chain, shifts = item
     registers = make_cases.permute_registers()
@@ -140,6 +162,13 @@ def main():
         results = pool.map(run, items, chunksize=64)
     print("sequences: %d pairs, %d triples" % (sum(f == "pair" for f, _, _ in items), sum(f != "pair" for f, _, _ in items)))
 
+    # rows on an idle block, every bank offset
+    with multiprocessing.Pool(args.jobs) as pool:
+        idle = pool.map(idle_rows, [v for v in variants() if v.op not in (OP_LOAD, OP_STORE)])
+    rows = [[v.label(), "%d (%d)" % (out[NEW][0], out[OLD][0]), "%d (%d)" % (out[NEW][1], out[OLD][1])]
+            for v, out in idle]
+    print(table(["command", "row cycles", "fill row cycles"], rows))
+
     # worst gap by next kind and width, against each previous kind
     gaps = worst(results, pair_gaps)
     kinds = ["slide up", "slide down even k", "slide down odd k", "gather", "compress"]
@@ -150,7 +179,7 @@ def main():
             row = [kind, width]
             for previous in previous_kinds:
                 figure = gaps.get((kind, width, previous))
-                row.append("%d (%d)" % (figure["1.1"], figure["1.0"]))
+                row.append("%d (%d)" % (figure[NEW], figure[OLD]))
             rows.append(row)
     print(table(["next", "width"] + ["after " + k for k in previous_kinds], rows))
 
@@ -168,7 +197,7 @@ def main():
             meets[key][release] = tuple(max(x, y) for x, y in zip(old, figure))
     rows = []
     for key in sorted(meets):
-        new, old = meets[key]["1.1"], meets[key]["1.0"]
+        new, old = meets[key][NEW], meets[key][OLD]
         rows.append([key[0], key[1]] + ["%d (%d)" % (n, o) for n, o in zip(new, old)])
     print(table(["first", "second", "wait", "buffer", "pending", "violations", "late release", "bench gap"], rows))
 
@@ -180,7 +209,7 @@ def main():
                 pair_gap[(release, chain[0].label(), chain[1].label())] = result[1]["gap"]
     rows = []
     for family in ("gather, compress, any", "gather, odd slide down, any", "compress, gather, compress"):
-        for release in ("1.1", "1.0"):
+        for release in (NEW, OLD):
             picked = [(chain, by_release[release]) for f, chain, by_release in results if f == family]
             second = max(r[1]["gap"] for _, r in picked)
             third = max(r[2]["gap"] for _, r in picked)

@@ -81,6 +81,9 @@ r32    release 1.1, make signoff    whole sign-off,   +2.5      0        +4.8 FF
 r33    testbench, permute latency   simulation        n/a       n/a      n/a       n/a          n/a    12 of 12 runs
        over every destination row                                                                      pass, latency
                                                                                                        11 against 10
+r34    slot schedule model, 1.2     model             n/a       n/a      n/a       n/a          n/a    rows within 10,
+       rules, pairs and triples                                                                        35 behind a
+                                                                                                       gather
 =====  ===========================  ================  ========  =======  ========  ===========  =====  ==============
 
 Records of the runs that decided something:
@@ -120,3 +123,5 @@ Records of the runs that decided something:
   with its hand-off views (r32), with excerpts in ``excerpts/r32_*.txt``
 * ``r33_latency_figure.rst``: the permute latency figure taken over every
   destination row from the macros' own accesses, on the release 1.1 RTL
+* ``r34_schedule.rst``: the release 1.2 schedule in the model, rows on an
+  idle block, every pair and the triples
