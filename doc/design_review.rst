@@ -549,6 +549,222 @@ rows waiting in one lane.
        starts at ``A + 8``. Stale figures: finding 3.
      - ``+test=reset_core`` holds no compress, none yet
 
+Release 1.2 slot review
+-----------------------
+
+The release 1.2 change of the slot schedule forms destination group ``c + 1``
+of a slide up by an odd ``k`` at beat ``c`` and writes its group 0 at
+``S + 40``. A compress takes mask row 0 from the spine's capture register
+into word select, first uses the packed length and the any-bad flag at the
+crossbar stage of data group 0, and starts at the later of the usual start,
+``F0 + 3`` and ``FL + 1``. Its rows are written as soon as their bytes are
+packed, its fill rows in the free cycles of each lane, and the last fill row
+of lanes 2 and 3 is held for the slot's end. It was reviewed from the plan and
+*Bistort-VRF interface* by a reviewer who had no part in it. The cases were
+worked by hand, with the slot model, and in the testbench with cases added to a
+copy of it: 400 random compress masks on an idle block, 800 random pairs
+with a compress, 1,500 random triples, slide ups at byte offsets 15, 16 and
+31, and a core reset in each of the first 50 cycles of a compress and of an
+odd slide up. Findings 1 and 2 are serious and 3 to 6 minor. The cases that
+held are listed after them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Lane 2 or 3 never writes its last fill row when it takes a full packed
+       row with data group 30 and the partial row with data group 31. A byte
+       compress into v44 that selects elements 0 to 39, 960 to 989 and 992 to
+       1021 packs 100 bytes. Rows 2 and 3 are written at ``S + 39``, and rows
+       4 and 5 and the partial row 6 at ``S + 40``. Lane 2 takes rows 2 and 6
+       in the slot's last two cycles, so its last fill row, row 62, is held
+       for a free cycle that never comes. Lane 2 reports 15 rows, v44 is never
+       released and a read of it never finishes. When another permute
+       follows, its first lane 2 row completes the count, v44 is released with
+       row 62 never written (the read returned that row's old contents).
+       Every later destination then waits for a lane 2 row of the command
+       after it, so the last one is never released. A 64-bit
+       compress of elements 0 to 4 and 120 to 127 fails the same way. Of 400
+       random masks, 6 at 16 and 32-bit left row 62 or 63 unwritten, and the
+       model's ``compress_row_writes`` stops with fill rows left over on
+       exactly those 6. The plan's reason, that a lane takes a packed row at
+       most every other cycle, holds for full rows only, because the partial
+       row can follow a full row of its lane in the next cycle.
+     - serious
+     - Write the last fill row of lanes 2 and 3 in order with the other fill
+       rows, which finding 2 also needs. A fix of this case alone would move
+       that row to cycle 29 when the lane takes packed rows in cycles 30 and
+       31.
+     - None yet. Every row written once for random masks at each width in
+       the model, and both masks in the compress cases of ``+test=latency``,
+       whose count of writes per row fails on them.
+   * - 2
+     - A compress followed at once by a gather can lose a row in a lane's
+       down-bus buffer. A byte compress into v40 from v1 that selects elements
+       0 to 223, 928 to 943 and 960 to 1015 packs 296 bytes. Lane 2 takes row
+       14 (local row 3) at ``S + 38`` and the partial row 18 at ``S + 40``, so
+       its last fill row 62 (local row 15, in the bank of local row 3) is
+       written at ``S + 39``. A gather into v45 from v5 by v12 starts at
+       ``S + 32`` and reads bank 3 of lane 2 at ``S + 38`` and ``S + 39``
+       (data group 5, then index group 7). Row 14 waits at both edges, row 62
+       waits behind it in the same bank, and row 18 is captured while both
+       entries are held. The lane's check of a row into a full buffer fires,
+       row 62 is lost, a read of v40 returns unknown data in it, and v40 is
+       never released. It fails at every gather width, and for this mask
+       whenever the gather's index register equals the compress's ``vd`` and
+       its data register is one above them, modulo 4. It was found in one of
+       the 1,500 random triples (compress, gather, compress). With finding 3's
+       check the model gives the overflow in 16 of the 256 bank residues and
+       gather widths of this mask, and release 1.1 in none.
+     - serious
+     - The held fill row puts a third row into the slot's last cycles of a
+       lane, between two packed rows, one of them in its bank. Write the last
+       fill row of lanes 2 and 3 in order with the others. Fill rows then end
+       by ``S + 24``, before a following command reads, and the last cycles
+       carry packed rows only, at most a full row and the partial row in
+       consecutive cycles of one lane, as in release 1.1. ``W`` is then the
+       edge of the compress's last row, from ``S + 24`` to ``S + 40``, which
+       the documents, the model and the testbench take from the row schedule.
+       In the model with finding 3's check this removes both failing cases,
+       with no row left over, no overflow and no row over 10 cycles in 24,576
+       runs.
+     - None yet. The pair above in the permute pairs of ``+test=permute``,
+       where the lane's check and the read-back catch it, and in the model
+       once finding 3 is fixed.
+   * - 3
+     - The model's down bus, like the plan, lets two rows wait besides the
+       row at its write edge. The plan gives a write data register at
+       ``E + 1`` and a buffer of two rows for rows whose bank is read at
+       ``E + 2``. In ``vrf_lane_spine_port`` the two buffer entries are the
+       write data register, so a row can be captured only while one of the
+       two held rows is written. The model flags a row only when two rows
+       already wait, and finding 2's pair passes it with a buffer of 2 and no
+       violation. The plan's down-bus paragraph also says that a compress
+       sends two rows to one lane in consecutive cycles only around its tail
+       groups. A lane now takes a fill row in every cycle in which it takes no
+       packed row (with no element selected, the spine sends local rows 0 to
+       14 of every lane at ``S + 9`` to ``S + 23``), and the lane's comment on
+       its report check still rests on rows every other cycle.
+     - minor
+     - Flag in the model a row captured while both held rows wait, and
+       describe the buffer as two rows in all, the write data register
+       included. State in the plan that fill rows can reach a lane in every
+       cycle, and that the wait stays at 1 and one report at most is pending
+       because the compress reads each lane every other cycle. With the
+       model's check changed, every model test passes except the one that
+       matches the old message.
+     - ``test_full_buffer_is_reported`` with a captured row, and finding 2's
+       pair as a model test
+   * - 4
+     - The plan's Release of dependent commands still gives ``A + 48`` for a
+       compress and ``W = S + 39`` for a compress whose last two packed groups
+       complete together before data group 31. A compress now starts at
+       ``A + 7``, and with the held fill rows it always writes its last row at
+       ``S + 40`` (``A + 47``, as *Bistort-VRF interface* gives). The model
+       gave ``S + 40`` in each of 4,688 random idle runs.
+     - minor
+     - ``A + 47``, and the sentence on ``S + 39`` removed, or both restated
+       with the fix of finding 2.
+     - ``+test=latency`` (the idle compress's dependent read at ``A + 52``)
+   * - 5
+     - The plan rests the floor of ``S' + 35`` on the setup slack of the three
+       selection stages and cites run r34 for it, but its table gives no
+       figures and the record has no run r34. Word select now also chooses
+       between the buffer and the capture register, by lane and word, and the
+       stage after placement decides the rows and fill rows of all four lanes
+       from the packed length. Neither stage's slack is known for release 1.2.
+     - minor
+     - Time the release 1.2 RTL at the slow corner, record the three stage
+       slacks and the two changed paths as run r34, and fill in the table.
+     - the run, once made
+   * - 6
+     - The compress network's proof (Surviving mutants for release 1.1) no
+       longer elaborates. Its miter compares and constrains ``fill_all_q``,
+       ``fill_bad_q``, ``group2_q``, ``tail_q``, ``tail_bad_q`` and
+       ``valid2_q``, which release 1.2 removed, so ``make -C formal`` ends
+       with the proof of ``rot_valid`` undecided and mutant 95 of the top is
+       no longer answered.
+     - minor
+     - Write the miter's register list and invariants for the 1.2 crossbar
+       (the row decisions, ``fill_count_q``, ``total_q``, ``any_bad_q`` and
+       the four output valids), as was done for release 1.1.
+     - ``make -C formal``
+
+The cases below were worked through the changed rules and held. Row figures
+are cycles from the SRAM read of the last source row a row needs to its SRAM
+write, taken from the data macros' accesses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - case
+     - result
+     - covered by
+   * - each kind on an idle block
+     - The worst row is 10 for slide up, slide down, gather and compress.
+       Over 240 random masks with packed rows at every width (finding 1's
+       excluded), every compress row took 9 or 10 cycles.
+     - ``+test=latency``, random masks none yet
+   * - slide up by ``k`` = 1, 2 and 3 at byte offsets 15, 16 and 31, every
+       bank offset, on an idle block and right behind a gather of each width
+     - The worst row is 8 at offset 15 and 9 at offsets 16 and 31 for an odd
+       ``k``, and 9 and 10 for ``k`` = 2. Behind a gather the figures are the
+       same, with one row at 9 instead of 8. Results are correct.
+     - ``+test=latency`` on an idle block, behind a gather none yet
+   * - gather then compress at 8, 16, 32 and 64-bit, a bad mask byte in row
+       0, in the last mask row, or none
+     - The compress starts at ``S' + 35`` at every width (dependent read at
+       ``S' + 80``), and its worst row is 10. Data and fill bytes are
+       poisoned as the interface's rule gives, and the counters are
+       correct.
+     - ``+test=permute`` pairs for the start, ``+test=errors`` for the poison
+       on an idle block
+   * - compress whose mask register is the gather's destination
+     - The compress leaves the queue after the gather's last report and
+       starts at ``S' + 47`` at every width, as on an idle block from that
+       cycle. Results are correct.
+     - none yet
+   * - load or store right behind a compress
+     - 512 pairs, with empty, full, alternate and random masks at every
+       width and bank residue, give correct results, and no lane check
+       fired.
+     - ``+test=order`` (store) in part
+   * - core reset in each of the first 50 cycles of a compress with a bad mask
+       word (mask fetch, rows and last fill rows), and of an odd slide up
+     - Two compresses after the reset, one in each mask buffer, and a slide
+       and a compress after the slide's reset give correct results and
+       counters.
+     - ``+test=reset_core`` (cycles 1 to 8 of a mask fetch)
+   * - odd slide up followed at once by another permute
+     - Its group 0 at ``S + 40`` on lane pair 0 can wait behind the next
+       command's read there, so its destination is released a cycle later
+       (dependent read at ``S + 46``) and the next command's first rows take
+       up to 10 cycles instead of 9. The model gives the release at
+       ``S + 41`` when a compress, a store or a slide by an even ``k`` follows
+       and at ``S + 42`` when a gather follows (release 1.1: ``S + 40`` and
+       ``S + 41``). Both lie within the allowance for two commands that
+       meet.
+     - ``check_release`` in ``+test=permute``
+   * - random pairs (a compress then each kind, each kind then a compress) and
+       random triples
+     - Over 800 pairs and 1,500 triples, with masks that avoid finding 1, the
+       rows of the second and third commands took 8 to 10 cycles and the
+       results are correct. No lane check fired except in finding 2's
+       triple.
+     - ``+test=permute`` pairs and triples (48)
+   * - two rows to one lane in one cycle, a fill row written twice, reports
+     - The spine has one output register per lane, and no row was written
+       twice in any run. The lane's check of one pending report never fired,
+       even with fill rows in every cycle.
+     - the lane's checks in every run
+
 Surviving mutants for release 1.1
 ---------------------------------
 
