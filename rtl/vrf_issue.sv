@@ -29,6 +29,7 @@ module vrf_issue
   input  logic [3:0]                 opreq_credit,
   input  logic [3:0]                 opreq_done,
   input  logic [3:0]                 wr_done,
+  input  logic                       compress_end,
   input  logic [3:0]                 wb_done,
   input  logic [3:0][5:0]            wb_done_reg,
 
@@ -97,6 +98,9 @@ module vrf_issue
   logic [3:0][3:0]   lane_rows;
   logic [3:0]        lane_finish;
   logic              dest_complete;
+  logic [7:0]        dest_compress;
+  logic [1:0]        ends_q;
+  logic [1:0]        ends;
   logic              dest_room;
   logic              dest_push;
 
@@ -311,8 +315,11 @@ module vrf_issue
   // permute destinations, each lane writes 16 rows of each in order
   assign dest_push = perm_go & writes;
 
+  // a compress's destination also waits for the end of its slot
+  assign ends = ends_q + 2'(compress_end);
+
   always_comb begin
-    dest_complete = dest_valid[dest_out];
+    dest_complete = dest_valid[dest_out] & (~dest_compress[dest_out] | (ends != 2'd0));
     for (int k = 0; k < 4; k++) begin
       lane_finish[k] = wr_done[k] & (lane_rows[k] == 4'd15);
       dest_complete &= dest_done[dest_out][k] | (lane_finish[k] & (dest_lane[k] == dest_out));
@@ -347,8 +354,17 @@ module vrf_issue
   end
 
   always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      ends_q <= '0;
+    end else begin
+      ends_q <= ends - 2'(dest_complete & dest_compress[dest_out]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (dest_push) begin
       dest_vd[dest_in] <= head_vd;
+      dest_compress[dest_in] <= head_op == OP_COMPRESS;
     end
     for (int e = 0; e < 8; e++) begin
       for (int k = 0; k < 4; k++) begin

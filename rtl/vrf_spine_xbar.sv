@@ -25,7 +25,8 @@ module vrf_spine_xbar
   output logic [1:0][5:0]        out_vd,
   output logic [1:0][31:0][7:0]  out_data,
   output logic [1:0][31:0]       out_parity,
-  output logic [1:0][31:0]       out_poison
+  output logic [1:0][31:0]       out_poison,
+  output logic                   compress_end
 );
 
   localparam logic [2:0] FROM_CUR   = 3'b001;
@@ -110,11 +111,8 @@ module vrf_spine_xbar
   // compress rows, decided at the crossbar stage
   logic                   pack_valid_q;
   logic                   pack_first_q;
-  logic [4:0]             pack_group_q;
-  logic [10:0]            next_after;
-  logic                   next_last;
-  logic [3:0]             next_rows;
-  logic [3:0]             next_emit;
+  logic                   pack_last_q;
+  logic [4:0]             end_q;
   logic                   pack_buffer_q;
   logic [1:0]             pack_eew_q;
   logic [4:0]             pack_carry_q;
@@ -578,7 +576,7 @@ module vrf_spine_xbar
 
   always_ff @(posedge clk) begin
     pack_first_q <= beat[5].group == 5'd0;
-    pack_group_q <= beat[5].group;
+    pack_last_q <= beat[5].group == 5'd31;
     pack_buffer_q <= beat[5].buffer;
     pack_eew_q <= beat[5].eew;
     pack_carry_q <= carry;
@@ -603,22 +601,9 @@ module vrf_spine_xbar
   assign emit_rows[2] = (pack_fill_q >= 6'd48) | part_rows[2];
   assign emit_rows[3] = part_rows[3];
 
-  // rows that data group 31, now at placement, will write on each lane
-  assign next_after = {1'b0, done, carry} + 11'(count4_q);
-  assign next_last = (count4_q != 6'd0) & (next_after == total) & (total[3:0] != 4'd0);
-  assign next_rows[0] = ((carry < 5'd16) & (fill_to >= 6'd16)) | (next_last & (fill_to[5:4] == 2'd0));
-  assign next_rows[1] = fill_to[5] | (next_last & (fill_to[5:4] == 2'd1));
-  assign next_rows[2] = (fill_to >= 6'd48) | (next_last & (fill_to[5:4] == 2'd2));
-  assign next_rows[3] = next_last & (fill_to[5:4] == 2'd3);
-
-  for (genvar k = 0; k < 4; k++) begin : g_next
-    assign next_emit[k] = (done[0] == 1'(k / 2)) ? next_rows[k % 2] : next_rows[2 + k % 2];
-  end
-
-  // Fill rows follow the packed rows in increasing order on each lane. The
-  // last one of lanes 2 and 3 waits for the slot's last cycle, or the one
-  // before where that lane takes a packed row then, so that the destination
-  // is released at S + 40 as for every other permute.
+  // Fill rows follow the packed rows in increasing order on each lane, in
+  // the cycles that lane takes no packed row, so a compress with few
+  // elements writes its last row and releases its destination early.
   assign packed_rows = 7'((total + 11'd15) >> 4);
 
   always_comb begin
@@ -627,9 +612,7 @@ module vrf_spine_xbar
       fill_count[k] = pack_first_q ? 5'd0 : fill_count_q[k];
       fill_local[k] = 5'((packed_rows + 7'd3 - 7'(k)) >> 2) + fill_count[k];
       lane_emit[k] = pair_open[k / 2] ? emit_rows[k % 2] : emit_rows[2 + k % 2];
-      lane_fill[k] = ~lane_emit[k] & ~fill_local[k][4]
-                   & ((k < 2) | (fill_local[k][3:0] != 4'd15) | (pack_group_q == 5'd31)
-                      | ((pack_group_q == 5'd30) & next_emit[k]));
+      lane_fill[k] = ~lane_emit[k] & ~fill_local[k][4];
       if (lane_fill[k]) begin
         lane_row[k] = fill_local[k][3:0];
       end else if (pair_open[k / 2]) begin
@@ -639,6 +622,19 @@ module vrf_spine_xbar
       end
     end
   end
+
+  // A compress with few elements writes its last row early, but its
+  // destination is released only when a row of data group 31 would have been
+  // reported, so that a dependent read starts at S + 45 for every permute.
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      end_q <= '0;
+    end else begin
+      end_q <= {end_q[3:0], pack_valid_q & pack_last_q};
+    end
+  end
+
+  assign compress_end = end_q[4];
 
   always_ff @(posedge clk) begin
     if (pack_valid_q) begin

@@ -171,6 +171,7 @@ module vrf_top
   logic                   store_pop;
 
   logic [3:0]             out_valid;
+  logic                   compress_end;
   logic [3:0][3:0]        out_row;
   logic [1:0][5:0]        out_vd;
   logic [1:0][255:0]      out_data;
@@ -288,6 +289,7 @@ module vrf_top
     .opreq_credit   (opreq_credit),
     .opreq_done     (opreq_done),
     .wr_done        (wr_done),
+    .compress_end   (compress_end),
     .wb_done        (wb_done),
     .wb_done_reg    (wb_done_reg),
     .illegal_seen   (illegal_seen)
@@ -343,7 +345,8 @@ module vrf_top
     .out_vd         (out_vd),
     .out_data       (out_data),
     .out_parity     (out_parity),
-    .out_poison     (out_poison)
+    .out_poison     (out_poison),
+    .compress_end   (compress_end)
   );
 
   // check bits and the down bus, one generator per lane pair
