@@ -104,8 +104,7 @@ def compress_row_writes(mask, eew):
     """(slot cycle, destination row) of every row of a compress that writes rows as they
     complete: a packed row at the data group that gives its last byte, the partial row at
     the group of the last selected element, and fill rows in increasing order on each lane
-    in the cycles that lane takes no packed row, the last one of lanes 2 and 3 in cycle 31
-    (30 where the lane takes a packed row in 31)."""
+    in the cycles that lane takes no packed row."""
     size = 1 << eew
     per_group = [0] * GROUPS
     for element in compress_selection(mask, eew):
@@ -127,9 +126,6 @@ def compress_row_writes(mask, eew):
         fill = [r for r in range(packed_rows, 2 * GROUPS) if r % LANES == lane]
         for g in range(GROUPS):
             if not fill or (g, lane) in busy:
-                continue
-            # the last fill row of lanes 2 and 3 waits for cycle 31, or 30 where the lane is busy at 31
-            if lane >= 2 and len(fill) == 1 and not (g == GROUPS - 1 or (g == GROUPS - 2 and (GROUPS - 1, lane) in busy)):
                 continue
             writes.append((g, fill.pop(0)))
         assert not fill, "fill rows left over on lane %d" % lane
@@ -275,12 +271,14 @@ class Schedule:
                     banks.add(row.bank)
                 row = arrivals.get(edge)
                 if row is not None:
+                    # the two entries are the write data register too, so a row is taken
+                    # only while one of two held rows leaves
+                    if len(buffer) >= BUFFER_ROWS:
+                        violations[row.owner].append("lane %d edge %d: row of group %d at a full buffer" % (lane, edge, row.group))
                     if row.bank != taken and row.bank not in banks:
                         written[row] = edge
                         order.append(row)
                     else:
-                        if len(buffer) >= BUFFER_ROWS:
-                            violations[row.owner].append("lane %d edge %d: row of group %d at a full buffer" % (lane, edge, row.group))
                         buffer.append(row)
                 for held in buffer:
                     buffer_peak[held.owner] = max(buffer_peak[held.owner], len(buffer))
@@ -312,7 +310,12 @@ class Schedule:
                 lane_reports = sorted(reports[row] for row in self.rows if row.lane == lane)
                 if len(lane_reports) >= 16 * writers:
                     edges.append(lane_reports[16 * writers - 1])
-            release.append(max(edges) if len(edges) == LANES else None)
+            edge = max(edges) if len(edges) == LANES else None
+
+            # 1.2 holds a compress's release to its slot's end, however early its last row
+            if edge is not None and self.release == "1.2" and self.commands[j].op == OP_COMPRESS:
+                edge = max(edge, self.starts[j] + FIRST_WRITE + GROUPS - 1)
+            release.append(edge)
         return {"written": written, "reports": reports, "buffer": buffer_peak, "pending": pending_peak,
                 "violations": violations, "release": release}
 

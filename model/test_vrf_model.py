@@ -559,7 +559,10 @@ def test_compress_row_bound(eew, vd):
             result = plan.run([Command(OP_COMPRESS, vd=vd, vs1=1, vs2=9, eew=eew)])
             latency = max(row_latencies(plan, 0)["data"].values(), default=0)
             worst[release] = max(worst.get(release, 0), latency)
-            assert result[0]["last_write"] == result[0]["start"] + 40
+            last = 31 if release == "1.1" else max(cycle for cycle, _ in compress_row_writes(mask, eew))
+            assert 0 <= result[0]["last_write"] - (result[0]["start"] + 9 + last) <= 1
+            assert not result[0]["violations"]
+            assert result[0]["measured"] == result[0]["start"]
     assert worst["1.2"] <= 10 < worst["1.1"]
 
 
@@ -575,4 +578,24 @@ def test_compress_row_writes():
     for cycle, row in writes:
         assert (cycle, row % 4) not in lanes
         lanes[(cycle, row % 4)] = row
-    assert (31, 2) in lanes and (31, 3) in lanes
+
+    # no element selected: every lane writes its 16 fill rows in the first 16 cycles
+    assert max(cycle for cycle, _ in compress_row_writes([0] * 128, 0)) == 15
+
+
+@pytest.mark.parametrize("gather_eew", range(4))
+def test_compress_rows_behind_a_gather(gather_eew):
+    # slot review 1.2, finding 2: a held fill row between two packed rows overflowed a
+    # lane's buffer when the gather read their bank twice
+    mask = [0] * 128
+    for element in list(range(0, 224)) + list(range(928, 944)) + list(range(960, 1016)):
+        mask[element // 8] |= 1 << (element % 8)
+    values = registers()
+    values[9] = mask + [0] * 896
+    for vd in (40, 41, 42, 43):
+        for index in (12, 13, 14, 15):
+            for data in (5, 6, 7, 8):
+                commands = [Command(OP_COMPRESS, vd=vd, vs1=1, vs2=9, eew=0),
+                            Command(OP_GATHER, vd=45, vs1=data, vs2=index, eew=gather_eew)]
+                result = schedule(commands, "1.2", values)
+                assert not any(r["violations"] for r in result)

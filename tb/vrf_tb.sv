@@ -1789,6 +1789,8 @@ module vrf_tb;
     // the parser reads netlist names as well as the simulator's own
     if (!macro_place("vrf_tb.dut.u_lane3.\\g_bank[2].u_bank.u_data.u_macro ", lane, bank) || lane != 3 || bank != 2)
       fail("macro path of a netlist not parsed");
+    if (!macro_place("vrf_tb.dut.u_u_lane1.g_bank[0].u_bank.u_data.u_macro", lane, bank) || lane != 1 || bank != 0)
+      fail("macro path of the top netlist not parsed");
     if (macro_place("vrf_tb.dut.u_lane1.u_check.u_macro", lane, bank)) fail("macro path without a bank parsed");
 
     @(posedge core_clk);
@@ -2691,12 +2693,12 @@ module vrf_tb;
     check_counters();
   endtask
 
-  // the byte compress below packs 960 bytes, so rows 60 to 63 are fill rows, and lanes 2
-  // and 3 write theirs at S + 40. A byte compress accepted at S + 35 requests its mask rows
-  // 0 to 3 at S + 38 and reads them at S + 40. With v47 as its mask those reads take the
-  // banks of the last rows of lanes 2 and 3, so those lanes finish a cycle late and the read
-  // of v48 must start a cycle later than with v52. The slide moves the next compress to
-  // another destination entry.
+  // the byte compress below selects every element, so lanes 2 and 3 write rows 62 and 63
+  // at S + 40. A byte compress accepted at S + 35 requests its mask rows 0 to 3 at S + 38
+  // and reads them at S + 40. With v47 as its mask those reads take the banks of the last
+  // rows of lanes 2 and 3, so those lanes finish a cycle late and the read of v48 must start
+  // a cycle later than with v52. The slide moves the next compress to another destination
+  // entry.
   task automatic check_last_lane();
     int first, second, t, spare, start;
     int base [4];
@@ -2706,7 +2708,6 @@ module vrf_tb;
     preload(52, 21);
     for (int n = 0; n < rows; n++) begin
       for (int i = 0; i < row_bytes; i++) data[8*i +: 8] = n < 8 ? 8'hFF : fill_byte(21, 46, 16 * n + i);
-      if (n == 7) data[127:64] = '0;
       push_row(46, n, data, parity16(data));
     end
     settle();

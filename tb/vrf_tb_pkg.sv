@@ -93,15 +93,16 @@ package vrf_tb_pkg;
   endfunction
 
   // Number after the one occurrence of key in path, -1 if there is none or more than one.
-  // The key must start a name, so a netlist's escaped "\g_bank[2].u_bank..." and the
-  // RTL's "g_bank[2].u_bank..." read alike.
+  // The key must start a name or follow an underscore, so a netlist's escaped
+  // "\g_bank[2].u_bank..." and the RTL's "g_bank[2].u_bank..." read alike, as do the
+  // top netlist's "u_u_lane0" and the RTL's "u_lane0".
   function automatic int path_number(string path, string key, string close);
     /*verilator no_inline_task*/
     int found, value, j;
     found = -1;
     for (int i = 0; i + key.len() <= path.len(); i++) begin
       if (path.substr(i, i + key.len() - 1) != key) continue;
-      if (i > 0 && is_word(path.getc(i - 1))) continue;
+      if (i > 0 && is_word(path.getc(i - 1)) && path.getc(i - 1) != "_") continue;
       j = i + key.len();
       value = 0;
       while (j < path.len() && is_digit(path.getc(j)) && value < 1000) begin
@@ -120,7 +121,7 @@ package vrf_tb_pkg;
   // lane and bank of a data macro from its instance path
   function automatic bit macro_place(string path, output int lane, output int bank);
     /*verilator no_inline_task*/
-    lane = path_number(path, "u_lane", "");
+    lane = path_number(path, "lane", "");
     bank = path_number(path, "g_bank[", "]");
     return lane >= 0 && lane < 4 && bank >= 0 && bank < 4;
   endfunction
