@@ -558,15 +558,17 @@ of a slide up by an odd ``k`` at beat ``c`` and writes its group 0 at
 into word select, first uses the packed length and the any-bad flag at the
 crossbar stage of data group 0, and starts at the later of the usual start,
 ``F0 + 3`` and ``FL + 1``. Its rows are written as soon as their bytes are
-packed, its fill rows in the free cycles of each lane, and the last fill row
-of lanes 2 and 3 is held for the slot's end. It was reviewed from the plan and
+packed, its fill rows in the free cycles of each lane, and in the reviewed
+version the last fill row of lanes 2 and 3 was held for the slot's end. It was
+reviewed from the plan and
 *Bistort-VRF interface* by a reviewer who had no part in it. The cases were
 worked by hand, with the slot model, and in the testbench with cases added to a
 copy of it: 400 random compress masks on an idle block, 800 random pairs
 with a compress, 1,500 random triples, slide ups at byte offsets 15, 16 and
 31, and a core reset in each of the first 50 cycles of a compress and of an
-odd slide up. Findings 1 and 2 are serious and 3 to 6 minor. The cases that
-held are listed after them.
+odd slide up. Findings 1 and 2 are serious and 3 to 6 minor. Findings 7 to 9
+were found before the change, by run r33 and the model, and are the reasons
+for it. The cases that held are listed after them.
 
 .. list-table::
    :header-rows: 1
@@ -601,9 +603,11 @@ held are listed after them.
        rows, which finding 2 also needs. A fix of this case alone would move
        that row to cycle 29 when the lane takes packed rows in cycles 30 and
        31.
-     - None yet. Every row written once for random masks at each width in
-       the model, and both masks in the compress cases of ``+test=latency``,
-       whose count of writes per row fails on them.
+     - Fixed in the RTL and the model: every fill row is written in order,
+       and the issue unit holds a compress's release to its slot's end
+       instead. ``test_compress_row_writes`` and ``test_compress_row_bound``
+       in the model (every row once, every lane at most one row a cycle) and
+       the latency run's count of writes per row.
    * - 2
      - A compress followed at once by a gather can lose a row in a lane's
        down-bus buffer. A byte compress into v40 from v1 that selects elements
@@ -634,9 +638,13 @@ held are listed after them.
        In the model with finding 3's check this removes both failing cases,
        with no row left over, no overflow and no row over 10 cycles in 24,576
        runs.
-     - None yet. The pair above in the permute pairs of ``+test=permute``,
-       where the lane's check and the read-back catch it, and in the model
-       once finding 3 is fixed.
+     - Fixed with finding 1 (fill rows end by ``S + 24`` of a lane's free
+       cycles, and the last cycles carry packed rows only). The release is held
+       to the slot's end rather than ``W`` varying, so the documents and the
+       testbench keep ``W + 5 = S + 45``. ``test_compress_rows_behind_a_gather``
+       in the model (this mask at every bank residue and gather width, with
+       finding 3's check), and the 86,208 pairs and triples of run r34 again
+       with no violation.
    * - 3
      - The model's down bus, like the plan, lets two rows wait besides the
        row at its write edge. The plan gives a write data register at
@@ -659,8 +667,11 @@ held are listed after them.
        because the compress reads each lane every other cycle. With the
        model's check changed, every model test passes except the one that
        matches the old message.
-     - ``test_full_buffer_is_reported`` with a captured row, and finding 2's
-       pair as a model test
+     - Done: the model flags a row captured while two held rows stay, and
+       the plan describes the buffer as two rows in all and fill rows in
+       every cycle. The lane's comment is left unchanged, so that the lane's
+       RTL and layout stand. ``test_full_buffer_is_reported`` and
+       ``test_compress_rows_behind_a_gather``.
    * - 4
      - The plan's Release of dependent commands still gives ``A + 48`` for a
        compress and ``W = S + 39`` for a compress whose last two packed groups
@@ -671,7 +682,10 @@ held are listed after them.
      - minor
      - ``A + 47``, and the sentence on ``S + 39`` removed, or both restated
        with the fix of finding 2.
-     - ``+test=latency`` (the idle compress's dependent read at ``A + 52``)
+     - Done: the plan and the interface give ``A + 47`` and the held
+       release. ``+test=latency`` (the idle compress's dependent read at
+       ``A + 52``, a compress of no element whose last row is written at
+       ``S + 24``)
    * - 5
      - The plan rests the floor of ``S' + 35`` on the setup slack of the three
        selection stages and cites run r34 for it, but its table gives no
@@ -681,8 +695,8 @@ held are listed after them.
        from the packed length. Neither stage's slack is known for release 1.2.
      - minor
      - Time the release 1.2 RTL at the slow corner, record the three stage
-       slacks and the two changed paths as run r34, and fill in the table.
-     - the run, once made
+       slacks and the two changed paths, and fill in the table.
+     - Run r35 (the plan's table names it)
    * - 6
      - The compress network's proof (Surviving mutants for release 1.1) no
        longer elaborates. Its miter compares and constrains ``fill_all_q``,
@@ -694,7 +708,44 @@ held are listed after them.
      - Write the miter's register list and invariants for the 1.2 crossbar
        (the row decisions, ``fill_count_q``, ``total_q``, ``any_bad_q`` and
        the four output valids), as was done for release 1.1.
-     - ``make -C formal``
+     - ``make -C formal`` (Surviving mutants for release 1.2)
+   * - 7
+     - A slide up by an odd ``k`` at a byte offset of 16 or more breaks the
+       10-cycle bound on an idle block. The lower row of destination group
+       ``c`` needs only source group ``c - k - 1``, read at ``S + c - 1``,
+       and is written at ``S + 9 + c``. The slide's own read at that edge,
+       of group ``9 + c - k``, lies on the same lane pair and takes the row's
+       bank at bank offsets 0 (``k`` = 1) and 3 (``k`` = 3), so 80 rows take
+       11 cycles (run r33; the model gave the same in run r30, releases 1.0
+       and 1.1).
+     - serious
+     - An odd ``k`` forms group ``c + 1`` at beat ``c`` from the current and
+       older windows, so its rows take 8 and 9 cycles and the slide's read at
+       the new edge lies on the other pair.
+     - ``+test=latency`` (slide up at offsets 16 and 31 with odd ``k`` at every
+       bank offset: 9), ``test_slide_row_bound``
+   * - 8
+     - The signed-off figure could not see finding 7 or 9. It was one
+       dependent read per kind, a slide by one element and a compress through
+       group 31, so it measured 9 where rows took 11 (slide up) and up to 40
+       (compress).
+     - serious
+     - The figure is the worst over every destination row, from the data
+       macros' accesses at RTL and in the gate-level runs, over slides at
+       offsets 0, 15, 16 and 31 with even and odd ``k``, gathers, and
+       compresses with seven masks. The old figure stays as
+       ``permute_dependent_latency_cycles``.
+     - ``+test=latency``; run r33 showed it fail on release 1.1 (11)
+   * - 9
+     - A compress wrote a group only when both of its rows were complete, so
+       the lower row waited for the data groups of the upper one: 11 cycles
+       with alternate elements (run r33), 25 with one element in four mask
+       bytes and 40 for elements 0 to 15 and the last.
+     - serious
+     - Each row is written as its 16 bytes are packed, and the partial row
+       with the data group of the last element (9 cycles, 10 with a bank
+       wait).
+     - ``+test=latency`` (sparse masks at every width), ``test_compress_row_bound``
 
 The cases below were worked through the changed rules and held. Row figures
 are cycles from the SRAM read of the last source row a row needs to its SRAM

@@ -339,8 +339,8 @@ first fill rows. A destination row is written at ``S + 9 + g`` for the data
 group ``g`` that gives its last packed byte, and the partial row with the data
 group of the last selected element. Each lane writes its fill rows in
 increasing order in the cycles in which it takes no packed row, from
-``S + 9`` on, and lanes 2 and 3 keep their last fill row for ``S + 40``
-(``S + 39`` where that lane takes a packed row at ``S + 40``).
+``S + 9`` on. A compress whose last row is written before ``S + 40`` is
+released as if it were written then.
 
 Release of dependent commands
 -----------------------------

@@ -206,9 +206,11 @@ E+2   SRAM write, or into the down-bus buffer if an up-bus read
       takes the bank
 ====  ===========================================================
 
-The down-bus buffer holds two rows. Each buffered row is written as soon as
-its own bank is not taken by an up-bus read, in any order between banks and
-in arrival order within a bank. Several banks can be written in one cycle.
+The down-bus buffer holds two rows in all, and its two entries are the write
+data register too, so a row is captured only while at most one of the rows
+before it stays. Each buffered row is written as soon as its own bank is not
+taken by an up-bus read, in any order between banks and in arrival order
+within a bank. Several banks can be written in one cycle.
 
 In slides, gathers and loads, down rows reach a lane at most every other
 cycle, because consecutive groups go to alternate pairs. Consecutive rows of
@@ -220,9 +222,11 @@ the active pair reads every cycle, alternating an index row and a data row
 (banks ``x + i``, ``d + i``, ``x + i + 1``, ...). One bank is read in at
 most two consecutive cycles and a row waits at most 2 cycles. Slides and
 compresses read a lane every other cycle, so a row waits at most 1 cycle. A
-compress can send two rows to one lane in consecutive cycles around its tail
-groups, but each lane's reads then leave every other cycle free, and the
-per-bank write keeps the wait at 1. Where two permute-class commands meet,
+compress can send a row to one lane in every cycle, because its fill rows go
+in each lane's free cycles, but its own reads leave every other cycle of each
+lane free, so the wait stays at 1 and one report at most is pending. The
+lane's comment on its report check still speaks of rows every other cycle,
+and it is left as it is so that the lane's layout stands. Where two permute-class commands meet,
 the last two reads of the first and the first two of the second can fall on
 one bank, so a row waits at most 4 cycles. This includes the mask reads of a
 following compress, which fill the free cycles of the earlier command.
@@ -426,12 +430,12 @@ the lower row of the next, or the partial row), and each goes to its own
 lane. The data group that holds the last selected element writes the last,
 partial row, whose bytes past that element are zero. The rows past the packed
 elements (the fill rows) are zero, and each lane writes its own in increasing
-order in the cycles that it takes no packed row, from data group 0 on. A lane
-takes a packed row at most every other cycle, so its 16 rows fit in the slot.
-The last fill row of lanes 2 and 3 waits for the slot's last cycle, or the
-one before where that lane takes a packed row in the last cycle, so that the
-destination's last row is written at ``S + 40`` as for every other permute.
-A packed row is therefore written 9 cycles after the read of the data group
+order in the cycles that it takes no packed row, from data group 0 on. Full
+packed rows of one lane are at least two data groups apart, and a lane's 16
+rows fit in the 32 cycles of the slot. With few elements the last row is
+written before ``S + 40`` (at ``S + 24`` with none), and the spine then
+holds the release of the destination to the slot's end (Release of dependent
+commands). A packed row is therefore written 9 cycles after the read of the data group
 that gives its last byte, the mask rows having been read earlier, and a bank
 wait gives 10. In release 1.1 a packed group left only when both of its rows
 were complete, so a lower row could wait for the data groups of the upper one
@@ -463,13 +467,16 @@ counts them per open command. A command waiting on that destination leaves
 the queue in the cycle after the 64th write edge, and a read that leaves the
 queue in cycle ``Q`` gives its first operand in cycle ``Q + 4``. A permute
 whose slot starts at ``S`` writes its last row at ``W = S + 40`` (``A + 43``
-for a slide or gather accepted in cycle ``A`` on an idle block, ``A + 48`` for
+for a slide or gather accepted in cycle ``A`` on an idle block, ``A + 47`` for
 a compress), and a dependent read accepted meanwhile gives its first operand
-in cycle ``W + 5``. A compress whose last two packed groups complete together
-before data group 31 leaves its last slot cycle free, and then
-``W = S + 39``. The testbench takes the permute latency as
-that cycle, less 5, less the edge of the last source read that group 31
-needs.
+in cycle ``W + 5``. A compress whose last row is written earlier is released
+as if it were written at ``S + 40``. The spine sends the issue unit a pulse
+five cycles after the crossbar stage of data group 31, in the cycle in which
+that group's reports reach it, and a compress's destination waits for its
+pulse besides its 64 reports. The testbench takes the dependent-read latency
+as that cycle, less 5, less the edge of the last source read that group 31
+needs. Its permute latency is taken per destination row from the data macros'
+accesses (Permute slots).
 
 Ordering and hazards
 --------------------
