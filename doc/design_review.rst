@@ -688,8 +688,8 @@ for it. The cases that held are listed after them.
        ``S + 24``)
    * - 5
      - The plan rests the floor of ``S' + 35`` on the setup slack of the three
-       selection stages and cites run r34 for it, but its table gives no
-       figures and the record has no run r34. Word select now also chooses
+       selection stages and cites a run for it, but its table gives no
+       figures and that run had not been made. Word select now also chooses
        between the buffer and the capture register, by lane and word, and the
        stage after placement decides the rows and fill rows of all four lanes
        from the packed length. Neither stage's slack is known for release 1.2.

@@ -400,7 +400,7 @@ the selection logic, cycle by cycle:
   is where it is first used.
 * Data group 0 passes the shift at ``S + 1``, the pack at ``S + 2`` and the
   rotation at ``S + 3``, and the crossbar at ``S + 4``. Each of the three
-  selection stages takes most of a cycle at the slow corner (run r34, below),
+  selection stages takes most of a cycle at the slow corner (run r35, below),
   so no two fit in one cycle.
 * The 31 further data groups pass one a cycle, and the last destination group
   is written at ``S + 40 = S' + 75``, where the requirement's 32 cycles give
@@ -414,13 +414,21 @@ byte-width element count one cycle after its last row is captured, in the
 crossbar stage of group 0, beside the fill decisions. Reaching 32 would need
 mask row 0 read by ``S' + 28``, while the gather holds every lane's up bus.
 
-==================  ======================  ==========================
-stage (data group)  registers               setup slack at SS
-==================  ======================  ==========================
-word select         ``mask1_q``, ``bad1_q``  (run r34)
-shift               ``shift3_q``            (run r34)
-pack                ``packed4_*``           (run r34)
-==================  ======================  ==========================
+======================  ==========================  ==============  ==============
+stage (data group)      registers                   slack at SS     release 1.1
+======================  ==========================  ==============  ==============
+word select, bypass     ``mask1_q``, ``zeros1_q``   51 ps           217 ps
+shift                   ``shift3_q``                82 ps           99 ps
+pack                    ``packed4_*``               113 ps          117 ps
+rotation, controls      ``sel_q``, ``poison_q``     57 ps           179 ps
+row decision per lane   ``out_row``, ``out_valid``  126 ps          (new)
+fill row count          ``fill_count_q``            93 ps           (new)
+======================  ==========================  ==============  ==============
+
+The slacks are sign-off's at SS on the routed top of run r35, and those of
+release 1.1 from run r28. Word select now takes 831 ps of the 882 ps left after
+the uncertainty, with the capture register's bypass, the shift 800 ps and the
+pack 769 ps.
 
 The crossbar appends the selected elements of each data group to a carry
 buffer of less than 32 bytes, and writes each destination row as soon as its

@@ -84,6 +84,8 @@ r33    testbench, permute latency   simulation        n/a       n/a      n/a    
 r34    slot schedule model, 1.2     model             n/a       n/a      n/a       n/a          n/a    rows within 10,
        rules, pairs and triples                                                                        35 behind a
                                                                                                        gather
+r35    top on the release 1.2       GDS, eco,         +37.4     0        +2.5 FF   n/a          0      39,522 synthesized,
+       RTL, lane's views            sign-off slack                                                     52,269 routed
 =====  ===========================  ================  ========  =======  ========  ===========  =====  ==============
 
 Records of the runs that decided something:
@@ -125,3 +127,5 @@ Records of the runs that decided something:
   destination row from the macros' own accesses, on the release 1.1 RTL
 * ``r34_schedule.rst``: the release 1.2 schedule in the model, rows on an
   idle block, every pair and the triples
+* ``r35_top_closure.rst``: the top on the release 1.2 RTL, with the setup
+  slack of each compress stage

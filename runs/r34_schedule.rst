@@ -12,8 +12,16 @@ of the plan (sections Permute slots and Compress) beside those of 1.0 and 1.1:
   later of the usual start, ``F0 + 3`` and ``FL + 1``.
 * A compress writes each destination row as soon as its 16 bytes are packed,
   the partial row with the data group of the last element, and its fill rows
-  in increasing order in the free cycles of each lane, the last one of lanes 2
-  and 3 at the slot's last cycle (``compress_row_writes``).
+  in increasing order in the free cycles of each lane
+  (``compress_row_writes``). Its destination is released no earlier than
+  that of a compress whose last row is written at ``S + 40``.
+
+The model's down bus now flags a row that reaches a lane while two held rows
+stay, because the lane's two entries are its write data register too (slot
+review 1.2, finding 3). The first form of these rules held the last fill row
+of lanes 2 and 3 for the slot's end, and the review found that row lost or
+never written (findings 1 and 2). The figures below are those of the rules as
+fixed.
 
 ``row_latencies`` gives every destination row's cycles from the read of the
 last source row it needs to its write, with the testbench's rule for what a
@@ -26,7 +34,7 @@ triple files of the testbench are regenerated from the 1.2 rules.
 Rows on an idle block
 ---------------------
 
-``python3 model/slot_tables.py --jobs 8`` (4 min), worst over the four bank
+``python3 model/slot_tables.py --jobs 6`` (5 min), worst over the four bank
 offsets of destination against source, 1.2 with 1.1 in parentheses:
 
 ===========================  ==============  =================
@@ -37,9 +45,9 @@ slide up, even ``k``         9 (9)           none
 slide down                   8 to 10 (same)  none
 gather                       9 (9)           10 (10), 64-bit
 compress, all                9 (9)           none
-compress, some, 8-bit        10 (11)         42 (42)
-compress, some, 16 to 64     10 (12)         43 (44)
-compress, none               none            42 to 43 (43, 44)
+compress, some, 8-bit        10 (11)         21 (42)
+compress, some, 16 to 64     10 (12)         22 to 23 (44)
+compress, none               none            27 to 28 (43, 44)
 ===========================  ==============  =================
 
 The slide cases of this table have a byte offset of 1. The unit tests cover
@@ -58,11 +66,11 @@ down-bus violation, more than 2 rows buffered or more than 1 report pending.
 ===========================  =====  ==========  =========  ============  ====  ======  =======
 triple                       rules  second gap  third gap  late release  wait  buffer  pending
 ===========================  =====  ==========  =========  ============  ====  ======  =======
-gather, compress, any        1.2    35          32         1/2/1         2     2       1
+gather, compress, any        1.2    35          32         1/2/1         2     1       1
 gather, compress, any        1.1    36          32         0/2/1         2     2       1
 gather, odd slide down, any  1.2    32          32         1/2/1         2     1       1
 gather, odd slide down, any  1.1    32          32         1/2/1         2     1       1
-compress, gather, compress   1.2    32          35         2/1/0         2     2       1
+compress, gather, compress   1.2    32          35         2/1/0         2     1       1
 compress, gather, compress   1.1    32          36         2/0/0         2     2       1
 ===========================  =====  ==========  =========  ============  ====  ======  =======
 
@@ -81,8 +89,9 @@ lane. Two costs move, and neither moves a slot start:
   Writing group 0 beside group 1 instead was modelled and gave 1,696 as well,
   because group 31 meets the next command's group 7 either way.
 
-A compress's own release is late in 9,556 sequences against 7,000 in 1.1,
-by at most 2 cycles in both.
+A compress's own release is late in 5,084 sequences against 7,000 in 1.1,
+by at most 2 cycles in both, since its fill rows now leave the slot's last
+cycles free.
 
 What was not run
 ----------------
