@@ -19,12 +19,13 @@ module xbar_miter
     logic                  store_push;
     logic [31:0][7:0]      store_data;
     logic [31:0]           store_parity;
-    logic [1:0]            out_valid;
-    logic [1:0][3:0]       out_row;
+    logic [3:0]            out_valid;
+    logic [3:0][3:0]       out_row;
     logic [1:0][5:0]       out_vd;
     logic [1:0][31:0][7:0] out_data;
     logic [1:0][31:0]      out_parity;
     logic [1:0][31:0]      out_poison;
+    logic                  compress_end;
   } outputs_t;
 
   outputs_t real_out, mutant_out;
@@ -40,7 +41,8 @@ module xbar_miter
     .out_vd       (real_out.out_vd),
     .out_data     (real_out.out_data),
     .out_parity   (real_out.out_parity),
-    .out_poison   (real_out.out_poison)
+    .out_poison   (real_out.out_poison),
+    .compress_end (real_out.compress_end)
   );
 
   vrf_spine_xbar_mutant u_mutant (
@@ -54,7 +56,8 @@ module xbar_miter
     .out_vd       (mutant_out.out_vd),
     .out_data     (mutant_out.out_data),
     .out_parity   (mutant_out.out_parity),
-    .out_poison   (mutant_out.out_poison)
+    .out_poison   (mutant_out.out_poison),
+    .compress_end (mutant_out.compress_end)
   );
 
   // functional mode: scan_en high loads every gated register
@@ -69,17 +72,19 @@ module xbar_miter
     assume (!(load_pre_valid && u_real.beat[5].valid));
   end
 
-  // The top takes a down-bus group only with its out_valid, so the rest of each group
-  // is compared only then. Data and parity lie outside the fan-out of rot_valid, which
-  // prove.py checks, and are left out of the comparison.
+  // The top takes a down-bus row only with its lane's out_valid, so the rest of each
+  // row is compared only then. Lane 2p+h carries bytes 16h to 16h+15 of pair p. Data
+  // and parity lie outside the fan-out of rot_valid, which prove.py checks, and are
+  // left out of the comparison.
   always_comb begin
     assert (real_out.out_valid == mutant_out.out_valid);
     assert (real_out.store_push == mutant_out.store_push);
-    for (int p = 0; p < 2; p++) begin
-      if (real_out.out_valid[p]) begin
-        assert (real_out.out_row[p] == mutant_out.out_row[p]);
-        assert (real_out.out_vd[p] == mutant_out.out_vd[p]);
-        assert (real_out.out_poison[p] == mutant_out.out_poison[p]);
+    assert (real_out.compress_end == mutant_out.compress_end);
+    for (int k = 0; k < 4; k++) begin
+      if (real_out.out_valid[k]) begin
+        assert (real_out.out_row[k] == mutant_out.out_row[k]);
+        assert (real_out.out_vd[k / 2] == mutant_out.out_vd[k / 2]);
+        assert (real_out.out_poison[k / 2][16 * (k % 2) +: 16] == mutant_out.out_poison[k / 2][16 * (k % 2) +: 16]);
       end
     end
   end
@@ -87,7 +92,8 @@ module xbar_miter
   // Invariants for the induction. The copies differ only in poison_q, acc_poison and
   // the out_poison they drive. poison_q differs only outside the window of bytes that
   // the group places (from merge_q up to fill_from_q, modulo 32), and acc_poison only at
-  // or above the carry that the next group merges.
+  // or above the carry that the next group merges. The lanes' row decisions take the same
+  // carry and fill as the crossbar, so a packed row reads poison_q only inside the window.
   logic [2:0] edges = '0;
 
   always_ff @(posedge clk) begin
@@ -101,6 +107,7 @@ module xbar_miter
   always_comb begin
     assert (u_real.acc_from_x_q == u_mutant.acc_from_x_q);
     assert (u_real.acc_write_q == u_mutant.acc_write_q);
+    assert (u_real.any_bad_q == u_mutant.any_bad_q);
     assert (u_real.bad1_q == u_mutant.bad1_q);
     assert (u_real.bad3_q == u_mutant.bad3_q);
     assert (u_real.beat == u_mutant.beat);
@@ -111,16 +118,24 @@ module xbar_miter
     assert (u_real.count4_q == u_mutant.count4_q);
     assert (u_real.done_q == u_mutant.done_q);
     assert (u_real.earlier_bad_q == u_mutant.earlier_bad_q);
-    assert (u_real.fill_all_q == u_mutant.fill_all_q);
-    assert (u_real.fill_bad_q == u_mutant.fill_bad_q);
+    assert (u_real.end_q == u_mutant.end_q);
+    assert (u_real.fill_count_q == u_mutant.fill_count_q);
     assert (u_real.fill_from_q == u_mutant.fill_from_q);
     assert (u_real.fill_tail_q == u_mutant.fill_tail_q);
     assert (u_real.group1_q == u_mutant.group1_q);
-    assert (u_real.group2_q == u_mutant.group2_q);
     assert (u_real.mask1_q == u_mutant.mask1_q);
     assert (u_real.mask3_q == u_mutant.mask3_q);
     assert (u_real.mask_index_q == u_mutant.mask_index_q);
     assert (u_real.merge_q == u_mutant.merge_q);
+    assert (u_real.pack_buffer_q == u_mutant.pack_buffer_q);
+    assert (u_real.pack_carry_q == u_mutant.pack_carry_q);
+    assert (u_real.pack_count_q == u_mutant.pack_count_q);
+    assert (u_real.pack_done_q == u_mutant.pack_done_q);
+    assert (u_real.pack_eew_q == u_mutant.pack_eew_q);
+    assert (u_real.pack_fill_q == u_mutant.pack_fill_q);
+    assert (u_real.pack_first_q == u_mutant.pack_first_q);
+    assert (u_real.pack_last_q == u_mutant.pack_last_q);
+    assert (u_real.pack_valid_q == u_mutant.pack_valid_q);
     assert (u_real.packed4_bad == u_mutant.packed4_bad);
     assert (u_real.packed4_index == u_mutant.packed4_index);
     assert (u_real.packed4_valid == u_mutant.packed4_valid);
@@ -130,12 +145,10 @@ module xbar_miter
     assert (u_real.row_count_q == u_mutant.row_count_q);
     assert (u_real.row_first_q == u_mutant.row_first_q);
     assert (u_real.shift3_q == u_mutant.shift3_q);
-    assert (u_real.tail_bad_q == u_mutant.tail_bad_q);
-    assert (u_real.tail_q == u_mutant.tail_q);
+    assert (u_real.total_q == u_mutant.total_q);
     assert (u_real.up_data_q == u_mutant.up_data_q);
     assert (u_real.up_parity_q == u_mutant.up_parity_q);
     assert (u_real.valid1_q == u_mutant.valid1_q);
-    assert (u_real.valid2_q == u_mutant.valid2_q);
     assert (u_real.vd_q == u_mutant.vd_q);
     assert (u_real.zeros1_q == u_mutant.zeros1_q);
     assert (u_real.g_buffer[0].g_row[0].row_q == u_mutant.g_buffer[0].g_row[0].row_q);
@@ -212,16 +225,15 @@ module xbar_miter
         assert (u_real.packed4_valid[i] == (6'(i) < u_real.count4_q));
       end
     end
+    assert (u_real.pack_valid_q == u_real.acc_write_q);
+    assert (u_real.pack_fill_q == u_real.fill_from_q);
     if (u_real.acc_write_q) begin
+      assert (u_real.pack_carry_q == u_real.merge_q && u_real.fill_tail_q && !u_real.valid1_q);
       assert (u_real.carry_q == u_real.fill_from_q[4:0]);
       assert (u_real.acc_from_x_q == u_real.fill_from_q[5]);
       assert (u_real.fill_from_q >= 6'(u_real.merge_q) && u_real.fill_from_q - 6'(u_real.merge_q) <= 6'd32);
-      assert (!(u_real.fill_all_q && u_real.fill_tail_q));
-      if (u_real.fill_tail_q) assert (u_real.fill_from_q < 6'd32);
-      if (u_real.valid2_q) assert (u_real.fill_from_q > 6'd32);
-      if (u_real.valid1_q) assert (u_real.fill_all_q || u_real.fill_tail_q || u_real.fill_from_q[5]);
-    end else if (u_real.valid1_q || u_real.valid2_q) begin
-      assert (u_real.merge_q == '0 && !u_real.fill_all_q && !u_real.fill_tail_q && !u_real.valid2_q);
+    end else if (u_real.valid1_q) begin
+      assert (u_real.merge_q == '0 && !u_real.fill_tail_q);
       assert (u_real.poison_q == u_mutant.poison_q);
     end
     for (int j = 0; j < 32; j++) begin
