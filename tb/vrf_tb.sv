@@ -2693,41 +2693,48 @@ module vrf_tb;
     check_counters();
   endtask
 
-  // the byte compress below selects every element, so lanes 2 and 3 write rows 62 and 63
-  // at S + 40. A byte compress accepted at S + 35 requests its mask rows 0 to 3 at S + 38
-  // and reads them at S + 40. With v47 as its mask those reads take the banks of the last
-  // rows of lanes 2 and 3, so those lanes finish a cycle late and the read of v48 must start
-  // a cycle later than with v52. The slide moves the next compress to another destination
-  // entry.
+  // The byte compress below packs 16 * L bytes from data groups 0 to 30 and 16 more from
+  // group 31, so only row L, in lane L mod 4, is written at S + 40 (L = 60, 61, 62, 59 for
+  // lanes 0 to 3). A byte compress accepted at S + 35 requests its mask rows 0 to 3 at
+  // S + 38 and reads them at S + 40. With v47 (v54 for lane 3) as its mask, the read takes
+  // the bank of row L, so that lane alone finishes a cycle late and the read of v48 must
+  // start a cycle later than with v52. Each lane runs 8 rounds, three destination entries a
+  // round, so row L's lane finishes last in every one of the 8 entries.
   task automatic check_last_lane();
-    int first, second, t, spare, start;
+    int first, second, t, spare, start, last, late;
     int base [4];
     logic [127:0] data;
     preload(45, 21);
     preload(47, 21);
     preload(52, 21);
-    for (int n = 0; n < rows; n++) begin
-      for (int i = 0; i < row_bytes; i++) data[8*i +: 8] = n < 8 ? 8'hFF : fill_byte(21, 46, 16 * n + i);
-      push_row(46, n, data, parity16(data));
-    end
-    settle();
-    for (int round = 0; round < 9; round++) begin
-      run(OP_COMPRESS, 48, 45, 46, 0, 0, first);
-      cycles(first + 42 - cyc);
-      run(OP_COMPRESS, 49, 45, round == 0 ? 52 : 47, 0, 0, second);
-      read(48, 0, 0, 1, 1'b0, 0, t, spare);
-      wait_tag(t);
-      if (second != first + 43) fail($sformatf("bench took the second compress %0d cycles after the first", second - first));
-      for (int k = 0; k < lanes; k++) begin
-        start = tag_start[t][k] - first;
-        if (round == 0) base[k] = start;
-        else if (start <= base[k])
-          fail($sformatf("lane %0d: read of v48 began %0d cycles after its compress, %0d with no lane held back", k, start,
-                         base[k]));
+    preload(54, 21);
+    for (int lane = 0; lane < lanes; lane++) begin
+      last = lane == 3 ? 59 : 60 + lane;
+      late = lane == 3 ? 54 : 47;
+      for (int n = 0; n < rows; n++) begin
+        data = '0;
+        for (int b = 0; b < 128; b++) data[b] = 128 * n + b < 16 * last || (128 * n + b >= 992 && 128 * n + b < 1008);
+        push_row(46, n, data, parity16(data));
       end
       settle();
-      run(OP_SLIDE_UP, 50, 45, 0, 0, 1, spare);
-      settle();
+      for (int round = 0; round < 9; round++) begin
+        run(OP_COMPRESS, 48, 45, 46, 0, 0, first);
+        cycles(first + 42 - cyc);
+        run(OP_COMPRESS, 49, 45, round == 0 ? 52 : late, 0, 0, second);
+        read(48, 0, 0, 1, 1'b0, 0, t, spare);
+        wait_tag(t);
+        if (second != first + 43) fail($sformatf("bench took the second compress %0d cycles after the first", second - first));
+        for (int k = 0; k < lanes; k++) begin
+          start = tag_start[t][k] - first;
+          if (round == 0) base[k] = start;
+          else if (start <= base[k])
+            fail($sformatf("lane %0d: read of v48 began %0d cycles after its compress, %0d with no lane held back (lane %0d late)",
+                           k, start, base[k], lane));
+        end
+        settle();
+        run(OP_SLIDE_UP, 50, 45, 0, 0, 1, spare);
+        settle();
+      end
     end
   endtask
 
