@@ -15,53 +15,79 @@ partition (`vrf_lane`) placed in four orientations around the spine
 Both levels are routed, filled and streamed to GDS, with the lane's GDS
 merged into the top, from one `make signoff` on a clean checkout, and the
 views for chip integration are built from them by `make handoff` (release
-1.1, run r32). The lane is signed off (SIGNOFF PASS). The block is not signed
+1.2, run r37). The lane is signed off (SIGNOFF PASS). The block is not signed
 off: the top ends in SIGNOFF OPEN with 27 checks passed and two items listed
 in [signoff/pending](signoff/pending). A compress right behind a gather takes
-36 cycles against the specification's 32 (39 in release 1.0), and the
-port-buffer check cannot see the buffers inside the lane's abstract (a tool
-row, with `make check-port-buffers` in its place). The RTL is frozen (see RTL
-freeze).
+35 cycles against the specification's 32, a listed miss after three attempts
+(39 in release 1.0, 36 in 1.1), and the port-buffer check cannot see the
+buffers inside the lane's abstract (a tool row, with `make check-port-buffers`
+in its place). The project's flat timing check fails on the split of six lane
+input budgets by up to 6.2 ps, with positive flat slack (listed below). The
+RTL is frozen (see RTL freeze).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit `fd61bff` built by run r32: `make signoff THREADS=4
-SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` on a clean checkout (87 minutes), then
-`make handoff` in the same folder (6 minutes). Later commits change only the
-documents, the run records, the figures that the run recorded in
-`runs/signoff.csv`, the text of the pending rows and the layout picture.
+Release 1.2 is commit `0867501` built by run r37: `make signoff THREADS=4
+SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` on a clean checkout, then `make
+handoff` in the same folder ([runs/r37_release.rst](runs/r37_release.rst)).
+Later commits change only the documents, the run records, the figures that
+the run recorded in `runs/signoff.csv`, the text of the pending rows and the
+layout picture.
 
 | level | verdict | open items |
 |---|---|---|
 | vrf_lane | SIGNOFF PASS, 28 checks passed | none |
-| vrf_top | SIGNOFF OPEN, 27 checks passed | goals: `bench_permute_register_cycles` 36 against 32, because behind a gather mask row 0 of a compress, which lies in lane 0, can be read only after the gather's last read of lane 0, and the four stages of mask selection each take most of a cycle at SS (second attempt); electrical: `port_buffers`, a tool row, because the check cannot see the port buffers inside the lane's abstract (`make check-port-buffers`: 1,039 of 1,039 lane pins buffered) |
-| block | not signed off | the two rows above, both in [signoff/pending](signoff/pending) |
+| vrf_top | SIGNOFF OPEN, 27 checks passed | goals: `bench_permute_register_cycles` 35 against 32, a listed miss after three attempts, because behind a gather mask row 0 of a compress, which lies in lane 0, reaches the spine only at the gather's `S + 35`, and the three mask stages after word select each take most of a cycle at SS; electrical: `port_buffers`, a tool row (`make check-port-buffers`: 1,039 of 1,039 lane pins buffered) |
+| block | not signed off | the two rows above, and the flat budget split (project check) |
 
-What changed from release 1.0 (commit `40f24a1`, run r28):
+What changed from release 1.1 (commit `fd61bff`, run r32):
 
-* A compress streams its mask rows into the one of two mask buffers that no
-  other compress holds, starts 4 cycles after mask row 0 and 2 after its
-  last row are read, and derives poison per data group. A slide down by an
-  odd group count reads group `k + 1` first and again beside group `k`. The
-  lane's RTL and layout are unchanged.
-* The testbench measures 48 triples besides the 80 pairs, and holds new cases
-  from the review of the schedule and for the surviving mutants.
-* The hand-off SPEF files come from the open extractor and equal sign-off's
-  parasitics (they carried 7 to 8% more capacitance in release 1.0).
+* `bench_permute_latency_cycles` is the worst over every destination row of
+  the cycles from the SRAM read of the last source row the row needs to its
+  SRAM write, taken from the data macros' own accesses at RTL and in the
+  gate-level runs. On release 1.1 it gave 11 (run r33). The earlier
+  dependent-read figure stays as `permute_dependent_latency_cycles`.
+* A slide up by an odd group count forms each destination group a cycle
+  early from the current and older windows, so its rows take 8 or 9 cycles.
+* A compress writes each destination row as soon as its 16 bytes are packed
+  (it wrote whole groups, so a lower row could wait for the upper one), its
+  fill rows in each lane's free cycles, and its destination is released at
+  the slot's end as before. The down bus has a valid and a row per lane.
+* A compress takes mask row 0 from the spine's capture register and its
+  element count at the crossbar stage, so it starts 35 cycles behind a gather
+  (36) and at `A + 7` on an idle block (`A + 8`). This is the third attempt;
+  the plan (section Compress) gives the limit cycle by cycle and the floor.
+* The schedule was worked in the model first (run r34) and reviewed by a
+  reviewer with no part in it (the design review, section Release 1.2 slot
+  review), whose two serious findings, a fill row lost or never written when
+  it was held for the slot's end, were fixed before the release. The lane's
+  RTL and layout are unchanged.
 
-| figure | release 1.0 (r28) | release 1.1 (r32) |
+Permute latency by kind and byte offset within the group, worst row on an
+idle block (run r33 on release 1.1, run r37 on release 1.2):
+
+| command | offset 0 | offset 15 | offset 16 | offset 31 |
+|---|---|---|---|---|
+| slide up, even group count | 9 / 9 | 9 / 9 | 10 / 10 | 10 / 10 |
+| slide up, odd group count | 10 / 8 | 10 / 8 | 11 / 9 | 11 / 9 |
+| slide down, even group count | 9 / 9 | 9 / 9 | 9 / 9 | 9 / 9 |
+| slide down, odd group count | 10 / 10 | 10 / 10 | 10 / 10 | 9 / 9 |
+
+| figure | release 1.1 (r32, r33) | release 1.2 (r37) |
 |---|---|---|
-| permute register cycles, worst | 39 | 36 |
-| compress after a gather, 8/16/32/64-bit | 39/38/37/37 | 36/36/36/36 |
-| slide down after a gather (odd group count) | 33 | 32 |
-| every other pair, triples | 32, not run | 32, 36 (a compress behind a gather) |
-| compress start on an idle block | A + 10 (8-bit), A + 9 | A + 8 |
-| permute latency, idle block | 9 | 9 |
-| top's own cells synthesized, routed | 40,603, 52,821 | 38,629, 52,054 |
-| top setup SS, hold FF (sign-off) | +61.6, +3.6 ps | +56.0, +2.6 ps |
-| flat timing, setup SS, hold FF | +44.9, +3.6 ps | +51.3, +2.5 ps |
+| permute latency, worst row | 11 (slide up, odd group count; compress with alternate elements) | 10 |
+| gather, compress (all, none, alternate, last, sparse masks) | 10, 11 (sparse masks 25 to 40 by hand) | 10, 10 |
+| fill rows from their last mask row | 44 | 28 |
+| dependent-read latency (group 31) | 9 | 9 |
+| compress after a gather, 8/16/32/64-bit | 36/36/36/36 | 35/35/35/35 |
+| every other pair; triples | 32; 36 | 32; 35 (a compress behind a gather) |
+| compress start on an idle block | A + 8 | A + 7 |
+| top's own cells synthesized, placed, routed | 38,629, 42,117, 52,054 | 39,522, 43,472, 52,269 |
+| top setup SS, hold FF (sign-off) | +56.0, +2.6 ps | +37.4, +2.5 ps |
+| flat timing, setup SS, hold FF | +51.3, +2.5 ps, no budget split missed | +37.1, +3.5 ps, 6 budget splits missed by up to 6.2 ps |
+| core_clk insertion, skew (flat, SS) | 430.6, 92.8 ps | 437.8, 94.6 ps |
 | IR drop, top VDD and VSS | 1.28%, 1.42% | 1.28%, 1.42% |
-| mutants top (all, control), lane | 29/30, 19/20; 29/30, 18/20 | 29/30, 20/20; 29/30, 19/20 |
+| mutants top (all, control), lane | 29/30, 20/20; 29/30, 19/20 | 28/30, 20/20 (r36); 29/30, 19/20 |
 
 `make handoff` writes every view into `build/handoff/` and lists each file
 with its size and digest in `build/handoff/MANIFEST.txt`. Nothing built is
@@ -79,6 +105,14 @@ how it was derived and what the integrator must match.
 | lane | `lane/vrf_lane_pins.txt`, `lane/vrf_lane_budgets.csv` |
 | reports | `timing/` (flat timing), `readback/` (every view read back) |
 
+## Release 1.1
+
+Release 1.1 is commit `fd61bff` built by run r32 ([runs/r32_release.rst](runs/r32_release.rst)).
+Its lane passed sign-off and its top ended in SIGNOFF OPEN with the same two
+open items, the permute goal at 36 cycles. It streamed a compress's mask into
+one of two buffers and read a slide down's group `k + 1` first and again
+beside group `k`, and its hand-off SPEF files came from the open extractor.
+
 ## Release 1.0
 
 Release 1.0 is commit `40f24a1` built by run r28 ([runs/r28_release.rst](runs/r28_release.rst)).
@@ -94,32 +128,32 @@ in [runs/](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | r32 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed; open: goals (permute cycles, listed), electrical (port buffers, tool row) | r32 |
-| core clock, lane | 909 ps | setup +2.5 ps at SS, hold +4.8 ps at FF (sign-off) | r32 |
-| core clock, top | 909 ps | setup +56.0 ps at SS, hold +2.6 ps at FF (sign-off, lanes by their views) | r32 |
-| flat timing, both levels | no violation, boundary paths within the lane budget table | setup +51.3 ps at SS, hold +2.5 ps at FF, no budget split missed | r32 |
-| block clock insertion, skew | at most 595 ps, 100 ps | core_clk 430.6 ps, 92.8 ps; ring_clk 242.1 ps, 42.5 ps (flat, SS, derated); core_clk nominal 430.9 ps, 44.3 ps in r25 | r32, r25 |
-| lane clock insertion, skew | 290 ps and 40 ps nominal at SS | 230.3 to 266.0 ps, spread 35.7 ps (flow, SS) | r32 |
-| lane clock pins at the top | within 10 ps, at most 220 ps | 177.1 to 180.8 ps (flow, SS) | r32 |
-| operand register cycles | 16 | 16 | r32 |
-| permute register cycles | 32 | 36: a compress right behind a gather, at every width; every other pair and triple 32 (listed) | r32 |
-| operand latency | at most 5 cycles | 5 | r32 |
-| permute latency | at most 10 cycles | 9 at destination group 31 on an idle block; rows of a slide up at a byte offset of 16 or more can take 11 (model, listed below) | r32, r30 |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | r37 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed; open: goals (permute cycles, listed), electrical (port buffers, tool row) | r37 |
+| core clock, lane | 909 ps | setup +2.5 ps at SS, hold +4.8 ps at FF (sign-off) | r37 |
+| core clock, top | 909 ps | setup +37.4 ps at SS, hold +2.5 ps at FF (sign-off, lanes by their views) | r37 |
+| flat timing, both levels | no violation, boundary paths within the lane budget table | setup +37.1 ps at SS, hold +3.5 ps at FF; 6 budget splits of `upreq_*` missed by up to 6.2 ps (listed) | r37 |
+| block clock insertion, skew | at most 595 ps, 100 ps | core_clk 437.8 ps, 94.6 ps; ring_clk 241.0 ps, 41.6 ps (flat, SS, derated); core_clk nominal 430.9 ps, 44.3 ps in r25 | r37, r25 |
+| lane clock insertion, skew | 290 ps and 40 ps nominal at SS | 230.3 to 266.0 ps, spread 35.7 ps (flow, SS) | r37 |
+| lane clock pins at the top | within 10 ps, at most 220 ps | 181.5 to 186.6 ps (flow, SS) | r37 |
+| operand register cycles | 16 | 16 | r37 |
+| permute register cycles | 32 | 35: a compress right behind a gather, at every width; every other pair and triple 32 (listed, third attempt) | r37 |
+| operand latency | at most 5 cycles | 5 | r37 |
+| permute latency | at most 10 cycles | 10, the worst destination row of every case on an idle block (rows with a source byte; fill rows 28 from their last mask row) | r37 |
 | lane utilization | 54% at placement, within a point | 54.2% placed (r09), 56.6% routed | r09, r32 |
-| block outline | about 1.3 : 1, at most 110,200 um2 | 378.432 x 291.060 um (1.30), 110,146 um2; lane 153.792 x 138.240 um, 21,260 um2 (at most 21,300) | r32 |
-| channels between lanes | at most 12 um | 10.008 um | r32 |
-| lane cells | estimate 24,000, limits' plan 48,000 (synthesis may hold 1.5 times) | 19,719 synthesized, 21,442 placed, 26,959 routed | r32 |
-| top's own cells | requirement's estimate 18,000, plan 38,620 derived by unit, specification's limit 36,000 (synthesis may hold 1.5 times) | 38,629 synthesized, 42,117 placed, 52,054 routed | r32 |
-| all cells as placed | requirement's estimate 114,000, plan 134,620 (4 x 24,000 + 38,620) | 127,885 placed, 159,890 routed | r32 |
-| SLVT share | at most 35% of cells | lane 13.2%, top 14.2%, block 13.5% | r32 |
-| scan chain length | at most 350 flops | at most 339 | r32 |
-| scan shift, every chain | each chain shifts a pattern through | lane 20 chains, top 112 chains, none failed | r32 |
-| control outputs after reset | none unknown in four-state simulation | none of 12 (lane) and 28 (top) | r32 |
-| static IR drop | at most 3% (1.0% lane, 2.0% top) | lane VDD 0.72%, VSS 0.80%; top VDD 1.28%, VSS 1.42% with the lanes' power; both levels 2.00% and 2.22% | r32 |
-| routing layers | lane M1 to M6, top to M7 | 0 router violations at both levels, routing and drc checks pass | r32 |
-| testbench mutants | 26 of 30, 14 of 20 in control logic | top 29, 20; lane 29, 19; each survivor answered by a proof (`make -C formal`) | r32 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | r32 |
+| block outline | about 1.3 : 1, at most 110,200 um2 | 378.432 x 291.060 um (1.30), 110,146 um2; lane 153.792 x 138.240 um, 21,260 um2 (at most 21,300) | r37 |
+| channels between lanes | at most 12 um | 10.008 um | r37 |
+| lane cells | estimate 24,000, limits' plan 48,000 (synthesis may hold 1.5 times) | 19,719 synthesized, 21,442 placed, 26,959 routed | r37 |
+| top's own cells | requirement's estimate 18,000, plan 38,620 derived by unit for release 1.1, specification's limit 36,000 (synthesis may hold 1.5 times) | 39,522 synthesized, 43,472 placed, 52,269 routed | r37 |
+| all cells as placed | requirement's estimate 114,000, plan 134,620 (4 x 24,000 + 38,620) | 129,240 placed, 160,105 routed | r37 |
+| SLVT share | at most 35% of cells | lane 13.2%, top 13.0%, block 13.1% | r37 |
+| scan chain length | at most 350 flops | at most 341 | r37 |
+| scan shift, every chain | each chain shifts a pattern through | lane 20 chains, top 112 chains, none failed | r37 |
+| control outputs after reset | none unknown in four-state simulation | none of 12 (lane) and 28 (top) | r37 |
+| static IR drop | at most 3% (1.0% lane, 2.0% top) | lane VDD 0.72%, VSS 0.80%; top VDD 1.28%, VSS 1.42% with the lanes' power; both levels 2.00% and 2.22% | r37 |
+| routing layers | lane M1 to M6, top to M7 | 0 router violations at both levels, routing and drc checks pass | r37 |
+| testbench mutants | 26 of 30, 14 of 20 in control logic | top 28, 20 in r36 (survivor 1 then killed by a new bench check, run r37); lane 29, 19; the other survivors answered by proofs (`make -C formal`) | r36, r37 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | r37 |
 
 ## Documents
 
@@ -208,8 +242,20 @@ read of group `k + 1` in an odd slide down, which the review's first
 finding required. The lane's RTL is unchanged. The top's own logic went from
 40,603 to 38,629 synthesized cells.
 
+A third change is release 1.2. Its reasons were run r33, in which the
+permute latency taken over every destination row gave 11 against 10 on
+release 1.1 (the slide up's bank wait at an odd group count, and the
+compress's lower rows), and the permute goal's row of release 1.1, which did
+not show 36 to be the floor. The schedule was worked in the model first (run
+r34) and reviewed (the design review, section Release 1.2 slot review). The
+sequencer forms an odd-k slide up's groups a cycle early, the crossbar writes
+compress rows as they complete and bypasses the mask buffer for row 0, the
+check-bit generators take a valid and a row per lane, and the issue unit holds
+a compress's release to its slot's end. The lane's RTL is unchanged. The
+top's own logic went from 38,629 to 39,522 synthesized cells.
+
 Cells as placed are counted after detailed placement, before the clock tree,
-and fill, decap and tap cells are not counted (`make cell-classes`, run r32).
+and fill, decap and tap cells are not counted (`make cell-classes`, run r37).
 The plan's figures are synthesized cells. The top's own figure is derived unit
 by unit in the plan (section Sizes), and `make unit-cells` counts the top's
 own cells by unit in a synthesized netlist.
@@ -217,50 +263,71 @@ own cells by unit in a synthesized netlist.
 | level | requirement's estimate | plan | cells synthesized | cells placed | cells routed | die | outline |
 |---|---|---|---|---|---|---|---|
 | vrf_lane | 24,000 | 24,000 | 19,719 | 21,442 | 26,959 | 21,260 um2 | 153.792 x 138.240 um |
-| vrf_top, own logic | 18,000 | 38,620 | 38,629 | 42,117 | 52,054 | 110,146 um2 with the lanes | 378.432 x 291.060 um (1.30 : 1) |
-| block | 114,000 | 134,620 | | 127,885 | 159,890 | | |
+| vrf_top, own logic | 18,000 | 38,620 (release 1.1) | 39,522 | 43,472 | 52,269 | 110,146 um2 with the lanes | 378.432 x 291.060 um (1.30 : 1) |
+| block | 114,000 | 134,620 | | 129,240 | 160,105 | | |
 
 The routed cells by class are in [runs/r24_hold_repair.rst](runs/r24_hold_repair.rst)
-(method) and `runs/excerpts/r32_project_checks.txt` (run r32).
+(method) and `runs/excerpts/r37_project_checks.txt` (run r37). The plan's
+derivation by unit was made for release 1.1 and was not made again for 1.2.
 
 ## Open items
 
 Open sign-off items stand in [signoff/pending](signoff/pending) with their
 figures and causes.
 
-* Permute register cycles (top goal, listed): 36 against 32 for a compress
-  right behind a gather, the second attempt (39 in release 1.0). The gather
-  reads lane 0 at every edge to its `S + 31`, so the compress's mask row 0,
-  which lies in lane 0, reaches its buffer at the gather's `S + 36`, and
-  the four mask stages before the crossbar each take most of a cycle at SS.
-  The plan (section Compress) gives the limit cycle by cycle. Every other
+* Permute register cycles (top goal, listed): 35 against 32 for a compress
+  right behind a gather, at every width, a listed miss after three attempts
+  (39 in release 1.0, 36 in 1.1). The gather reads lane 0 at every edge to
+  its `S + 31`, so the compress's mask row 0, which lies in lane 0, reaches
+  the spine's capture register at the gather's `S + 35`, where word select
+  takes it, and shift, pack and rotation follow a cycle each, each taking
+  most of a cycle at SS (run r35). The plan (section Compress) gives the limit
+  cycle by cycle and the floor of this architecture (`S' + 35`). Every other
   pair and triple takes 32.
-* Permute latency per row: the lower row of a slide up at a byte offset of
-  16 or more needs only the older source group and is written 10 cycles
-  after it, and 11 when a read of an odd group count takes its bank (run
-  r30, in both releases). The testbench's figure (9, at destination group 31
-  on an idle block) does not see it, and it is not fixed in release 1.1 (the
-  plan, Permute slots).
+* Flat budget split (project check `flat-timing`, listed): in run r36 the
+  top's part of six `upreq_*` lane inputs is over the 700 ps budget by up to
+  6.2 ps (`u_lane3/upreq_row[3]`), and the lane's part of `u_lane1/upreq_reg[0]`
+  over its share by 2.3 ps, with flat setup slack of 52 ps or more on those
+  pins. In release 1.1 the top's part had 7.4 ps to spare. The top's layout
+  times the lane through its Liberty view, so it does not see the split, and
+  the up-request logic's RTL did not change, so the cause is placement and the
+  top's clock tree (lane clock pins 181.5 to 186.6 ps against 177.1 to 180.8).
+  It is not fixed in release 1.2. A fix would give the top's eco stage the
+  budget of these pins as a setup target.
+* Fill rows of a compress, which take no byte from a source row, are written
+  up to 28 cycles after their last mask row (44 in release 1.1). The plan
+  reads the requirement's 10-cycle bound as one for rows that take a byte
+  from a source row, and the testbench reports fill rows as a figure of their
+  own (`permute_fill_latency_cycles`).
+* A gather followed by a compress, and a slide up by an odd group count
+  followed by another permute, can have their destination released a cycle
+  later than in release 1.1 in some bank alignments, because the next
+  command's reads now meet their last rows (run r34: 7,680 and 1,696 of the
+  modelled sequences against 1,120 and 768). No slot starts later.
 * Port buffers (top, tool row): the 2,400 exec ports meet the lanes' pins,
   whose buffers lie inside the lane's abstract. `make check-port-buffers`
-  stands in (1,039 of 1,039 lane signal pins buffered).
-* The top's own logic has 38,629 cells synthesized, against the
+  stands in (1,039 of 1,039 lane signal pins buffered), and the check was run
+  again with sign-off 1.6d on release 1.2's layout (the same 2,400).
+* The top's own logic has 39,522 cells synthesized, against the
   requirement's estimate of 18,000 and the specification's limit of 36,000
-  (synthesis may hold 1.5 times). The plan derives 38,620 cells by unit,
-  most of them in the crossbar's byte select, compress networks and two mask
-  buffers and in the load and store port's registers. The block holds
-  127,885 cells as placed against the requirement's estimate of 114,000 and
-  the plan's 134,620.
-* Mutant survivors of run r32: at the top `rot_valid[47]` stuck at 1, and at
-  the lane a staging clock gate's inverted clock and `older_q` stuck at 0.
-  None of them changes a value the block uses, and each has a completed
-  proof (`make -C formal`, the design review, section Surviving mutants for
-  release 1.1), with the limits stated there (the `older_q` proof covers
-  four bits of the SRAM word and assumes no second row for one word while
-  the first is buffered). Both writeback mutants of release 1.0 are killed.
-  The per-byte part of the compress's poison logic cannot be reached,
-  because the register file marks a whole word bad, so no test reaches it.
-* The flat core_clk skew is 92.8 ps derated against 100 ps: the top's
+  (synthesis may hold 1.5 times). The plan derives 38,620 cells by unit for
+  release 1.1, most of them in the crossbar's byte select, compress networks
+  and two mask buffers and in the load and store port's registers. The block
+  holds 129,240 cells as placed against the requirement's estimate of 114,000
+  and the plan's 134,620.
+* Mutant survivors: run r36 left at the top the issue unit's per-lane done
+  condition of one destination entry inverted (survivor 1), which moved a
+  release only where that lane alone finished last; the last-lane check now
+  holds each lane back alone in every entry, and kills it with the edit
+  applied by hand at four entries and all four lanes (commit `5487482`). The
+  top's `rot_valid[47]` stuck at 1 and, at the lane, a staging clock gate's
+  inverted clock and `older_q` stuck at 0 change no value the block uses,
+  and each has a completed proof (`make -C formal`, the design review,
+  sections Surviving mutants for release 1.1 and 1.2), with the limits
+  stated there. The per-byte part of the compress's poison logic cannot be
+  reached, because the register file marks a whole word bad, so no test
+  reaches it.
+* The flat core_clk skew is 94.6 ps derated against 100 ps: the top's
   registers lie inside the lanes' spread, and the lane's own tree (89.6 ps
   derated) sets it.
 * The hand-off SPEF files now equal sign-off's parasitics (run r29's fix),
