@@ -816,6 +816,68 @@ write, taken from the data macros' accesses.
        even with fill rows in every cycle.
      - the lane's checks in every run
 
+Surviving mutants for release 1.2
+---------------------------------
+
+Run r36, the first sign-off of the release 1.2 RTL, left two mutants alive at
+the top's level and the same two at the lane's as release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 34 22
+
+   * - mutant (r36)
+     - change
+     - answer
+     - result
+   * - top 1
+     - ``u_issue``: the condition that marks a lane done with one
+       destination entry inverted, so that entry counts that lane as done
+       from its push on
+     - ``+test=order``: the last-lane check holds each lane back alone, one
+       cycle at its last row, in every destination entry
+     - the edit applied by hand at entries 0, 3, 5 and 7 and lanes 0 to 3
+       fails the run each time (commit ``5487482``); release 1.2's run r37
+       includes the check
+   * - top 25
+     - ``u_xbar.rot_valid[1][15]`` stuck at 1, as in release 1.1
+     - proof on ``vrf_spine_xbar`` (``formal/xbar_miter.sv``), written again
+       for the 1.2 crossbar
+     - proved by induction in 355 s; stuck at 0 instead, the induction fails
+       on the window invariant in 122 s
+   * - lane 10, lane 92
+     - as in release 1.1 (the lane's RTL is unchanged)
+     - the proofs of release 1.1
+     - unchanged
+
+Mutant 1 changed the release of a destination only where the inverted lane
+was the last to report, by one cycle. The last-lane check of release 1.1 held
+one lane back, and that of the first 1.2 form held lanes 2 and 3 back
+together, so the other lane still set the release and the mutant survived.
+Each lane now writes the only row of the slot's last cycle in turn (a byte
+compress that packs ``16 L`` bytes before data group 31 and 16 in it, for row
+``L`` of that lane), and the next compress's mask read takes that row's bank.
+Eight rounds of three commands reach every one of the eight destination
+entries.
+
+On the 1.2 crossbar the proof of mutant 25 compares ``out_valid`` (a bit a
+lane), ``store_push`` and ``compress_end`` in every cycle, and each lane's row,
+``vd`` and its 16 bytes of ``out_poison`` while that lane's valid is high,
+which is how the check-bit generators and the lanes take them. It closes by
+induction with the invariants of release 1.1, with the register list of the
+1.2 crossbar (the crossbar stage's row decisions, ``fill_count_q``,
+``total_q``, ``any_bad_q`` and ``end_q``), and with the row decisions tied to
+the placement: for a compress ``pack_fill_q`` equals ``fill_from_q`` and
+``pack_carry_q`` equals ``merge_q``. A packed row therefore reads
+``poison_q`` only inside the placed window, and a fill row takes the any-bad
+flag alone. Data and parity are not compared, because the fan-out check finds
+that ``rot_valid`` reaches no output but ``out_poison``, and the proof holds
+only with ``scan_en`` low and no load group in the output stage beside a beat
+of another command. The bad input is refuted only in the induction step; a
+search from reset reaches 2 steps. ``make -C formal`` ran every case on commit
+``ab489b5`` in 9 minutes 37 seconds: the six proofs pass and the three bad
+inputs fail on their named assertions.
+
 Surviving mutants for release 1.1
 ---------------------------------
 
