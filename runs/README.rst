@@ -86,6 +86,12 @@ r34    slot schedule model, 1.2     model             n/a       n/a      n/a    
                                                                                                        gather
 r35    top on the release 1.2       GDS, eco,         +37.4     0        +2.5 FF   n/a          0      39,522 synthesized,
        RTL, lane's views            sign-off slack                                                     52,269 routed
+r36    release 1.2 RTL, make        whole sign-off,   +2.5      0        +4.8 FF   n/a          0      lane PASS,
+       signoff from a clean         flat timing,      +37.4     0        +2.5 FF                         top OPEN; a top
+       checkout                     project checks                                                     mutant survives
+r37    release 1.2, make signoff    whole sign-off,   +2.5      0        +4.8 FF   n/a          0      lane PASS,
+       and make handoff from a      flat timing,      +37.4     0        +2.5 FF                         top OPEN
+       clean checkout               hand-off views
 =====  ===========================  ================  ========  =======  ========  ===========  =====  ==============
 
 Records of the runs that decided something:
@@ -129,3 +135,6 @@ Records of the runs that decided something:
   idle block, every pair and the triples
 * ``r35_top_closure.rst``: the top on the release 1.2 RTL, with the setup
   slack of each compress stage
+* ``r37_release.rst``: release 1.2's first sign-off run (r36) and the
+  release run with its hand-off views (r37), with excerpts in
+  ``excerpts/r37_*.txt``
