@@ -6,8 +6,13 @@ contains four hardened copies of the lane partition ``vrf_lane`` and the spine
 between them, and is routed on M1 to M7 with power on M8 and M9. The ports,
 their budgets and the behaviour seen at them are specified in *Bistort-VRF
 interface*. These notes give what the chip integrator needs beyond that.
-Every figure names the run that made it. Release 1.1 and its views come from
-run r32, one ``make signoff`` and ``make handoff`` on a clean checkout.
+Every figure names the run that made it. Release 1.2 changed only the spine.
+Its figures come from run r36, one ``make signoff`` of its RTL, and the lane's
+layout is the same as in runs r28 and r32. The hand-off views of release 1.2
+had not been read back when these notes were written, so the clock insertion
+table and the figures of the hand-off constraints, Liberty views and
+parasitics are still those of release 1.1, from run r32, one ``make signoff``
+and ``make handoff`` on a clean checkout.
 
 Every input is timed as driven by ``BUFx4_ASAP7_75t_L`` and every output as
 loading 5 fF, in both modes. Port budgets count from the mean clock arrival
@@ -28,7 +33,7 @@ only pin on the north edge. The supply pins are M9 straps over the whole block
 
 Positions are pin centres in um from the block's lower-left corner, measured
 along the edge. A bus is written with the bit nearest that corner first. The
-tables are generated from the final DEF of run r32.
+tables are generated from the final DEF of run r36.
 
 .. include:: block_pins.rst
 
@@ -84,7 +89,7 @@ ring_clk  FF      115.9, 127.0, 138.8         138.2                r32
 ========  ======  ==========================  ===================  ====
 
 Flat timing with the driver and sign-off's parasitics gave a core_clk skew of
-92.8 ps at SS across both levels (run r32), against 100 ps.
+94.6 ps at SS across both levels (run r36), against 100 ps.
 
 Power
 -----
@@ -104,20 +109,20 @@ VDD   29.360 to 374.960    20.530 to 270.530    54
 ====  ===================  ===================  =====
 
 The points are those of the top's sign-off configuration, which
-``flow/power_sources.py`` made from the final DEF of run r32.
+``flow/power_sources.py`` made from the final DEF of run r36.
 
 The table gives the power at TT (0.70 V) on the testbench's sustained
-workload in run r32, and the current that it draws in each rail.
+workload in run r36, and the current that it draws in each rail.
 The top counts each lane copy at the power of the lane's own sign-off run, so
 the spine draws the rest.
 
 =========  ==========  =========  ====================================================
 part       power (mW)  rail (mA)  source in each level's sign-off run
 =========  ==========  =========  ====================================================
-block      229.7       328        top: ``report.json`` (``power_mw``), and the total
+block      229.8       328        top: ``report.json`` (``power_mw``), and the total
                                   power and supply in ``ir/VDD.log`` and ``ir/VSS.log``
 each lane  53.4        76         lane: ``report.json`` (``power_mw``)
-spine      16.2        23         top: ``power_mw`` less ``macro_power_mw`` (213.6 mW,
+spine      16.2        23         top: ``power_mw`` less ``macro_power_mw`` (213.5 mW,
                                   the four lanes)
 =========  ==========  =========  ====================================================
 
@@ -137,7 +142,8 @@ both levels  3.0%   2.00%            2.22%
 ===========  =====  ===============  ===============
 
 The drops are the worst case of each level's ``ir/VDD.log`` and
-``ir/VSS.log`` in run r32.
+``ir/VSS.log`` in run r36. The lane's layout is unchanged, and its drops are
+the same as in runs r28 and r32.
 
 Resets
 ------
@@ -164,10 +170,10 @@ ring_rst_n  The ring-clock state of every ring node and both sides of the
 The delay from ``core_rst_n`` to every synchronizer and port gate is bounded
 by one ``core_clk`` cycle (909 ps). The lane takes 700 ps of it, and the top
 the rest, 209 ps, for its buffered wire from the south-end pin to the lane
-pins, which took at most 156.0 ps at SS in flat timing in run r32.
+pins, which took at most 143.8 ps at SS in flat timing in run r36.
 ``ring_rst_n`` is bounded by one ``ring_clk`` cycle, which leaves
 ``ring_out_frame`` its output budget behind the ring port gate. A four-state
-simulation of the routed netlists of run r32, started with every flop
+simulation of the routed netlists of run r36, started with every flop
 unknown, left none of the block's 28 control outputs (ready, valid, tag, row
 and ring frame) unknown after reset.
 
@@ -203,7 +209,7 @@ the ECC logic behind them are covered by the chains (*Bistort-VRF interface*,
 section Test mode).
 
 The table is generated from the chain trace of the routed netlists in run
-r32, in which every chain shifted a pattern through in gate-level simulation
+r36, in which every chain shifted a pattern through in gate-level simulation
 without a failure.
 
 .. include:: scan_chains.rst
@@ -243,7 +249,7 @@ that face a lane follow its order. The hand-off file
 ``flow/pins.py --order`` writes it.
 
 The lane exposes M6 supply straps as pins. The top's M7 straps must cross
-them at a pitch of 20 um or less (10.8 um for each rail in run r32), and the
+them at a pitch of 20 um or less (10.8 um for each rail in run r36), and the
 lane's own drop is computed with its supply fed only where those straps land.
 
 Lane port budgets
@@ -290,21 +296,25 @@ spine's synchronizer), so the spine inputs take a minimum of 25 ps, in both
 modes. The lane's port registers are clocked up to 30 ps after its mean at
 FF, and with a minimum of 0 the hold buffers that filled that gap cost the
 lane 25 to 95 ps of its share at SS in run r20. The down bus is the
-exception. The spine drives it straight from the check-bit generator's
-registers, so it needs only their clock to output and the wire, and it takes
-600 ps. The lane needs the extra 100 ps there, because ``down_valid`` also
-enables the clock gate of the down buffer, whose enable is checked at the
-gate about 110 ps ahead of the registers, and because the down buffer's
-registers are clocked up to 30 ps before the mean at SS and up to 35 ps after
-it at FF, which leaves the hold buffers no room between the two corners at
-700 ps (run r16). An output needs about 170 ps: the flop's clock to output,
-the inverter that follows its QN and the output buffer (115 ps after
-synthesis), and the same 30 ps and 27 ps. The output budget of 650 ps leaves
-the lane 259 ps, and the spine takes these outputs into registers that face
-the lane pins or into its counters, well within 650 ps. For a path that
-crosses the boundary, the top's part must fit within the lane's budget: from
-the spine register to the lane pin on the way in, and from the lane pin to
-the spine register's setup on the way out.
+exception. The spine drives it, with a valid and a row for each lane,
+straight from the registers of its check-bit generators, so it needs only
+their clock to output and the wire, and it takes 600 ps. The lane needs the
+extra 100 ps there, because ``down_valid`` also enables the clock gate of the
+down buffer, whose enable is checked at the gate about 110 ps ahead of the
+registers, and because the down buffer's registers are clocked up to 30 ps
+before the mean at SS and up to 35 ps after it at FF, which leaves the hold
+buffers no room between the two corners at 700 ps (run r16). An output needs
+about 170 ps: the flop's clock to output, the inverter that follows its QN and
+the output buffer (115 ps after synthesis), and the same 30 ps and 27 ps. The
+output budget of 650 ps leaves the lane 259 ps, and the spine takes these
+outputs into registers that face the lane pins or into its counters, well
+within 650 ps. For a path that crosses the boundary, the top's part must fit
+within the lane's budget: from the spine register to the lane pin on the way
+in, and from the lane pin to the spine register's setup on the way out. In run
+r36 the top's part of five ``upreq_*`` inputs was over the 700 ps budget by up
+to 6.2 ps, and the lane's part of ``u_lane1/upreq_reg[0]`` over its share by
+2.3 ps, with at least 52 ps of flat setup slack on each. This split is an open
+item of release 1.2.
 
 The ring hops from one node to the next. With 3.0 ns in and out, each node
 keeps 1.0 ns of the 4.0 ns cycle, and a hop has 2.0 ns for its wire. The
