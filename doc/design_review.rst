@@ -837,8 +837,8 @@ the top's level and the same two at the lane's as release 1.1.
      - ``+test=order``: the last-lane check holds each lane back alone, one
        cycle at its last row, in every destination entry
      - the edit applied by hand at entries 0, 3, 5 and 7 and lanes 0 to 3
-       fails the run each time (commit ``5487482``); release 1.2's run r37
-       includes the check
+       fails the run each time (commit ``5487482``), and release 1.2's run
+       r37 catches sign-off's own draw of it (29 of 30, 20 of 20)
    * - top 25
      - ``u_xbar.rot_valid[1][15]`` stuck at 1, as in release 1.1
      - proof on ``vrf_spine_xbar`` (``formal/xbar_miter.sv``), written again

@@ -38,8 +38,8 @@ flat budget splits missed          0                     6 (up to 6.2 ps)
 core_clk insertion, skew (flat)    430.6, 92.8 ps        437.8, 94.6 ps
 top IR drop VDD, VSS               1.28, 1.42%           1.28, 1.42%
 longest scan chain                 339                   341
-mutants top, lane (all, control)   29/30 20/20,          28/30 20/20 (r36),
-                                   29/30 19/20           29/30 19/20
+mutants top, lane (all, control)   29/30 20/20,          29/30 20/20 (r36:
+                                   29/30 19/20           28/30), 29/30 19/20
 =================================  ====================  ====================
 
 The top's open items are the permute goal (35 against 32, a listed miss after

@@ -1,18 +1,40 @@
 name,figure,value
 vrf_lane,bench_operand_latency_cycles,5
 vrf_lane,bench_operand_register_cycles,16
-vrf_lane,bench_permute_latency_cycles,9
-vrf_lane,bench_permute_register_cycles,36
-vrf_lane,bench_permute_register_cycles_compress,36
-vrf_lane,bench_permute_register_cycles_compress_after_gather_16,36
-vrf_lane,bench_permute_register_cycles_compress_after_gather_32,36
-vrf_lane,bench_permute_register_cycles_compress_after_gather_64,36
-vrf_lane,bench_permute_register_cycles_compress_after_gather_8,36
+vrf_lane,bench_permute_dependent_latency_cycles,9
+vrf_lane,bench_permute_fill_latency_cycles,28
+vrf_lane,bench_permute_latency_cycles,10
+vrf_lane,bench_permute_latency_cycles_compress,10
+vrf_lane,bench_permute_latency_cycles_gather,10
+vrf_lane,bench_permute_latency_cycles_slide_down,10
+vrf_lane,bench_permute_latency_cycles_slide_down_offset0_even,9
+vrf_lane,bench_permute_latency_cycles_slide_down_offset0_odd,10
+vrf_lane,bench_permute_latency_cycles_slide_down_offset15_even,9
+vrf_lane,bench_permute_latency_cycles_slide_down_offset15_odd,10
+vrf_lane,bench_permute_latency_cycles_slide_down_offset16_even,9
+vrf_lane,bench_permute_latency_cycles_slide_down_offset16_odd,10
+vrf_lane,bench_permute_latency_cycles_slide_down_offset31_even,9
+vrf_lane,bench_permute_latency_cycles_slide_down_offset31_odd,9
+vrf_lane,bench_permute_latency_cycles_slide_up,10
+vrf_lane,bench_permute_latency_cycles_slide_up_offset0_even,9
+vrf_lane,bench_permute_latency_cycles_slide_up_offset0_odd,8
+vrf_lane,bench_permute_latency_cycles_slide_up_offset15_even,9
+vrf_lane,bench_permute_latency_cycles_slide_up_offset15_odd,8
+vrf_lane,bench_permute_latency_cycles_slide_up_offset16_even,10
+vrf_lane,bench_permute_latency_cycles_slide_up_offset16_odd,9
+vrf_lane,bench_permute_latency_cycles_slide_up_offset31_even,10
+vrf_lane,bench_permute_latency_cycles_slide_up_offset31_odd,9
+vrf_lane,bench_permute_register_cycles,35
+vrf_lane,bench_permute_register_cycles_compress,35
+vrf_lane,bench_permute_register_cycles_compress_after_gather_16,35
+vrf_lane,bench_permute_register_cycles_compress_after_gather_32,35
+vrf_lane,bench_permute_register_cycles_compress_after_gather_64,35
+vrf_lane,bench_permute_register_cycles_compress_after_gather_8,35
 vrf_lane,bench_permute_register_cycles_compress_not_after_gather,32
 vrf_lane,bench_permute_register_cycles_gather,32
-vrf_lane,bench_permute_register_cycles_pairs,36
+vrf_lane,bench_permute_register_cycles_pairs,35
 vrf_lane,bench_permute_register_cycles_slide,32
-vrf_lane,bench_permute_register_cycles_triples,36
+vrf_lane,bench_permute_register_cycles_triples,35
 vrf_lane,bench_permute_slide_chain_cycles,32
 vrf_lane,cell_area_um2,4203.88
 vrf_lane,core_area_um2,20017.3
@@ -22,36 +44,58 @@ vrf_lane,exceptions,18
 vrf_lane,hold_slack_ns,0.004806
 vrf_lane,max_delays_ns,15.609
 vrf_lane,period_ns,0.909
-vrf_lane,power_mw,53.3853
+vrf_lane,power_mw,53.3802
 vrf_lane,setup_slack_ns,0.002478
 vrf_lane,synth_cells,19719
 vrf_lane,timed_endpoints,24802
 vrf_lane,wire_length_um,353755
 vrf_top,bench_operand_latency_cycles,5
 vrf_top,bench_operand_register_cycles,16
-vrf_top,bench_permute_latency_cycles,9
-vrf_top,bench_permute_register_cycles,36
-vrf_top,bench_permute_register_cycles_compress,36
-vrf_top,bench_permute_register_cycles_compress_after_gather_16,36
-vrf_top,bench_permute_register_cycles_compress_after_gather_32,36
-vrf_top,bench_permute_register_cycles_compress_after_gather_64,36
-vrf_top,bench_permute_register_cycles_compress_after_gather_8,36
+vrf_top,bench_permute_dependent_latency_cycles,9
+vrf_top,bench_permute_fill_latency_cycles,28
+vrf_top,bench_permute_latency_cycles,10
+vrf_top,bench_permute_latency_cycles_compress,10
+vrf_top,bench_permute_latency_cycles_gather,10
+vrf_top,bench_permute_latency_cycles_slide_down,10
+vrf_top,bench_permute_latency_cycles_slide_down_offset0_even,9
+vrf_top,bench_permute_latency_cycles_slide_down_offset0_odd,10
+vrf_top,bench_permute_latency_cycles_slide_down_offset15_even,9
+vrf_top,bench_permute_latency_cycles_slide_down_offset15_odd,10
+vrf_top,bench_permute_latency_cycles_slide_down_offset16_even,9
+vrf_top,bench_permute_latency_cycles_slide_down_offset16_odd,10
+vrf_top,bench_permute_latency_cycles_slide_down_offset31_even,9
+vrf_top,bench_permute_latency_cycles_slide_down_offset31_odd,9
+vrf_top,bench_permute_latency_cycles_slide_up,10
+vrf_top,bench_permute_latency_cycles_slide_up_offset0_even,9
+vrf_top,bench_permute_latency_cycles_slide_up_offset0_odd,8
+vrf_top,bench_permute_latency_cycles_slide_up_offset15_even,9
+vrf_top,bench_permute_latency_cycles_slide_up_offset15_odd,8
+vrf_top,bench_permute_latency_cycles_slide_up_offset16_even,10
+vrf_top,bench_permute_latency_cycles_slide_up_offset16_odd,9
+vrf_top,bench_permute_latency_cycles_slide_up_offset31_even,10
+vrf_top,bench_permute_latency_cycles_slide_up_offset31_odd,9
+vrf_top,bench_permute_register_cycles,35
+vrf_top,bench_permute_register_cycles_compress,35
+vrf_top,bench_permute_register_cycles_compress_after_gather_16,35
+vrf_top,bench_permute_register_cycles_compress_after_gather_32,35
+vrf_top,bench_permute_register_cycles_compress_after_gather_64,35
+vrf_top,bench_permute_register_cycles_compress_after_gather_8,35
 vrf_top,bench_permute_register_cycles_compress_not_after_gather,32
 vrf_top,bench_permute_register_cycles_gather,32
-vrf_top,bench_permute_register_cycles_pairs,36
+vrf_top,bench_permute_register_cycles_pairs,35
 vrf_top,bench_permute_register_cycles_slide,32
-vrf_top,bench_permute_register_cycles_triples,36
+vrf_top,bench_permute_register_cycles_triples,35
 vrf_top,bench_permute_slide_chain_cycles,32
-vrf_top,cell_area_um2,8030.02
+vrf_top,cell_area_um2,8099.82
 vrf_top,core_area_um2,107273
 vrf_top,die_area_um2,110146
 vrf_top,excepted_endpoints,1032
 vrf_top,exceptions,18
-vrf_top,hold_slack_ns,0.002557
+vrf_top,hold_slack_ns,0.002525
 vrf_top,max_delays_ns,14.909
 vrf_top,period_ns,0.909
-vrf_top,power_mw,229.711
-vrf_top,setup_slack_ns,0.056029
-vrf_top,synth_cells,38629
-vrf_top,timed_endpoints,50084
-vrf_top,wire_length_um,511892
+vrf_top,power_mw,229.767
+vrf_top,setup_slack_ns,0.037386
+vrf_top,synth_cells,39522
+vrf_top,timed_endpoints,50348
+vrf_top,wire_length_um,520882

@@ -87,7 +87,7 @@ idle block (run r33 on release 1.1, run r37 on release 1.2):
 | flat timing, setup SS, hold FF | +51.3, +2.5 ps, no budget split missed | +37.1, +3.5 ps, 6 budget splits missed by up to 6.2 ps |
 | core_clk insertion, skew (flat, SS) | 430.6, 92.8 ps | 437.8, 94.6 ps |
 | IR drop, top VDD and VSS | 1.28%, 1.42% | 1.28%, 1.42% |
-| mutants top (all, control), lane | 29/30, 20/20; 29/30, 19/20 | 28/30, 20/20 (r36); 29/30, 19/20 |
+| mutants top (all, control), lane | 29/30, 20/20; 29/30, 19/20 | 29/30, 20/20 (r36: 28/30); 29/30, 19/20 |
 
 `make handoff` writes every view into `build/handoff/` and lists each file
 with its size and digest in `build/handoff/MANIFEST.txt`. Nothing built is
@@ -152,7 +152,7 @@ in [runs/](runs/README.rst).
 | control outputs after reset | none unknown in four-state simulation | none of 12 (lane) and 28 (top) | r37 |
 | static IR drop | at most 3% (1.0% lane, 2.0% top) | lane VDD 0.72%, VSS 0.80%; top VDD 1.28%, VSS 1.42% with the lanes' power; both levels 2.00% and 2.22% | r37 |
 | routing layers | lane M1 to M6, top to M7 | 0 router violations at both levels, routing and drc checks pass | r37 |
-| testbench mutants | 26 of 30, 14 of 20 in control logic | top 28, 20 in r36 (survivor 1 then killed by a new bench check, run r37); lane 29, 19; the other survivors answered by proofs (`make -C formal`) | r36, r37 |
+| testbench mutants | 26 of 30, 14 of 20 in control logic | top 29, 20 (r36: 28, whose survivor 1 the new last-lane check kills in r37); lane 29, 19; each survivor answered by a proof (`make -C formal`) | r37 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | r37 |
 
 ## Documents
@@ -319,7 +319,8 @@ figures and causes.
   condition of one destination entry inverted (survivor 1), which moved a
   release only where that lane alone finished last; the last-lane check now
   holds each lane back alone in every entry, and kills it with the edit
-  applied by hand at four entries and all four lanes (commit `5487482`). The
+  applied by hand at four entries and all four lanes (commit `5487482`) and
+  in sign-off's own draw of release 1.2 (run r37: 29 of 30, 20 of 20). The
   top's `rot_valid[47]` stuck at 1 and, at the lane, a staging clock gate's
   inverted clock and `older_q` stuck at 0 change no value the block uses,
   and each has a completed proof (`make -C formal`, the design review,
