@@ -7,12 +7,10 @@ between them, and is routed on M1 to M7 with power on M8 and M9. The ports,
 their budgets and the behaviour seen at them are specified in *Bistort-VRF
 interface*. These notes give what the chip integrator needs beyond that.
 Every figure names the run that made it. Release 1.2 changed only the spine.
-Its figures come from run r36, one ``make signoff`` of its RTL, and the lane's
-layout is the same as in runs r28 and r32. The hand-off views of release 1.2
-had not been read back when these notes were written, so the clock insertion
-table and the figures of the hand-off constraints, Liberty views and
-parasitics are still those of release 1.1, from run r32, one ``make signoff``
-and ``make handoff`` on a clean checkout.
+Its figures come from run r36, one ``make signoff`` of its RTL on a clean
+checkout, and from run r37, the release run of the same RTL and flow, whose
+layouts are the same byte for byte and which built the hand-off views. The
+lane's layout is the same as in runs r28 and r32.
 
 Every input is timed as driven by ``BUFx4_ASAP7_75t_L`` and every output as
 loading 5 fF, in both modes. Port budgets count from the mean clock arrival
@@ -80,12 +78,12 @@ clock pin, about 34 ps later at SS.
 clock     corner  block registers (ps)        added in the hand-   run
                   earliest, mean, latest      off SDC (ps)
 ========  ======  ==========================  ===================  ====
-core_clk  SS      310.2, 356.8, 399.7         390.8                r32
-core_clk  TT      241.3, 276.0, 313.3         292.1                r32
-core_clk  FF      201.3, 230.2, 265.2         236.3                r32
-ring_clk  SS      177.4, 195.9, 216.9         225.6                r32
-ring_clk  TT      138.5, 152.0, 167.0         170.1                r32
-ring_clk  FF      115.9, 127.0, 138.8         138.2                r32
+core_clk  SS      315.5, 361.3, 406.8         391.9                r37
+core_clk  TT      245.4, 279.8, 319.0         293.8                r37
+core_clk  FF      204.7, 233.9, 270.3         238.6                r37
+ring_clk  SS      177.6, 195.8, 216.1         224.6                r37
+ring_clk  TT      138.3, 151.6, 165.6         168.7                r37
+ring_clk  FF      115.3, 126.5, 138.2         136.4                r37
 ========  ======  ==========================  ===================  ====
 
 Flat timing with the driver and sign-off's parasitics gave a core_clk skew of
@@ -328,7 +326,12 @@ Hand-off views
 The views are handed off in ``build/handoff/``. ``make signoff`` takes both
 levels from a clean checkout to their final layouts and signs them off, and
 ``make handoff`` then builds every view from the final databases of both
-levels. The released views were made by run r32 (release 1.1).
+levels. The released views were made by run r37 (release 1.2). Its ``make
+handoff`` stopped at ``timing/summary.txt``, whose flat check fails on the
+budget split of six ``upreq_*`` lane inputs (Lane port budgets), and was run
+again with ``-k``. Every other view and the read-back were built, and the
+read-back checks were each shown failing on their bad inputs, but the
+``MANIFEST.txt`` of the ``handoff`` target was not written.
 
 =======  =============================================  ===============================================
 view     files in build/handoff/                        content
@@ -376,8 +379,8 @@ it. Each file is read again in a second session and the slack at every port
 is compared with the project's constraints. The timer takes a reference
 register's late arrival for setup and its early arrival for hold, so the
 project's constraints, and sign-off, are stricter at the ports than the mean
-by half that register's early and late spread: 27.9 ps for core_clk at SS,
-21.6 ps at TT and 16.1 ps at FF in run r32. The check holds every port within
+by half that register's early and late spread: 27.7 ps for core_clk at SS,
+20.5 ps at TT and 17.0 ps at FF in run r37. The check holds every port within
 that spread and 2 ps.
 
 The Liberty views are written without input drivers, because the clock
@@ -398,8 +401,8 @@ OpenROAD's extractor with the kit's rules, default options and the
 platform's via resistances (``flow/handoff_rcx.tcl``). Sign-off extracts the
 same layouts the same way, and on the layouts of run r28 the two agree on
 every net in capacitance and resistance (lane 60.23 pF, top 88.44 pF). The
-read-back of run r32 found the top's file equal to sign-off's again
-(90.41 pF on 56,246 nets). The rules hold one model, so the three corners'
+read-back of run r37 found the top's file equal to sign-off's again
+(91.92 pF on 56,493 nets). The rules hold one model, so the three corners'
 files agree.
 
 The layout flow's own extraction, which the flow's timing and the lane's
@@ -414,16 +417,15 @@ hand-off SPEF files and match sign-off's parasitics.
 
 The block's Liberty at SS was compared with flat timing of the hand-off
 netlist and parasitics under the same hand-off SDC on eight ports. The model
-reads setup up to 2.8 ps better than flat timing at the core_clk inputs and
-4.0 ps worse at the outputs, and hold the other way round, within 4.0 ps at
-every port, and within 0.5 ps on ``ring_in`` (run r32, ``readback/summary.txt``).
+reads setup up to 2.9 ps better than flat timing at the core_clk inputs and
+4.1 ps worse at the outputs, and hold the other way round, within 4.1 ps at
+every port, and within 0.2 ps on ``ring_in`` (run r37, ``readback/summary.txt``).
 The session that writes the block's Liberty at SS, without input drivers,
-has its worst hold at -8.8 ps, from ``scan_in[102]`` to the first flop of
-its chain. With the specification's driver on the port, flat timing gives
-that path +7.2 ps (run r32). The chip's timing must check that hold with
-its own driver on ``scan_in``.
+has its worst hold at +6.5 ps (run r37; -8.8 ps on ``scan_in[102]`` in run
+r32). The chip's timing must still check the scan inputs' hold with its own
+driver on ``scan_in``.
 The model leaves out path exceptions with ``-through`` or ``-to``. Its cell
-area is the sum of the cells' areas (52,364 um2 in run r32), not the outline.
+area is the sum of the cells' areas (52,434 um2 in run r37), not the outline.
 
 The placed lane's views (``make views``, in ``build/vrf_lane/``) serve only
 the top's synthesis and placement, which start before the lane is routed. The

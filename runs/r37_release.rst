@@ -14,7 +14,8 @@ on a clean checkout of commit 2b93333. Its top mutant check left the issue
 unit's per-lane done condition of one destination entry alive (the design
 review, section Surviving mutants for release 1.2), and the testbench gained
 a check that kills it. Run r37 is release 1.2: the same command on a clean
-checkout of commit 0867501, then ``make handoff`` in the same folder.
+checkout of commit 0867501 (86 minutes), then ``make handoff`` in the same
+folder.
 Excerpts of the reports are in ``excerpts/r37_*.txt``.
 
 Verdicts
@@ -68,6 +69,20 @@ Sign-off's setup slack at SS into each stage, as in run r35 (the same layout):
 word select with the capture-register bypass 51 ps, shift 82 ps, pack 113 ps,
 rotation and controls 57 ps, the per-lane row decision 126 ps and the fill row
 count 93 ps (``excerpts/r37_compress_stages.txt``).
+
+Hand-off
+--------
+
+``make handoff`` stopped at ``timing/summary.txt``, because its flat check
+fails on the same budget split, and make deleted that file. ``make -k
+handoff`` in the same folder built every other view and the read-back
+(``excerpts/r37_handoff.txt``): the block's model and the flat netlist read
+back with setup +49.1 and +37.1 ps, the hand-off SPEF equals sign-off's
+(91.92 pF on 56,493 nets), the GDS holds the four lanes merged, and the
+Liberty session at SS now has its worst hold at +6.5 ps (-8.8 ps in r32). The
+read-back checks' bad inputs, run as their own make targets, each failed as
+they should. The ``handoff`` target's ``MANIFEST.txt`` was not written, so the
+hand-off is not complete.
 
 Not run
 -------

@@ -28,8 +28,13 @@ RTL is frozen (see RTL freeze).
 ## Release 1.2
 
 Release 1.2 is commit `0867501` built by run r37: `make signoff THREADS=4
-SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` on a clean checkout, then `make
-handoff` in the same folder ([runs/r37_release.rst](runs/r37_release.rst)).
+SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` on a clean checkout (86 minutes; it
+ends with an error because the project's flat timing check fails on the budget
+split below), then `make handoff` in the same folder, which stops at its flat
+timing summary for the same reason. `make -k handoff` built every other view
+and the read-back, and the read-back checks were each shown failing on their
+bad inputs, but the hand-off's `MANIFEST.txt` was not written, so the hand-off
+of release 1.2 is not complete ([runs/r37_release.rst](runs/r37_release.rst)).
 Later commits change only the documents, the run records, the figures that
 the run recorded in `runs/signoff.csv`, the text of the pending rows and the
 layout picture.
@@ -90,8 +95,8 @@ idle block (run r33 on release 1.1, run r37 on release 1.2):
 | mutants top (all, control), lane | 29/30, 20/20; 29/30, 19/20 | 29/30, 20/20 (r36: 28/30); 29/30, 19/20 |
 
 `make handoff` writes every view into `build/handoff/` and lists each file
-with its size and digest in `build/handoff/MANIFEST.txt`. Nothing built is
-committed. [doc/integration.rst](doc/integration.rst) describes each view,
+with its size and digest in `build/handoff/MANIFEST.txt` (not written in run
+r37, above). Nothing built is committed. [doc/integration.rst](doc/integration.rst) describes each view,
 how it was derived and what the integrator must match.
 
 | view | files in `build/handoff/` |
@@ -187,8 +192,8 @@ the integration notes is what its generator gives from the constraints.
 | `make lane`, `make top` | the flow through placement and timing at SS |
 | `make finish` | the lane on to clock tree, routing, fill, eco, DEF, GDS and its final LEF and Liberty, one corner a session |
 | `make top-finish` | the top on the lane's final views to its DEF and GDS, with the lane's GDS merged in |
-| `make signoff` | both levels to GDS, `signoff` on the lane and then on the top, then the project's checks (outside CI, 87 minutes in run r32; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_JOBS` sets sign-off's jobs) |
-| `make handoff` | after `make signoff`, every view for chip integration into `build/handoff/`, each read back and each read-back check shown failing on a bad input (6 minutes in run r32) |
+| `make signoff` | both levels to GDS, `signoff` on the lane and then on the top, then the project's checks (outside CI, 86 minutes in run r37; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_JOBS` sets sign-off's jobs) |
+| `make handoff` | after `make signoff`, every view for chip integration into `build/handoff/`, each read back and each read-back check shown failing on a bad input (6 minutes in run r32; in run r37 it stopped at the flat timing summary) |
 | `make -C formal` | the proofs that each surviving mutant changes no value the block uses, and their bad inputs, each of which must fail (about 12 minutes, outside CI and `make signoff`) |
 | `make unit-cells` | the top's own cells by unit in a synthesized netlist, flat and with each unit synthesized alone, for the plan's size derivation |
 | `make project-checks` | the project's own checks on the sign-off runs' netlists and parasitics and on the final DEFs, each beside a target that shows it failing on a bad input |
