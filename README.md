@@ -15,7 +15,8 @@ partition (`vrf_lane`) placed in four orientations around the spine
 Both levels are routed, filled and streamed to GDS, with the lane's GDS
 merged into the top, from one `make signoff` on a clean checkout, and the
 views for chip integration are built from them by `make handoff` (release
-1.2, run r37). The lane is signed off (SIGNOFF PASS). The block is not signed
+1.2, run r37, in which the hand-off's flat timing summary fails on the budget
+split below, so its file list was not written). The lane is signed off (SIGNOFF PASS). The block is not signed
 off: the top ends in SIGNOFF OPEN with 27 checks passed and two items listed
 in [signoff/pending](signoff/pending). A compress right behind a gather takes
 35 cycles against the specification's 32, a listed miss after three attempts
@@ -289,7 +290,8 @@ figures and causes.
   most of a cycle at SS (run r35). The plan (section Compress) gives the limit
   cycle by cycle and the floor of this architecture (`S' + 35`). Every other
   pair and triple takes 32.
-* Flat budget split (project check `flat-timing`, listed): in run r36 the
+* Flat budget split (project check `flat-timing`, listed): in runs r36 and
+  r37 the
   top's part of six `upreq_*` lane inputs is over the 700 ps budget by up to
   6.2 ps (`u_lane3/upreq_row[3]`), and the lane's part of `u_lane1/upreq_reg[0]`
   over its share by 2.3 ps, with flat setup slack of 52 ps or more on those
