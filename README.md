@@ -299,8 +299,12 @@ figures and causes.
   times the lane through its Liberty view, so it does not see the split, and
   the up-request logic's RTL did not change, so the cause is placement and the
   top's clock tree (lane clock pins 181.5 to 186.6 ps against 177.1 to 180.8).
-  It is not fixed in release 1.2. A fix would give the top's eco stage the
-  budget of these pins as a setup target.
+  The worst path runs from the sequencer's waiting command through the source
+  select, the group adders and the row select (about 600 ps of logic at SS)
+  and three buffers across the spine to lane 3. It is not fixed in release
+  1.2. A fix would give the top's eco stage the budget of these pins as a
+  setup target, or compute the waiting command's first row request a cycle
+  ahead in the sequencer.
 * Fill rows of a compress, which take no byte from a source row, are written
   up to 28 cycles after their last mask row (44 in release 1.1). The plan
   reads the requirement's 10-cycle bound as one for rows that take a byte
