@@ -77,11 +77,38 @@ module vrf_sequencer
   logic            start_nxt;
   logic            start_head;
   command_t        src;
-  logic            src_live;
   logic [4:0]      src_t;
   logic [5:0]      src_count;
   logic            src_vs1_open;
   logic            src_vs2_open;
+
+  // what one command reads in this cycle's beat
+  typedef struct packed {
+    logic       slide_up;
+    logic       slide_down;
+    logic       gather;
+    logic       compress;
+    logic       store;
+    logic       in_range;
+    logic [4:0] near;
+    logic       up_hit;
+    logic       up_early;
+    logic [4:0] early_group;
+    logic [5:0] down_sum;
+    logic       down_swap;
+    logic [5:0] down_group;
+    logic       down_hit;
+    logic       down_again;
+    logic       store_go;
+    logic       a_valid;
+    logic       b_valid;
+    logic [4:0] a_group;
+  } reads_t;
+
+  reads_t          cur_reads;
+  reads_t          nxt_reads;
+  reads_t          head_reads;
+  reads_t          reads;
 
   logic            slide_up;
   logic            slide_down;
@@ -91,7 +118,6 @@ module vrf_sequencer
   logic            in_range;
   logic [4:0]      near;
   logic            up_hit;
-  logic [4:0]      up_group;
   logic            up_early;
   logic [4:0]      early_group;
   logic [5:0]      down_sum;
@@ -182,56 +208,92 @@ module vrf_sequencer
     end
   end
 
-  assign src_live = cur_valid | start_nxt | start_head;
   assign src_t = cur_valid ? cur_t : 5'd0;
   assign src_count = cur_valid ? cur_count : 6'd0;
 
-  // reads of this cycle's beat
-  assign slide_up = src_live & (src.op == OP_SLIDE_UP);
-  assign slide_down = src_live & (src.op == OP_SLIDE_DOWN);
-  assign gather = src_live & (src.op == OP_GATHER);
-  assign compress = src_live & (src.op == OP_COMPRESS);
-  assign store = src_live & (src.op == OP_STORE);
+  // Reads of this cycle's beat, worked out for each command that can hold the
+  // slot: the current one, the oldest waiting one and the queue head. The
+  // choice between them waits on the waiting command's mask and on the queue,
+  // so it is made after the group arithmetic, which each command's own
+  // registers and inputs feed.
+  function automatic reads_t beat_reads(command_t c, logic live, logic [4:0] t, logic [5:0] count,
+                                        logic [3:0] credit);
+    reads_t r;
+    logic [4:0] up_group;
+    r.slide_up = live & (c.op == OP_SLIDE_UP);
+    r.slide_down = live & (c.op == OP_SLIDE_DOWN);
+    r.gather = live & (c.op == OP_GATHER);
+    r.compress = live & (c.op == OP_COMPRESS);
+    r.store = live & (c.op == OP_STORE);
 
-  assign in_range = src.blocks[7:5] == 3'd0;
-  assign near = src.blocks[4:0];
-  assign up_hit = slide_up & in_range & (src_t >= near);
-  assign up_group = src_t - near;
+    r.in_range = c.blocks[7:5] == 3'd0;
+    r.near = c.blocks[4:0];
+    r.up_hit = r.slide_up & r.in_range & (t >= r.near);
+    up_group = t - r.near;
 
-  // A slide up by an odd group count forms destination group t + 1 from the
-  // current and older windows at beat t, a cycle early, so that a lower row at
-  // a byte offset of 16 or more meets the permute bound despite a bank wait.
-  // Its group 0 holds no source byte and takes the last beat.
-  assign up_early = slide_up & in_range & near[0];
-  assign early_group = (src_t == 5'd31) ? 5'd0 : src_t + 5'd1;
-  assign down_sum = {1'b0, src_t} + {1'b0, near};
+    // A slide up by an odd group count forms destination group t + 1 from the
+    // current and older windows at beat t, a cycle early, so that a lower row
+    // at a byte offset of 16 or more meets the permute bound despite a bank
+    // wait. Its group 0 holds no source byte and takes the last beat.
+    r.up_early = r.slide_up & r.in_range & r.near[0];
+    r.early_group = (t == 5'd31) ? 5'd0 : t + 5'd1;
+    r.down_sum = {1'b0, t} + {1'b0, r.near};
 
-  // An odd group count reads group k + 1 first and then group k, so that the
-  // first read is on pair 0, which a gather's trailing read leaves free.
-  // Group k + 1 is read again on pair 0 beside group k, into the older
-  // window, so that destination group 1 keeps its pipeline of 9 cycles.
-  assign down_swap = slide_down & in_range & near[0] & (src_t[4:1] == 4'd0);
-  assign down_group = down_swap ? {{1'b0, near[4:1]} + {4'd0, ~src_t[0]}, src_t[0]} : down_sum;
-  assign down_hit = slide_down & in_range & ~down_group[5];
-  assign down_again = down_swap & src_t[0] & (near != 5'd31);
-  assign store_go = store & (store_credit != 4'd0) & ~src_count[5];
+    // An odd group count reads group k + 1 first and then group k, so that the
+    // first read is on pair 0, which a gather's trailing read leaves free.
+    // Group k + 1 is read again on pair 0 beside group k, into the older
+    // window, so that destination group 1 keeps its pipeline of 9 cycles.
+    r.down_swap = r.slide_down & r.in_range & r.near[0] & (t[4:1] == 4'd0);
+    r.down_group = r.down_swap ? {{1'b0, r.near[4:1]} + {4'd0, ~t[0]}, t[0]} : r.down_sum;
+    r.down_hit = r.slide_down & r.in_range & ~r.down_group[5];
+    r.down_again = r.down_swap & t[0] & (r.near != 5'd31);
+    r.store_go = r.store & (credit != 4'd0) & ~count[5];
 
-  assign a_valid = up_hit | down_hit | compress | (gather & (src_t != 5'd0)) | store_go;
-  assign b_valid = gather;
+    r.a_valid = r.up_hit | r.down_hit | r.compress | (r.gather & (t != 5'd0)) | r.store_go;
+    r.b_valid = r.gather;
 
-  always_comb begin
-    if (slide_up) begin
-      a_group = up_group;
-    end else if (slide_down) begin
-      a_group = down_group[4:0];
-    end else if (gather) begin
-      a_group = src_t - 5'd1;
-    end else if (store) begin
-      a_group = src_count[4:0];
+    if (r.slide_up) begin
+      r.a_group = up_group;
+    end else if (r.slide_down) begin
+      r.a_group = r.down_group[4:0];
+    end else if (r.gather) begin
+      r.a_group = t - 5'd1;
+    end else if (r.store) begin
+      r.a_group = count[4:0];
     end else begin
-      a_group = src_t;
+      r.a_group = t;
     end
-  end
+    return r;
+  endfunction
+
+  // A waiting command or the queue head starts at beat 0 with no stores sent.
+  // The head holds the slot only when it starts, which waits on the issue
+  // unit's hazard checks, so that choice comes after the arithmetic as well.
+  assign cur_reads = beat_reads(cur, 1'b1, cur_t, cur_count, store_credit);
+  assign nxt_reads = beat_reads(nxt, 1'b1, 5'd0, 6'd0, store_credit);
+  assign head_reads = start_head ? beat_reads(head_cmd, 1'b1, 5'd0, 6'd0, store_credit)
+                                 : beat_reads(head_cmd, 1'b0, 5'd0, 6'd0, store_credit);
+  assign reads = cur_valid ? cur_reads : (start_nxt ? nxt_reads : head_reads);
+
+  assign slide_up = reads.slide_up;
+  assign slide_down = reads.slide_down;
+  assign gather = reads.gather;
+  assign compress = reads.compress;
+  assign store = reads.store;
+  assign in_range = reads.in_range;
+  assign near = reads.near;
+  assign up_hit = reads.up_hit;
+  assign up_early = reads.up_early;
+  assign early_group = reads.early_group;
+  assign down_sum = reads.down_sum;
+  assign down_swap = reads.down_swap;
+  assign down_group = reads.down_group;
+  assign down_hit = reads.down_hit;
+  assign down_again = reads.down_again;
+  assign store_go = reads.store_go;
+  assign a_valid = reads.a_valid;
+  assign b_valid = reads.b_valid;
+  assign a_group = reads.a_group;
 
   // Per-lane up-bus requests, mask rows in the lanes left free. A mask row is
   // fetched as soon as its lane is free, into the buffer that the previous
