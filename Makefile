@@ -321,6 +321,10 @@ $(LANE)/final/vrf_lane_%.lib: $(LANE)/final.def flow/lane_final_views.tcl
 	  LIBS="$(call cell_libs,$(shell echo $* | tr a-z A-Z)) $(MACRO_LIBS)" \
 	  $(call run_pnr,flow/lane_final_views.tcl,$(LANE)/final_views_$*.log)
 
+# the mean register insertion, written beside each timing view
+$(LANE)/final/vrf_lane_%.insertion: $(LANE)/final/vrf_lane_%.lib
+	@test -f $@ || { echo "$@ was not written with its view"; exit 1; }
+
 signoff-lane-routed: $(LANE)/final.gds
 	signoff run signoff/vrf_lane.toml --only slack,electrical,clocks --out $(BUILD_ROOT)/flow/signoff_lane
 
@@ -332,13 +336,15 @@ TOP_FINAL_VIEWS := $(LANE_FINAL)/vrf_lane.lef $(LANE_FINAL)/vrf_lane_ss.lib $(LA
 top-finish: $(TOP)/final.gds $(TOP)/8_congestion.png
 
 top_env = $(call stage_env,vrf_top) MACRO_LEFS="$(MACRO_LEFS) $(LANE_FINAL)/vrf_lane.lef" \
+  LANE_INSERTION=$(LANE_FINAL)/vrf_lane_ss.insertion \
   LIBS= LIBS_SS="$(LIBS_SS) $(LANE_FINAL)/vrf_lane_ss.lib" LIBS_FF="$(LIBS_FF) $(LANE_FINAL)/vrf_lane_ff.lib"
 
 # clock tree, repair after it
 # The placed top holds the lane's placed abstract, so a final abstract that differs
 # stops here and the top must be placed again.
-$(TOP)/7_cts.stamp: $(TOP_FINAL_VIEWS) FORCE
-	@$(stamp) flow/cts.tcl flow/corners.tcl flow/stage_report.tcl $(LIBS_FF) $(vrf_top_SETTINGS) $(TOP_FINAL_VIEWS)
+$(TOP)/7_cts.stamp: $(TOP_FINAL_VIEWS) $(LANE_FINAL)/vrf_lane_ss.insertion FORCE
+	@$(stamp) flow/cts.tcl flow/corners.tcl flow/stage_report.tcl flow/lane_budgets.tcl $(LIBS_FF) $(vrf_top_SETTINGS) \
+	  $(TOP_FINAL_VIEWS) $(LANE_FINAL)/vrf_lane_ss.insertion
 
 $(TOP)/7_cts.odb: $(TOP)/7_cts.stamp $(TOP)/6_detail.odb
 	@echo vrf_top $(notdir $@)
@@ -348,7 +354,7 @@ $(TOP)/7_cts.odb: $(TOP)/7_cts.stamp $(TOP)/6_detail.odb
 
 # global route
 $(TOP)/8_global_route.stamp: FORCE
-	@$(stamp) flow/global_route.tcl
+	@$(stamp) flow/global_route.tcl flow/lane_budgets.tcl
 
 $(TOP)/8_global_route.odb: $(TOP)/8_global_route.stamp $(TOP)/7_cts.odb
 	@echo vrf_top $(notdir $@)
@@ -377,7 +383,7 @@ $(TOP)/10_final.odb: $(TOP)/10_final.stamp $(TOP)/9_route.odb
 
 # eco on the routed layout, final layout
 $(TOP)/11_eco.stamp: FORCE
-	@$(stamp) flow/eco.tcl
+	@$(stamp) flow/eco.tcl flow/lane_budgets.tcl
 
 $(TOP)/final.def: $(TOP)/11_eco.stamp $(TOP)/10_final.odb
 	@echo vrf_top $(notdir $@)

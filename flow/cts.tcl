@@ -18,6 +18,7 @@ foreach corner {SS FF} {
 }
 source flow/corners.tcl
 source flow/stage_report.tcl
+source flow/lane_budgets.tcl
 load_design $build/6_detail.odb
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 unset_dont_use $hold_cells
@@ -174,9 +175,41 @@ foreach buffer $port_buffers {
 }
 puts "[llength $port_buffers] port buffers kept"
 
+# lane input buffers
+# The lane's constraints drive each input from a BUFx4 at its pin. The spine
+# drives the lane inputs over long wires, with slews up to 100 ps, which slow
+# the lane's input buffers; on the inputs whose paths have the least of the
+# lane's own slack this put the lane's part 2.3 ps over its share in flat
+# timing (run r37). Those inputs get a buffer of their own beside the pin,
+# kept like the port buffers.
+if {[info exists lane_input_buffers]} {
+  set lane_buffers 0
+  foreach inst [dict keys $lane_places] {
+    foreach name $lane_input_buffers {
+      set iterm [[$block findInst $inst] findITerm $name]
+      if {$iterm eq "NULL"} {
+        error "lane input $inst/$name not found"
+      }
+      set box [$iterm getBBox]
+      set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+      set buffer [insert_buffer -buffer_cell $lane_input_buffer -load_pins [get_pins $inst/$name] \
+        -location $location -buffer_name lane_input -net_name lane_input]
+      [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+      incr lane_buffers
+    }
+  }
+  puts "$lane_buffers lane input buffers kept"
+}
+
 # repair
 repair_design
+if {[info exists lane_input_budgets]} {
+  lane_budgets_set
+}
 repair_timing -setup -setup_margin $setup_margin
+if {[info exists lane_input_budgets]} {
+  lane_budgets_clear
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring

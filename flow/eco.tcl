@@ -1,6 +1,7 @@
 source flow/read.tcl
 source flow/corners.tcl
 source flow/stage_report.tcl
+source flow/lane_budgets.tcl
 set clock_tree_built 1
 
 # The port budgets count from the mean clock arrival, so the constraints are
@@ -41,6 +42,9 @@ proc smaller_cell {master} {
 set changed {}
 set fast {}
 set short 0
+if {[info exists lane_input_budgets]} {
+  lane_budgets_set
+}
 set endpoints [lmap path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
   -slack_max $eco_setup_target] {get_full_name [get_property $path endpoint]}]
 foreach endpoint $endpoints {
@@ -124,6 +128,10 @@ foreach endpoint $endpoints {
   }
 }
 puts "eco: [llength $endpoints] endpoints under $eco_setup_target ps, [llength $changed] hold cells stepped down, [llength $fast] cells to the fast flavour, $short still failing"
+
+if {[info exists lane_input_budgets]} {
+  lane_budgets_clear
+}
 
 # hold on the extracted wires
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]

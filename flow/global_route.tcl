@@ -1,6 +1,7 @@
 source flow/read.tcl
 source flow/corners.tcl
 source flow/stage_report.tcl
+source flow/lane_budgets.tcl
 set clock_tree_built 1
 load_design $build/7_cts.odb
 set_propagated_clock [all_clocks]
@@ -20,7 +21,13 @@ stage_report 8_global_route_before
 
 global_route -start_incremental
 repair_design
+if {[info exists lane_input_budgets]} {
+  lane_budgets_set
+}
 repair_timing -setup -setup_margin $setup_margin
+if {[info exists lane_input_budgets]} {
+  lane_budgets_clear
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/8_congestion.rpt

@@ -39,6 +39,12 @@ set scale [dict create max_clock_tree_path [expr {($mean + $latest) / 2 / $lates
 puts [format "core_clk register insertion %.1f to %.1f ps, mean %.1f ps" \
   [tcl::mathfunc::min {*}$insertions] [tcl::mathfunc::max {*}$insertions] $mean]
 
+# the mean for the top's lane budgets, which count from it
+set file [open $build/final/vrf_lane_$env(CORNER).insertion w]
+puts $file [format "core_clk mean %.2f min %.2f max %.2f registers %d" $mean \
+  [tcl::mathfunc::min {*}$insertions] $latest [llength $insertions]]
+close $file
+
 set file [open $build/final/vrf_lane_$env(CORNER).lib]
 set lines [split [read $file] "\n"]
 close $file

@@ -52,6 +52,13 @@ set lane_clock_pins {core_clk u_lane*/core_clk ring_clk u_lane*/ring_clk}
 # repair after the tree
 set port_buffer BUFx4f_ASAP7_75t_L
 set direct_ports {lane[0-9]_*}
+# lane inputs whose paths have the least of the lane's own slack, each driven
+# by a buffer beside its pin as the lane's constraints assume
+set lane_input_buffers {upreq_reg[0] upreq_reg[1] upreq_row[0] upreq_row[1]}
+set lane_input_buffer BUFx4f_ASAP7_75t_L
+# budgets of the lane inputs that the top's logic drives, from the lane's
+# constraints (spine and down bus), which setup repair holds the top's part to
+set lane_input_budgets {700 {upreq_* opreq_* core_srst_n} 600 {down_*}}
 set setup_margin 25
 # Placement's wires are short, so a path repaired to 0 here comes out 10 to 25 ps
 # ahead of hold once routed and extracted. The eco stage repairs what is left.
