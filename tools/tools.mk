@@ -26,6 +26,10 @@ run_equiv = EQUIV_LIBS="$(call cell_libs,SS) $(MACRO_LIBS)" EQUIV_CLOCKS="core_c
   EQUIV_RESETS="core_rst_n ring_rst_n" EQUIV_BUDGET=600 THREADS=$(THREADS) \
   tools/equiv.sh $(1) $(2) $(3) $(4) $(5) $(6)
 
+# rtl against rtl for a change that keeps behaviour: top, work folder, golden, candidate, shared sources, clocks
+run_equiv_rtl = EQUIV_LIBS="$(call cell_libs,SS) $(MACRO_LIBS)" EQUIV_CLOCKS="$(6)" EQUIV_BUDGET=600 THREADS=$(THREADS) \
+  tools/equiv_rtl.sh $(1) $(2) $(3) $(4) $(5)
+
 # simulation in four states: file list, top module, log, seed, plusargs
 run_sim = $(SIM) sim -f $(1) --top $(2) --seed $(4) --language 1800-2017 --timescale 1ns/1ps \
   --threads $(THREADS) $(5) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
