@@ -169,6 +169,29 @@ equiv: $(LANE)/equiv_synth.v $(LANE)/equiv.v
 	@echo vrf_lane equivalence
 	@$(call run_equiv,vrf_lane,$(LANE)/equiv_synth.v,$(LANE)/equiv.v,$(LANE)/1_synth.stages,$(LANE)/equiv,$(vrf_lane_FILES))
 
+# The sequencer's slot choice was moved after its group arithmetic for timing, a
+# change that keeps its behaviour. It is checked against the sequencer before it
+# (commit 397ccec, release 1.2's first candidate), each synthesized alone, and a
+# copy with the waiting command's first beat moved must fail.
+SEQ_BASE := 397ccec
+EQUIV_SEQ := $(BUILD_ROOT)/flow/equiv_sequencer
+.PHONY: equiv-sequencer equiv-sequencer-bad
+
+equiv-sequencer:
+	@mkdir -p $(EQUIV_SEQ)
+	@git show $(SEQ_BASE):rtl/vrf_sequencer.sv > $(EQUIV_SEQ)/base_sequencer.sv
+	@$(call run_equiv_rtl,vrf_sequencer,$(EQUIV_SEQ)/work,$(EQUIV_SEQ)/base_sequencer.sv,rtl/vrf_sequencer.sv,rtl/vrf_top_pkg.sv,clk)
+
+equiv-sequencer-bad:
+	@mkdir -p $(EQUIV_SEQ)
+	@git show $(SEQ_BASE):rtl/vrf_sequencer.sv > $(EQUIV_SEQ)/base_sequencer.sv
+	@sed 's/beat_reads(nxt, 1.b1, 5.d0,/beat_reads(nxt, 1'"'"'b1, 5'"'"'d1,/' rtl/vrf_sequencer.sv > $(EQUIV_SEQ)/bad_sequencer.sv
+	@! cmp -s rtl/vrf_sequencer.sv $(EQUIV_SEQ)/bad_sequencer.sv || { echo "the bad copy is unchanged"; exit 1; }
+	@if $(call run_equiv_rtl,vrf_sequencer,$(EQUIV_SEQ)/bad,$(EQUIV_SEQ)/base_sequencer.sv,$(EQUIV_SEQ)/bad_sequencer.sv,rtl/vrf_top_pkg.sv,clk) \
+	    > $(EQUIV_SEQ)/bad.log 2>&1; then echo "equiv-sequencer-bad: the check passed a bad input"; exit 1; \
+	  elif grep -q "NOT-EQUIVALENT" $(EQUIV_SEQ)/bad.log; then echo "equiv-sequencer-bad: failed as it should"; \
+	  else tail -5 $(EQUIV_SEQ)/bad.log; echo "equiv-sequencer-bad: failed for another reason"; exit 1; fi
+
 # floorplan rules on the placed lane
 check_floorplan = python3 flow/check_floorplan.py --def $(LANE)/6_detail.def \
   $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
@@ -430,7 +453,7 @@ check-port-buffers-bad:
 # the project's own checks, each beside the case that shows it failing
 PROJECT_CHECKS := check-layout check-layout-bad sources-current power-sources-bad check-port-buffers check-port-buffers-bad \
   sim-models sim-models-bad scan-sim scan-sim-bad reset-sim reset-sim-bad flat-timing flat-timing-bad \
-  cell-classes cell-classes-bad
+  cell-classes cell-classes-bad equiv-sequencer equiv-sequencer-bad
 
 # both levels from the sources to GDS, sign-off on each, lane first, then the project's checks
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures)
