@@ -52,8 +52,9 @@ set lane_clock_pins {core_clk u_lane*/core_clk ring_clk u_lane*/ring_clk}
 # repair after the tree
 set port_buffer BUFx4f_ASAP7_75t_L
 set direct_ports {lane[0-9]_*}
-# lane inputs whose paths have the least of the lane's own slack, each driven
-# by a buffer beside its pin as the lane's constraints assume
+# lane inputs whose paths have the least of the lane's own slack (1.7 to 6.1 ps
+# at SS on release 1.2's lane, the next input 27.6 ps), each driven by a buffer
+# beside its pin as the lane's constraints assume
 set lane_input_buffers {upreq_reg[0] upreq_reg[1] upreq_row[0] upreq_row[1]}
 set lane_input_buffer BUFx4f_ASAP7_75t_L
 # budgets of the lane inputs that the top's logic drives, from the lane's
