@@ -9,7 +9,7 @@ APART = ["fill and decap", "taps", "macros"]
 ADDED = [
     ("clock tree", re.compile(r"clkbuf_|clkload|clkinv")),
     ("hold cells", re.compile(r"(eco_)?hold\d+$")),
-    ("port buffers", re.compile(r"(input|output|port_buffer)\d+$|scan_out_buffer_\d+$")),
+    ("port buffers", re.compile(r"(input|output|port_buffer|lane_input)\d+$|scan_out_buffer_\d+$")),
     ("setup repair", re.compile(r"(rebuffer|remap|split|clone|load_slew|max_length|max_cap|fanout|wire)\d+$")),
 ]
 
