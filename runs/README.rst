@@ -92,6 +92,12 @@ r36    release 1.2 RTL, make        whole sign-off,   +2.5      0        +4.8 FF
 r37    release 1.2, make signoff    whole sign-off,   +2.5      0        +4.8 FF   n/a          0      lane PASS,
        and make handoff from a      flat timing,      +37.4     0        +2.5 FF                         top OPEN
        clean checkout               hand-off views
+r38    release 1.2 with the         whole sign-off,   +2.5      0        +4.8 FF   n/a          0      lane PASS,
+       sequencer's later source     flat timing,      +47.0     0        +4.1 FF                         top OPEN; cell
+       choice and lane budgets      hand-off views                                                     classes failed
+r39    release 1.2, make signoff    whole sign-off,   +2.5      0        +4.8 FF   n/a          0      lane PASS,
+       and make handoff from a      flat timing,      +47.0     0        +4.1 FF                         top OPEN
+       clean checkout               hand-off views
 =====  ===========================  ================  ========  =======  ========  ===========  =====  ==============
 
 Records of the runs that decided something:
@@ -138,3 +144,7 @@ Records of the runs that decided something:
 * ``r37_release.rst``: release 1.2's first sign-off run (r36) and the
   release run with its hand-off views (r37), with excerpts in
   ``excerpts/r37_*.txt``
+* ``r39_release.rst``: release 1.2 after the flat budget split of r37: the
+  sequencer's later source choice, the lane input budgets in the top's
+  repair (r38) and the release run with its hand-off views (r39), with
+  excerpts in ``excerpts/r39_*.txt``

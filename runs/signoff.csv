@@ -86,16 +86,16 @@ vrf_top,bench_permute_register_cycles_pairs,35
 vrf_top,bench_permute_register_cycles_slide,32
 vrf_top,bench_permute_register_cycles_triples,35
 vrf_top,bench_permute_slide_chain_cycles,32
-vrf_top,cell_area_um2,8099.82
+vrf_top,cell_area_um2,8204.92
 vrf_top,core_area_um2,107273
 vrf_top,die_area_um2,110146
 vrf_top,excepted_endpoints,1032
 vrf_top,exceptions,18
-vrf_top,hold_slack_ns,0.002525
+vrf_top,hold_slack_ns,0.004116
 vrf_top,max_delays_ns,14.909
 vrf_top,period_ns,0.909
-vrf_top,power_mw,229.767
-vrf_top,setup_slack_ns,0.037386
-vrf_top,synth_cells,39522
+vrf_top,power_mw,230.093
+vrf_top,setup_slack_ns,0.046952
+vrf_top,synth_cells,39723
 vrf_top,timed_endpoints,50348
-vrf_top,wire_length_um,520882
+vrf_top,wire_length_um,523191
