@@ -7,10 +7,11 @@ between them, and is routed on M1 to M7 with power on M8 and M9. The ports,
 their budgets and the behaviour seen at them are specified in *Bistort-VRF
 interface*. These notes give what the chip integrator needs beyond that.
 Every figure names the run that made it. Release 1.2 changed only the spine.
-Its figures come from run r36, one ``make signoff`` of its RTL on a clean
-checkout, and from run r37, the release run of the same RTL and flow, whose
-layouts are the same byte for byte and which built the hand-off views. The
-lane's layout is the same as in runs r28 and r32.
+Its figures come from run r39, one ``make signoff`` and ``make handoff`` on a
+clean checkout, which built the hand-off views; r38 had the same layouts byte
+for byte. Runs r36 and r37 built an earlier form of release 1.2, whose top
+missed the lane input budget split below. The lane's layout is the same as in
+runs r28 and r32.
 
 Every input is timed as driven by ``BUFx4_ASAP7_75t_L`` and every output as
 loading 5 fF, in both modes. Port budgets count from the mean clock arrival
@@ -31,7 +32,7 @@ only pin on the north edge. The supply pins are M9 straps over the whole block
 
 Positions are pin centres in um from the block's lower-left corner, measured
 along the edge. A bus is written with the bit nearest that corner first. The
-tables are generated from the final DEF of run r36.
+tables are generated from the final DEF of run r39.
 
 .. include:: block_pins.rst
 
@@ -78,16 +79,16 @@ clock pin, about 34 ps later at SS.
 clock     corner  block registers (ps)        added in the hand-   run
                   earliest, mean, latest      off SDC (ps)
 ========  ======  ==========================  ===================  ====
-core_clk  SS      315.5, 361.3, 406.8         391.9                r37
-core_clk  TT      245.4, 279.8, 319.0         293.8                r37
-core_clk  FF      204.7, 233.9, 270.3         238.6                r37
-ring_clk  SS      177.6, 195.8, 216.1         224.6                r37
-ring_clk  TT      138.3, 151.6, 165.6         168.7                r37
-ring_clk  FF      115.3, 126.5, 138.2         136.4                r37
+core_clk  SS      310.7, 354.7, 400.3         383.5                r39
+core_clk  TT      241.7, 275.0, 314.0         288.1                r39
+core_clk  FF      201.9, 229.9, 265.9         234.2                r39
+ring_clk  SS      176.0, 194.2, 215.0         224.1                r39
+ring_clk  TT      136.7, 149.8, 164.2         166.8                r39
+ring_clk  FF      114.0, 124.7, 136.7         134.0                r39
 ========  ======  ==========================  ===================  ====
 
 Flat timing with the driver and sign-off's parasitics gave a core_clk skew of
-94.6 ps at SS across both levels (run r36), against 100 ps.
+92.9 ps at SS across both levels (run r39), against 100 ps.
 
 Power
 -----
@@ -107,20 +108,21 @@ VDD   29.360 to 374.960    20.530 to 270.530    54
 ====  ===================  ===================  =====
 
 The points are those of the top's sign-off configuration, which
-``flow/power_sources.py`` made from the final DEF of run r36.
+``flow/power_sources.py`` made from the final DEF of run r36 and gives again
+from run r39's (``make sources-current``).
 
 The table gives the power at TT (0.70 V) on the testbench's sustained
-workload in run r36, and the current that it draws in each rail.
+workload in run r39, and the current that it draws in each rail.
 The top counts each lane copy at the power of the lane's own sign-off run, so
 the spine draws the rest.
 
 =========  ==========  =========  ====================================================
 part       power (mW)  rail (mA)  source in each level's sign-off run
 =========  ==========  =========  ====================================================
-block      229.8       328        top: ``report.json`` (``power_mw``), and the total
+block      230.1       329        top: ``report.json`` (``power_mw``), and the total
                                   power and supply in ``ir/VDD.log`` and ``ir/VSS.log``
 each lane  53.4        76         lane: ``report.json`` (``power_mw``)
-spine      16.2        23         top: ``power_mw`` less ``macro_power_mw`` (213.5 mW,
+spine      16.6        24         top: ``power_mw`` less ``macro_power_mw`` (213.5 mW,
                                   the four lanes)
 =========  ==========  =========  ====================================================
 
@@ -140,7 +142,7 @@ both levels  3.0%   2.00%            2.22%
 ===========  =====  ===============  ===============
 
 The drops are the worst case of each level's ``ir/VDD.log`` and
-``ir/VSS.log`` in run r36. The lane's layout is unchanged, and its drops are
+``ir/VSS.log`` in run r39. The lane's layout is unchanged, and its drops are
 the same as in runs r28 and r32.
 
 Resets
@@ -168,10 +170,10 @@ ring_rst_n  The ring-clock state of every ring node and both sides of the
 The delay from ``core_rst_n`` to every synchronizer and port gate is bounded
 by one ``core_clk`` cycle (909 ps). The lane takes 700 ps of it, and the top
 the rest, 209 ps, for its buffered wire from the south-end pin to the lane
-pins, which took at most 143.8 ps at SS in flat timing in run r36.
+pins, which took at most 161.4 ps at SS in flat timing in run r39.
 ``ring_rst_n`` is bounded by one ``ring_clk`` cycle, which leaves
 ``ring_out_frame`` its output budget behind the ring port gate. A four-state
-simulation of the routed netlists of run r36, started with every flop
+simulation of the routed netlists of run r39, started with every flop
 unknown, left none of the block's 28 control outputs (ready, valid, tag, row
 and ring frame) unknown after reset.
 
@@ -207,7 +209,7 @@ the ECC logic behind them are covered by the chains (*Bistort-VRF interface*,
 section Test mode).
 
 The table is generated from the chain trace of the routed netlists in run
-r36, in which every chain shifted a pattern through in gate-level simulation
+r39, in which every chain shifted a pattern through in gate-level simulation
 without a failure.
 
 .. include:: scan_chains.rst
@@ -247,7 +249,7 @@ that face a lane follow its order. The hand-off file
 ``flow/pins.py --order`` writes it.
 
 The lane exposes M6 supply straps as pins. The top's M7 straps must cross
-them at a pitch of 20 um or less (10.8 um for each rail in run r36), and the
+them at a pitch of 20 um or less (10.8 um for each rail in runs r36 and r39), and the
 lane's own drop is computed with its supply fed only where those straps land.
 
 Lane port budgets
@@ -308,11 +310,17 @@ output budget of 650 ps leaves the lane 259 ps, and the spine takes these
 outputs into registers that face the lane pins or into its counters, well
 within 650 ps. For a path that crosses the boundary, the top's part must fit
 within the lane's budget: from the spine register to the lane pin on the way
-in, and from the lane pin to the spine register's setup on the way out. In run
-r36 the top's part of five ``upreq_*`` inputs was over the 700 ps budget by up
-to 6.2 ps, and the lane's part of ``u_lane1/upreq_reg[0]`` over its share by
-2.3 ps, with at least 52 ps of flat setup slack on each. This split is an open
-item of release 1.2.
+in, and from the lane pin to the spine register's setup on the way out. In
+runs r36 and r37 the top's part of five ``upreq_*`` inputs was over the 700
+ps budget by up to 6.2 ps, and the lane's part of ``u_lane1/upreq_reg[0]``
+over its share by 2.3 ps, with at least 52 ps of flat setup slack on each,
+since the top's repair saw only the whole path through the lane's view. The
+top's setup repair now holds each lane input that its logic drives to its
+budget from the lane's mean register arrival, and the four inputs with the
+least of the lane's own slack (``upreq_reg[1:0]``, ``upreq_row[1:0]``) are
+driven by a buffer beside the pin, as the lane's constraints assume. In run
+r39 the worst top part of the 700 ps inputs is 639.4 ps and every lane part
+is within its share, by 8.0 ps or more.
 
 The ring hops from one node to the next. With 3.0 ns in and out, each node
 keeps 1.0 ns of the 4.0 ns cycle, and a hop has 2.0 ns for its wire. The
@@ -326,12 +334,11 @@ Hand-off views
 The views are handed off in ``build/handoff/``. ``make signoff`` takes both
 levels from a clean checkout to their final layouts and signs them off, and
 ``make handoff`` then builds every view from the final databases of both
-levels. The released views were made by run r37 (release 1.2). Its ``make
-handoff`` stopped at ``timing/summary.txt``, whose flat check fails on the
-budget split of six ``upreq_*`` lane inputs (Lane port budgets), and was run
-again with ``-k``. Every other view and the read-back were built, and the
-read-back checks were each shown failing on their bad inputs, but the
-``MANIFEST.txt`` of the ``handoff`` target was not written.
+levels. The released views were made by run r39 (release 1.2), whose ``make
+handoff`` wrote the 48 files, read each back, showed each read-back check
+failing on its bad input and listed the files in ``MANIFEST.txt``. The
+earlier run r37 stopped at ``timing/summary.txt``, whose flat check failed on
+the budget split of six ``upreq_*`` lane inputs (Lane port budgets).
 
 =======  =============================================  ===============================================
 view     files in build/handoff/                        content
@@ -379,8 +386,8 @@ it. Each file is read again in a second session and the slack at every port
 is compared with the project's constraints. The timer takes a reference
 register's late arrival for setup and its early arrival for hold, so the
 project's constraints, and sign-off, are stricter at the ports than the mean
-by half that register's early and late spread: 27.7 ps for core_clk at SS,
-20.5 ps at TT and 17.0 ps at FF in run r37. The check holds every port within
+by half that register's early and late spread: 28.1 ps for core_clk at SS,
+21.1 ps at TT and 16.2 ps at FF in run r39. The check holds every port within
 that spread and 2 ps.
 
 The Liberty views are written without input drivers, because the clock
@@ -401,8 +408,8 @@ OpenROAD's extractor with the kit's rules, default options and the
 platform's via resistances (``flow/handoff_rcx.tcl``). Sign-off extracts the
 same layouts the same way, and on the layouts of run r28 the two agree on
 every net in capacitance and resistance (lane 60.23 pF, top 88.44 pF). The
-read-back of run r37 found the top's file equal to sign-off's again
-(91.92 pF on 56,493 nets). The rules hold one model, so the three corners'
+read-back of run r39 found the top's file equal to sign-off's again
+(92.87 pF on 57,128 nets). The rules hold one model, so the three corners'
 files agree.
 
 The layout flow's own extraction, which the flow's timing and the lane's
@@ -419,13 +426,13 @@ The block's Liberty at SS was compared with flat timing of the hand-off
 netlist and parasitics under the same hand-off SDC on eight ports. The model
 reads setup up to 2.9 ps better than flat timing at the core_clk inputs and
 4.1 ps worse at the outputs, and hold the other way round, within 4.1 ps at
-every port, and within 0.2 ps on ``ring_in`` (run r37, ``readback/summary.txt``).
+every port, and within 1.3 ps on ``ring_in`` (run r39, ``readback/summary.txt``).
 The session that writes the block's Liberty at SS, without input drivers,
-has its worst hold at +6.5 ps (run r37; -8.8 ps on ``scan_in[102]`` in run
-r32). The chip's timing must still check the scan inputs' hold with its own
+has its worst hold at +16.8 ps (run r39; +6.5 ps in run r37, -8.8 ps on
+``scan_in[102]`` in run r32). The chip's timing must still check the scan inputs' hold with its own
 driver on ``scan_in``.
 The model leaves out path exceptions with ``-through`` or ``-to``. Its cell
-area is the sum of the cells' areas (52,434 um2 in run r37), not the outline.
+area is the sum of the cells' areas (52,539 um2 in run r39), not the outline.
 
 The placed lane's views (``make views``, in ``build/vrf_lane/``) serve only
 the top's synthesis and placement, which start before the lane is routed. The

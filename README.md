@@ -15,36 +15,37 @@ partition (`vrf_lane`) placed in four orientations around the spine
 Both levels are routed, filled and streamed to GDS, with the lane's GDS
 merged into the top, from one `make signoff` on a clean checkout, and the
 views for chip integration are built from them by `make handoff` (release
-1.2, run r37, in which the hand-off's flat timing summary fails on the budget
-split below, so its file list was not written). The lane is signed off (SIGNOFF PASS). The block is not signed
+1.2, run r39). The lane is signed off (SIGNOFF PASS). The block is not signed
 off: the top ends in SIGNOFF OPEN with 27 checks passed and two items listed
 in [signoff/pending](signoff/pending). A compress right behind a gather takes
 35 cycles against the specification's 32, a listed miss after three attempts
 (39 in release 1.0, 36 in 1.1), and the port-buffer check cannot see the
 buffers inside the lane's abstract (a tool row, with `make check-port-buffers`
-in its place). The project's flat timing check fails on the split of six lane
-input budgets by up to 6.2 ps, with positive flat slack (listed below). The
-RTL is frozen (see RTL freeze).
+in its place). Every project check passes, flat timing with its lane budget
+splits included. The RTL is frozen (see RTL freeze).
 
 ## Release 1.2
 
-Release 1.2 is commit `0867501` built by run r37: `make signoff THREADS=4
-SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` on a clean checkout (86 minutes; it
-ends with an error because the project's flat timing check fails on the budget
-split below), then `make handoff` in the same folder, which stops at its flat
-timing summary for the same reason. `make -k handoff` built every other view
-and the read-back, and the read-back checks were each shown failing on their
-bad inputs, but the hand-off's `MANIFEST.txt` was not written, so the hand-off
-of release 1.2 is not complete ([runs/r37_release.rst](runs/r37_release.rst)).
-Later commits change only the documents, the run records, the figures that
-the run recorded in `runs/signoff.csv`, the text of the pending rows and the
-layout picture.
+Release 1.2 is commit `77d5c9d` built by run r39: `make signoff THREADS=4
+SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` on a clean checkout (71
+minutes), then `make handoff` in the same folder (5 minutes), which
+wrote every view, read each back and listed them in `MANIFEST.txt`
+([runs/r39_release.rst](runs/r39_release.rst)). Two earlier builds of release
+1.2 did not end clean. In run r37 (commit `0867501`) the project's flat timing
+check failed on the split of six lane input budgets (the top's part of
+`u_lane3/upreq_row[3]` at 706.2 ps against 700) and the hand-off stopped at
+the same check ([runs/r37_release.rst](runs/r37_release.rst)). Run r38
+(commit `3cdcb35`), with the two fixes below, failed only the project's
+count of cells by class, which did not know the new lane input buffers; r39
+has the same layouts as r38 byte for byte. Later commits change only the
+documents, the run records, the figures that the run recorded in
+`runs/signoff.csv`, the text of the pending rows and the layout picture.
 
 | level | verdict | open items |
 |---|---|---|
 | vrf_lane | SIGNOFF PASS, 28 checks passed | none |
 | vrf_top | SIGNOFF OPEN, 27 checks passed | goals: `bench_permute_register_cycles` 35 against 32, a listed miss after three attempts, because behind a gather mask row 0 of a compress, which lies in lane 0, reaches the spine only at the gather's `S + 35`, and the three mask stages after word select each take most of a cycle at SS; electrical: `port_buffers`, a tool row (`make check-port-buffers`: 1,039 of 1,039 lane pins buffered) |
-| block | not signed off | the two rows above, and the flat budget split (project check) |
+| block | not signed off | the two rows above; every project check passes |
 
 What changed from release 1.1 (commit `fd61bff`, run r32):
 
@@ -68,9 +69,25 @@ What changed from release 1.1 (commit `fd61bff`, run r32):
   review), whose two serious findings, a fill row lost or never written when
   it was held for the slot's end, were fixed before the release. The lane's
   RTL and layout are unchanged.
+* The sequencer works out each beat's reads for the current command, the
+  oldest waiting one and the queue head apart and chooses among them last,
+  so that the waiting command's start and the issue unit's hazard checks no
+  longer run ahead of the group adders on the up-bus requests. The change
+  keeps the sequencer's behaviour: `make equiv-sequencer` finds it equivalent
+  register by register to the sequencer before it, and a copy that starts
+  the waiting command at beat 1 fails.
+* The top's setup repair, after the tree, at global route and in the eco
+  stage, holds each lane input that the top's logic drives to its budget
+  from the lane's mean register clock arrival, and the four lane inputs with
+  the least of the lane's own slack (`upreq_reg[1:0]`, `upreq_row[1:0]`, 1.7
+  to 6.1 ps in the lane's own timing) get a buffer beside the pin. In r37 the
+  top's part of `u_lane3/upreq_row[3]` was 706.2 ps against 700 and the
+  lane's part of `u_lane1/upreq_reg[0]` 2.3 ps over its share; in r39 the
+  worst top part of these inputs is 639.4 ps and the worst lane part is
+  within its share by 8.0 ps.
 
 Permute latency by kind and byte offset within the group, worst row on an
-idle block (run r33 on release 1.1, run r37 on release 1.2):
+idle block (run r33 on release 1.1, run r39 on release 1.2):
 
 | command | offset 0 | offset 15 | offset 16 | offset 31 |
 |---|---|---|---|---|
@@ -79,7 +96,7 @@ idle block (run r33 on release 1.1, run r37 on release 1.2):
 | slide down, even group count | 9 / 9 | 9 / 9 | 9 / 9 | 9 / 9 |
 | slide down, odd group count | 10 / 10 | 10 / 10 | 10 / 10 | 9 / 9 |
 
-| figure | release 1.1 (r32, r33) | release 1.2 (r37) |
+| figure | release 1.1 (r32, r33) | release 1.2 (r39) |
 |---|---|---|
 | permute latency, worst row | 11 (slide up, odd group count; compress with alternate elements) | 10 |
 | gather, compress (all, none, alternate, last, sparse masks) | 10, 11 (sparse masks 25 to 40 by hand) | 10, 10 |
@@ -88,16 +105,16 @@ idle block (run r33 on release 1.1, run r37 on release 1.2):
 | compress after a gather, 8/16/32/64-bit | 36/36/36/36 | 35/35/35/35 |
 | every other pair; triples | 32; 36 | 32; 35 (a compress behind a gather) |
 | compress start on an idle block | A + 8 | A + 7 |
-| top's own cells synthesized, placed, routed | 38,629, 42,117, 52,054 | 39,522, 43,472, 52,269 |
-| top setup SS, hold FF (sign-off) | +56.0, +2.6 ps | +37.4, +2.5 ps |
-| flat timing, setup SS, hold FF | +51.3, +2.5 ps, no budget split missed | +37.1, +3.5 ps, 6 budget splits missed by up to 6.2 ps |
-| core_clk insertion, skew (flat, SS) | 430.6, 92.8 ps | 437.8, 94.6 ps |
+| top's own cells synthesized, placed, routed | 38,629, 42,117, 52,054 | 39,723, 43,570, 52,906 |
+| top setup SS, hold FF (sign-off) | +56.0, +2.6 ps | +47.0, +4.1 ps |
+| flat timing, setup SS, hold FF | +51.3, +2.5 ps, no budget split missed | +46.6, +4.2 ps, no budget split missed (r37: 6, by up to 6.2 ps) |
+| core_clk insertion, skew (flat, SS) | 430.6, 92.8 ps | 431.3, 92.9 ps |
 | IR drop, top VDD and VSS | 1.28%, 1.42% | 1.28%, 1.42% |
 | mutants top (all, control), lane | 29/30, 20/20; 29/30, 19/20 | 29/30, 20/20 (r36: 28/30); 29/30, 19/20 |
 
 `make handoff` writes every view into `build/handoff/` and lists each file
-with its size and digest in `build/handoff/MANIFEST.txt` (not written in run
-r37, above). Nothing built is committed. [doc/integration.rst](doc/integration.rst) describes each view,
+with its size and digest in `build/handoff/MANIFEST.txt`. Nothing built is
+committed. [doc/integration.rst](doc/integration.rst) describes each view,
 how it was derived and what the integrator must match.
 
 | view | files in `build/handoff/` |
@@ -134,32 +151,32 @@ in [runs/](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | r37 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed; open: goals (permute cycles, listed), electrical (port buffers, tool row) | r37 |
-| core clock, lane | 909 ps | setup +2.5 ps at SS, hold +4.8 ps at FF (sign-off) | r37 |
-| core clock, top | 909 ps | setup +37.4 ps at SS, hold +2.5 ps at FF (sign-off, lanes by their views) | r37 |
-| flat timing, both levels | no violation, boundary paths within the lane budget table | setup +37.1 ps at SS, hold +3.5 ps at FF; 6 budget splits of `upreq_*` missed by up to 6.2 ps (listed) | r37 |
-| block clock insertion, skew | at most 595 ps, 100 ps | core_clk 437.8 ps, 94.6 ps; ring_clk 241.0 ps, 41.6 ps (flat, SS, derated); core_clk nominal 430.9 ps, 44.3 ps in r25 | r37, r25 |
-| lane clock insertion, skew | 290 ps and 40 ps nominal at SS | 230.3 to 266.0 ps, spread 35.7 ps (flow, SS) | r37 |
-| lane clock pins at the top | within 10 ps, at most 220 ps | 181.5 to 186.6 ps (flow, SS) | r37 |
-| operand register cycles | 16 | 16 | r37 |
-| permute register cycles | 32 | 35: a compress right behind a gather, at every width; every other pair and triple 32 (listed, third attempt) | r37 |
-| operand latency | at most 5 cycles | 5 | r37 |
-| permute latency | at most 10 cycles | 10, the worst destination row of every case on an idle block (rows with a source byte; fill rows 28 from their last mask row) | r37 |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | r39 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed; open: goals (permute cycles, listed), electrical (port buffers, tool row) | r39 |
+| core clock, lane | 909 ps | setup +2.5 ps at SS, hold +4.8 ps at FF (sign-off) | r39 |
+| core clock, top | 909 ps | setup +47.0 ps at SS, hold +4.1 ps at FF (sign-off, lanes by their views) | r39 |
+| flat timing, both levels | no violation, boundary paths within the lane budget table | setup +46.6 ps at SS, hold +4.2 ps at FF; every boundary path within the lane budget table (r37: 6 splits of `upreq_*` missed by up to 6.2 ps) | r39 |
+| block clock insertion, skew | at most 595 ps, 100 ps | core_clk 431.3 ps, 92.9 ps; ring_clk 240.7 ps, 42.1 ps (flat, SS, derated); core_clk nominal 430.9 ps, 44.3 ps in r25 | r39, r25 |
+| lane clock insertion, skew | 290 ps and 40 ps nominal at SS | 230.3 to 266.0 ps, spread 35.7 ps (flow, SS) | r39 |
+| lane clock pins at the top | within 10 ps, at most 220 ps | 177.2 to 180.7 ps (flow, SS) | r39 |
+| operand register cycles | 16 | 16 | r39 |
+| permute register cycles | 32 | 35: a compress right behind a gather, at every width; every other pair and triple 32 (listed, third attempt) | r39 |
+| operand latency | at most 5 cycles | 5 | r39 |
+| permute latency | at most 10 cycles | 10, the worst destination row of every case on an idle block (rows with a source byte; fill rows 28 from their last mask row) | r39 |
 | lane utilization | 54% at placement, within a point | 54.2% placed (r09), 56.6% routed | r09, r32 |
-| block outline | about 1.3 : 1, at most 110,200 um2 | 378.432 x 291.060 um (1.30), 110,146 um2; lane 153.792 x 138.240 um, 21,260 um2 (at most 21,300) | r37 |
-| channels between lanes | at most 12 um | 10.008 um | r37 |
-| lane cells | estimate 24,000, limits' plan 48,000 (synthesis may hold 1.5 times) | 19,719 synthesized, 21,442 placed, 26,959 routed | r37 |
-| top's own cells | requirement's estimate 18,000, plan 38,620 derived by unit for release 1.1, specification's limit 36,000 (synthesis may hold 1.5 times) | 39,522 synthesized, 43,472 placed, 52,269 routed | r37 |
-| all cells as placed | requirement's estimate 114,000, plan 134,620 (4 x 24,000 + 38,620) | 129,240 placed, 160,105 routed | r37 |
-| SLVT share | at most 35% of cells | lane 13.2%, top 13.0%, block 13.1% | r37 |
-| scan chain length | at most 350 flops | at most 341 | r37 |
-| scan shift, every chain | each chain shifts a pattern through | lane 20 chains, top 112 chains, none failed | r37 |
-| control outputs after reset | none unknown in four-state simulation | none of 12 (lane) and 28 (top) | r37 |
-| static IR drop | at most 3% (1.0% lane, 2.0% top) | lane VDD 0.72%, VSS 0.80%; top VDD 1.28%, VSS 1.42% with the lanes' power; both levels 2.00% and 2.22% | r37 |
-| routing layers | lane M1 to M6, top to M7 | 0 router violations at both levels, routing and drc checks pass | r37 |
-| testbench mutants | 26 of 30, 14 of 20 in control logic | top 29, 20 (r36: 28, whose survivor 1 the new last-lane check kills in r37); lane 29, 19; each survivor answered by a proof (`make -C formal`) | r37 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | r37 |
+| block outline | about 1.3 : 1, at most 110,200 um2 | 378.432 x 291.060 um (1.30), 110,146 um2; lane 153.792 x 138.240 um, 21,260 um2 (at most 21,300) | r39 |
+| channels between lanes | at most 12 um | 10.008 um | r39 |
+| lane cells | estimate 24,000, limits' plan 48,000 (synthesis may hold 1.5 times) | 19,719 synthesized, 21,442 placed, 26,959 routed | r39 |
+| top's own cells | requirement's estimate 18,000, plan 38,620 derived by unit for release 1.1, specification's limit 36,000 (synthesis may hold 1.5 times) | 39,723 synthesized, 43,570 placed, 52,906 routed | r39 |
+| all cells as placed | requirement's estimate 114,000, plan 134,620 (4 x 24,000 + 38,620) | 129,338 placed, 160,742 routed | r39 |
+| SLVT share | at most 35% of cells | lane 13.2%, top 15.9%, block 14.1% | r39 |
+| scan chain length | at most 350 flops | at most 341 | r39 |
+| scan shift, every chain | each chain shifts a pattern through | lane 20 chains, top 112 chains, none failed | r39 |
+| control outputs after reset | none unknown in four-state simulation | none of 12 (lane) and 28 (top) | r39 |
+| static IR drop | at most 3% (1.0% lane, 2.0% top) | lane VDD 0.72%, VSS 0.80%; top VDD 1.28%, VSS 1.42% with the lanes' power; both levels 2.00% and 2.22% | r39 |
+| routing layers | lane M1 to M6, top to M7 | 0 router violations at both levels, routing and drc checks pass | r39 |
+| testbench mutants | 26 of 30, 14 of 20 in control logic | top 29, 20 (r36: 28, whose survivor 1 the new last-lane check kills in r37); lane 29, 19; each survivor answered by a proof (`make -C formal`) | r39 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | r39 |
 
 ## Documents
 
@@ -193,8 +210,8 @@ the integration notes is what its generator gives from the constraints.
 | `make lane`, `make top` | the flow through placement and timing at SS |
 | `make finish` | the lane on to clock tree, routing, fill, eco, DEF, GDS and its final LEF and Liberty, one corner a session |
 | `make top-finish` | the top on the lane's final views to its DEF and GDS, with the lane's GDS merged in |
-| `make signoff` | both levels to GDS, `signoff` on the lane and then on the top, then the project's checks (outside CI, 86 minutes in run r37; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_JOBS` sets sign-off's jobs) |
-| `make handoff` | after `make signoff`, every view for chip integration into `build/handoff/`, each read back and each read-back check shown failing on a bad input (6 minutes in run r32; in run r37 it stopped at the flat timing summary) |
+| `make signoff` | both levels to GDS, `signoff` on the lane and then on the top, then the project's checks (outside CI, 71 minutes in run r39; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_JOBS` sets sign-off's jobs) |
+| `make handoff` | after `make signoff`, every view for chip integration into `build/handoff/`, each read back and each read-back check shown failing on a bad input (5 minutes in run r39; in run r37 it stopped at the flat timing summary) |
 | `make -C formal` | the proofs that each surviving mutant changes no value the block uses, and their bad inputs, each of which must fail (about 12 minutes, outside CI and `make signoff`) |
 | `make unit-cells` | the top's own cells by unit in a synthesized netlist, flat and with each unit synthesized alone, for the plan's size derivation |
 | `make project-checks` | the project's own checks on the sign-off runs' netlists and parasitics and on the final DEFs, each beside a target that shows it failing on a bad input |
@@ -207,8 +224,9 @@ every chain and a four-state reset simulation on the gate-level netlists
 (`make scan-sim`, `make reset-sim`), the SLVT share, utilization, channels,
 outline and pins on tracks (`make check-layout`), the power source points
 against their generator (`make sources-current`), the lane's port buffers
-(`make check-port-buffers`) and the cells of each level as placed and as
-routed by class (`make cell-classes`).
+(`make check-port-buffers`), the cells of each level as placed and as
+routed by class (`make cell-classes`) and the sequencer against the one
+before its restructuring in release 1.2 (`make equiv-sequencer`).
 
 The project needs the installed sign-off command `signoff` (its `signoff
 help` describes the checks), the ASAP7 platform of the open flow under
@@ -260,8 +278,16 @@ check-bit generators take a valid and a row per lane, and the issue unit holds
 a compress's release to its slot's end. The lane's RTL is unchanged. The
 top's own logic went from 38,629 to 39,522 synthesized cells.
 
+Within release 1.2 the sequencer changed once more, after run r37's flat
+timing check found the top's part of six lane input budgets over (the worst
+path ran from a waiting command through the source select and the group
+adders, about 600 ps of logic at SS). It now chooses the slot's source after
+the group arithmetic. The change keeps the sequencer's behaviour, which `make
+equiv-sequencer` shows register by register against the sequencer before it
+(commit `397ccec`). The top's own logic went to 39,723 synthesized cells.
+
 Cells as placed are counted after detailed placement, before the clock tree,
-and fill, decap and tap cells are not counted (`make cell-classes`, run r37).
+and fill, decap and tap cells are not counted (`make cell-classes`, run r39).
 The plan's figures are synthesized cells. The top's own figure is derived unit
 by unit in the plan (section Sizes), and `make unit-cells` counts the top's
 own cells by unit in a synthesized netlist.
@@ -269,11 +295,11 @@ own cells by unit in a synthesized netlist.
 | level | requirement's estimate | plan | cells synthesized | cells placed | cells routed | die | outline |
 |---|---|---|---|---|---|---|---|
 | vrf_lane | 24,000 | 24,000 | 19,719 | 21,442 | 26,959 | 21,260 um2 | 153.792 x 138.240 um |
-| vrf_top, own logic | 18,000 | 38,620 (release 1.1) | 39,522 | 43,472 | 52,269 | 110,146 um2 with the lanes | 378.432 x 291.060 um (1.30 : 1) |
-| block | 114,000 | 134,620 | | 129,240 | 160,105 | | |
+| vrf_top, own logic | 18,000 | 38,620 (release 1.1) | 39,723 | 43,570 | 52,906 | 110,146 um2 with the lanes | 378.432 x 291.060 um (1.30 : 1) |
+| block | 114,000 | 134,620 | | 129,338 | 160,742 | | |
 
 The routed cells by class are in [runs/r24_hold_repair.rst](runs/r24_hold_repair.rst)
-(method) and `runs/excerpts/r37_project_checks.txt` (run r37). The plan's
+(method) and `runs/excerpts/r39_project_checks.txt` (run r39). The plan's
 derivation by unit was made for release 1.1 and was not made again for 1.2.
 
 ## Open items
@@ -290,21 +316,6 @@ figures and causes.
   most of a cycle at SS (run r35). The plan (section Compress) gives the limit
   cycle by cycle and the floor of this architecture (`S' + 35`). Every other
   pair and triple takes 32.
-* Flat budget split (project check `flat-timing`, listed): in runs r36 and
-  r37 the
-  top's part of six `upreq_*` lane inputs is over the 700 ps budget by up to
-  6.2 ps (`u_lane3/upreq_row[3]`), and the lane's part of `u_lane1/upreq_reg[0]`
-  over its share by 2.3 ps, with flat setup slack of 52 ps or more on those
-  pins. In release 1.1 the top's part had 7.4 ps to spare. The top's layout
-  times the lane through its Liberty view, so it does not see the split, and
-  the up-request logic's RTL did not change, so the cause is placement and the
-  top's clock tree (lane clock pins 181.5 to 186.6 ps against 177.1 to 180.8).
-  The worst path runs from the sequencer's waiting command through the source
-  select, the group adders and the row select (about 600 ps of logic at SS)
-  and three buffers across the spine to lane 3. It is not fixed in release
-  1.2. A fix would give the top's eco stage the budget of these pins as a
-  setup target, or compute the waiting command's first row request a cycle
-  ahead in the sequencer.
 * Fill rows of a compress, which take no byte from a source row, are written
   up to 28 cycles after their last mask row (44 in release 1.1). The plan
   reads the requirement's 10-cycle bound as one for rows that take a byte
@@ -318,20 +329,22 @@ figures and causes.
 * Port buffers (top, tool row): the 2,400 exec ports meet the lanes' pins,
   whose buffers lie inside the lane's abstract. `make check-port-buffers`
   stands in (1,039 of 1,039 lane signal pins buffered), and the check was run
-  again with sign-off 1.6d on release 1.2's layout (the same 2,400).
-* The top's own logic has 39,522 cells synthesized, against the
+  again with sign-off 1.6d on release 1.2's layouts of runs r37 and r39 (the
+  same 2,400).
+* The top's own logic has 39,723 cells synthesized, against the
   requirement's estimate of 18,000 and the specification's limit of 36,000
   (synthesis may hold 1.5 times). The plan derives 38,620 cells by unit for
   release 1.1, most of them in the crossbar's byte select, compress networks
   and two mask buffers and in the load and store port's registers. The block
-  holds 129,240 cells as placed against the requirement's estimate of 114,000
+  holds 129,338 cells as placed against the requirement's estimate of 114,000
   and the plan's 134,620.
 * Mutant survivors: run r36 left at the top the issue unit's per-lane done
   condition of one destination entry inverted (survivor 1), which moved a
   release only where that lane alone finished last; the last-lane check now
   holds each lane back alone in every entry, and kills it with the edit
   applied by hand at four entries and all four lanes (commit `5487482`) and
-  in sign-off's own draw of release 1.2 (run r37: 29 of 30, 20 of 20). The
+  in sign-off's own draws of release 1.2 (runs r37 and r39: 29 of 30, 20 of
+  20). The
   top's `rot_valid[47]` stuck at 1 and, at the lane, a staging clock gate's
   inverted clock and `older_q` stuck at 0 change no value the block uses,
   and each has a completed proof (`make -C formal`, the design review,
@@ -339,8 +352,8 @@ figures and causes.
   stated there. The per-byte part of the compress's poison logic cannot be
   reached, because the register file marks a whole word bad, so no test
   reaches it.
-* The flat core_clk skew is 94.6 ps derated against 100 ps: the top's
-  registers lie inside the lanes' spread, and the lane's own tree (89.6 ps
+* The flat core_clk skew is 92.9 ps derated against 100 ps: the top's
+  registers lie inside the lanes' spread, and the lane's own tree (89.7 ps
   derated) sets it.
 * The hand-off SPEF files now equal sign-off's parasitics (run r29's fix),
   but the lane's Liberty views, which the top's layout reads, still come
