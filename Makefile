@@ -430,6 +430,7 @@ include flow/sim.mk
 include flow/cells.mk
 include flow/units.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 # the committed source points match what the generator gives on the final layouts
 sources-current: power-sources

@@ -1,0 +1,35 @@
+import argparse
+import json
+
+# the ECO's design description: the release's, with its sources taken from the patched copies
+PATCHED = ("rtl/", "tb/", "model/")
+
+
+def moved(path, root):
+    return f"{root}/{path}" if path.startswith(PATCHED) else path
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("design")
+    parser.add_argument("--root", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    with open(args.design) as handle:
+        design = json.load(handle)
+    design["files"] = [moved(path, args.root) for path in design["files"]]
+    design["model"] = moved(design["model"], args.root)
+    bench = design["bench"]
+    bench["files"] = [moved(path, args.root) for path in bench["files"]]
+    left = [path for path in design["files"] + bench["files"] if path.startswith(PATCHED)]
+    if left:
+        raise SystemExit(f"eco_design: sources left outside the copy: {left}")
+
+    with open(args.out, "w") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")
+
+
+if __name__ == "__main__":
+    main()
