@@ -434,8 +434,8 @@ include flow/eco.mk
 
 # the committed source points match what the generator gives on the final layouts
 sources-current: power-sources
-	@python3 flow/sources_current.py signoff/vrf_lane.toml $(LAYOUT_BUILD)/vrf_lane_sources.toml
-	@python3 flow/sources_current.py signoff/vrf_top.toml $(LAYOUT_BUILD)/vrf_top_sources.toml
+	@python3 flow/sources_current.py signoff/vrf_lane.common.toml $(LAYOUT_BUILD)/vrf_lane_sources.toml
+	@python3 flow/sources_current.py signoff/vrf_top.common.toml $(LAYOUT_BUILD)/vrf_top_sources.toml
 
 # every lane signal pin meets one buffer inside the lane, which the top's exec ports rely on
 .PHONY: check-port-buffers check-port-buffers-bad
