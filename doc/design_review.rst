@@ -816,6 +816,105 @@ write, taken from the data macros' accesses.
        even with fill rows in every cycle.
      - the lane's checks in every run
 
+ECO 1 review
+------------
+
+*ECO 1: error record overflow and read-clear* was reviewed before its RTL
+patch by a reviewer who had no part in it and was given only the
+requirements, *Bistort-VRF interface* and the ECO document. The reviewer
+worked the races of a read, a refresh and a new record, each reset alone, the
+first access after each reset and the crossing of the new flags. Findings 1
+to 6 are serious and 7 to 9 minor. The document was fixed before the RTL
+patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A record is read, then read again (``valid`` low, fields kept). A ring
+       reset and the first refresh after it leave the copy zero, because a
+       capture without ``taken`` held the fields, so the last record's
+       address is gone for good, unlike in release 1.2.
+     - serious
+     - Every capture loads the fields from the refresh, which always carries
+       the last record's fields, as release 1.2's copy did. Only ``valid``
+       and ``overflow`` follow the table.
+     - ``+test=reset_ring``
+   * - 2
+     - A ring reset cuts a refresh that has been served. Whether its record
+       is taken back depended on which reset signal the core side watches,
+       which the document did not name, and a record captured after the
+       ring port had closed could be lost without a trace.
+     - serious
+     - The document names the core side's synchronizer (two ``core_clk``
+       edges, asynchronous clear), takes a refresh back exactly when the
+       core sees the ring reset before the request's fall, states that a
+       record in the copy at the reset is lost with it, and allows either
+       outcome for a capture within about one core cycle of the fall.
+     - ``+test=reset_ring``
+   * - 3
+     - A core reset clears the hold register while the ring side may be
+       capturing it, so a read at one of the first three ring edges after
+       ``core_rst_n`` falls can return a mix of the record and zero with
+       ``valid`` set.
+     - serious
+     - Documented, not changed. Every ring copy of release 1.2 has the same
+       window, and the ECO keeps the release's reset behaviour. The document
+       gives the window (three ring edges) and the not-ready state after it.
+       Listed as an open item.
+     - ``+test=reset_core``
+   * - 4
+     - "A ring read in the first ring cycle after a ring reset ends" cannot
+       be made at the ports, since the top's ring input register drops bytes
+       until the internal ring reset ends, and the first header taken can
+       find a node ready or not ready.
+     - serious
+     - The first access is defined as the first header that the ring input
+       register takes (fourth ring edge after ``ring_rst_n`` rises), and both
+       outcomes are given: a ready node returns and clears the record, a node
+       not ready returns zero and the next ready read returns it.
+     - ``+test=reset_ring``, ``+test=reset_core``
+   * - 5
+     - A read that races a capture cannot be judged at the ports, because
+       the capture edge follows the free-running refresh.
+     - serious
+     - The document bounds the window from the word's read (26 ring cycles)
+       and accepts either outcome inside it, with every record returned by
+       exactly one read and a lone record never setting ``overflow``.
+     - ``+test=errors``
+   * - 6
+     - *Bistort-VRF interface* still lists addresses 5 and 6 as read-only
+       without ``overflow``, and did not point to the ECO.
+     - serious
+     - Section Ring of the interface states that it describes release 1.2
+       and points to the ECO document for the two registers.
+     - document
+   * - 7
+     - Readiness at the edge where it changes was undefined for a header
+       that arrives at the first capture after a reset.
+     - minor
+     - Readiness, like the value, is taken from the state before the header's
+       edge.
+     - ``+test=reset_ring``, ``+test=reset_core``
+   * - 8
+     - "``valid`` exactly when one record or more" fails across a ring reset,
+       which can drop a record in the copy without ``overflow``.
+     - minor
+     - The rule is stated for two reads with no reset between them.
+     - document
+   * - 9
+     - The take-back was justified by a counter rule that *Bistort-VRF
+       interface* does not state.
+     - minor
+     - The ECO document states the take-back of records on its own.
+     - document
+
 Surviving mutants for release 1.2
 ---------------------------------
 

@@ -58,70 +58,105 @@ Ring copy
 ---------
 
 The ring-clock copy of each register changes only at these ring edges. A
-capture is the ring edge at which the refresh's held values are taken into the
-copy. A read is the ring edge at which a read header addressed to the register
-arrives at a node that is ready; the value returned is the copy before that
-edge.
+capture is the ring edge at which a refresh's held values are taken into the
+copy. A read is the ring edge at which a read header addressed to the
+register arrives at a node that is ready. The value returned, and whether the
+node is ready, are those before that edge.
 
-===================================  ===========  ===========================================
-event at one ring edge               ``valid``    ``overflow``; fields
-===================================  ===========  ===========================================
-capture with ``taken``, no read      1            1 if ``lost`` or the copy was valid, else
-                                                  held; fields from the refresh
-capture with ``taken``, and a read   1            ``lost``; fields from the refresh
-capture without ``taken``, no read   held         held; fields held
-capture without ``taken``, and a     0            0; fields held
+===================================  ===========  ==============================================
+event at one ring edge               ``valid``    ``overflow``
+===================================  ===========  ==============================================
+capture with ``taken``, no read      1            1 if ``lost`` or if the copy was valid, else 0
+capture with ``taken``, and a read   1            ``lost``
+capture without ``taken``, no read   held         held
+capture without ``taken``, and a     0            0
 read
-read alone                           0            0; fields held
-neither                              held         held; fields held
-===================================  ===========  ===========================================
+read alone                           0            0
+neither                              held         held
+===================================  ===========  ==============================================
 
-A record that arrives at the edge of a read is therefore kept for the next
-read, and is not counted as lost against the record that the read returns. A
-read of a register whose ``valid`` is low returns the fields of the last
-record with both flags low, and changes nothing. A ring write to either
-address is ignored, as in release 1.2. A read at a node that is not ready
-returns zero, sets ``not ready`` and clears nothing.
+Every capture also loads the fields from the refresh, which always carries the
+fields of the last record, as the copy of release 1.2 did. Between records
+this leaves the fields as they were, and after a ring reset it brings them
+back. A record that arrives at the edge of a read is kept for the next read,
+and is not counted as lost against the record that the read returns. A read
+of a register whose ``valid`` is low returns the fields of the last record
+with both flags low, and changes nothing. A ring write to either address is
+ignored, as in release 1.2. A read at a node that is not ready returns zero,
+sets ``not ready`` and clears nothing.
 
-Software that reads a register only when no error is in flight sees ``valid``
-high exactly when one record or more was taken since its previous read, and
-``overflow`` high exactly when two or more were, whether they came in one
-refresh or in several. A record reaches the copy at most two refreshes after
-it is taken (26 ring cycles, from the refresh bound in section Ring).
+Outcomes seen at the ports
+--------------------------
+
+The capture edge follows the free-running refresh, which the ports do not
+show. A word's record is taken two core cycles after the read data register
+that holds the word is loaded, and reaches the copy at most two refreshes
+later (26 ring cycles, from the refresh bound in *Bistort-VRF interface*,
+section Ring). A read whose header reaches the node within that time may
+therefore find the record in the copy or not. Either outcome is correct, and
+in both every record is returned by exactly one read, with ``valid`` high. A
+lone record never sets ``overflow``.
+
+With no reset between two reads, and no error in flight at either, the second
+read returns ``valid`` high exactly when one record or more was taken between
+them, and ``overflow`` high exactly when two or more were, whether they came
+in one refresh or in several.
 
 Resets
 ------
 
 A core reset alone clears the fields, both flags and the hold register in the
-core domain, and the ring copy, as in release 1.2. The node is not ready
-until the first refresh after the core reset, so a ring read in the first ring
-cycle after it ends returns zero with ``not ready`` and clears nothing. The
-first record after it finds the copy empty, so it sets ``valid`` alone.
+core domain, and the ring copy, as in release 1.2. The ring side sees the
+reset through its own synchronizer with an asynchronous clear and clears the
+copy at the third ring edge after ``core_rst_n`` falls. A read whose header
+reaches the node at one of the first three ring edges after the fall returns
+the copy as it is then. A capture at the first two of those edges can take a
+hold register that the core reset is clearing at the same time, so the value
+may mix the last record with zero, as every ring copy of release 1.2 can. The
+ECO keeps this behaviour, because it keeps the reset behaviour of release 1.2.
+From the fourth ring edge until the first refresh after the core reset ends,
+the node is not ready. The first record after that refresh finds the copy
+empty and sets ``valid`` alone.
 
-A ring reset alone clears the ring copy and the handshake. Errors go on being
-recorded in the core domain, and both flags keep gathering, so the first
-refresh after the ring reset brings the last record with ``valid`` and, if two
-or more were taken, ``overflow``. A record that the core domain had served to
-a refresh that had not finished when the ring reset was seen is taken back
-into the flags, as the counters take back their served counts: the refresh's
-``taken`` joins ``taken``, and ``lost`` is set if the refresh held ``lost`` or
-if a record is taken besides it. Records in the copy at the ring reset are
-cleared with it, without ``overflow``, because the reset clears all ring
-state. A ring read in the first ring cycle after a ring reset ends returns
-zero with ``not ready`` and clears nothing.
+A ring reset alone clears the ring copy and the handshake when the lane's
+internal ring reset reaches the node. The core domain sees ``ring_rst_n``
+low at the second ``core_clk`` edge after it falls, through its own
+synchronizer with an asynchronous clear. Errors go on being recorded in the
+core domain meanwhile, and both flags keep gathering, so the first refresh
+after the ring reset brings the last record's fields with ``valid`` and, if
+two or more records were taken, ``overflow``.
 
-A reset of either domain that meets a read, a capture or a new record leaves
-the state that the reset gives, with the exceptions above.
+A refresh that the core domain has served, but whose request it has not yet
+seen fall when it sees the ring reset, is taken back: its ``taken`` joins
+``taken``, and ``lost`` is set if the refresh held ``lost`` or if another
+record has been taken besides it. Its record is therefore delivered again
+after the reset. A record whose capture the core domain saw before it saw the
+ring reset is in the copy, and is cleared with it unless a read returned it
+before the ring reset. Such a record is lost without ``overflow``, because the
+reset clears all ring state. Both synchronizers take two ``core_clk`` edges,
+so a record is taken back when its capture comes more than about one core
+cycle after ``ring_rst_n`` falls. For a capture within about one core cycle of
+the fall, either outcome is correct. A record taken back was never readable,
+because the ring port closes when ``ring_rst_n`` falls, so no record is
+returned twice.
+
+After a ring reset the top's ring input register takes ``ring_in`` again
+from the fourth ring edge after ``ring_rst_n`` rises. The first header that
+it takes can find a lane node ready or not ready, depending on where that
+node's first refresh falls. A ready node returns the record and clears its
+flags, as any read. A node that is not ready returns zero with ``not ready``,
+and the record is returned by the next read that finds it ready.
 
 Verification
 ------------
 
-The testbench patch of this ECO adds the run ``test=records``, which makes
-errors with the ``INJECT_DATA`` and ``INJECT_CTRL`` registers and reads both
-registers of all four lanes through the ring. It covers one record, two
-records within one refresh, two records across refreshes with and without a
-read between them, a read at the capture that brings a record, a read of an
-empty register, a core reset alone and a ring reset alone in mid-traffic, and
-a ring read in the first ring cycle after each reset ends. Every other run
-reads the records as these rules give them. The reference model is patched to
-the same rules.
+The testbench patch of this ECO makes errors with the ``INJECT_DATA`` and
+``INJECT_CTRL`` registers and reads both registers of all four lanes through
+the ring. It covers one record, two records within one refresh, two records
+across refreshes with and without a read between them, reads swept over the
+window in which a refresh brings a record, a read of an empty register, a
+core reset alone and a ring reset alone in mid-traffic, and a ring read at the
+first header that the ring port takes after each reset ends. Where the rules
+above allow two outcomes, the testbench accepts either and checks that each
+record is returned by exactly one read. The reference model is patched to the
+same rules.

@@ -478,6 +478,10 @@ core domain is in reset, and until the first refresh after it, the node sets
 also clears the ring copies. After a ring reset the node is not ready until
 its first refresh.
 
+This section describes release 1.2. Release 1.3 changes ``LAST_CORRECTED``
+and ``LAST_UNCORRECTABLE`` alone, which gain an overflow bit and are cleared
+by a read, as *ECO 1: error record overflow and read-clear* specifies.
+
 Lane registers:
 
 =======  ======================  ====  =========================================================
