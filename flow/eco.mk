@@ -58,3 +58,96 @@ eco-synth: $(ECO_LANE)/1_synth.v $(ECO_TOP)/1_synth.v
 # the top's own logic must come out of the patched sources unchanged
 eco-top-unchanged: $(ECO_TOP)/1_synth.v $(TOP)/1_synth.v
 	@cmp $(TOP)/1_synth.v $(ECO_TOP)/1_synth.v && echo "eco-top-unchanged: the top's netlist is the release's, byte for byte"
+
+# the top keeps release 1.2's layout, with the ECO lane's layout merged in
+ECO_LANE_FINAL = $(ECO_LANE)/final
+
+$(ECO_TOP)/final.def: $(TOP)/final.def $(LANE_FINAL)/vrf_lane.lef $(ECO_LANE_FINAL)/vrf_lane.lef
+	@cmp -s $(LANE_FINAL)/vrf_lane.lef $(ECO_LANE_FINAL)/vrf_lane.lef || \
+	  { echo "the ECO lane's abstract differs from the release's"; exit 1; }
+	@mkdir -p $(@D)
+	@cp $(TOP)/final.def $@
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_LANE)/final.gds flow/gds.py
+	@echo $(ECO_NAME) vrf_top $(notdir $@)
+	@$(PYTHON_EXE) flow/gds.py --def $< --out $@ --tech-lef $(TECH_LEF) \
+	  $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS) $(ECO_LANE_FINAL)/vrf_lane.lef,--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS),--gds $(gds)) --macro-gds $(ECO_LANE)/final.gds --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  > $(ECO_TOP)/final_gds.log 2>&1 || { tail -20 $(ECO_TOP)/final_gds.log; exit 1; }
+
+.PHONY: eco eco-layout eco-signoff eco-project-checks eco-handoff
+eco-layout: eco-lane $(ECO_TOP)/final.gds $(ECO_TOP)/1_synth.v
+
+# The project's checks and the hand-off run again through make with the ECO's
+# folder as the build root. The ECO's layouts are taken as made (-o), so the
+# release's rules for those paths never rebuild them.
+ECO_SIGNOFF_LOGS = $(ECO_ROOT)/flow/signoff_logs
+ECO_LANE_RUN = $(BUILD_ROOT)/signoff/vrf_lane_$(ECO_NAME)
+ECO_TOP_RUN = $(BUILD_ROOT)/signoff/vrf_top_$(ECO_NAME)
+ECO_MADE = $(ECO_LANE)/final.def $(ECO_LANE)/final.gds $(ECO_LANE_FINAL)/vrf_lane.lef \
+  $(foreach corner,ss tt ff,$(ECO_LANE_FINAL)/vrf_lane_$(corner).lib $(ECO_LANE_FINAL)/vrf_lane_$(corner).insertion) \
+  $(ECO_TOP)/final.def $(ECO_TOP)/final.gds
+eco_make = $(MAKE) --no-print-directory $(foreach made,$(ECO_MADE),-o $(made)) BUILD_ROOT=$(ECO_ROOT) \
+  GATE_LANE_NETLIST=$(ECO_LANE_RUN)/layout/final.v GATE_TOP_NETLIST=$(ECO_TOP_RUN)/layout/final.v \
+  FLAT_LANE_RUN=$(ECO_LANE_RUN) FLAT_TOP_RUN=$(ECO_TOP_RUN) HANDOFF_SIGNOFF_SPEF=$(ECO_TOP_RUN)/parasitics/SS.spef
+
+# the ECO's own checks beside the release's, each with its bad input
+ECO_CHECKS := eco-top-unchanged eco-bench-release
+ECO_PROJECT_CHECKS := check-layout check-layout-bad sources-current check-port-buffers check-port-buffers-bad \
+  sim-models sim-models-bad scan-sim scan-sim-bad reset-sim reset-sim-bad flat-timing flat-timing-bad
+
+eco-project-checks:
+	@rm -f $(ECO_SIGNOFF_LOGS)/project.txt && mkdir -p $(ECO_SIGNOFF_LOGS)
+	@for check in $(ECO_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(ECO_SIGNOFF_LOGS)/$$check.log 2>&1; \
+	  then echo "$$check passed"; else echo "$$check failed"; fi | tee -a $(ECO_SIGNOFF_LOGS)/project.txt; \
+	done
+	@for check in $(ECO_PROJECT_CHECKS); do \
+	  if $(eco_make) $$check > $(ECO_SIGNOFF_LOGS)/$$check.log 2>&1; \
+	  then echo "$$check passed"; else echo "$$check failed"; fi | tee -a $(ECO_SIGNOFF_LOGS)/project.txt; \
+	done
+	@! grep -q ' failed$$' $(ECO_SIGNOFF_LOGS)/project.txt
+
+# both ECO levels signed off, lane first, then the project's checks on them
+eco-signoff:
+	@mkdir -p $(ECO_SIGNOFF_LOGS)
+	@status=0; \
+	signoff run signoff/vrf_lane_$(ECO_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(ECO_SIGNOFF_LOGS)/vrf_lane.log 2>&1 || status=1; \
+	tail -1 $(ECO_SIGNOFF_LOGS)/vrf_lane.log; \
+	signoff run signoff/vrf_top_$(ECO_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(ECO_SIGNOFF_LOGS)/vrf_top.log 2>&1 || status=1; \
+	tail -1 $(ECO_SIGNOFF_LOGS)/vrf_top.log; \
+	$(MAKE) --no-print-directory eco-project-checks > $(ECO_SIGNOFF_LOGS)/project.log 2>&1 || status=1; \
+	cat $(ECO_SIGNOFF_LOGS)/project.txt; \
+	exit $$status
+
+eco:
+	$(MAKE) --no-print-directory eco-layout
+	$(MAKE) --no-print-directory eco-signoff
+
+# hand-off of the ECO build, made and read back as the release's
+eco-handoff:
+	$(eco_make) handoff
+
+# CI: the ECO's testbench with coverage on the patched sources, and the patched model's tests
+.PHONY: eco-sources-lane eco-sources-top eco-model-tests
+eco-sources-lane: $(ECO_SRC)/applied
+	signoff run signoff/vrf_lane_$(ECO_NAME).toml --only lock,design,bench,coverage --out $(BUILD_ROOT)/flow/eco_sources_lane
+
+eco-sources-top: $(ECO_SRC)/applied
+	signoff run signoff/vrf_top_$(ECO_NAME).toml --only design,bench,coverage --out $(BUILD_ROOT)/flow/eco_sources_top
+
+eco-model-tests: $(ECO_SRC)/applied
+	python3 -m pytest -q -p no:cacheprovider $(ECO_SRC)/model
+
+# the ECO's testbench must fail on release 1.2's RTL
+ECO_RELEASE_BENCH = $(ECO_ROOT)/flow/bench_release
+
+eco-bench-release: $(ECO_SRC)/applied
+	@mkdir -p $(ECO_RELEASE_BENCH)
+	@python3 flow/eco_design.py $(ECO_SRC)/designs/vrf_lane.json --root $(ECO_SRC) --release-rtl --out $(ECO_RELEASE_BENCH)/vrf_lane.json
+	@printf 'include = ["signoff/vrf_lane.limits.toml", "signoff/vrf_lane.common.toml"]\ndesign = "%s"\n' \
+	  $(ECO_RELEASE_BENCH)/vrf_lane.json > $(ECO_RELEASE_BENCH)/vrf_lane.toml
+	@if signoff run $(ECO_RELEASE_BENCH)/vrf_lane.toml --only design,bench --out $(ECO_RELEASE_BENCH)/run \
+	    > $(ECO_RELEASE_BENCH)/run.log 2>&1; then echo "eco-bench-release: the ECO's testbench passed release 1.2's RTL"; exit 1; \
+	  elif grep -q "$(ECO_RELEASE_MESSAGE)" $(ECO_RELEASE_BENCH)/run.log; then echo "eco-bench-release: failed on release 1.2's RTL as it should"; \
+	  else tail -5 $(ECO_RELEASE_BENCH)/run.log; echo "eco-bench-release: failed for another reason"; exit 1; fi

@@ -5,8 +5,8 @@ import json
 PATCHED = ("rtl/", "tb/", "model/")
 
 
-def moved(path, root):
-    return f"{root}/{path}" if path.startswith(PATCHED) else path
+def moved(path, root, kept=()):
+    return f"{root}/{path}" if path.startswith(PATCHED) and not path.startswith(kept) else path
 
 
 def main():
@@ -14,15 +14,17 @@ def main():
     parser.add_argument("design")
     parser.add_argument("--root", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--release-rtl", action="store_true", help="keep the release's rtl/ under the patched bench")
     args = parser.parse_args()
+    kept = ("rtl/",) if args.release_rtl else ()
 
     with open(args.design) as handle:
         design = json.load(handle)
-    design["files"] = [moved(path, args.root) for path in design["files"]]
-    design["model"] = moved(design["model"], args.root)
+    design["files"] = [moved(path, args.root, kept) for path in design["files"]]
+    design["model"] = moved(design["model"], args.root, kept)
     bench = design["bench"]
-    bench["files"] = [moved(path, args.root) for path in bench["files"]]
-    left = [path for path in design["files"] + bench["files"] if path.startswith(PATCHED)]
+    bench["files"] = [moved(path, args.root, kept) for path in bench["files"]]
+    left = [path for path in design["files"] + bench["files"] if path.startswith(PATCHED) and not path.startswith(kept)]
     if left:
         raise SystemExit(f"eco_design: sources left outside the copy: {left}")
 
