@@ -151,3 +151,13 @@ eco-bench-release: $(ECO_SRC)/applied
 	    > $(ECO_RELEASE_BENCH)/run.log 2>&1; then echo "eco-bench-release: the ECO's testbench passed release 1.2's RTL"; exit 1; \
 	  elif grep -q "$(ECO_RELEASE_MESSAGE)" $(ECO_RELEASE_BENCH)/run.log; then echo "eco-bench-release: failed on release 1.2's RTL as it should"; \
 	  else tail -5 $(ECO_RELEASE_BENCH)/run.log; echo "eco-bench-release: failed for another reason"; exit 1; fi
+
+# the ECO lane with its new cells marked, against the release's lane
+.PHONY: eco-picture
+$(ECO_LANE)/final_eco.png: $(ECO_LANE)/final.gds $(ECO_LANE)/final.def $(LANE)/final.def flow/eco_picture.py
+	@$(PYTHON_EXE) flow/eco_picture.py --gds $(ECO_LANE)/final.gds --def $(ECO_LANE)/final.def --start-def $(LANE)/final.def \
+	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) --layer-props $(PLATFORM_DIR)/KLayout/asap7.lyp --out $@ --width 800 \
+	  | tee $(ECO_LANE)/final_eco_picture.log
+
+eco-picture: $(ECO_LANE)/final_eco.png
+	cp $< doc/images/vrf_lane_eco1.png
