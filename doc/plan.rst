@@ -762,17 +762,18 @@ The south pins use every second track on both layers (875 places).
 Top's own cells
 ^^^^^^^^^^^^^^^
 
-The top's own logic (``vrf_top`` without the four lanes) is planned at 38,620
-cells, the sum of the units below. The requirement's estimate of 18,000 cells
-stands as the customer wrote it. The specification's limit is 36,000 cells,
-and synthesis may hold up to 1.5 times that (54,000).
+The top's own logic (``vrf_top`` without the four lanes) is planned at 40,050
+cells for release 1.2, the sum of the units below. Run r39 synthesized 39,723.
+The requirement's estimate of 18,000 cells stands as the customer wrote it.
+The specification's limit is 36,000 cells, and synthesis may hold up to 1.5
+times that (54,000).
 
 Each unit is derived from the structure that sets its size, with costs taken
-from the mapping of run r28's synthesis:
+from the mapping of run r39's synthesis:
 
 * A register bit is one flop. The kit's flops drive only ``QN``, so a bit that
   is copied into another register or leaves through a port also costs an
-  inverter (8,989 inverters in all, 10,393 flops).
+  inverter (7,378 inverters in all, 10,701 flops).
 * A select of one bit among N inputs costs about N cells of AND-OR gates on
   decoded selects, and a 2:1 select one cell.
 * A full adder is one cell with an inverter on its output, and also serves as
@@ -781,26 +782,34 @@ from the mapping of run r28's synthesis:
 =========================  ==================================================  =======
 unit                       structure that sets the size                        derived
 =========================  ==================================================  =======
-spine crossbar             byte select, mask buffers, compress networks,       24,440
-(``vrf_spine_xbar``)       window registers, by part below
-sequencer                  290 flops (three waiting commands of 37 bits, the   1,200
+spine crossbar             byte select, mask buffers, compress networks,       25,560
+(``vrf_spine_xbar``)       window registers, row decision, by part below
+sequencer                  290 flops (three waiting commands of 37 bits, the   1,440
 (``vrf_sequencer``)        current command, beat register, two retire
                            stages of 28), slot counters and four up-bus
-                           request selects of 10 bits (about 620), 290
+                           request selects of 10 bits (about 620), the
+                           beat's reads worked out apart for the current
+                           command, the oldest waiting one and the queue
+                           head and chosen last (two more copies of the
+                           read arithmetic at about 60 cells, since beat
+                           and store count are zero in them, and a 3:1
+                           choice of 41 bits, about 240 in all), 290
                            inverters
-issue and hazard tables    565 flops (queue 3 x 48, 64 pending-write bits,     3,000
+issue and hazard tables    575 flops (queue 3 x 48, 64 pending-write bits,     3,050
 (``vrf_issue``)            open-read table 4 x 26, writeback table 4 x 27,
-                           destination table 8 x 11), 29 six-bit hazard
-                           compares (230), four 64:1 pending-write reads
-                           (256), set and clear decode 64 x 6 (384),
-                           writeback compares and row counters (290), table
-                           completion (300), decode, dispatch and queue
-                           shift (300), about 700 inverters
-check-bit generation       per lane pair 370 flops (down-bus registers of      2,600
+                           destination table 8 x 12 with its compress flag,
+                           a two-bit count of compress slot ends), 29
+                           six-bit hazard compares (230), four 64:1
+                           pending-write reads (256), set and clear decode
+                           64 x 6 (384), writeback compares and row
+                           counters (290), table completion with the wait
+                           for a compress's slot end (320), decode, dispatch
+                           and queue shift (300), about 700 inverters
+check-bit generation       per lane pair 370 flops (down-bus registers of      2,620
 (``vrf_check_gen``, 2)     two lanes), 32 byte-parity trees of 8 inputs and
                            56 check-bit trees of about 13 inputs (600),
-                           poisoned-word count (60), about 270 inverters,
-                           so 1,300 each
+                           poisoned-word count over the words of valid
+                           lanes (70), about 270 inverters, 1,310 each
 load and store port        3,226 flops (load staging 4 x 300, store ring       6,400
 (``vrf_lsu_port``)         6 x 288, store head 288), the head's 7:1 select
                            of 288 bits at 5 cells (1,440), about 1,750
@@ -815,33 +824,45 @@ block port logic           42 flops (five synchronizers, four reset copies,    1
 (``vrf_top``)              ring input and output registers, error-count
                            registers), port gates, the poisoned-count add
                            and 32 buffers on the unused scan outputs (90)
-total                                                                          38,620
+total                                                                          40,050
 =========================  ==================================================  =======
 
 =========================  ==================================================  =======
 crossbar part              structure that sets the size                        derived
 =========================  ==================================================  =======
-byte select and output     32 output bytes of 9 bits, each bit a 32:1 select   11,150
+byte select and output     32 output bytes of 9 bits, each bit a 32:1 select   11,160
 registers                  from the three-group window (9,216), merge, fill
                            and the second output at 3 cells on 320 bits
-                           (960), output registers 2 x 331 and compress
-                           carry register 310 (972 flops)
+                           (960), output registers 2 x 336 with a valid bit
+                           and a row for each lane, and compress carry
+                           register 310 (982 flops)
 mask buffers               2 x 8 rows of 128 bits with 16 bad-byte flags       2,340
-                           (2,304 flops), 32 clock gates
-compress pipeline          623 flops, mask word select 32 bits at 32:1         4,890
-                           (1,024), pack network of 5 stages x 32 bytes x 12
-                           bits at 2:1 (1,760), mask row counts and byte
-                           shifts in about 750 full adders (1,500), byte mask
-                           expansion 32 x 4:1 (128)
-select controls            355 flops, gather index decode 32 bytes x 4         3,040
+                           (2,304 flops), 16 clock gates and their enables
+                           (32)
+compress pipeline          616 flops, mask word select 32 bits at 32:1         5,660
+                           (1,024), a row written in the same cycle taken
+                           from the capture registers, 36 bits at 16:1 and
+                           2:1 (630), pack network of 5 stages x 32 bytes x
+                           12 bits at 2:1 (1,760), mask row counts and byte
+                           shifts in about 750 full adders (1,500), byte
+                           mask expansion 32 x 4:1 (128)
+select controls            367 flops, gather index decode 32 bytes x 4         3,100
                            element widths x 6 bits (768), compress rotate
                            network of 5 stages x 32 bytes x 7 bits (1,120),
                            slide selects as 32 five-bit adds (160), choice
-                           by command at 2 cells on 320 control bits (640)
+                           by command at 2 cells on 320 control bits (640),
+                           four fill row counters of 5 bits (40)
 window registers           1,304 flops (up-bus capture 576, two window         3,020
                            groups 2 x 288, beat pipeline), load or pair
                            select at 1.5 cells on 288 bits (432), the store
                            port's pair select (288), about 1,000 inverters
+row decision               45 flops (placement state a stage later 28,         280
+                           packed length 11, any-bad flag, slot end delay
+                           5), packed length from the buffer's count at 4:1
+                           and 2:1 on 11 bits (70), count after the group
+                           and its compare with the length (50), packed row
+                           count and four fill row places (55), each lane's
+                           valid and row at 3:1 (60)
 =========================  ==================================================  =======
 
 The top is synthesized flat, so ``make unit-cells`` measures the units in two
@@ -852,45 +873,82 @@ them that also feeds it, or else counts as between units. Each unit is also
 synthesized on its own with the flow's synthesis script and settings, its
 ports taken at the clock edge (``constraints/vrf_units.sdc``), and the top's
 own registers and gates are synthesized with the units and lanes as boxes.
-The measured figures below come from run r31, the release 1.1 RTL (the
-netlist of release 1.0, run r28, gave 40,603 flat and 38,233 alone). The
-mask buffers and the compress pipeline were derived again for the streamed
-mask of release 1.1.
+The figures below are release 1.2's. The flat column counts the netlist of
+run r39, and ``make unit-cells`` synthesized each unit alone from the same RTL,
+with r39's netlist and lane view as its inputs. Release 1.1's netlist (run
+r31) gave 38,629 cells flat and 38,101 alone, and release 1.0's (run r28)
+40,603 and 38,233. The sequencer, the issue unit, the check-bit generators and
+the crossbar's output registers, compress pipeline, select controls and row
+decision were derived again for release 1.2.
 
 =========================  =======  ==========  =====================
-unit                       derived  flat (r31)  synthesized alone
+unit                       derived  flat (r39)  synthesized alone
 =========================  =======  ==========  =====================
-spine crossbar             24,440   23,855      24,045
-sequencer                  1,200    1,277       1,302
-issue and hazard tables    3,000    3,120       3,165
-check-bit generation (2)   2,600    3,004       2,472
-load and store port        6,400    6,209       6,223
-ring node                  850      893         744
-block port logic           130      128         150
-between units                       143
-total                      38,620   38,629      38,101
-=========================  =======  ==========  =====================
-
-=========================  =======  ==========  =====================
-crossbar part              derived  flat (r31)  synthesized alone
-=========================  =======  ==========  =====================
-byte select and output     11,150   10,247      10,316
-mask buffers               2,340    2,340       2,340
-compress pipeline          4,890    4,889       5,000
-select controls            3,040    3,093       3,105
-window registers           3,020    2,846       2,940
-between parts                       440         344
+spine crossbar             25,560   24,716      25,514
+sequencer                  1,440    1,455       1,428
+issue and hazard tables    3,050    3,214       3,139
+check-bit generation (2)   2,620    3,016       2,482
+load and store port        6,400    6,213       6,223
+ring node                  850      839         744
+block port logic           130      129         150
+between units                       141
+total                      40,050   39,723      39,680
 =========================  =======  ==========  =====================
 
-The flat counts add up to the netlist's 38,629 cells, and the flops of the
-two methods agree within one (10,635 flat, 10,636 alone, one more in the
-sequencer on its own). The units synthesized alone add up to 38,101 cells,
-1.4% fewer than the flat netlist. The check-bit generators take 532 more
-cells flat, where the flat netlist maps part of the parity trees as AND-OR
-gates instead of XOR cells. The flat rule also counts the store port's pair
-select (288 cells) with the load and store port, whose registers it loads.
-The plan lies within 0.1% of the flat count and 1.4% above the units
-synthesized alone.
+=========================  =======  ==========  =====================
+crossbar part              derived  flat (r39)  synthesized alone
+=========================  =======  ==========  =====================
+byte select and output     11,160   10,351      11,176
+mask buffers               2,340    2,336       2,369
+compress pipeline          5,660    5,295       5,323
+select controls            3,100    3,215       3,131
+window registers           3,020    2,921       2,940
+row decision               280      132         118
+between parts                       466         457
+=========================  =======  ==========  =====================
+
+The flat counts add up to the netlist's 39,723 cells, and the flops of the
+two methods agree within one (10,701 flat, 10,702 alone, one more in the
+sequencer on its own). The units synthesized alone add up to 39,680 cells,
+0.1% fewer than the flat netlist. The plan lies 0.8% above the flat count and
+0.9% above the units synthesized alone. Against release 1.1 (run r31) the flat
+netlist has 1,094 more cells, 861 of them in the crossbar, 178 in the
+sequencer and 94 in the issue unit. The ring node, whose RTL did not change,
+has 54 fewer.
+
+Two units differ from their derivation by more than 5% in the flat count. The
+check-bit generators take 396 cells (15%) more flat than derived and 534 more
+than alone. The flat rule gives them 540 inverters on the crossbar's output
+registers, because these load the generators' registers (1,291 inverters flat,
+796 alone). The flat netlist also maps part of the parity trees as AND-OR
+gates instead of XOR cells (301 AND-OR and 208 XOR cells flat, 8 and 420
+alone). The issue unit takes 164 cells (5.4%) more flat than derived and 75
+more than alone.
+
+The sequencer's derivation lies 15 cells below its flat count, but only
+because two errors offset. Synthesized alone, the sequencer of release 1.1 has
+1,302 cells against the 1,200 derived for it. The early slide up and compress
+start of release 1.2 add 10 (1,312 at commit 397ccec), and the restructure
+that chooses the slot's source after the group arithmetic adds 116 (1,428),
+where its derivation gives about 240. Flat, the sequencer grew by 178 cells
+from run r31 to run r39.
+
+The crossbar takes 844 cells (3.3%) fewer flat than derived and lies within 46
+of its derivation alone. Most of the flat difference is in the byte select
+(809 fewer), whose selects map to 8,716 gates against 10,176 derived. Alone,
+the byte select also carries the inverters on its output registers, which
+leave through the unit's ports (1,641 inverters alone, 652 flat). The compress
+pipeline takes 365 cells fewer flat than derived, with 541 full adders against
+about 750, and 196 full adders of the crossbar count between parts. From
+release 1.1 it grew by 406 cells flat and 323 alone, where the derivation adds
+623 for the capture register bypass less the seven flops of release 1.1's tail
+count and its flag. The count's part rules name none of the row decision's
+registers, so ``make unit-cells`` lists its 41 flops (45 in the RTL), with the
+logic that loads only them, as other (132 cells flat). Most of the row
+decision's logic loads the output registers or the fill row counters, and
+counts with the byte select or between parts. The flat rule also counts the
+store port's pair select (288 cells), derived with the window registers, with
+the load and store port, whose registers it loads.
 
 Clock
 -----
@@ -1018,10 +1076,10 @@ permute                    8 + 2 or     pipeline plus waits within a command
 full-register read         16 cycles    one beat per port per cycle
 full-register permute      32 cycles    one group per cycle
 lane cells                 24,000       estimate, limit 48,000
-top own cells              38,620       plan by unit (Sizes), limit 36,000
+top own cells              40,050       plan by unit (Sizes), limit 36,000
                                         with 1.5 times for synthesis,
                                         requirement's estimate 18,000
-all cells as placed        134,620      plan, 4 x 24,000 + 38,620,
+all cells as placed        136,050      plan, 4 x 24,000 + 40,050,
                                         requirement's estimate 114,000
 lane outline               153.8 x      from the macro row, 54%
                            138.2 um     utilization and the synthesized
