@@ -72,8 +72,10 @@ def main():
                    or start[name][1][1:] != final[name][1][1:])
     restatused = sorted(name for name in set(start) & set(final) if name not in moved
                         and start[name][1][0] != final[name][1][0])
+    # a net that is gone counts as rerouted, as in the frozen check
     rerouted = sorted(name for name in final_nets if name not in start_nets
                       or wiring(final_nets[name]) != wiring(start_nets[name]))
+    rerouted += sorted(set(start_nets) - set(final_nets))
     repinned = sorted(name for name in final_nets if name in start_nets
                       and pins(final_nets[name]) != pins(start_nets[name]))
     gone = sorted(set(start_nets) - set(final_nets))
