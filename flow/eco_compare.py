@@ -53,10 +53,39 @@ def pins(text):
     return sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
 
 
+def ceilings(patch_path, summary_path):
+    # The timing eco may put one hold cell before each endpoint that the patch
+    # makes or changes: a changed register's data pin, and a new flop's data pin,
+    # its own scan input and that of the flop after it. Each hold cell adds a net
+    # and reroutes the one it splits. The router also reroutes untouched nets
+    # around the touched ones (7 beside 92 touched in ECO 1), allowed at 15%.
+    kinds = {}
+    with open(patch_path) as handle:
+        for line in handle:
+            fields = line.split()
+            kinds.setdefault(fields[0], []).append(fields)
+    changed = sum(1 for fields in kinds.get("register", []) if fields[-1] == "changed")
+    flops = len(kinds.get("flop", []))
+    endpoints = changed + 3 * flops
+    cells = len(kinds.get("cell", []))
+    dead = len(kinds.get("dead", []))
+    with open(summary_path) as handle:
+        touched = int(re.search(r"nets rerouted (\d+)", handle.read()).group(1))
+    return {
+        "cells_added": (cells + endpoints, "%d patch cells, %d endpoints" % (cells, endpoints)),
+        "cells_removed": (dead, "%d dead cells" % dead),
+        "nets_rerouted": (touched + dead + 2 * endpoints + -(-15 * touched // 100),
+                          "%d touched nets, %d gone, %d for hold cells, %d around" % (
+                              touched, dead, 2 * endpoints, -(-15 * touched // 100))),
+    }
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True, help="final DEF of the release")
     parser.add_argument("--final", required=True, help="final DEF of the ECO")
+    parser.add_argument("--patch", required=True, help="the patch, for the ceilings")
+    parser.add_argument("--stage-summary", required=True, help="summary of the stage that applied the patch")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -92,6 +121,12 @@ def main():
         "placement status changed %d" % len(restatused),
         "fill cells %d in the start, %d in the ECO" % fill,
     ]
+    figures = {"cells_added": len(added), "cells_removed": len(removed), "nets_rerouted": len(rerouted)}
+    over = []
+    for figure, (ceiling, reason) in ceilings(args.patch, args.stage_summary).items():
+        lines.append("ceiling %s %d (%s)" % (figure, ceiling, reason))
+        if figures[figure] > ceiling:
+            over.append(figure)
     masters = {}
     for name in added:
         masters[final[name][0]] = masters.get(final[name][0], 0) + 1
@@ -100,9 +135,12 @@ def main():
     lines += ["status %s %s to %s" % (name, start[name][1][0], final[name][1][0]) for name in restatused[:20]]
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print("\n".join(lines[:8]))
+    print("\n".join(lines[:11]))
     if moved or restatused:
         print("eco_compare: %d start cells moved, %d changed their placement status" % (len(moved), len(restatused)))
+    if over:
+        print("eco_compare: over the ceiling: %s" % ", ".join(over))
+    if moved or restatused or over:
         sys.exit(1)
 
 

@@ -112,9 +112,10 @@ $(ECO_LANE)/final/vrf_lane_%.lib: $(ECO_LANE)/final.def flow/lane_final_views.tc
 $(ECO_LANE)/final/vrf_lane_%.insertion: $(ECO_LANE)/final/vrf_lane_%.lib
 	@test -f $@ || { echo "$@ was not written with its view"; exit 1; }
 
-# what the ECO changed against the release's layout, no start cell moved
+# what the ECO changed against the release's layout, no start cell moved, each figure under its ceiling
 $(ECO_LANE)/eco_figures.txt: $(ECO_LANE)/final.def flow/eco_compare.py
-	@python3 flow/eco_compare.py --start $(LANE)/final.def --final $< --out $@
+	@python3 flow/eco_compare.py --start $(LANE)/final.def --final $< --patch $(ECO_LANE)/eco_patch.txt \
+	  --stage-summary $(ECO_LANE)/eco_lane.summary --out $@
 
 # the final layout's netlist against the ECO's netlist and rtl
 $(ECO_LANE)/equiv.v: $(ECO_LANE)/final.def flow/equiv_netlist.tcl
