@@ -1,6 +1,4 @@
-# ECO 1 on the routed lane of release 1.2: the change is derived from both synthesized
-# netlists, proven on the netlist, applied to the release's final layout, then
-# timed and finished by the release's own eco stage
+# ECO 1 on release 1.2's routed lane
 .PHONY: eco-lane eco-lane-equiv eco-patch-bad
 
 # release 1.2's final lane layout, run r39
