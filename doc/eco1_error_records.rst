@@ -147,6 +147,41 @@ node's first refresh falls. A ready node returns the record and clears its
 flags, as any read. A node that is not ready returns zero with ``not ready``,
 and the record is returned by the next read that finds it ready.
 
+Gate-level change
+-----------------
+
+The patched RTL, synthesized with the release's settings, changes the next
+state of ten registers of the lane: bit 19 of both record registers, and
+bits 31 and 30 of the hold and the copy of both records. It adds four flops
+on ``core_clk`` (``taken_q`` and ``lost_q`` of each record). Bits 30 of the
+hold and copy registers were kept in release 1.2 with constant data, so they
+change function without being added. The ring read data register and the
+read strobe are unchanged, and the top's netlist is release 1.2's byte for
+byte.
+
+The patch is derived by ``flow/eco_patch.py``: the release's and the ECO's
+synthesized netlists and the routed lane are simulated on 16,384 random
+patterns from the flops and ports, the registers whose next state differs are
+taken with their fan-in cones from the ECO netlist, and each cone ends at a
+routed net proven equal to it. On release 1.2's lane this gives 42 new cells
+(38 gates and the four flops), 10 data pins reconnected, 38 routed nets shared
+and 16 gates left dead. The bounds of the ECO's sign-off goals follow from it:
+
+=================  =======  ==========================================================
+figure             ceiling  derivation
+=================  =======  ==========================================================
+``cells_moved``    0        no start cell may move
+``cells_added``    64       42 patch cells, and one hold cell for each endpoint that
+                            the patch creates or changes (10 data pins, 4 new data
+                            pins, 4 new scan inputs and the 4 scan inputs after them)
+``cells_removed``  16       the dead gates; the release's timing eco removes only
+                            hold cells that it inserted itself
+``nets_rerouted``  166      92 nets that the patch touches, 16 nets removed with the
+                            dead gates, 44 for the hold cells of the margin (a new
+                            net and the net it splits), and 14 (15% of 92) for
+                            neighbours that the router moves
+=================  =======  ==========================================================
+
 Verification
 ------------
 

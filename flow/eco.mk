@@ -52,6 +52,8 @@ endef
 $(eval $(call eco_synth,vrf_lane))
 $(eval $(call eco_synth,vrf_top))
 
+include flow/eco_lane.mk
+
 .PHONY: eco-synth eco-top-unchanged
 eco-synth: $(ECO_LANE)/1_synth.v $(ECO_TOP)/1_synth.v
 
@@ -92,7 +94,7 @@ eco_make = $(MAKE) --no-print-directory $(foreach made,$(ECO_MADE),-o $(made)) B
   FLAT_LANE_RUN=$(ECO_LANE_RUN) FLAT_TOP_RUN=$(ECO_TOP_RUN) HANDOFF_SIGNOFF_SPEF=$(ECO_TOP_RUN)/parasitics/SS.spef
 
 # the ECO's own checks beside the release's, each with its bad input
-ECO_CHECKS := eco-top-unchanged eco-bench-release
+ECO_CHECKS := eco-top-unchanged eco-bench-release eco-patch-bad
 ECO_PROJECT_CHECKS := check-layout check-layout-bad sources-current check-port-buffers check-port-buffers-bad \
   sim-models sim-models-bad scan-sim scan-sim-bad reset-sim reset-sim-bad flat-timing flat-timing-bad
 
