@@ -94,7 +94,7 @@ eco_make = $(MAKE) --no-print-directory $(foreach made,$(ECO_MADE),-o $(made)) B
   FLAT_LANE_RUN=$(ECO_LANE_RUN) FLAT_TOP_RUN=$(ECO_TOP_RUN) HANDOFF_SIGNOFF_SPEF=$(ECO_TOP_RUN)/parasitics/SS.spef
 
 # the ECO's own checks beside the release's, each with its bad input
-ECO_CHECKS := eco-top-unchanged eco-bench-release eco-patch-bad
+ECO_CHECKS := eco-top-unchanged eco-top-layout eco-top-layout-bad eco-bench-release eco-patch-bad
 ECO_PROJECT_CHECKS := check-layout check-layout-bad sources-current check-port-buffers check-port-buffers-bad \
   sim-models sim-models-bad scan-sim scan-sim-bad reset-sim reset-sim-bad flat-timing flat-timing-bad
 
@@ -163,3 +163,24 @@ $(ECO_LANE)/final_eco.png: $(ECO_LANE)/final.gds $(ECO_LANE)/final.def $(LANE)/f
 
 eco-picture: $(ECO_LANE)/final_eco.png
 	cp $< doc/images/vrf_lane_eco1.png
+
+# The top's layout is release 1.2's, byte for byte, with the lane's abstract
+# unchanged, so nothing of it is added, removed, moved or rerouted. This stands
+# in for the sign-off's frozen figures, which it does not give for a layout
+# equal to its start.
+eco_top_layout = cmp $(TOP)/final.def $(1) && cmp $(LANE_FINAL)/vrf_lane.lef $(ECO_LANE_FINAL)/vrf_lane.lef && \
+  echo "eco-top-layout: the ECO top's DEF is release 1.2's ($$(sha256sum < $(1) | cut -c1-16)), the lane abstract unchanged"
+
+.PHONY: eco-top-layout eco-top-layout-bad
+eco-top-layout:
+	@$(call eco_top_layout,$(ECO_TOP)/final.def)
+
+# a copy with one component moved by one site must fail
+eco-top-layout-bad:
+	@mkdir -p $(ECO_ROOT)/flow/bad
+	@awk '!moved && /^ *- .* \+ PLACED \( [0-9]+ [0-9]+ \)/ { $$(NF-4) = $$(NF-4) + 54; moved = 1 } { print }' \
+	  $(ECO_TOP)/final.def > $(ECO_ROOT)/flow/bad/top_moved.def
+	@if ( $(call eco_top_layout,$(ECO_ROOT)/flow/bad/top_moved.def) ) > $(ECO_ROOT)/flow/bad/top_moved.log 2>&1; then \
+	  echo "eco-top-layout-bad: the check passed a moved cell"; exit 1; \
+	elif grep -q "differ" $(ECO_ROOT)/flow/bad/top_moved.log; then echo "eco-top-layout-bad: failed as it should"; \
+	else cat $(ECO_ROOT)/flow/bad/top_moved.log; echo "eco-top-layout-bad: failed for another reason"; exit 1; fi
