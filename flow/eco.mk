@@ -143,6 +143,7 @@ eco-model-tests: $(ECO_SRC)/applied
 
 # the ECO's testbench must fail on release 1.2's RTL
 ECO_RELEASE_BENCH = $(ECO_ROOT)/flow/bench_release
+ECO_RELEASE_MESSAGE := LAST_\(CORRECTED\|UNCORRECTABLE\): read
 
 eco-bench-release: $(ECO_SRC)/applied
 	@mkdir -p $(ECO_RELEASE_BENCH)
