@@ -4,19 +4,21 @@ ECO_NAME := eco1
 ECO_ROOT = $(BUILD_ROOT)/$(ECO_NAME)
 ECO_SRC = $(ECO_ROOT)/src
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
-ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv tb/*/*.py model/*.py)) designs/vrf_lane.json design.json
+ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv tb/*/*.py model/*.py tests/cases/*)) designs/vrf_lane.json design.json
 
 .PHONY: eco-sources eco-bench
 
-# patched copies and the ECO's design descriptions
+# patched copies and the ECO's design descriptions; the model's tests read the
+# test cases beside it
 $(ECO_SRC)/sources.stamp: FORCE
 	@$(stamp) $(ECO_PATCHES) $(ECO_SOURCES) flow/eco_design.py
 
 $(ECO_SRC)/applied: $(ECO_SRC)/sources.stamp
 	@echo $(ECO_NAME) sources
-	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/designs
-	@mkdir -p $(ECO_SRC)/designs
+	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/designs $(ECO_SRC)/tests
+	@mkdir -p $(ECO_SRC)/designs $(ECO_SRC)/tests
 	@cp -r rtl tb model $(ECO_SRC)/
+	@cp -r tests/cases $(ECO_SRC)/tests/
 	@cp designs/vrf_lane.json design.json $(ECO_SRC)/designs/
 	@for patch in $(ECO_PATCHES); do \
 	  patch -p1 -s -d $(ECO_SRC) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
