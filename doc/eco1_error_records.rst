@@ -19,17 +19,17 @@ each lane's pair on its own.
 Register format
 ---------------
 
-====  ========  ======================================================
-bits  name      content
-====  ========  ======================================================
-31    valid     a record has reached the ring copy since the last read
-30    overflow  a record was lost since the last read
-29:19           zero
-18:13           register of the word
-12:9            local row
-8:7             word within the row
-6:0             syndrome
-====  ========  ======================================================
+=====  ========  ======================================================
+bits   name      content
+=====  ========  ======================================================
+31     valid     a record has reached the ring copy since the last read
+30     overflow  a record was lost since the last read
+29:19            zero
+18:13            register of the word
+12:9             local row
+8:7              word within the row
+6:0              syndrome
+=====  ========  ======================================================
 
 Bits 18:0 keep the meaning and the choice rule of release 1.2. A read clears
 bits 31 and 30 only, so after a read the fields still show the last record,
@@ -187,11 +187,30 @@ Verification
 
 The testbench patch of this ECO makes errors with the ``INJECT_DATA`` and
 ``INJECT_CTRL`` registers and reads both registers of all four lanes through
-the ring. It covers one record, two records within one refresh, two records
-across refreshes with and without a read between them, reads swept over the
-window in which a refresh brings a record, a read of an empty register, a
-core reset alone and a ring reset alone in mid-traffic, and a ring read at the
-first header that the ring port takes after each reset ends. Where the rules
-above allow two outcomes, the testbench accepts either and checks that each
-record is returned by exactly one read. The reference model is patched to the
-same rules.
+the ring. The cases go into existing runs, since the testbench already has
+the twelve runs that sign-off allows:
+
+======================  ==========================================================================
+run                     cases
+======================  ==========================================================================
+``+test=errors``        one record, ignored writes, reads of an empty register, records across
+                        refreshes with and without a read between them, two words in one cycle
+                        (the lower bank kept) and two a few cycles apart, and 56 reads a lane
+                        swept over the refresh that brings a record (``+test=records`` runs
+                        these cases alone)
+``+test=reset_core``    a core reset in mid-read with records in flight and overflow in the
+                        copies, the first header after it (never ready) and the first record
+                        after it (``valid`` alone)
+``+test=reset_ring``    a ring reset with a record in the copy and one taken during it, the
+                        first header that the ring port takes (ready or not), ring resets swept
+                        over a record's refresh, records swept over the first refresh after a
+                        ring reset, and a second ring reset that meets that refresh
+======================  ==========================================================================
+
+Where the rules above allow two outcomes, the testbench accepts either and
+follows each record to the read that returns it. Every other read of the two
+registers expects ``valid`` after one record since the previous read,
+``overflow`` after two, bits 29:19 zero and the fields where one word alone
+set them. The testbench fails six of its twelve runs on release 1.2's RTL
+(``make eco-bench-release``). The reference model is patched to the same
+rules.
