@@ -4,6 +4,8 @@ import re
 import klayout.db as kdb
 import klayout.lay as klay
 
+FILL = ("FILLER", "DECAP", "TAPCELL")
+
 
 def read_sizes(lef_paths):
     sizes = {}
@@ -60,7 +62,8 @@ def main():
     sizes = read_sizes(args.lef)
     final = read_components(args.def_file)
     start = read_components(args.start_def)
-    added = sorted(name for name in final if name not in start)
+    # fill and decap cells are placed again around the new cells and are not marked
+    added = sorted(name for name in final if name not in start and not final[name][0].startswith(FILL))
     moved = sorted(name for name in final if name in start and start[name][1:3] != final[name][1:3])
     if not final or not start:
         raise SystemExit("eco_picture: no components read")
@@ -96,7 +99,7 @@ def main():
     box = view.box()
     height = int(args.width * box.height() / box.width())
     view.save_image(args.out, args.width, height)
-    print(f"eco_picture: {len(added)} cells added and marked, {len(moved)} start cells moved, {args.out}")
+    print(f"eco_picture: {len(added)} cells added and marked (fill and decap left out), {len(moved)} start cells moved, {args.out}")
 
 
 if __name__ == "__main__":
