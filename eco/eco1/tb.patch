@@ -182,15 +182,16 @@
    endtask
  
    // words of r that must read back uncorrectable, from byte first on
-@@ -3260,6 +3287,451 @@
+@@ -3260,6 +3287,453 @@
      check_counters();
    endtask
  
 +  // Words planted for the record tests: register, local row, word shift and flipped
-+  // data bits. Lane k takes word (k + shift) % 4, with the bits moved up by k.
++  // data bits. Lane k takes word (k + shift) % 4, with the bits moved up by k. The
++  // records that reads return come from every bank, of either kind.
 +  localparam int PLANTS = 12;
 +  int plant_reg [PLANTS] = '{32, 32, 33, 33, 33, 33, 34, 34, 35, 35, 36, 36};
-+  int plant_row [PLANTS] = '{0, 1, 0, 3, 1, 4, 0, 1, 0, 1, 2, 3};
++  int plant_row [PLANTS] = '{1, 2, 0, 3, 1, 4, 0, 1, 0, 1, 3, 7};
 +  int plant_shift [PLANTS] = '{0, 1, 2, 3, 0, 1, 0, 0, 1, 2, 1, 3};
 +  logic [31:0] plant_flip [PLANTS] = '{32'h0000_0008, 32'h0000_0180, 32'h0010_0000, 32'h0000_0200,
 +                                       32'h0000_5000, 32'h0000_0012, 32'h0000_0020, 32'h0003_0000,
@@ -382,10 +383,10 @@
 +          fail($sformatf("%s before the sweep: %h, expected %h", record_name(k, j), ring_result[ids[j]], value));
 +        valid[j] = 1'b0;
 +      end
-+      for (int trial = 0; trial < 56; trial++) begin
-+        offset = trial % 14 - 6;
-+        first = trial / 14 % 2;
-+        register = (trial + trial / 14) % 2;
++      for (int trial = 0; trial < 72; trial++) begin
++        offset = trial % 12 - 5;
++        first = trial / 12 % 2;
++        register = (trial + trial / 12) % 2;
 +        if (offset < 0) begin
 +          for (int i = 0; i < 2; i++) ring_send(HOP[k + 1], 5 + (i ^ first), 1'b0, '0, ids[i]);
 +          ring_cycles(-offset);
@@ -413,7 +414,8 @@
 +          end
 +          held[kind] = newer;
 +        end
-+        ring_cycles(taken + 30 - rcyc);
++        // the next trial starts at another phase of the refresh
++        ring_cycles(taken + 30 - rcyc + trial * 3 % 7);
 +      end
 +      for (int j = 0; j < 2; j++) begin
 +        ring_send(HOP[k + 1], 5 + j, 1'b0, '0, ids[j]);
@@ -634,7 +636,7 @@
    // in test mode a bank's read data register takes the bank's write data, folded with its
    // controls, in the cycle after the read; an idle bank carries the head of the lane's
    // writeback queue, so every queue entry is filled first
-@@ -3415,7 +3887,9 @@
+@@ -3415,7 +3889,9 @@
      verbose = $test$plusargs("verbose");
      void'($urandom(seed));
      case (test_name)
@@ -645,7 +647,7 @@
        "random": watchdog = 30000;
        default: watchdog = 40000;
      endcase
-@@ -3452,6 +3926,7 @@
+@@ -3452,6 +3928,7 @@
        "reset_ring": test_reset_ring();
        "reset_short": test_reset_short();
        "errors": test_errors();
