@@ -195,7 +195,7 @@ run                     cases
 ======================  ==========================================================================
 ``+test=errors``        one record, ignored writes, reads of an empty register, records across
                         refreshes with and without a read between them, two words in one cycle
-                        (the lower bank kept) and two a few cycles apart, and 56 reads a lane
+                        (the lower bank kept) and two a few cycles apart, and 72 reads a lane
                         swept over the refresh that brings a record (``+test=records`` runs
                         these cases alone)
 ``+test=reset_core``    a core reset in mid-read with records in flight and overflow in the

@@ -152,7 +152,7 @@ eco-bench-release: $(ECO_SRC)/applied
 	@python3 flow/eco_design.py $(ECO_SRC)/designs/vrf_lane.json --root $(ECO_SRC) --release-rtl --out $(ECO_RELEASE_BENCH)/vrf_lane.json
 	@printf 'include = ["signoff/vrf_lane.limits.toml", "signoff/vrf_lane.common.toml"]\ndesign = "%s"\n' \
 	  $(ECO_RELEASE_BENCH)/vrf_lane.json > $(ECO_RELEASE_BENCH)/vrf_lane.toml
-	@if signoff run $(ECO_RELEASE_BENCH)/vrf_lane.toml --only design,bench --out $(ECO_RELEASE_BENCH)/run \
+	@if signoff run $(ECO_RELEASE_BENCH)/vrf_lane.toml --only design,bench -j $(THREADS) --out $(ECO_RELEASE_BENCH)/run \
 	    > $(ECO_RELEASE_BENCH)/run.log 2>&1; then echo "eco-bench-release: the ECO's testbench passed release 1.2's RTL"; exit 1; \
 	  elif grep -q "$(ECO_RELEASE_MESSAGE)" $(ECO_RELEASE_BENCH)/run.log; then echo "eco-bench-release: failed on release 1.2's RTL as it should"; \
 	  else tail -5 $(ECO_RELEASE_BENCH)/run.log; echo "eco-bench-release: failed for another reason"; exit 1; fi
