@@ -72,6 +72,13 @@ $(ECO_TOP)/final.def: $(TOP)/final.def $(LANE_FINAL)/vrf_lane.lef $(ECO_LANE_FIN
 	@mkdir -p $(@D)
 	@cp $(TOP)/final.def $@
 
+# the top's database too, which the hand-off's netlist and constraints read
+$(ECO_TOP)/11_eco.odb: $(TOP)/final.def $(LANE_FINAL)/vrf_lane.lef $(ECO_LANE_FINAL)/vrf_lane.lef
+	@cmp -s $(LANE_FINAL)/vrf_lane.lef $(ECO_LANE_FINAL)/vrf_lane.lef || \
+	  { echo "the ECO lane's abstract differs from the release's"; exit 1; }
+	@mkdir -p $(@D)
+	@cp $(TOP)/11_eco.odb $@
+
 $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_LANE)/final.gds flow/gds.py
 	@echo $(ECO_NAME) vrf_top $(notdir $@)
 	@$(PYTHON_EXE) flow/gds.py --def $< --out $@ --tech-lef $(TECH_LEF) \
@@ -80,7 +87,7 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_LANE)/final.gds flow/gds.py
 	  > $(ECO_TOP)/final_gds.log 2>&1 || { tail -20 $(ECO_TOP)/final_gds.log; exit 1; }
 
 .PHONY: eco eco-layout eco-signoff eco-project-checks eco-handoff
-eco-layout: eco-lane $(ECO_TOP)/final.gds $(ECO_TOP)/1_synth.v
+eco-layout: eco-lane $(ECO_TOP)/final.gds $(ECO_TOP)/11_eco.odb $(ECO_TOP)/1_synth.v
 
 # The project's checks and the hand-off run again through make with the ECO's
 # folder as the build root. The ECO's layouts are taken as made (-o), so the
@@ -90,7 +97,7 @@ ECO_LANE_RUN = $(BUILD_ROOT)/signoff/vrf_lane_$(ECO_NAME)
 ECO_TOP_RUN = $(BUILD_ROOT)/signoff/vrf_top_$(ECO_NAME)
 ECO_MADE = $(ECO_LANE)/final.def $(ECO_LANE)/final.gds $(ECO_LANE_FINAL)/vrf_lane.lef \
   $(foreach corner,ss tt ff,$(ECO_LANE_FINAL)/vrf_lane_$(corner).lib $(ECO_LANE_FINAL)/vrf_lane_$(corner).insertion) \
-  $(ECO_TOP)/final.def $(ECO_TOP)/final.gds
+  $(ECO_TOP)/final.def $(ECO_TOP)/11_eco.odb $(ECO_TOP)/final.gds
 eco_make = $(MAKE) --no-print-directory $(foreach made,$(ECO_MADE),-o $(made)) BUILD_ROOT=$(ECO_ROOT) \
   GATE_LANE_NETLIST=$(ECO_LANE_RUN)/layout/final.v GATE_TOP_NETLIST=$(ECO_TOP_RUN)/layout/final.v \
   FLAT_LANE_RUN=$(ECO_LANE_RUN) FLAT_TOP_RUN=$(ECO_TOP_RUN) HANDOFF_SIGNOFF_SPEF=$(ECO_TOP_RUN)/parasitics/SS.spef
