@@ -98,7 +98,8 @@ ECO_TOP_RUN = $(BUILD_ROOT)/signoff/vrf_top_$(ECO_NAME)
 ECO_MADE = $(ECO_LANE)/final.def $(ECO_LANE)/final.gds $(ECO_LANE_FINAL)/vrf_lane.lef \
   $(foreach corner,ss tt ff,$(ECO_LANE_FINAL)/vrf_lane_$(corner).lib $(ECO_LANE_FINAL)/vrf_lane_$(corner).insertion) \
   $(ECO_TOP)/final.def $(ECO_TOP)/11_eco.odb $(ECO_TOP)/final.gds
-eco_make = $(MAKE) --no-print-directory $(foreach made,$(ECO_MADE),-o $(made)) BUILD_ROOT=$(ECO_ROOT) \
+eco_keep = $(foreach made,$(ECO_MADE),-o $(made))
+eco_make = $(MAKE) --no-print-directory $(eco_keep) HANDOFF_KEEP="$(eco_keep)" BUILD_ROOT=$(ECO_ROOT) \
   GATE_LANE_NETLIST=$(ECO_LANE_RUN)/layout/final.v GATE_TOP_NETLIST=$(ECO_TOP_RUN)/layout/final.v \
   FLAT_LANE_RUN=$(ECO_LANE_RUN) FLAT_TOP_RUN=$(ECO_TOP_RUN) HANDOFF_SIGNOFF_SPEF=$(ECO_TOP_RUN)/parasitics/SS.spef
 

@@ -7,6 +7,9 @@ include flow/handoff_sdc.mk
 
 .PHONY: handoff
 
+# make options that the bad-input cases pass on, such as -o for layouts made elsewhere
+HANDOFF_KEEP ?=
+
 # flat timing of both levels, with the boundary paths against the lane's budgets
 HANDOFF_TIMING := $(FLAT_SESSIONS:%=$(HANDOFF)/timing/%.rpt) $(HANDOFF)/timing/summary.txt
 
@@ -28,4 +31,4 @@ handoff: $(HANDOFF_FILES) $(READBACK)/summary.txt
 	  while read -r file; do printf '%s  %12d  %s\n' "$$(sha256sum < "$$file" | cut -c1-64)" "$$(stat -c %s "$$file")" "$${file#./}"; done \
 	  > MANIFEST.txt
 	@echo "$$(wc -l < $(HANDOFF)/MANIFEST.txt) files in $(HANDOFF), listed in MANIFEST.txt"
-	@$(MAKE) --no-print-directory handoff-readback-bad handoff-sdc-bad handoff-pins-bad | tee $(HANDOFF_LOGS)/bad.txt
+	@$(MAKE) --no-print-directory $(HANDOFF_KEEP) handoff-readback-bad handoff-sdc-bad handoff-pins-bad | tee $(HANDOFF_LOGS)/bad.txt
