@@ -13,6 +13,16 @@ for byte. Runs r36 and r37 built an earlier form of release 1.2, whose top
 missed the lane input budget split below. The lane's layout is the same as in
 runs r28 and r32.
 
+Release 1.3 is release 1.2 with ECO 1, which changes only the lane's two
+error record registers (*ECO 1: error record overflow and read-clear*).
+``make eco-handoff`` writes its views into ``build/eco1/handoff/`` with the
+same names as release 1.2's. Both LEF views, every pin, the outline, the
+top's own layout and the constraints are release 1.2's. The lane's GDS,
+netlist, Liberty and SPEF, and the block's GDS, netlists, Liberty and SPEF,
+which hold the lane, are the ECO's. The figures below are release 1.2's
+unless they name a run of release 1.3. In release 1.3 chain 16 of each lane
+holds 288 flops (284 before), with its inversion unchanged.
+
 Every input is timed as driven by ``BUFx4_ASAP7_75t_L`` and every output as
 loading 5 fF, in both modes. Port budgets count from the mean clock arrival
 at the block's own registers (see Clocks).

@@ -98,6 +98,20 @@ r38    release 1.2 with the         whole sign-off,   +2.5      0        +4.8 FF
 r39    release 1.2, make signoff    whole sign-off,   +2.5      0        +4.8 FF   n/a          0      lane PASS,
        and make handoff from a      flat timing,      +47.0     0        +4.1 FF                         top OPEN
        clean checkout               hand-off views
+r40    release 1.2 rebuilt, make    whole sign-off,   +2.5      0        +4.8 FF   n/a          0      lane PASS,
+       signoff from a clean         flat timing       +47.0     0        +4.1 FF                         top OPEN; DEFs
+       checkout of 206bc15                                                                            equal to r39's
+r41    ECO 1, make eco on r39's     ECO sign-off      +6.5      0        +4.8 FF   n/a          0      lane ECO PASS;
+       release databases                              +47.0     0        +4.1 FF                         top ECO cut off
+                                                                                                       by a shutdown
+r42    release 1.3, make signoff    whole sign-off    not kept  n/a      not kept  n/a          n/a    lane PASS, top
+       and make eco from a clean                                                                       OPEN; make eco
+       checkout                                                                                        cut off by a
+                                                                                                       shutdown
+r43    release 1.3, make signoff,   whole sign-off,   +6.5      0        +4.8 FF   n/a          0      lane ECO PASS,
+       make eco and make            ECO sign-off,     +47.0     0        +4.1 FF                         top ECO OPEN;
+       eco-handoff from a clean     hand-off views                                                     hand-off not
+       checkout of c36224e                                                                             valid
 =====  ===========================  ================  ========  =======  ========  ===========  =====  ==============
 
 Records of the runs that decided something:
@@ -148,3 +162,7 @@ Records of the runs that decided something:
   sequencer's later source choice, the lane input budgets in the top's
   repair (r38) and the release run with its hand-off views (r39), with
   excerpts in ``excerpts/r39_*.txt``
+* ``r43_eco1.rst``: ECO 1 on release 1.2's routed lane: the rebuild of
+  release 1.2 (r40), the ECO's first sign-off (r41), a release run cut off
+  by a machine shutdown (r42) and release 1.3 with its hand-off views (r43),
+  with excerpts in ``excerpts/r43_*.txt``

@@ -12,17 +12,70 @@ partition (`vrf_lane`) placed in four orientations around the spine
 
 <img src="doc/images/vrf_top_final.png" width="480" alt="routed vrf_top: four lanes around the spine">
 
-Both levels are routed, filled and streamed to GDS, with the lane's GDS
-merged into the top, from one `make signoff` on a clean checkout, and the
-views for chip integration are built from them by `make handoff` (release
-1.2, run r39). The lane is signed off (SIGNOFF PASS). The block is not signed
-off: the top ends in SIGNOFF OPEN with 27 checks passed and two items listed
-in [signoff/pending](signoff/pending). A compress right behind a gather takes
-35 cycles against the specification's 32, a listed miss after three attempts
-(39 in release 1.0, 36 in 1.1), and the port-buffer check cannot see the
-buffers inside the lane's abstract (a tool row, with `make check-port-buffers`
-in its place). Every project check passes, flat timing with its lane budget
-splits included. The RTL is frozen (see RTL freeze).
+Release 1.3 is release 1.2 with one late change, ECO 1: each lane's
+`LAST_CORRECTED` and `LAST_UNCORRECTABLE` records gain an overflow bit and
+are cleared by a ring read ([doc/eco1_error_records.rst](doc/eco1_error_records.rst)).
+The change is made as a scripted ECO on release 1.2's routed lane, which
+`make signoff` rebuilds unchanged, and the top keeps release 1.2's layout
+with the ECO lane merged in. Run r43 built release 1.3 from one clean
+checkout. The ECO lane is signed off (SIGNOFF PASS, 30 checks passed). The block is not
+signed off: the ECO top ends in SIGNOFF OPEN on release 1.2's two rows in
+[signoff/pending](signoff/pending), a compress right behind a gather at 35
+cycles against the specification's 32 (a listed miss after three attempts)
+and the port-buffer tool row, and on the frozen check, which the sign-off
+command does not run on a layout equal to its start (a tool row, with `make
+eco-top-layout` in its place). Every project check passes on both builds.
+The RTL is frozen (see RTL freeze).
+
+## Release 1.3
+
+Release 1.3 is commit `c36224e`, built by run r43 on a clean checkout:
+`make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` rebuilt
+release 1.2 (both final DEFs equal by digest to run r39's), `make eco
+THREADS=4 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record` built and signed off both
+ECO levels and ran the project's checks on them (its layout part, `make
+eco-layout THREADS=4`, had been started in the same folder while the
+release top's sign-off ran, and was up to date), and `make eco-handoff
+THREADS=4` built the ECO's hand-off views in `build/eco1/handoff/` and read
+each back ([runs/r43_eco1.rst](runs/r43_eco1.rst)).
+
+The ECO follows the requirements' rule for changes after release. `rtl/`,
+`tb/` and `constraints/` stay release 1.2's, held by the sign-off lock, so
+`make signoff` alone still builds release 1.2. The RTL, testbench and
+reference model changes are patches in `eco/eco1/`, which `make eco-sources`
+applies to copies in `build/eco1/src/`. The ECO document was reviewed by a
+reviewer with no part in it before the RTL patch (the design review, section
+ECO 1 review). The lane stage (`flow/eco_patch.py`, `flow/eco_lane.tcl`)
+derives the gate-level change by simulating the release's and the ECO's
+synthesized netlists against the routed lane, places the new cells in free
+sites with every start cell locked, stitches the new flops into the nearest
+chain, hangs them on the nearest leaf of their clock's tree, routes the
+touched nets incrementally, and then runs the release's own timing eco, fill,
+DEF, GDS and views. Each ECO level has its own sign-off configuration
+(`signoff/vrf_lane_eco1.toml`, `signoff/vrf_top_eco1.toml`) with the same
+locked limits, a `[frozen]` table on release 1.2's layout and its own goals.
+
+| target | specification or ECO goal | measured | run |
+|---|---|---|---|
+| ECO lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | r43 |
+| ECO top sign-off | SIGNOFF OPEN on release 1.2's two rows, or better | SIGNOFF OPEN, 28 passed; open: release 1.2's two rows and the frozen tool rows | r43 |
+| lane frozen items | ports, pins, pin order, outline unchanged | all four unchanged | r43 |
+| lane cells moved | 0 | 0 | r43 |
+| lane cells added, removed | at most 64, 16 (ECO document, Gate-level change) | 43, 16; 2 resized by the timing eco | r43 |
+| lane nets rerouted | at most 166 | 117 | r43 |
+| top cells added, removed, moved, nets rerouted | 0 each | 0 (the DEF is release 1.2's by digest, `make eco-top-layout`; sign-off's figures are tool rows) | r43 |
+| top's own netlist | unchanged | release 1.2's byte for byte (`make eco-top-unchanged`) | r43 |
+| lane setup SS, hold FF | 909 ps | +6.5 ps, +4.8 ps (release 1.2: +2.5, +4.8) | r43 |
+| top setup SS, hold FF | 909 ps | +47.0 ps, +4.1 ps, as release 1.2 | r43 |
+| flat timing, both levels | no violation, boundary paths within the lane budget table | setup +43.7 ps, hold +16.8 ps (SS, func), no violation | r43 |
+| lane clock insertion, spread | 290 ps and 40 ps nominal at SS | 230.3 to 266.0 ps, 35.7 ps (flow, SS), as release 1.2 | r43 |
+| static IR drop, lane | at most 1.0% | 0.80% worst rail, as release 1.2 | r43 |
+| scan | every chain shifts, at most 350 flops | lane 20 chains of 202 to 288 flops, top 112 chains of 134 to 341, none failed | r43 |
+| control outputs after reset | none unknown | 0 of 12 at the lane, 0 of 28 at the top | r43 |
+| testbench on the patched RTL | every run passes, fails on release 1.2's RTL | 12 of 12 at both levels; 6 of 12 fail on release 1.2's RTL | r43 |
+| ECO faults | overflow never set, read that does not clear: each fails the bench | both fail the bench, at both levels | r43 |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | lane 29 of 30, 19 of 20; top 29 of 30, 20 of 20; lines and branches 100% | r43 |
+| hand-off | every view written and read back | not valid: 48 files written and read back, then the step that shows the read-back checks failing rebuilt release 1.2's lane in the ECO folder and overwrote the lane netlist and views; fixed in commit after c36224e, not rerun | r43 |
 
 ## Release 1.2
 
@@ -167,8 +220,8 @@ in [runs/](runs/README.rst).
 | block outline | about 1.3 : 1, at most 110,200 um2 | 378.432 x 291.060 um (1.30), 110,146 um2; lane 153.792 x 138.240 um, 21,260 um2 (at most 21,300) | r39 |
 | channels between lanes | at most 12 um | 10.008 um | r39 |
 | lane cells | estimate 24,000, limits' plan 48,000 (synthesis may hold 1.5 times) | 19,719 synthesized, 21,442 placed, 26,959 routed | r39 |
-| top's own cells | requirement's estimate 18,000, plan 38,620 derived by unit for release 1.1, specification's limit 36,000 (synthesis may hold 1.5 times) | 39,723 synthesized, 43,570 placed, 52,906 routed | r39 |
-| all cells as placed | requirement's estimate 114,000, plan 134,620 (4 x 24,000 + 38,620) | 129,338 placed, 160,742 routed | r39 |
+| top's own cells | requirement's estimate 18,000, plan 40,050 derived by unit for release 1.2, specification's limit 36,000 (synthesis may hold 1.5 times) | 39,723 synthesized, 43,570 placed, 52,906 routed | r39 |
+| all cells as placed | requirement's estimate 114,000, plan 136,050 (4 x 24,000 + 40,050) | 129,338 placed, 160,742 routed | r39 |
 | SLVT share | at most 35% of cells | lane 13.2%, top 15.9%, block 14.1% | r39 |
 | scan chain length | at most 350 flops | at most 341 | r39 |
 | scan shift, every chain | each chain shifts a pattern through | lane 20 chains, top 112 chains, none failed | r39 |
@@ -212,6 +265,10 @@ the integration notes is what its generator gives from the constraints.
 | `make top-finish` | the top on the lane's final views to its DEF and GDS, with the lane's GDS merged in |
 | `make signoff` | both levels to GDS, `signoff` on the lane and then on the top, then the project's checks (outside CI, 71 minutes in run r39; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_JOBS` sets sign-off's jobs) |
 | `make handoff` | after `make signoff`, every view for chip integration into `build/handoff/`, each read back and each read-back check shown failing on a bad input (5 minutes in run r39; in run r37 it stopped at the flat timing summary) |
+| `make eco` | after `make signoff`, ECO 1: the patched sources, their synthesis, the ECO stage on the routed lane and the release's own timing eco, fill, GDS and views (`make eco-lane`, 100 s in run r41), the top's GDS with the ECO lane merged in, `signoff` on both ECO levels and the project's checks on them (`make eco-project-checks`) |
+| `make eco-handoff` | after `make eco`, the ECO build's hand-off views into `build/eco1/handoff/`, made and read back as the release's |
+| `make eco-sources`, `make eco-synth` | the patched copies of the sources in `build/eco1/src/` and their synthesis with the release's settings |
+| `make eco-picture` | the ECO lane with its new cells marked, into `doc/images/vrf_lane_eco1.png` |
 | `make -C formal` | the proofs that each surviving mutant changes no value the block uses, and their bad inputs, each of which must fail (about 12 minutes, outside CI and `make signoff`) |
 | `make unit-cells` | the top's own cells by unit in a synthesized netlist, flat and with each unit synthesized alone, for the plan's size derivation |
 | `make project-checks` | the project's own checks on the sign-off runs' netlists and parasitics and on the final DEFs, each beside a target that shows it failing on a bad input |
@@ -226,7 +283,14 @@ outline and pins on tracks (`make check-layout`), the power source points
 against their generator (`make sources-current`), the lane's port buffers
 (`make check-port-buffers`), the cells of each level as placed and as
 routed by class (`make cell-classes`) and the sequencer against the one
-before its restructuring in release 1.2 (`make equiv-sequencer`).
+before its restructuring in release 1.2 (`make equiv-sequencer`). For ECO 1
+they also check that the top's netlist from the patched sources is release
+1.2's byte for byte (`make eco-top-unchanged`), that the ECO top's DEF is
+release 1.2's with the lane abstract unchanged (`make eco-top-layout`), that
+the ECO's testbench fails on release 1.2's RTL (`make eco-bench-release`) and
+that the patch derivation fails on its bad inputs (`make eco-patch-bad`). CI
+applies the ECO's patches and runs its testbench with coverage at both levels
+and the patched model's tests.
 
 The project needs the installed sign-off command `signoff` (its `signoff
 help` describes the checks), the ASAP7 platform of the open flow under
@@ -295,17 +359,37 @@ own cells by unit in a synthesized netlist.
 | level | requirement's estimate | plan | cells synthesized | cells placed | cells routed | die | outline |
 |---|---|---|---|---|---|---|---|
 | vrf_lane | 24,000 | 24,000 | 19,719 | 21,442 | 26,959 | 21,260 um2 | 153.792 x 138.240 um |
-| vrf_top, own logic | 18,000 | 38,620 (release 1.1) | 39,723 | 43,570 | 52,906 | 110,146 um2 with the lanes | 378.432 x 291.060 um (1.30 : 1) |
-| block | 114,000 | 134,620 | | 129,338 | 160,742 | | |
+| vrf_top, own logic | 18,000 | 40,050 (release 1.2) | 39,723 | 43,570 | 52,906 | 110,146 um2 with the lanes | 378.432 x 291.060 um (1.30 : 1) |
+| block | 114,000 | 136,050 | | 129,338 | 160,742 | | |
 
 The routed cells by class are in [runs/r24_hold_repair.rst](runs/r24_hold_repair.rst)
 (method) and `runs/excerpts/r39_project_checks.txt` (run r39). The plan's
-derivation by unit was made for release 1.1 and was not made again for 1.2.
+derivation by unit is release 1.2's: `make unit-cells` on run r39's netlist
+gives 39,723 cells flat and 39,680 with each unit synthesized alone, against
+40,050 derived. ECO 1 adds 136 synthesized cells to the lane (19,855) and 27
+routed cells (26,986), and leaves the top's own logic as it is.
 
 ## Open items
 
 Open sign-off items stand in [signoff/pending](signoff/pending) with their
 figures and causes.
+
+* ECO top, frozen (tool rows): the sign-off command stops with
+  "frozen.start is the final layout itself" on the ECO top, whose DEF is
+  release 1.2's byte for byte as ECO 1 requires, so the frozen check and its
+  figures cells added, removed, moved and nets rerouted are not measured
+  there. `make eco-top-layout` stands in: the DEF equals release 1.2's by
+  digest and the lane's abstract is unchanged, so all four are 0.
+* Release 1.2's lane holds no spare cells, so ECO 1 changed the base layers
+  (43 cells added, 16 removed), and any later change will too. A metal-only
+  form of ECO 1 would have needed at least 38 spare gates of the patch's
+  kinds (AND, OR, AO and OA gates, inverters and NORs) and four spare scan
+  flops near the ring node, placed with inputs tied before routing.
+* A read of a lane's ring copy at one of the first three ring edges after
+  `core_rst_n` falls can return a mix of the last record and zero, as every
+  ring copy of release 1.2 can (the design review, section ECO 1 review,
+  finding 3). ECO 1 keeps the release's reset behaviour, and the testbench
+  reads the records only once the reset has ended.
 
 * Permute register cycles (top goal, listed): 35 against 32 for a compress
   right behind a gather, at every width, a listed miss after three attempts
@@ -333,11 +417,11 @@ figures and causes.
   same 2,400).
 * The top's own logic has 39,723 cells synthesized, against the
   requirement's estimate of 18,000 and the specification's limit of 36,000
-  (synthesis may hold 1.5 times). The plan derives 38,620 cells by unit for
-  release 1.1, most of them in the crossbar's byte select, compress networks
+  (synthesis may hold 1.5 times). The plan derives 40,050 cells by unit for
+  release 1.2, most of them in the crossbar's byte select, compress networks
   and two mask buffers and in the load and store port's registers. The block
   holds 129,338 cells as placed against the requirement's estimate of 114,000
-  and the plan's 134,620.
+  and the plan's 136,050.
 * Mutant survivors: run r36 left at the top the issue unit's per-lane done
   condition of one destination entry inverted (survivor 1), which moved a
   release only where that lane alone finished last; the last-lane check now
