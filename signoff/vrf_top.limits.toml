@@ -5,6 +5,9 @@ cells = 36000
 [limits]
 ir_drop_pct = 2.0
 
+[power]
+corner = "SS"
+
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
