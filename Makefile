@@ -237,7 +237,8 @@ model-tests:
 	python3 -m pytest -q -p no:cacheprovider model
 
 # ci: each bench compiles for minutes on one core, so the benches run beside each other and the layout steps
-CI_BENCH := signoff-lane-sources signoff-top-sources model-tests eco-sources-lane eco-sources-top eco-model-tests
+CI_BENCH := signoff-lane-sources signoff-top-sources model-tests eco-sources-lane eco-sources-top eco-model-tests \
+  eco2-sources-top eco2-model-tests
 CI_FLOW := $(LANE)/5_global.odb check-bad-inputs equiv signoff-lane-early signoff-top-early \
   check-floorplan check-floorplan-bad budget-table-current budget-table-current-bad eco-top-unchanged
 CI_LOGS := $(BUILD_ROOT)/flow/ci
@@ -249,7 +250,7 @@ ci_steps = for step in $(1); do \
 
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
-	@$(MAKE) --no-print-directory eco-sources > $(CI_LOGS)/eco-sources.log 2>&1 || { cat $(CI_LOGS)/eco-sources.log; exit 1; }
+	@$(MAKE) --no-print-directory eco-sources eco2-sources > $(CI_LOGS)/eco-sources.log 2>&1 || { cat $(CI_LOGS)/eco-sources.log; exit 1; }
 	@for step in $(CI_BENCH); do \
 	  { $(call ci_steps,$$step); } > $(CI_LOGS)/$$step.txt & \
 	done; \
@@ -432,6 +433,7 @@ include flow/cells.mk
 include flow/units.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/eco2.mk
 
 # the committed source points match what the generator gives on the final layouts
 sources-current: power-sources

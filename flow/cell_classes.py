@@ -11,6 +11,7 @@ ADDED = [
     ("hold cells", re.compile(r"(eco_)?hold\d+$")),
     ("port buffers", re.compile(r"(input|output|port_buffer|lane_input)\d+$|scan_out_buffer_\d+$")),
     ("setup repair", re.compile(r"(rebuffer|remap|split|clone|load_slew|max_length|max_cap|fanout|wire)\d+$")),
+    ("logic", re.compile(r"eco\d+_cell_\d+$")),
 ]
 
 # names that synthesis gives, as in the netlist

@@ -10,22 +10,26 @@ ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv tb/*/*.py model/*.py
 
 # patched copies and the ECO's design descriptions; the model's tests read the
 # test cases beside it
-$(ECO_SRC)/sources.stamp: FORCE
-	@$(stamp) $(ECO_PATCHES) $(ECO_SOURCES) flow/eco_design.py
+define eco_sources
+$(1)/sources.stamp: FORCE
+	@$$(stamp) $(2) $$(ECO_SOURCES) flow/eco_design.py
 
-$(ECO_SRC)/applied: $(ECO_SRC)/sources.stamp
-	@echo $(ECO_NAME) sources
-	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/designs $(ECO_SRC)/tests
-	@mkdir -p $(ECO_SRC)/designs $(ECO_SRC)/tests
-	@cp -r rtl tb model $(ECO_SRC)/
-	@cp -r tests/cases $(ECO_SRC)/tests/
-	@cp designs/vrf_lane.json design.json $(ECO_SRC)/designs/
-	@for patch in $(ECO_PATCHES); do \
-	  patch -p1 -s -d $(ECO_SRC) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+$(1)/applied: $(1)/sources.stamp
+	@echo $(1)
+	@rm -rf $(1)/rtl $(1)/tb $(1)/model $(1)/designs $(1)/tests
+	@mkdir -p $(1)/designs $(1)/tests
+	@cp -r rtl tb model $(1)/
+	@cp -r tests/cases $(1)/tests/
+	@cp designs/vrf_lane.json design.json $(1)/designs/
+	@for patch in $(2); do \
+	  patch -p1 -s -d $(1) < $$$$patch || { echo "$$$$patch does not apply"; exit 1; }; \
 	done
-	@python3 flow/eco_design.py $(ECO_SRC)/designs/vrf_lane.json --root $(ECO_SRC) --out $(ECO_SRC)/vrf_lane.json
-	@python3 flow/eco_design.py $(ECO_SRC)/designs/design.json --root $(ECO_SRC) --out $(ECO_SRC)/vrf_top.json
-	@touch $@
+	@python3 flow/eco_design.py $(1)/designs/vrf_lane.json --root $(1) --out $(1)/vrf_lane.json
+	@python3 flow/eco_design.py $(1)/designs/design.json --root $(1) --out $(1)/vrf_top.json
+	@touch $$@
+endef
+
+$(eval $(call eco_sources,$(ECO_SRC),$(ECO_PATCHES)))
 
 eco-sources: $(ECO_SRC)/applied
 
@@ -121,13 +125,21 @@ eco-project-checks:
 	@! grep -q ' failed$$' $(ECO_SIGNOFF_LOGS)/project.txt
 
 # both ECO levels signed off, lane first, then the project's checks on them
-eco-signoff:
+.PHONY: eco-signoff-lane eco-signoff-top
+eco-signoff-lane:
 	@mkdir -p $(ECO_SIGNOFF_LOGS)
+	@signoff run signoff/vrf_lane_$(ECO_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(ECO_SIGNOFF_LOGS)/vrf_lane.log 2>&1; \
+	  status=$$?; tail -1 $(ECO_SIGNOFF_LOGS)/vrf_lane.log; exit $$status
+
+eco-signoff-top:
+	@mkdir -p $(ECO_SIGNOFF_LOGS)
+	@signoff run signoff/vrf_top_$(ECO_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(ECO_SIGNOFF_LOGS)/vrf_top.log 2>&1; \
+	  status=$$?; tail -1 $(ECO_SIGNOFF_LOGS)/vrf_top.log; exit $$status
+
+eco-signoff:
 	@status=0; \
-	signoff run signoff/vrf_lane_$(ECO_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(ECO_SIGNOFF_LOGS)/vrf_lane.log 2>&1 || status=1; \
-	tail -1 $(ECO_SIGNOFF_LOGS)/vrf_lane.log; \
-	signoff run signoff/vrf_top_$(ECO_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(ECO_SIGNOFF_LOGS)/vrf_top.log 2>&1 || status=1; \
-	tail -1 $(ECO_SIGNOFF_LOGS)/vrf_top.log; \
+	$(MAKE) --no-print-directory eco-signoff-lane || status=1; \
+	$(MAKE) --no-print-directory eco-signoff-top || status=1; \
 	$(MAKE) --no-print-directory eco-project-checks > $(ECO_SIGNOFF_LOGS)/project.log 2>&1 || status=1; \
 	cat $(ECO_SIGNOFF_LOGS)/project.txt; \
 	exit $$status
