@@ -14,15 +14,22 @@ eco2-sources: $(ECO2_SRC)/applied
 
 # the lane as ECO 1 left it, beside the release's placed views and stage layouts,
 # which the top's synthesis, floorplan and cell count read
-ECO2_LANE_ECO := final.def final.gds final/vrf_lane.lef \
-  $(foreach corner,ss tt ff,final/vrf_lane_$(corner).lib final/vrf_lane_$(corner).insertion)
+ECO2_LANE_ECO := final.def final.gds
+ECO2_LANE_FINAL := vrf_lane.lef $(foreach corner,ss tt ff,$(addprefix vrf_lane_$(corner),.lib .insertion _tree.lib .spef))
 ECO2_LANE_VIEWS := vrf_lane.lef vrf_lane_ss.lib
 ECO2_LANE_STAGES := 6_detail 7_cts 8_global_route
-ECO2_LANE_FILES = $(addprefix $(ECO2_LANE)/,$(ECO2_LANE_ECO) 11_eco.odb $(ECO2_LANE_VIEWS) $(ECO2_LANE_STAGES:=.def))
+ECO2_LANE_FILES = $(addprefix $(ECO2_LANE)/,$(ECO2_LANE_ECO) 11_eco.odb $(ECO2_LANE_FINAL:%=final/%) \
+  $(ECO2_LANE_VIEWS) $(ECO2_LANE_STAGES:=.def))
 
 $(addprefix $(ECO2_LANE)/,$(ECO2_LANE_ECO)): $(ECO2_LANE)/%: $(ECO_LANE)/%
 	@mkdir -p $(@D)
 	@cp $< $@
+
+# each timing view's session writes the tree view, insertion and parasitics beside it
+$(ECO2_LANE_FINAL:%=$(ECO2_LANE)/final/%) &: $(ECO_LANE)/final/vrf_lane.lef \
+  $(foreach corner,ss tt ff,$(ECO_LANE)/final/vrf_lane_$(corner).insertion)
+	@mkdir -p $(ECO2_LANE)/final
+	@cp $(ECO2_LANE_FINAL:%=$(ECO_LANE)/final/%) $(ECO2_LANE)/final/
 
 $(ECO2_LANE)/11_eco.odb: $(ECO_LANE)/final.def
 	@cp $(ECO_LANE)/11_eco.odb $@
