@@ -4,8 +4,8 @@
  COUNT_LATE = 1
  SLIDE_UP_EARLY = "odd"
  
-+# a mask row is not read in a bank that a compress holding the slot reads in the
-+# same lane at the edge before or after
++# from beat 2 of a compress's slot, a mask row is not read in a bank that the
++# compress reads in the same lane at the edge before or after
 +MASK_BESIDE_COMPRESS = True
 +
  Read = namedtuple("Read", "edge lane reg local owner what")
@@ -26,14 +26,14 @@
  
 +    def beside_compress(self, j, edge):
 +        """Banks that a compress holding the slot at `edge` reads in every lane at the
-+        edges around it, data rows (t - 1) // 2 and the next at beat t."""
++        edges around it, data rows (t - 1) // 2 and the next at beat t, from beat 2."""
 +        if self.release != "1.2" or not MASK_BESIDE_COMPRESS:
 +            return set()
 +        for holder in range(j - 1, -1, -1):
 +            beat = edge - self.starts[holder]
 +            if beat < 0:
 +                continue
-+            if self.commands[holder].op != OP_COMPRESS or not 1 <= beat < GROUPS:
++            if self.commands[holder].op != OP_COMPRESS or not 2 <= beat < GROUPS:
 +                return set()
 +            row = (beat - 1) // 2
 +            return {bank(self.commands[holder].vs1, row), bank(self.commands[holder].vs1, row + 1)}

@@ -19,15 +19,15 @@
  
 +  // A compress sends a lane a row in every cycle while its fill rows last, and
 +  // two rows of one bank then fill the lane's down-bus buffer if the up bus
-+  // reads that bank in two consecutive cycles. While a compress holds the
++  // reads that bank in two consecutive cycles. From beat 2 of a compress's
 +  // slot, a mask row is therefore fetched only in a bank that the compress
 +  // does not read in that lane in the cycle before or after. Around a free
 +  // cycle at beat t every lane reads data rows (t - 1) / 2 and the next, whose
-+  // banks are registered a cycle ahead.
-+  assign beside_first = src.vs1[1:0] + (start_nxt ? 2'd0 : cur_t[2:1]);
++  // banks are registered a cycle ahead. Its first rows are written at S + 9,
++  // so beat 1 needs no guard.
++  assign beside_first = cur.vs1[1:0] + cur_t[2:1];
 +  assign beside_second = beside_first + 2'd1;
-+  assign beside_next = {4{(start_nxt & (nxt.op == OP_COMPRESS))
-+                          | (cur_valid & (cur.op == OP_COMPRESS) & (cur_t != 5'd31))}}
++  assign beside_next = {4{cur_valid & (cur.op == OP_COMPRESS) & (cur_t != 5'd31)}}
 +                     & ((4'b0001 << beside_first) | (4'b0001 << beside_second));
 +
 +  always_ff @(posedge clk) begin

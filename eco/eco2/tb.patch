@@ -1,6 +1,6 @@
 --- a/tb/vrf_tb.sv
 +++ b/tb/vrf_tb.sv
-@@ -3833,6 +3833,73 @@
+@@ -3833,6 +3833,80 @@
    endtask
  
    // a random mix against the reference
@@ -25,7 +25,7 @@
 +    logic [127:0] data;
 +    logic [63:0] first;
 +    sparse = '{2, 23, 60, 61};
-+    count = 100;
++    count = 128;
 +    void'($value$plusargs("downbus=%d", count));
 +    for (int r = 0; r < registers; r++) begin
 +      preload(r, 50 + seed);
@@ -43,15 +43,22 @@
 +    end
 +    settle();
 +
-+    // behind a gather (lane 1) and behind a load (lane 0), then random cases
++    // a mask row read in the cycle before a data row of its bank, behind a gather and behind
++    // a load, and in the cycle after one, behind a slide down, then random cases
 +    downbus_case(command(OP_GATHER, 38, 26, 29, 0, 0, 0, 2), 58, 21, 2, 0, 62, 19, 1);
 +    make_load(51);
 +    downbus_case(command(OP_LOAD, 42), 46, 32, 23, 0, 5, 10, 3);
-+    repeat (count) begin
++    downbus_case(command(OP_SLIDE_DOWN, 15, 0, 0, 0, 0, 0, 2), 3, 25, 2, 3, 16, 53, 0);
++    for (int c = 0; c < count; c++) begin
++      // X, the middle compress's destination and source take every bank offset in turn
 +      for (int j = 0; j < 7; j++) begin
 +        bit again;
 +        do begin
-+          pick[j] = $urandom_range(0, 59);
++          pick[j] = 4 * $urandom_range(0, 14);
++          if (j == 0) pick[j] += c % 4;
++          else if (j == 3) pick[j] += c / 4 % 4;
++          else if (j == 4) pick[j] += c / 16 % 4;
++          else pick[j] += $urandom_range(0, 3);
 +          again = pick[j] == 2 || pick[j] == 23;
 +          for (int i = 0; i < j; i++) again |= pick[i] == pick[j];
 +        end while (again);
@@ -74,7 +81,7 @@
    task automatic test_random();
      int t, accepted, op, vd, regs [16], count;
      regs = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 40, 41, 42, 43};
-@@ -3880,6 +3947,7 @@
+@@ -3880,6 +3954,7 @@
      foreach (regs[i]) if (i % 3 == 0) read(regs[i], regs[i + 1], regs[i + 2], 7, 1'b0, 0, t, accepted);
      read_back(43);
      check_counters();
@@ -82,7 +89,16 @@
    endtask
  
    initial begin
-@@ -3930,6 +3998,7 @@
+@@ -3892,7 +3967,7 @@
+       "errors", "records": watchdog = 200000;
+       "reset_core": watchdog = 100000;
+       "reset_ring": watchdog = 150000;
+-      "random": watchdog = 30000;
++      "random": watchdog = 60000;
+       default: watchdog = 40000;
+     endcase
+     fork
+@@ -3930,6 +4005,7 @@
        "errors": test_errors();
        "records": test_records();
        "random": test_random();
