@@ -1,6 +1,6 @@
 --- a/tb/vrf_tb.sv
 +++ b/tb/vrf_tb.sv
-@@ -3833,6 +3833,80 @@
+@@ -3833,6 +3833,84 @@
    endtask
  
    // a random mix against the reference
@@ -44,11 +44,15 @@
 +    settle();
 +
 +    // a mask row read in the cycle before a data row of its bank, behind a gather and behind
-+    // a load, and in the cycle after one, behind a slide down, then random cases
++    // a load, and in the cycle after one, behind a slide down, byte masks whose second rows
++    // must keep out of the banks too, behind a slide up and a load, then random cases
 +    downbus_case(command(OP_GATHER, 38, 26, 29, 0, 0, 0, 2), 58, 21, 2, 0, 62, 19, 1);
 +    make_load(51);
 +    downbus_case(command(OP_LOAD, 42), 46, 32, 23, 0, 5, 10, 3);
 +    downbus_case(command(OP_SLIDE_DOWN, 15, 0, 0, 0, 0, 0, 2), 3, 25, 2, 3, 16, 53, 0);
++    downbus_case(command(OP_SLIDE_UP, 11, 0, 0, 0, 0, 0, 0, 36), 24, 39, 23, 3, 49, 56, 0);
++    make_load(52);
++    downbus_case(command(OP_LOAD, 25), 16, 18, 2, 3, 31, 11, 0);
 +    for (int c = 0; c < count; c++) begin
 +      // X, the middle compress's destination and source take every bank offset in turn
 +      for (int j = 0; j < 7; j++) begin
@@ -81,7 +85,7 @@
    task automatic test_random();
      int t, accepted, op, vd, regs [16], count;
      regs = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 40, 41, 42, 43};
-@@ -3880,6 +3954,7 @@
+@@ -3880,6 +3958,7 @@
      foreach (regs[i]) if (i % 3 == 0) read(regs[i], regs[i + 1], regs[i + 2], 7, 1'b0, 0, t, accepted);
      read_back(43);
      check_counters();
@@ -89,7 +93,7 @@
    endtask
  
    initial begin
-@@ -3892,7 +3967,7 @@
+@@ -3892,7 +3971,7 @@
        "errors", "records": watchdog = 200000;
        "reset_core": watchdog = 100000;
        "reset_ring": watchdog = 150000;
@@ -98,7 +102,7 @@
        default: watchdog = 40000;
      endcase
      fork
-@@ -3930,6 +4005,7 @@
+@@ -3930,6 +4009,7 @@
        "errors": test_errors();
        "records": test_records();
        "random": test_random();
