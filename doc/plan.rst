@@ -212,24 +212,64 @@ before it stays. Each buffered row is written as soon as its own bank is not
 taken by an up-bus read, in any order between banks and in arrival order
 within a bank. Several banks can be written in one cycle.
 
-In slides, gathers and loads, down rows reach a lane at most every other
-cycle, because consecutive groups go to alternate pairs. Consecutive rows of
-one register that reach a lane are consecutive local rows, which lie in
-different banks. A row therefore never finds another row of its own bank
-waiting, so at most one row waits per bank and at most two wait in all. A
-row waits only while its bank is read on the up bus. In a gather each lane of
-the active pair reads every cycle, alternating an index row and a data row
-(banks ``x + i``, ``d + i``, ``x + i + 1``, ...). One bank is read in at
-most two consecutive cycles and a row waits at most 2 cycles. Slides and
-compresses read a lane every other cycle, so a row waits at most 1 cycle. A
-compress can send a row to one lane in every cycle, because its fill rows go
-in each lane's free cycles, but its own reads leave every other cycle of each
-lane free, so the wait stays at 1 and one report at most is pending. The
+Below, a row is due at the edge at which it would be written without a wait
+(``E + 2``), and a bank is read at the edge of its SRAM read (``E + 1`` of
+the request). The up bus reads one bank of a lane at an edge at most, and the
+younger of two buffered rows of one bank waits for the older one, so two rows
+stay at one edge only when they lie in one bank and that bank is read. A lane
+therefore loses a row only where a row falls due while an older row of its
+bank is still buffered, both stay at an edge that reads their bank, and
+another row falls due at the next edge.
+
+The up bus reads one bank of a lane at two consecutive edges at most within a
+slot. A gather reads each lane of its active pair at every edge, alternating
+an index row and a data row (banks ``x + i``, ``d + i``, ``x + i + 1``, ...),
+a slide down by an odd ``k`` reads group ``k + 1`` at ``S`` and ``S + 1``,
+and a mask row read between two data rows of a slide or a store can lie in
+the bank of either. Two data rows that a lane reads two edges apart lie in
+different banks, and so do the two mask rows of a lane. Where two
+permute-class commands meet, the last two reads of the first and the first
+two of the second can fall on one bank, four edges from ``S' - 2`` to
+``S' + 1``. From edge ``S + 2`` to ``S + 31`` of a compress's slot no bank of
+a lane is read at two consecutive edges. The compress reads each lane at
+every other edge, and a mask row is read at edge ``S + t`` in between only in
+a bank that holds neither data row that the compress reads in that lane at
+``S + t - 1`` and ``S + t + 1``, rows ``(t - 1) div 2`` and
+``(t - 1) div 2 + 1`` of ``vs1``. The sequencer registers those two banks a
+cycle ahead. The compress's first rows are due at ``S + 9``, so edge
+``S + 1`` needs no such rule.
+
+A row waits only while its bank is read or an older row of its bank is left,
+so it waits at most 2 cycles within a slot and at most 4 where two commands
+meet. Rows of one bank of one register lie at least four local rows apart in
+a lane. In slides, gathers and loads down rows reach a lane at most every
+other edge, because consecutive groups go to alternate pairs, and so do the
+full packed rows of a compress, whose partial last row can follow the lane's
+previous one at the next edge. Two rows of one bank and register thus fall
+due more than four edges apart, except while a compress's fill rows last. A
+compress sends a lane a row at every edge only then, because its fill rows go
+in each of the lane's cycles without a packed row, so they end by
+``S + 24``. No row is lost, for these reasons.
+
+* While a compress's fill rows last, a row that waits for a read of its bank
+  leaves at the next edge, which is before ``S + 31`` and does not read that
+  bank. A row of its bank that falls due at that edge waits once behind it
+  and leaves at the edge after, because the reads of a lane two edges apart
+  lie in different banks. Two rows of one bank never stay at one edge.
+* Where two commands meet, the first command's last row in a lane falls due
+  at ``S' + 8`` at the latest and the next command's first row at ``S' + 9``
+  at the earliest. For both to stay at one edge, their bank must be read from
+  the older one's due edge on, which in a run of two edges at most is from
+  ``S' + 8`` to ``S' + 9``. A compress reads no bank so. Any other command
+  reads the bank no longer and sends that lane no row at ``S' + 10``, so the
+  older row leaves there and the younger one is alone when the lane's next
+  row falls due.
+
+Away from the meeting of two commands a row waits at most 1 cycle in slides
+and compresses, the latter with or without the mask reads of the compress
+behind, and at most 2 in gathers, and one report at most is pending. The
 lane's comment on its report check still speaks of rows every other cycle,
-and it is left as it is so that the lane's layout stands. Where two permute-class commands meet,
-the last two reads of the first and the first two of the second can fall on
-one bank, so a row waits at most 4 cycles. This includes the mask reads of a
-following compress, which fill the free cycles of the earlier command.
+and it is left as it is so that the lane's layout stands.
 
 Permute slots
 -------------
@@ -332,7 +372,9 @@ Compress
 
 A compress reads its mask rows in free up-bus slots of their own lanes before
 its first data group, during the previous permute-class command where it
-leaves any, a row a lane a cycle, lower local rows first. Mask row ``r`` is
+leaves any, a row a lane a cycle, lower local rows first. While a compress
+holds the slot, a mask row also keeps out of the banks that it reads beside
+that cycle (Up bus and down bus). Mask row ``r`` is
 row ``r`` of ``vs2`` and lies in lane ``r mod 4``. One mask row covers four
 data groups at byte width, eight at 16-bit, sixteen at 32-bit and all 32 at
 64-bit, so rows 0 to 7, 0 to 3, 0 and 1, or 0 alone are read.
