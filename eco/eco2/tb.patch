@@ -1,10 +1,9 @@
 --- a/tb/vrf_tb.sv
 +++ b/tb/vrf_tb.sv
-@@ -3833,6 +3833,84 @@
+@@ -3832,6 +3832,83 @@
+     end
    endtask
  
-   // a random mix against the reference
-+
 +  // A compress sends a lane a row in every cycle while its fill rows last, and
 +  // the compress behind it can fetch its mask in the free cycles between.
 +  // Each case is a permute writing X, a compress and a compress with mask X,
@@ -82,10 +81,10 @@
 +    end
 +  endtask
 +
+   // a random mix against the reference
    task automatic test_random();
      int t, accepted, op, vd, regs [16], count;
-     regs = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 40, 41, 42, 43};
-@@ -3880,6 +3958,7 @@
+@@ -3880,6 +3957,7 @@
      foreach (regs[i]) if (i % 3 == 0) read(regs[i], regs[i + 1], regs[i + 2], 7, 1'b0, 0, t, accepted);
      read_back(43);
      check_counters();
@@ -93,7 +92,7 @@
    endtask
  
    initial begin
-@@ -3892,7 +3971,7 @@
+@@ -3892,7 +3970,7 @@
        "errors", "records": watchdog = 200000;
        "reset_core": watchdog = 100000;
        "reset_ring": watchdog = 150000;
@@ -102,7 +101,7 @@
        default: watchdog = 40000;
      endcase
      fork
-@@ -3930,6 +4009,7 @@
+@@ -3930,6 +4008,7 @@
        "errors": test_errors();
        "records": test_records();
        "random": test_random();
