@@ -19,3 +19,11 @@ report = "build/signoff/vrf_lane_eco1/report.json"
 start = "build/vrf_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "ECO 2 changes the spine's logic, and the top is laid out again by the release's flow on the same floorplan and pin placement. netlist, logic, clock_tree, placement and base_layers change with the new synthesis."
+
+[[fault]]
+patch = "tests/cases/eco2_fetch_beside_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco2_fetch_beside_before_only.patch"
+fails = "bench"
