@@ -168,18 +168,20 @@ Command port
 
 The command queue holds two commands besides the one being decoded.
 ``issue_ready`` is registered, so a command offered while it is high is always
-taken. Commands are executed in order of acceptance, except that an operand
-read can start while an earlier slide, gather, compress, load or store (a
-permute-class command) is still moving groups, when no register is shared.
+taken. Slides, gathers, compresses, loads and stores are permute-class
+commands. Commands are executed in order of acceptance, except that an operand
+read can start ahead of earlier permute-class commands, running or waiting for
+the slot, when no register is shared.
 
 A command waits at the head of the queue while any of these holds:
 
 * one of its sources has a pending write,
-* it writes ``vd`` (a permute-class command, a load, or a read with ``wb``
+* it writes ``vd`` (a slide, gather, compress or load, or a read with ``wb``
   set) and ``vd`` has a pending write or a pending read,
 * it is a read and a lane has no free request entry (two per lane), or four
   reads with ``wb`` set are still open,
-* it is permute-class and the crossbar's slot is taken.
+* it is permute-class and three permute-class commands already wait for the
+  slot.
 
 A pending write on ``r`` lasts from the acceptance of a command that writes
 ``r`` until its 64th row is in the SRAM. A pending read lasts from acceptance
@@ -304,7 +306,8 @@ A compress behind a gather fetches its mask after it (see the compress
 below). The slot after a load starts 3 cycles after the load's last transfer,
 and the slot after a store at the later of ``S + 32`` and the cycle after its
 last source read; a compress after either also keeps to its mask rule below.
-Up to three permute-class commands wait behind the running one.
+Up to three permute-class commands wait for the slot behind the running one,
+besides those in the command queue.
 
 Every destination row that takes a byte from a source row is written at most
 10 cycles after the read of the last source row it needs, when the command is
@@ -358,8 +361,9 @@ early. This is safe because a down-bus write goes ahead of every operand read
 in its bank, and the next up-bus read of that register comes at least 20
 cycles later. A command that writes a permute's or a
 store's source leaves the queue in the cycle after that source's last SRAM
-read. A slide by 32 groups or more reads no source and releases it at once. A
-compress releases its mask register after the last mask read. A read that leaves the queue in cycle ``Q`` gives
+read. A slide by 32 groups or more reads no source and releases it at its slot
+start. A compress releases its mask register after the last mask read. A read
+that leaves the queue in cycle ``Q`` gives
 its first operand in cycle ``Q + 4``. A read of a permute's ``vd`` accepted
 while the permute runs on an idle block gives its first operand in cycle
 ``W + 5``, where ``W`` is the edge of its last destination write. Without

@@ -143,9 +143,10 @@ An operand stream whose bank is taken waits a cycle (a stagger). Streams of
 one command are realigned in the staging FIFOs, and row ``k`` leaves on every
 enabled port in one cycle. A stream is granted a beat only while it is at
 most ``OPERAND_STAGING_DEPTH`` beats ahead of the slowest stream of its
-command, so no depth from 1 to 4 can overflow a FIFO or lose a beat. A row
-that is in a lane's writeback queue or input register is not read until its
-write is done, for operand and up-bus reads alike.
+command, so no depth from 1 to 4 can overflow a FIFO or lose a beat. The
+lane does not hold a read of a row in its writeback queue, and the spine's
+pending write on a reserved ``vd`` keeps every reader of it until the row is
+written.
 
 Two reads whose sources differ modulo 4 run back to back in 16 cycles each. An
 operation that writes one of its own sources (``vfmacc v8, v1, v2``) sends its
@@ -491,9 +492,9 @@ Ordering and hazards
 
 Commands are accepted in order into a queue of two commands besides the one
 being decoded, and leave it in order. Every command carries its destination.
-A read leaves the queue while an earlier permute-class command is still
-moving groups, when no register is shared. The issue unit keeps a table of
-open commands.
+An operand read can start ahead of earlier permute-class commands, running or
+waiting for the slot, when no register is shared. The issue unit keeps a table
+of open commands.
 
 ==================  =======  ================================================
 open entry          entries  open from acceptance until
@@ -501,21 +502,21 @@ open entry          entries  open from acceptance until
 operand read        2        its last SRAM read in every lane (``opreq_done``
                              from all four)
 read with ``wb``    4        its 64th writeback row is in the SRAM
-permute-class       2        its 64th destination row is in the SRAM, or for
+permute-class       4        its 64th destination row is in the SRAM, or for
                              a store its last up-bus read
 ==================  =======  ================================================
 
-The two permute-class entries are the command in the slot and the next one,
-which may read its mask rows ahead. Each entry keeps its own source registers
-with a pending bit each, and two commands reading one register are tracked
-apart.
+The four permute-class entries are the command in the slot and three that
+wait for it, of which the oldest may read its mask rows ahead. Each entry
+keeps its own source registers with a pending bit each, and two commands
+reading one register are tracked apart.
 
 =============  ==============================================================
 state          meaning
 =============  ==============================================================
 pending read   an open entry has ``r`` as a source and has not made its last
                SRAM read of it in every lane
-pending write  an open entry writes ``r`` (permute-class destination, load
+pending write  an open entry writes ``r`` (slide, gather, compress or load
                destination, or ``vd`` of a read with ``wb``) and its 64th row
                is not yet in the SRAM
 =============  ==============================================================
@@ -526,7 +527,8 @@ The command at the head of the queue waits while any of these holds.
 * It writes ``vd`` and ``vd`` has a pending read or a pending write.
 * It is a read and a lane has no free request entry, or four reads with
   ``wb`` are open.
-* It is permute-class and both permute-class entries are taken.
+* It is permute-class and three permute-class commands already wait for the
+  slot.
 
 A pending read of a permute or store source clears at the edge of its last
 up-bus read, which for a store follows ``store_ready``. A pending write
