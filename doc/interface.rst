@@ -89,7 +89,9 @@ read
   Each lane streams its local rows 0 to 15 of ``vs1``, ``vs2`` and ``vs3`` on
   operand ports 0, 1 and 2, for each port that ``src_en`` enables. With
   ``wb`` set the command also reserves ``vd``: the execution lanes must then
-  write all 64 rows of ``vd`` through the writeback ports, once each.
+  write all 64 rows of ``vd`` through the writeback ports, once each. Row
+  ``k`` of a lane is written back only after that lane's beat ``k`` of the
+  read, so a read with ``wb`` enables at least one port.
 
 slide up, slide down
   With ``s = amount x 2^eew`` bytes, slide up gives ``vd[b] = vs1[b - s]`` and
@@ -390,9 +392,11 @@ uncorrectable word read                            delivered with the parity of 
 writeback byte parity error                        word written poisoned, ``WB_PARITY_COUNT`` + 1 per word
 load byte parity error, or a source byte with bad  word written poisoned, top's ``POISONED_COUNT`` + 1 per word
 parity reaching the crossbar output
-gather index element with a bad byte parity        the destination element it selects is poisoned
+gather index element with a bad byte parity        the destination element it selects is poisoned, each
+                                                   word counted in the top's ``POISONED_COUNT``
 compress mask byte with a bad parity               every destination byte from the packed position of the
-                                                   first element it governs to byte 1023 is poisoned
+                                                   first element it governs to byte 1023 is poisoned,
+                                                   each word counted in the top's ``POISONED_COUNT``
 down-bus word whose check bits differ from those   written with the spine's check bits, and
 recomputed in the lane                             ``DOWN_MISMATCH_COUNT`` counts each word, unless they
                                                    are exactly the poison of the recomputed bits
@@ -433,12 +437,13 @@ Test mode
 
 With ``test_mode`` high the SRAMs are neither read nor written, so their
 contents are kept, and each bank's read path delivers a fold of its own
-inputs in the cycle after the read. The fold is the write data XORed with
-that cycle's write enable, chip enable and address, and is zero while the
-bank is idle. The write data is the down-bus row when the spine writes the
-bank, and otherwise the head of the lane's writeback queue. The check bits
-pass through the same fold, so the ECC decoder and its counters are driven
-from the scan chains and from the ports alike.
+inputs. The fold is the write data, and the check macro's write word, XORed
+in bits 9:0 with the address (bits 7:0), chip enable (bit 8) and write enable
+(bit 9) that the bank has in the cycle after the read. Its value is free while
+the bank is idle or the writeback queue is empty. The write data is the
+down-bus row when the spine writes the bank, and otherwise the head of the
+lane's writeback queue. The ECC decoder and its counters are thus driven from
+the scan chains and from the ports alike.
 
 Ring
 ----
@@ -502,7 +507,8 @@ address  name                    kind  content
 7        INJECT_DATA             rw    data bits to invert
 8        INJECT_CTRL             rw    6:0 check bits to invert, 9:8 word, 11:10 mode
                                        (0 off, 1 the first writeback after the write, 2 every
-                                       writeback)
+                                       writeback), other bits are kept and read back as
+                                       written, without effect
 =======  ======================  ====  =========================================================
 
 Injection inverts the named bits of one word of a writeback row after it is
@@ -541,7 +547,7 @@ opreq_done       out  1      the last SRAM read of the oldest open read was made
 upreq_valid      in   1      an up-bus read
 upreq_reg        in   6      register
 upreq_row        in   4      local row
-up_valid         out  1      up-bus row, four cycles after the request is captured
+up_valid         out  1      up-bus row, from edge ``E+3`` for a request captured at edge ``E``
 up_data          out  128    corrected row
 up_parity        out  16     byte parity, inverted on uncorrectable words
 down_valid       in   1      a down-bus row
@@ -567,5 +573,5 @@ bits are exactly the poison of the recomputed ones is never counted, whatever
 its parity. The lane has two request entries
 (the running read and one waiting) and tracks no row of its writeback queue
 against reads, since the spine's pending writes already order them. In test
-mode the SRAM wrappers return the write data XORed with the write enable, chip
-enable and address in its low ten bits instead of the macro's output.
+mode the SRAM wrappers return the fold of section Test mode instead of the
+macro's output.
