@@ -26,10 +26,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, and the RTL ties scan_out low"
 
-[[coverage.exclude]]
-module = "vrf_spine_xbar"
-text = ["default: begin"]
-reason = "the op case under beat[5].valid: the sequencer sets a beat's valid only for slide up, slide down, gather and compress, and beat[5] is that beat four registers later, each cleared by reset, so no valid beat carries another op"
+# the crossbar's op default under beat[5].valid stays uncovered, since a beat is
+# valid only for slides, gathers and compresses. It has no exclusion, because one
+# by its text would also drop the reachable 64-bit arm of the gather's
+# element-width case, whose line is the same.
 
 # crossings
 [[crossing]]
