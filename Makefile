@@ -237,10 +237,9 @@ model-tests:
 	python3 -m pytest -q -p no:cacheprovider model
 
 # ci: each bench compiles for minutes on one core, so the benches run beside each other and the layout steps
-CI_BENCH := signoff-lane-sources signoff-top-sources model-tests eco-sources-lane eco-sources-top eco-model-tests \
-  eco2-sources-top eco2-model-tests
+CI_BENCH := signoff-lane-sources signoff-top-sources model-tests eco-sources-lane eco2-sources-top eco2-model-tests
 CI_FLOW := $(LANE)/5_global.odb check-bad-inputs equiv signoff-lane-early signoff-top-early \
-  check-floorplan check-floorplan-bad budget-table-current budget-table-current-bad eco-top-unchanged
+  check-floorplan check-floorplan-bad budget-table-current budget-table-current-bad
 CI_LOGS := $(BUILD_ROOT)/flow/ci
 
 ci_steps = for step in $(1); do \

@@ -53,7 +53,7 @@ eco2_sources = vrf_lane_FILES="$(addprefix $(ECO2_SRC)/,$(vrf_lane_FILES))" \
 eco2-top: $(ECO2_SRC)/applied $(ECO2_LANE_FILES)
 	@$(MAKE) --no-print-directory $(eco2_lane_keep) BUILD_ROOT=$(ECO2_ROOT) $(eco2_sources) top-finish
 
-eco2-layout: eco-layout eco2-top
+eco2-layout: eco-lane eco2-top
 
 # Sign-off: the lane is ECO 1's, and its run under ECO 1's configuration serves
 # both releases. The project's checks and the hand-off run through make on the
