@@ -123,3 +123,9 @@ eco2-bench-release: $(ECO2_SRC)/applied $(ECO_SRC)/applied
 	    > $(ECO2_RELEASE_BENCH)/run.log 2>&1; then echo "eco2-bench-release: the ECO 2 testbench passed ECO 1's RTL"; exit 1; \
 	  elif grep -q "$(ECO2_RELEASE_MESSAGE)" $(ECO2_RELEASE_BENCH)/run.log; then echo "eco2-bench-release: failed on ECO 1's RTL as it should"; \
 	  else tail -5 $(ECO2_RELEASE_BENCH)/run.log; echo "eco2-bench-release: failed for another reason"; exit 1; fi
+
+# the ECO 2 top's layout picture, signal routing shown
+.PHONY: eco2-picture
+eco2-picture:
+	$(eco2_make) $(ECO2_TOP)/final.png
+	cp $(ECO2_TOP)/final.png doc/images/vrf_top_eco2.png
