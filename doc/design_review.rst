@@ -915,6 +915,73 @@ patch was written.
      - The ECO document states the take-back of records on its own.
      - document
 
+ECO 2 review
+------------
+
+*ECO 2: compress down-bus buffer* and the plan's section Up bus and down bus
+were reviewed after the RTL patch by a reviewer who had no part in them and
+was given only the requirements, the plan, *Bistort-VRF interface* and the ECO
+document. The reviewer built an edge-level model of each lane from the plan's
+up-bus and down-bus edge tables (the two-entry buffer, one up-bus read per lane
+and edge, one report a cycle) and ran about 626,000 cases: every pair of 25
+command variants at 150 bank alignments, every fetch start of a compress's
+successor behind each width and 22 masks, random triples and chains of two to
+four commands of every kind, loads and stores with gaps, and compresses
+accepted late in a running slot. Without the rule the model loses rows (44 of
+3,000 random triples); with it no case loses a row, a row waits at most 2
+cycles within a slot and 3 where two commands meet (the plan's bound is 4),
+and at most one report is pending. All four findings are minor, and none
+changes the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A compress accepted late in a running compress's slot, so that its
+       mask fetch starts at ``S + 25`` or later, can have a mask row held by
+       the rule and start 1 to 3 cycles after ``S + 32``. Running compress
+       with ``vs1`` in bank 0, then a 64-bit compress with ``vs2`` in bank 2
+       accepted at ``S + 22``: its mask row, first readable at ``S + 26``, is
+       held at ``S + 27`` and ``S + 29`` and read at ``S + 31``, so it starts
+       at ``S + 34``. A 32-bit compress with ``vs2`` in bank 3 accepted at
+       ``S + 24`` starts at ``S + 35``. A fetch that starts by ``S + 24``,
+       which every back-to-back chain does, still gives ``S + 32``.
+     - minor
+     - No change to the RTL. The interface states the late start with its
+       bound. Ending the rule at beat 24, after the last fill row, gave no
+       loss and no late start in the reviewer's model, and is left for a
+       later change.
+     - document (the bench's chains are back to back and keep 32)
+   * - 2
+     - At beat 31 the rule holds the bank of row 16 of ``vs1``, which no
+       read of the running compress takes, so a mask row in that bank waits
+       a cycle for nothing. No row is lost, and the wait adds to finding 1.
+     - minor
+     - The ECO document says so. It is left with finding 1.
+     - document
+   * - 3
+     - The plan gave a wait of at most 1 cycle in slides. A slide up by 1
+       with ``vd`` and ``vs1`` in bank 0 and a byte compress behind it with
+       ``vs2`` in bank 0 reads mask row 0 at ``S + 16`` and data group 16 at
+       ``S + 17``, so destination group 8's lane-0 row waits 2 cycles.
+     - minor
+     - The plan gives 2 cycles for slides whose free cycles carry a
+       compress's mask reads, as for gathers.
+     - document
+   * - 4
+     - *Bistort-VRF interface*, section Permute timing, wrote a load's
+       group ``c`` at ``S + 9 + c``, against ``T + 10`` in section Load and
+       store ports and the release at ``A + 44``.
+     - minor
+     - A load writes group ``c`` at ``S + 10 + c`` when fed without gaps.
+     - document
+
 Surviving mutants for release 1.2
 ---------------------------------
 

@@ -73,7 +73,12 @@ mask row follows its first in the next bank, which the rule also checks. Each
 mask row waits at most two free cycles of its lane, so a compress queued right
 behind a compress still reads its whole mask in that slot and starts 32
 cycles after it. The slot starts of the interface's table, the permute and
-operand latencies and the 16-cycle operand stream are unchanged.
+operand latencies and the 16-cycle operand stream are unchanged for commands
+issued back to back. A compress accepted so late in a running compress's slot
+that its mask reads begin at ``S + 25`` or later can have a mask row held and
+start up to 3 cycles after ``S + 32`` (the design review, section ECO 2
+review, finding 1). At beat 31 the rule also holds the bank of row 16 of
+``vs1``, which the running compress does not read, at the cost of a cycle.
 
 =====================================================  ===================  ===================
 figure (testbench on the ECO 1 and ECO 2 sources)      ECO 1                ECO 2

@@ -261,8 +261,9 @@ start ``S = A + 3``, and a compress ``S = A + 7`` (below). Back-to-back
 permute-class commands have slot starts 32 cycles apart, so each takes 32
 cycles, except for a compress behind a gather as the table below gives. The
 slot writes one destination group a cycle, the ``c``-th at edge ``S + 9 + c``
-into both lanes of its pair. For slide downs, gathers, loads and slide ups by
-an even ``k`` that is group ``c``. A slide up by an odd ``k`` writes group
+into both lanes of its pair. For slide downs, gathers and slide ups by
+an even ``k`` that is group ``c``. A load fed without gaps writes its group
+``c`` at ``S + 10 + c``. A slide up by an odd ``k`` writes group
 ``c + 1`` there, and its group 0, which is zero, at ``S + 40``. A compress
 writes each destination row as its 16 bytes are packed, and its fill rows in
 the other cycles of each lane (below).
@@ -333,7 +334,10 @@ the later of the usual start, edge ``F + 3`` and edge ``L + 1``, where ``F``
 is the read edge of mask row 0 and ``L`` that of its last mask row. On an
 idle block that is ``A + 7`` for every width. Queued right behind a slide, a
 store or a compress of any width, a compress reads its mask in the free
-cycles of that slot and starts at ``S + 32``. It begins once the command
+cycles of that slot and starts at ``S + 32``. A compress accepted so late in
+a running compress's slot that its mask reads begin at ``S + 25`` or later
+can find a mask row held by the bank rule above, and then starts up to 3
+cycles after ``S + 32``. It begins once the command
 before the running one, if any, has written its last row. On an idle block
 that can be before the running slot starts, and in a chain of three it is
 about ``S + 12``. A gather leaves lane pair 0 free only

@@ -266,9 +266,10 @@ in each of the lane's cycles without a packed row, so they end by
   older row leaves there and the younger one is alone when the lane's next
   row falls due.
 
-Away from the meeting of two commands a row waits at most 1 cycle in slides
-and compresses, the latter with or without the mask reads of the compress
-behind, and at most 2 in gathers, and one report at most is pending. The
+Away from the meeting of two commands a row waits at most 1 cycle in
+compresses, with or without the mask reads of the compress behind, and in
+slides without them, and at most 2 in gathers and in slides whose free
+cycles carry a compress's mask reads. One report at most is pending. The
 lane's comment on its report check still speaks of rows every other cycle,
 and it is left as it is so that the lane's layout stands.
 
