@@ -19,9 +19,18 @@ error record registers (*ECO 1: error record overflow and read-clear*).
 same names as release 1.2's. Both LEF views, every pin, the outline, the
 top's own layout and the constraints are release 1.2's. The lane's GDS,
 netlist, Liberty and SPEF, and the block's GDS, netlists, Liberty and SPEF,
-which hold the lane, are the ECO's. The figures below are release 1.2's
-unless they name a run of release 1.3. In release 1.3 chain 16 of each lane
+which hold the lane, are the ECO's. In release 1.3 chain 16 of each lane
 holds 288 flops (284 before), with its inversion unchanged.
+
+Release 1.4 is release 1.3 with ECO 2, which changes only the spine's
+sequencer (*ECO 2: compress down-bus buffer*). The lane is ECO 1's routed
+lane, and the top is laid out again from the patched sources by the
+release's flow on the same floorplan, power grid and pin placement. ``make
+eco2-handoff`` writes its views into ``build/eco2/handoff/`` with the same
+names. Both LEF views, every pin, the outline and the constraints are release
+1.2's. The top's own layout, its scan chains (see Scan) and every view that
+holds the top are new. The figures below are release 1.2's unless they name
+a run of release 1.3 or 1.4.
 
 Every input is timed as driven by ``BUFx4_ASAP7_75t_L`` and every output as
 loading 5 fF, in both modes. Port budgets count from the mean clock arrival
@@ -89,16 +98,18 @@ clock pin, about 34 ps later at SS.
 clock     corner  block registers (ps)        added in the hand-   run
                   earliest, mean, latest      off SDC (ps)
 ========  ======  ==========================  ===================  ====
-core_clk  SS      310.7, 354.7, 400.3         383.5                r39
-core_clk  TT      241.7, 275.0, 314.0         288.1                r39
-core_clk  FF      201.9, 229.9, 265.9         234.2                r39
-ring_clk  SS      176.0, 194.2, 215.0         224.1                r39
-ring_clk  TT      136.7, 149.8, 164.2         166.8                r39
-ring_clk  FF      114.0, 124.7, 136.7         134.0                r39
+core_clk  SS      310.9, 356.0, 399.5         388.4                r44
+core_clk  TT      242.0, 275.7, 312.7         291.1                r44
+core_clk  FF      202.3, 230.3, 264.5         236.3                r44
+ring_clk  SS      176.2, 194.5, 215.0         226.9                r44
+ring_clk  TT      137.5, 150.8, 165.0         168.3                r44
+ring_clk  FF      114.9, 125.8, 138.1         134.6                r44
 ========  ======  ==========================  ===================  ====
 
-Flat timing with the driver and sign-off's parasitics gave a core_clk skew of
-92.9 ps at SS across both levels (run r39), against 100 ps.
+The table gives release 1.4 (the ECO 2 top on the ECO lane). Flat timing of
+release 1.2 with the driver and sign-off's parasitics gave a core_clk skew of
+92.9 ps at SS across both levels (run r39), against 100 ps, and release 1.4's
+register insertion at SS spans 88.6 ps against release 1.2's 89.6 ps.
 
 Power
 -----
@@ -121,39 +132,40 @@ The points are those of the top's sign-off configuration, which
 ``flow/power_sources.py`` made from the final DEF of run r36 and gives again
 from run r39's (``make sources-current``).
 
-The table gives the power at TT (0.70 V) on the testbench's sustained
-workload in run r39, and the current that it draws in each rail.
-The top counts each lane copy at the power of the lane's own sign-off run, so
-the spine draws the rest.
+The table gives release 1.4's power at SS (0.63 V, 100 C) on the
+testbench's sustained workload in run r44, and the current that it draws in
+each rail. The top counts each lane copy at the power of the lane's own
+sign-off run, so the spine draws the rest.
 
 =========  ==========  =========  ====================================================
 part       power (mW)  rail (mA)  source in each level's sign-off run
 =========  ==========  =========  ====================================================
-block      230.1       329        top: ``report.json`` (``power_mw``), and the total
+block      225.4       358        top: ``report.json`` (``power_mw``), and the total
                                   power and supply in ``ir/VDD.log`` and ``ir/VSS.log``
-each lane  53.4        76         lane: ``report.json`` (``power_mw``)
-spine      16.6        24         top: ``power_mw`` less ``macro_power_mw`` (213.5 mW,
+each lane  52.8        84         lane: ``report.json`` (``power_mw``)
+spine      14.3        23         top: ``power_mw`` less ``macro_power_mw`` (211.1 mW,
                                   the four lanes)
 =========  ==========  =========  ====================================================
 
-Static IR drop is limited to 3% of the supply and shared between the levels,
-1.0% in the lane and 2.0% at the top, because their drops add. The lane's run
-feeds the lane only where the top's M7 straps land on its M6 pins. The top's
-run draws each lane's current at those pins and feeds the block at the bump
-points above. Both take the bumps as ideal sources, so the drop in the
-package and in the chip's own grid adds to these figures.
+Static IR drop is limited to 3% of the supply at SS and shared between the
+levels, 1.0% in the lane and 2.0% at the top, because their drops add. The
+lane's run feeds the lane only where the top's M7 straps land on its M6 pins.
+The top's run draws each lane's current at those pins and feeds the block at
+the bump points above. Both take the bumps as ideal sources, so the drop in
+the package and in the chip's own grid adds to these figures.
 
 ===========  =====  ===============  ===============
 level        share  VDD              VSS
 ===========  =====  ===============  ===============
-lane         1.0%   0.72% (5.0 mV)   0.80% (5.6 mV)
-top          2.0%   1.28% (9.0 mV)   1.42% (10.0 mV)
-both levels  3.0%   2.00%            2.22%
+lane         1.0%   0.88% (5.6 mV)   0.89% (5.6 mV)
+top          2.0%   1.56% (9.8 mV)   1.74% (10.9 mV)
+both levels  3.0%   2.44%            2.63%
 ===========  =====  ===============  ===============
 
 The drops are the worst case of each level's ``ir/VDD.log`` and
-``ir/VSS.log`` in run r39. The lane's layout is unchanged, and its drops are
-the same as in runs r28 and r32.
+``ir/VSS.log`` at SS in run r44, on release 1.4's layouts (the ECO lane and
+the ECO 2 top). Release 1.3's top gives the same drops to within 0.01 mV in
+the same run.
 
 Resets
 ------
@@ -218,9 +230,11 @@ the read data registers, so the address and write logic in front of them and
 the ECC logic behind them are covered by the chains (*Bistort-VRF interface*,
 section Test mode).
 
-The table is generated from the chain trace of the routed netlists in run
-r39, in which every chain shifted a pattern through in gate-level simulation
-without a failure.
+The table is generated from the chain trace of release 1.4's routed
+netlists in run r44, in which every chain shifted a pattern through in
+gate-level simulation without a failure. Against release 1.2, chain 16 of
+each lane holds 288 flops (284, ECO 1), and the top's core_clk chains hold
+10,549 flops (10,545, ECO 2), stitched again by location in its new layout.
 
 .. include:: scan_chains.rst
 

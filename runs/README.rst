@@ -112,6 +112,10 @@ r43    release 1.3, make signoff,   whole sign-off,   +6.5      0        +4.8 FF
        make eco and make            ECO sign-off,     +47.0     0        +4.1 FF                         top ECO OPEN;
        eco-handoff from a clean     hand-off views                                                     hand-off not
        checkout of c36224e                                                                             valid
+r44    releases 1.3 and 1.4: the    ECO sign-off,     +6.5      0        +4.8 FF   n/a          0      lane ECO PASS,
+       ECO lane, the ECO 2 top      hand-off views    +28.1     0        +4.2 FF                         ECO 2 top OPEN;
+       laid out again, make                                                                            both hand-offs
+       eco2 and both hand-offs                                                                         valid
 =====  ===========================  ================  ========  =======  ========  ===========  =====  ==============
 
 Records of the runs that decided something:
@@ -166,3 +170,6 @@ Records of the runs that decided something:
   release 1.2 (r40), the ECO's first sign-off (r41), a release run cut off
   by a machine shutdown (r42) and release 1.3 with its hand-off views (r43),
   with excerpts in ``excerpts/r43_*.txt``
+* ``r44_eco2.rst``: ECO 2 with the top laid out again (release 1.4), release
+  1.3's sign-off and hand-off again, and the static IR drop at SS, with
+  excerpts in ``excerpts/r44_*.txt``

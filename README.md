@@ -10,34 +10,89 @@ gathers, compresses, loads and stores. The four lanes are one hardened
 partition (`vrf_lane`) placed in four orientations around the spine
 (`vrf_top`).
 
-<img src="doc/images/vrf_top_final.png" width="480" alt="routed vrf_top: four lanes around the spine">
+<img src="doc/images/vrf_top_eco2.png" width="480" alt="routed vrf_top of release 1.4: four lanes around the spine">
 
-Release 1.3 is release 1.2 with one late change, ECO 1: each lane's
-`LAST_CORRECTED` and `LAST_UNCORRECTABLE` records gain an overflow bit and
-are cleared by a ring read ([doc/eco1_error_records.rst](doc/eco1_error_records.rst)).
-The change is made as a scripted ECO on release 1.2's routed lane, which
-`make signoff` rebuilds unchanged, and the top keeps release 1.2's layout
-with the ECO lane merged in. Run r43 built release 1.3 from one clean
-checkout. The ECO lane is signed off (SIGNOFF PASS, 30 checks passed). The block is not
-signed off: the ECO top ends in SIGNOFF OPEN on release 1.2's two rows in
-[signoff/pending](signoff/pending), a compress right behind a gather at 35
-cycles against the specification's 32 (a listed miss after three attempts)
-and the port-buffer tool row, and on the frozen check, which the sign-off
-command does not run on a layout equal to its start (a tool row, with `make
-eco-top-layout` in its place). Every project check passes on both builds.
-The RTL is frozen (see RTL freeze).
+Release 1.4 is release 1.2 with two late changes. ECO 1 gives each lane's
+`LAST_CORRECTED` and `LAST_UNCORRECTABLE` records an overflow bit and clears
+them on a ring read ([doc/eco1_error_records.rst](doc/eco1_error_records.rst)),
+as a scripted ECO on release 1.2's routed lane. ECO 2 keeps the mask fetch of
+a waiting compress out of the banks that a running compress reads beside it,
+so that no lane's down-bus buffer overflows
+([doc/eco2_compress_buffer.rst](doc/eco2_compress_buffer.rst)). It changes
+the spine's sequencer only, and the top is laid out again on ECO 1's lane by
+the release's flow. Run r44 built releases 1.3 and 1.4 from one build folder
+that began empty. The ECO lane is signed off (SIGNOFF PASS, 30 checks
+passed). The block is not signed off: the ECO 2 top ends in SIGNOFF OPEN on
+release 1.2's two rows in [signoff/pending](signoff/pending), a compress
+right behind a gather at 35 cycles against the specification's 32 (a listed
+miss after three attempts) and the port-buffer tool row. Every project check
+passes. The RTL is frozen (see RTL freeze).
+
+## Release 1.4
+
+Release 1.4 is release 1.3 with ECO 2, built by run r44 in one build folder
+that began empty on a clean checkout and moved to later commits as the ECO's
+files landed, each stage redone only where its inputs' content changed
+([runs/r44_eco2.rst](runs/r44_eco2.rst)). The layouts and checks were built
+at commits `9303199` (the ECO lane) and `4e1158d` (the ECO 2 top), and the
+verdict run was made at `74a1a72`. Later commits change only documents, run
+records and the figures recorded in `runs/signoff.csv`. The commands, after
+the release's layouts (`make finish top-finish`), were `make eco2-layout
+THREADS=4`, `make eco-signoff-lane THREADS=4 SIGNOFF_JOBS=14
+SIGNOFF_FLAGS=--record`, `make eco2-signoff-top` with `SIGNOFF_JOBS=8`,
+`make eco2-project-checks` and `make eco2-handoff THREADS=4`, which wrote
+the hand-off views into `build/eco2/handoff/` and read each back. `make
+eco2` runs the first four in one call.
+
+ECO 2 is a change to the top's RTL, so it follows the rule for changes after
+release as ECO 1 does: `rtl/`, `tb/` and `constraints/` stay release 1.2's,
+and the RTL, testbench and model changes are patches in `eco/eco2/`, which
+`make eco2-sources` applies after ECO 1's to copies in `build/eco2/src/`.
+The top is not changed on its routed database. It is laid out again by the
+release's own top rules and settings, on release 1.2's floorplan, grid and
+pin placement and on ECO 1's lane (`flow/eco2.mk`), because the new sequencer
+registers and their logic sit in the middle of the spine's densest logic and
+the top's whole flow runs in 14 minutes. ECO 1's top steps (the top copied
+from release 1.2, `make eco-top-unchanged`, `make eco-top-layout`) are not
+part of release 1.4; they stay in `flow/eco.mk` for release 1.3 and run at
+this same commit. The ECO 2 top has its own sign-off configuration
+(`signoff/vrf_top_eco2.toml`) with the same locked limits, a `[frozen]` table
+that holds ports, pins, pin order and outline to release 1.2's, and two
+planted faults. The lane is signed off under ECO 1's configuration, since it
+is ECO 1's lane. The ECO document was reviewed after the RTL patch by a
+reviewer with no part in it (the design review, section ECO 2 review): no
+lost row in about 626,000 modelled cases, and four minor findings, none of
+which changes the RTL.
+
+| target | specification or ECO goal | measured | run |
+|---|---|---|---|
+| ECO lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | r44 |
+| ECO 2 top sign-off | SIGNOFF OPEN on release 1.2's two rows, or better | SIGNOFF OPEN, 29 checks passed; open: goals (permute cycles, listed), electrical (port buffers, tool row) | r44 |
+| top frozen items | ports, pins, pin order, outline as release 1.2's | all four unchanged | r44 |
+| down-bus buffer | no row sent to a full buffer, every destination written | the testbench's five directed triples and 128 random triples pass, and the lane's buffer check never fires; they fail on ECO 1's RTL (`make eco2-bench-release`) | r44 |
+| ECO 2 faults | bank rule removed, rule without the bank read after: each fails the bench | both fail the bench at the lane's buffer check | r44 |
+| slot starts, latencies | as before ECO 2 | every bench figure and every pair and triple gap unchanged; a compress accepted 22 or more cycles into a running compress's slot can start up to 3 cycles after `S + 32` (the design review, section ECO 2 review, finding 1) | r44 |
+| core clock, lane | 909 ps | setup +6.5 ps at SS, hold +4.8 ps at FF (sign-off) | r44 |
+| core clock, top | 909 ps | setup +28.1 ps at SS, hold +4.2 ps at FF (sign-off; release 1.2: +47.0, +4.1) | r44 |
+| flat timing, both levels | no violation, boundary paths within the lane budget table | setup +6.7 ps at SS (`scan_out[1]`), hold +8.2 ps at SS and +4.2 ps at FF; every boundary path within the lane budget table | r44 |
+| static IR drop at SS | at most 3% (1.0% lane, 2.0% top) | lane VDD 0.88%, VSS 0.89%; top VDD 1.56%, VSS 1.74%; both levels 2.44% and 2.63% | r44 |
+| top's own cells | synthesis may hold 1.5 times the limit's 36,000 | 39,726 synthesized, 43,602 placed, 52,981 routed (release 1.2: 39,723, 43,570, 52,906) | r44 |
+| all cells | requirement's estimate 114,000 as placed | 129,370 placed, 160,925 routed | r44 |
+| scan | every chain shifts, at most 350 flops | lane 20 chains of 202 to 288 flops, top 112 chains of 134 to 341, none failed | r44 |
+| control outputs after reset | none unknown | 0 of 12 at the lane, 0 of 28 at the top | r44 |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | top 29 of 30, 20 of 20 (survivor 25, proved); lane 29 of 30, 19 of 20; top lines 99.93%, branches 99.80% (the crossbar's unreachable op default, no longer excluded), lane 100% and 100% | r44 |
+| hand-off | every view written and read back | 48 files in `build/eco2/handoff/`, each read back, and each read-back check failed on its bad input | r44 |
 
 ## Release 1.3
 
-Release 1.3 is commit `c36224e`, built by run r43 on a clean checkout:
-`make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` rebuilt
-release 1.2 (both final DEFs equal by digest to run r39's), `make eco
-THREADS=4 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record` built and signed off both
-ECO levels and ran the project's checks on them (its layout part, `make
-eco-layout THREADS=4`, had been started in the same folder while the
-release top's sign-off ran, and was up to date), and `make eco-handoff
-THREADS=4` built the ECO's hand-off views in `build/eco1/handoff/` and read
-each back ([runs/r43_eco1.rst](runs/r43_eco1.rst)).
+Release 1.3 is commit `c36224e`, built by run r43 on a clean checkout
+([runs/r43_eco1.rst](runs/r43_eco1.rst)), whose hand-off was not valid. Run
+r44 built it again in the folder that also built release 1.4: `make
+eco-layout`, `make eco-signoff-lane`, `make eco-signoff-top`, `make
+eco-project-checks` and `make eco-handoff` at commits `9303199` to
+`74a1a72`, which leave ECO 1's files as they were. Its layouts and figures
+are r43's, and r44 wrote a valid hand-off into `build/eco1/handoff/` and
+measured the static IR drop at SS ([runs/r44_eco2.rst](runs/r44_eco2.rst)).
 
 The ECO follows the requirements' rule for changes after release. `rtl/`,
 `tb/` and `constraints/` stay release 1.2's, held by the sign-off lock, so
@@ -57,8 +112,8 @@ locked limits, a `[frozen]` table on release 1.2's layout and its own goals.
 
 | target | specification or ECO goal | measured | run |
 |---|---|---|---|
-| ECO lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | r43 |
-| ECO top sign-off | SIGNOFF OPEN on release 1.2's two rows, or better | SIGNOFF OPEN, 28 passed; open: release 1.2's two rows and the frozen tool rows | r43 |
+| ECO lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | r43, r44 |
+| ECO top sign-off | SIGNOFF OPEN on release 1.2's two rows, or better | SIGNOFF OPEN, 28 passed; open: release 1.2's two rows and the frozen tool rows (tried again with sign-off 1.6d in r44, the same stop) | r43, r44 |
 | lane frozen items | ports, pins, pin order, outline unchanged | all four unchanged | r43 |
 | lane cells moved | 0 | 0 | r43 |
 | lane cells added, removed | at most 64, 16 (ECO document, Gate-level change) | 43, 16; 2 resized by the timing eco | r43 |
@@ -69,13 +124,13 @@ locked limits, a `[frozen]` table on release 1.2's layout and its own goals.
 | top setup SS, hold FF | 909 ps | +47.0 ps, +4.1 ps, as release 1.2 | r43 |
 | flat timing, both levels | no violation, boundary paths within the lane budget table | setup +43.7 ps, hold +16.8 ps (SS, func), no violation | r43 |
 | lane clock insertion, spread | 290 ps and 40 ps nominal at SS | 230.3 to 266.0 ps, 35.7 ps (flow, SS), as release 1.2 | r43 |
-| static IR drop, lane | at most 1.0% | 0.80% worst rail, as release 1.2 | r43 |
+| static IR drop at SS | at most 3% (1.0% lane, 2.0% top) | lane 0.89% worst rail, top 1.74%, both levels 2.63% (r43 gave 0.80% at TT) | r44 |
 | scan | every chain shifts, at most 350 flops | lane 20 chains of 202 to 288 flops, top 112 chains of 134 to 341, none failed | r43 |
 | control outputs after reset | none unknown | 0 of 12 at the lane, 0 of 28 at the top | r43 |
 | testbench on the patched RTL | every run passes, fails on release 1.2's RTL | 12 of 12 at both levels; 6 of 12 fail on release 1.2's RTL | r43 |
 | ECO faults | overflow never set, read that does not clear: each fails the bench | both fail the bench, at both levels | r43 |
-| mutants, coverage | 26 of 30, 14 of 20; 90% | lane 29 of 30, 19 of 20; top 29 of 30, 20 of 20; lines and branches 100% | r43 |
-| hand-off | every view written and read back | not valid: 48 files written and read back, then the step that shows the read-back checks failing rebuilt release 1.2's lane in the ECO folder and overwrote the lane netlist and views; fixed in commit after c36224e, not rerun | r43 |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | lane 29 of 30, 19 of 20; top 29 of 30, 20 of 20; lines and branches 100% (r43); top 99.93% and 99.80% in r44, with the crossbar's unreachable op default no longer excluded | r43, r44 |
+| hand-off | every view written and read back | 48 files in `build/eco1/handoff/`, each read back (flat netlist 160,886 instances with the ECO lane), and each read-back check failed on its bad input; r43's was not valid, since its bad-input step rebuilt release 1.2's lane | r44 |
 
 ## Release 1.2
 
@@ -162,7 +217,7 @@ idle block (run r33 on release 1.1, run r39 on release 1.2):
 | top setup SS, hold FF (sign-off) | +56.0, +2.6 ps | +47.0, +4.1 ps |
 | flat timing, setup SS, hold FF | +51.3, +2.5 ps, no budget split missed | +46.6, +4.2 ps, no budget split missed (r37: 6, by up to 6.2 ps) |
 | core_clk insertion, skew (flat, SS) | 430.6, 92.8 ps | 431.3, 92.9 ps |
-| IR drop, top VDD and VSS | 1.28%, 1.42% | 1.28%, 1.42% |
+| IR drop at TT, top VDD and VSS | 1.28%, 1.42% | 1.28%, 1.42% |
 | mutants top (all, control), lane | 29/30, 20/20; 29/30, 19/20 | 29/30, 20/20 (r36: 28/30); 29/30, 19/20 |
 
 `make handoff` writes every view into `build/handoff/` and lists each file
@@ -226,7 +281,7 @@ in [runs/](runs/README.rst).
 | scan chain length | at most 350 flops | at most 341 | r39 |
 | scan shift, every chain | each chain shifts a pattern through | lane 20 chains, top 112 chains, none failed | r39 |
 | control outputs after reset | none unknown in four-state simulation | none of 12 (lane) and 28 (top) | r39 |
-| static IR drop | at most 3% (1.0% lane, 2.0% top) | lane VDD 0.72%, VSS 0.80%; top VDD 1.28%, VSS 1.42% with the lanes' power; both levels 2.00% and 2.22% | r39 |
+| static IR drop | at most 3% (1.0% lane, 2.0% top) at SS | measured at TT (0.70 V), not at the specification's corner: lane VDD 0.72%, VSS 0.80%; top VDD 1.28%, VSS 1.42%; both levels 2.00% and 2.22%. At SS the release lane gives 0.88% and 0.89% (r44); release 1.4's figures are in its table | r39, r44 |
 | routing layers | lane M1 to M6, top to M7 | 0 router violations at both levels, routing and drc checks pass | r39 |
 | testbench mutants | 26 of 30, 14 of 20 in control logic | top 29, 20 (r36: 28, whose survivor 1 the new last-lane check kills in r37); lane 29, 19; each survivor answered by a proof (`make -C formal`) | r39 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | r39 |
@@ -241,6 +296,8 @@ in [runs/](runs/README.rst).
   lane's port budget table.
 * [doc/design_review.rst](doc/design_review.rst): the review findings and
   their fixes.
+* [doc/eco1_error_records.rst](doc/eco1_error_records.rst) and
+  [doc/eco2_compress_buffer.rst](doc/eco2_compress_buffer.rst): the two ECOs.
 * [runs/](runs/README.rst): the table of runs and their records.
 
 ## Building and testing
@@ -269,6 +326,10 @@ the integration notes is what its generator gives from the constraints.
 | `make eco-handoff` | after `make eco`, the ECO build's hand-off views into `build/eco1/handoff/`, made and read back as the release's |
 | `make eco-sources`, `make eco-synth` | the patched copies of the sources in `build/eco1/src/` and their synthesis with the release's settings |
 | `make eco-picture` | the ECO lane with its new cells marked, into `doc/images/vrf_lane_eco1.png` |
+| `make eco2` | after `make finish top-finish`, ECO 2: the ECO lane (`make eco-lane`), the patched sources on top of ECO 1's (`make eco2-sources`), the top laid out again on the ECO lane (`make eco2-top`, 14 minutes in run r44), `signoff` on the ECO lane and the ECO 2 top and the project's checks on them (`make eco2-project-checks`) |
+| `make eco2-handoff` | after `make eco2`, release 1.4's hand-off views into `build/eco2/handoff/`, made and read back as the release's (7 minutes in run r44) |
+| `make eco-signoff-lane`, `make eco-signoff-top`, `make eco2-signoff-top` | one level's ECO sign-off alone |
+| `make eco2-picture` | the ECO 2 top's layout picture, into `doc/images/vrf_top_eco2.png` |
 | `make -C formal` | the proofs that each surviving mutant changes no value the block uses, and their bad inputs, each of which must fail (about 12 minutes, outside CI and `make signoff`) |
 | `make unit-cells` | the top's own cells by unit in a synthesized netlist, flat and with each unit synthesized alone, for the plan's size derivation |
 | `make project-checks` | the project's own checks on the sign-off runs' netlists and parasitics and on the final DEFs, each beside a target that shows it failing on a bad input |
@@ -288,9 +349,13 @@ they also check that the top's netlist from the patched sources is release
 1.2's byte for byte (`make eco-top-unchanged`), that the ECO top's DEF is
 release 1.2's with the lane abstract unchanged (`make eco-top-layout`), that
 the ECO's testbench fails on release 1.2's RTL (`make eco-bench-release`) and
-that the patch derivation fails on its bad inputs (`make eco-patch-bad`). CI
-applies the ECO's patches and runs its testbench with coverage at both levels
-and the patched model's tests.
+that the patch derivation fails on its bad inputs (`make eco-patch-bad`).
+For ECO 2 they check that its testbench fails on ECO 1's RTL at the lane's
+down-bus buffer check (`make eco2-bench-release`), and the cell classes run
+on the ECO 2 top. CI applies both ECOs' patches and runs ECO 1's lane
+testbench and ECO 2's top testbench with coverage and the patched model's
+tests. ECO 1's top testbench and `make eco-top-unchanged` belong to release
+1.3 and are outside CI.
 
 The project needs the installed sign-off command `signoff` (its `signoff
 help` describes the checks), the ASAP7 platform of the open flow under
@@ -374,12 +439,44 @@ routed cells (26,986), and leaves the top's own logic as it is.
 Open sign-off items stand in [signoff/pending](signoff/pending) with their
 figures and causes.
 
-* ECO top, frozen (tool rows): the sign-off command stops with
+* Release 1.3's ECO top, frozen (tool rows): the sign-off command stops with
   "frozen.start is the final layout itself" on the ECO top, whose DEF is
   release 1.2's byte for byte as ECO 1 requires, so the frozen check and its
   figures cells added, removed, moved and nets rerouted are not measured
-  there. `make eco-top-layout` stands in: the DEF equals release 1.2's by
-  digest and the lane's abstract is unchanged, so all four are 0.
+  there (tried again with sign-off 1.6d in run r44). `make eco-top-layout`
+  stands in: the DEF equals release 1.2's by digest and the lane's abstract
+  is unchanged, so all four are 0. Release 1.4's top is a new layout, and
+  its frozen check passes.
+* ECO 2, late compress start (the design review, section ECO 2 review,
+  findings 1 and 2): a compress accepted so late in a running compress's
+  slot that its mask reads begin at `S + 25` or later can have a mask row
+  held by the bank rule and start up to 3 cycles after `S + 32`, and at beat
+  31 the rule holds the bank of a row that the running compress does not
+  read. Back-to-back chains keep every slot start. Ending the rule at beat
+  24, after the last fill row, removed both in the reviewer's model and is
+  not made in release 1.4.
+* ECO 2's bank rule rests on the plan's hand derivation (section Up bus and
+  down bus), the lane's buffer assertion in every bench run, the model's
+  schedule checks and the reviewer's model. No formal proof covers it, and
+  `make -C formal`, whose proofs read the crossbar and the lane's staging,
+  was not run again. `make equiv-sequencer` compares release 1.2's sequencer
+  with its earlier form and does not apply to ECO 2, which changes the
+  sequencer's behaviour.
+* ECO 2's mutants: of 17 edits of the new logic made by hand, 3 survive the
+  testbench (the rule applied outside a compress's slot, the rule applied in
+  the cycle after the slot, no rule on a lane's second mask row, which
+  follows its first into the next bank that the rule already checks).
+  Sign-off's own draw in run r44 took none of them (29 of 30, 20 of 20, the
+  survivor the proved `rot_valid[47]`).
+* ECO 2's cases run at the end of `+test=random`, which now takes about
+  23,600 cycles against 2,741, because the testbench already holds the
+  twelve runs that sign-off allows.
+* Coverage exclusion: the sign-off command matches an exclusion's text
+  against a point's source line with its spaces stripped, and the
+  crossbar's unreachable op default reads `default: begin` as the 64-bit
+  gather's arm does, so no exclusion can name it alone. It is no longer
+  excluded, and the top's coverage is 99.93% of lines and 99.80% of branches
+  with it as the only point not covered (run r44).
 * Release 1.2's lane holds no spare cells, so ECO 1 changed the base layers
   (43 cells added, 16 removed), and any later change will too. A metal-only
   form of ECO 1 would have needed at least 38 spare gates of the patch's
