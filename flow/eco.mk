@@ -112,37 +112,38 @@ ECO_CHECKS := eco-top-unchanged eco-top-layout eco-top-layout-bad eco-bench-rele
 ECO_PROJECT_CHECKS := check-layout check-layout-bad sources-current check-port-buffers check-port-buffers-bad \
   sim-models sim-models-bad scan-sim scan-sim-bad reset-sim reset-sim-bad flat-timing flat-timing-bad
 
+# checks run with this make, then checks run with the ECO build's make: logs folder,
+# checks, build checks, the build's make
+eco_check_loop = for check in $(2); do \
+    if $(3) $$check > $(1)/$$check.log 2>&1; \
+    then echo "$$check passed"; else echo "$$check failed"; fi | tee -a $(1)/project.txt; \
+  done
+eco_checks = rm -f $(1)/project.txt && mkdir -p $(1) && \
+  $(call eco_check_loop,$(1),$(2),$(MAKE) --no-print-directory) && \
+  $(call eco_check_loop,$(1),$(3),$(4)) && \
+  ! grep -q ' failed$$' $(1)/project.txt
+
 eco-project-checks:
-	@rm -f $(ECO_SIGNOFF_LOGS)/project.txt && mkdir -p $(ECO_SIGNOFF_LOGS)
-	@for check in $(ECO_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check > $(ECO_SIGNOFF_LOGS)/$$check.log 2>&1; \
-	  then echo "$$check passed"; else echo "$$check failed"; fi | tee -a $(ECO_SIGNOFF_LOGS)/project.txt; \
-	done
-	@for check in $(ECO_PROJECT_CHECKS); do \
-	  if $(eco_make) $$check > $(ECO_SIGNOFF_LOGS)/$$check.log 2>&1; \
-	  then echo "$$check passed"; else echo "$$check failed"; fi | tee -a $(ECO_SIGNOFF_LOGS)/project.txt; \
-	done
-	@! grep -q ' failed$$' $(ECO_SIGNOFF_LOGS)/project.txt
+	@$(call eco_checks,$(ECO_SIGNOFF_LOGS),$(ECO_CHECKS),$(ECO_PROJECT_CHECKS),$(eco_make))
 
 # both ECO levels signed off, lane first, then the project's checks on them
 .PHONY: eco-signoff-lane eco-signoff-top
+# one sign-off run: logs folder, configuration, log name
+eco_signoff_run = mkdir -p $(1) && { signoff run $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(1)/$(3).log 2>&1; \
+  status=$$?; tail -1 $(1)/$(3).log; exit $$status; }
+
+# sign-off targets, then the project's checks: targets, checks target, logs folder
+eco_signoff_steps = status=0; for step in $(1); do $(MAKE) --no-print-directory $$step || status=1; done; \
+  $(MAKE) --no-print-directory $(2) > $(3)/project.log 2>&1 || status=1; cat $(3)/project.txt; exit $$status
+
 eco-signoff-lane:
-	@mkdir -p $(ECO_SIGNOFF_LOGS)
-	@signoff run signoff/vrf_lane_$(ECO_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(ECO_SIGNOFF_LOGS)/vrf_lane.log 2>&1; \
-	  status=$$?; tail -1 $(ECO_SIGNOFF_LOGS)/vrf_lane.log; exit $$status
+	@$(call eco_signoff_run,$(ECO_SIGNOFF_LOGS),signoff/vrf_lane_$(ECO_NAME).toml,vrf_lane)
 
 eco-signoff-top:
-	@mkdir -p $(ECO_SIGNOFF_LOGS)
-	@signoff run signoff/vrf_top_$(ECO_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(ECO_SIGNOFF_LOGS)/vrf_top.log 2>&1; \
-	  status=$$?; tail -1 $(ECO_SIGNOFF_LOGS)/vrf_top.log; exit $$status
+	@$(call eco_signoff_run,$(ECO_SIGNOFF_LOGS),signoff/vrf_top_$(ECO_NAME).toml,vrf_top)
 
 eco-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory eco-signoff-lane || status=1; \
-	$(MAKE) --no-print-directory eco-signoff-top || status=1; \
-	$(MAKE) --no-print-directory eco-project-checks > $(ECO_SIGNOFF_LOGS)/project.log 2>&1 || status=1; \
-	cat $(ECO_SIGNOFF_LOGS)/project.txt; \
-	exit $$status
+	@$(call eco_signoff_steps,eco-signoff-lane eco-signoff-top,eco-project-checks,$(ECO_SIGNOFF_LOGS))
 
 eco:
 	$(MAKE) --no-print-directory eco-layout

@@ -68,31 +68,16 @@ ECO2_CHECKS := eco2-bench-release
 ECO2_PROJECT_CHECKS := $(ECO_PROJECT_CHECKS) cell-classes cell-classes-bad
 
 eco2-project-checks:
-	@rm -f $(ECO2_SIGNOFF_LOGS)/project.txt && mkdir -p $(ECO2_SIGNOFF_LOGS)
-	@for check in $(ECO2_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check > $(ECO2_SIGNOFF_LOGS)/$$check.log 2>&1; \
-	  then echo "$$check passed"; else echo "$$check failed"; fi | tee -a $(ECO2_SIGNOFF_LOGS)/project.txt; \
-	done
-	@for check in $(ECO2_PROJECT_CHECKS); do \
-	  if $(eco2_make) $$check > $(ECO2_SIGNOFF_LOGS)/$$check.log 2>&1; \
-	  then echo "$$check passed"; else echo "$$check failed"; fi | tee -a $(ECO2_SIGNOFF_LOGS)/project.txt; \
-	done
-	@! grep -q ' failed$$' $(ECO2_SIGNOFF_LOGS)/project.txt
+	@$(call eco_checks,$(ECO2_SIGNOFF_LOGS),$(ECO2_CHECKS),$(ECO2_PROJECT_CHECKS),$(eco2_make))
 
 eco2-signoff-top:
-	@mkdir -p $(ECO2_SIGNOFF_LOGS)
 	@test -s $(ECO_LANE_RUN)/report.json || { echo "no sign-off report of the ECO lane in $(ECO_LANE_RUN)"; exit 1; }
-	@signoff run signoff/vrf_top_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(ECO2_SIGNOFF_LOGS)/vrf_top.log 2>&1; \
-	  status=$$?; tail -1 $(ECO2_SIGNOFF_LOGS)/vrf_top.log; exit $$status
+	@$(call eco_signoff_run,$(ECO2_SIGNOFF_LOGS),signoff/vrf_top_eco2.toml,vrf_top)
 
 # the ECO lane's sign-off, then the ECO 2 top's and the project's checks on both
 eco2-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory eco-signoff-lane || status=1; \
-	$(MAKE) --no-print-directory eco2-signoff-top || status=1; \
-	$(MAKE) --no-print-directory eco2-project-checks > $(ECO2_SIGNOFF_LOGS)/project.log 2>&1 || status=1; \
-	cat $(ECO2_SIGNOFF_LOGS)/project.txt; \
-	exit $$status
+	@mkdir -p $(ECO2_SIGNOFF_LOGS)
+	@$(call eco_signoff_steps,eco-signoff-lane eco2-signoff-top,eco2-project-checks,$(ECO2_SIGNOFF_LOGS))
 
 eco2:
 	$(MAKE) --no-print-directory eco2-layout
