@@ -168,15 +168,19 @@ eco-model-tests: $(ECO_SRC)/applied
 ECO_RELEASE_BENCH = $(ECO_ROOT)/flow/bench_release
 ECO_RELEASE_MESSAGE := LAST_\(CORRECTED\|UNCORRECTABLE\): read
 
+# a patched testbench run on earlier RTL must fail with its message: folder, level,
+# target, the earlier RTL, message
+eco_bench_fails = printf 'include = ["signoff/$(2).limits.toml", "signoff/$(2).common.toml"]\ndesign = "%s"\n' \
+    $(1)/$(2).json > $(1)/$(2).toml && \
+  if signoff run $(1)/$(2).toml --only design,bench -j $(THREADS) --out $(1)/run > $(1)/run.log 2>&1; \
+  then echo "$(3): the testbench passed $(4)"; exit 1; \
+  elif grep -q "$(5)" $(1)/run.log; then echo "$(3): failed on $(4) as it should"; \
+  else tail -5 $(1)/run.log; echo "$(3): failed for another reason"; exit 1; fi
+
 eco-bench-release: $(ECO_SRC)/applied
 	@mkdir -p $(ECO_RELEASE_BENCH)
 	@python3 flow/eco_design.py $(ECO_SRC)/designs/vrf_lane.json --root $(ECO_SRC) --release-rtl --out $(ECO_RELEASE_BENCH)/vrf_lane.json
-	@printf 'include = ["signoff/vrf_lane.limits.toml", "signoff/vrf_lane.common.toml"]\ndesign = "%s"\n' \
-	  $(ECO_RELEASE_BENCH)/vrf_lane.json > $(ECO_RELEASE_BENCH)/vrf_lane.toml
-	@if signoff run $(ECO_RELEASE_BENCH)/vrf_lane.toml --only design,bench -j $(THREADS) --out $(ECO_RELEASE_BENCH)/run \
-	    > $(ECO_RELEASE_BENCH)/run.log 2>&1; then echo "eco-bench-release: the ECO's testbench passed release 1.2's RTL"; exit 1; \
-	  elif grep -q "$(ECO_RELEASE_MESSAGE)" $(ECO_RELEASE_BENCH)/run.log; then echo "eco-bench-release: failed on release 1.2's RTL as it should"; \
-	  else tail -5 $(ECO_RELEASE_BENCH)/run.log; echo "eco-bench-release: failed for another reason"; exit 1; fi
+	@$(call eco_bench_fails,$(ECO_RELEASE_BENCH),vrf_lane,eco-bench-release,release 1.2's RTL,$(ECO_RELEASE_MESSAGE))
 
 # the ECO lane with its new cells marked, against the release's lane
 .PHONY: eco-picture

@@ -102,12 +102,7 @@ eco2-bench-release: $(ECO2_SRC)/applied $(ECO_SRC)/applied
 	@mkdir -p $(ECO2_RELEASE_BENCH)
 	@python3 flow/eco_design.py $(ECO2_SRC)/designs/design.json --root $(ECO2_SRC) --rtl-root $(ECO_SRC) \
 	  --out $(ECO2_RELEASE_BENCH)/vrf_top.json
-	@printf 'include = ["signoff/vrf_top.limits.toml", "signoff/vrf_top.common.toml"]\ndesign = "%s"\n' \
-	  $(ECO2_RELEASE_BENCH)/vrf_top.json > $(ECO2_RELEASE_BENCH)/vrf_top.toml
-	@if signoff run $(ECO2_RELEASE_BENCH)/vrf_top.toml --only design,bench -j $(THREADS) --out $(ECO2_RELEASE_BENCH)/run \
-	    > $(ECO2_RELEASE_BENCH)/run.log 2>&1; then echo "eco2-bench-release: the ECO 2 testbench passed ECO 1's RTL"; exit 1; \
-	  elif grep -q "$(ECO2_RELEASE_MESSAGE)" $(ECO2_RELEASE_BENCH)/run.log; then echo "eco2-bench-release: failed on ECO 1's RTL as it should"; \
-	  else tail -5 $(ECO2_RELEASE_BENCH)/run.log; echo "eco2-bench-release: failed for another reason"; exit 1; fi
+	@$(call eco_bench_fails,$(ECO2_RELEASE_BENCH),vrf_top,eco2-bench-release,ECO 1's RTL,$(ECO2_RELEASE_MESSAGE))
 
 # the ECO 2 top's layout picture, signal routing shown
 .PHONY: eco2-picture
