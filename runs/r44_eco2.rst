@@ -34,7 +34,7 @@ step                                                  commit      UTC           
 ``make eco2-project-checks THREADS=4``                ``74a1a72`` 02:02 to 02:13   11 min
 ``make eco-handoff THREADS=4``                        ``74a1a72`` 02:10 to 02:19   8 min
 ``make eco2-handoff THREADS=4``                       ``74a1a72`` 02:13 to 02:20   7 min
-ECO 2 top's verdict run (below)                       ``74a1a72`` 02:36 to
+ECO 2 top's verdict run (below)                       ``74a1a72`` 02:36 to 03:58   81 min
 ====================================================  ==========  ===============  ==========
 
 Both sign-offs ran with ``SIGNOFF_FLAGS=--record``. The release's final
@@ -47,7 +47,8 @@ started at ``f830bca``, before ``signoff/pending`` named them for
 ``vrf_top_eco2``. The command reads the list as it starts. It was run again
 on the same files at ``74a1a72`` into its own folder
 (``signoff run signoff/vrf_top_eco2.toml -j 8 --record --out
-build/signoff/vrf_top_eco2_open``), and that run gives the verdict. The
+build/signoff/vrf_top_eco2_open``), and that run gives the verdict, SIGNOFF
+OPEN with 29 checks passed and the same figures as the first. The
 project's checks and the hand-off read the netlists and parasitics of the
 first run. The release lane's drop at SS was taken in a partial run
 (``--only power,ir``) on the lane of this folder before the ECO.
