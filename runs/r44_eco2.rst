@@ -134,5 +134,9 @@ What was not done
 * Release 1.2 was not signed off again in this run; its final DEFs equal
   r39's by digest.
 * ``make -C formal`` and ``make equiv-sequencer`` were not run for ECO 2.
+* Commits ``e038fd7`` and ``d639c72`` came after the run and share the ECO
+  recipes between the two ECOs. Only ``make eco-bench-release``, ``make
+  eco2-bench-release`` and ``make eco2-project-checks`` with three of its
+  checks were run on that form, in a working folder, and passed.
 * The three hand mutants of ECO 2's logic that the testbench misses are
   listed in the README's open items.

@@ -35,8 +35,12 @@ that began empty on a clean checkout and moved to later commits as the ECO's
 files landed, each stage redone only where its inputs' content changed
 ([runs/r44_eco2.rst](runs/r44_eco2.rst)). The layouts and checks were built
 at commits `9303199` (the ECO lane) and `4e1158d` (the ECO 2 top), and the
-verdict run was made at `74a1a72`. Later commits change only documents, run
-records and the figures recorded in `runs/signoff.csv`. The commands, after
+verdict run was made at `74a1a72`. Later commits change documents, run
+records and the figures recorded in `runs/signoff.csv`, and two of them
+(`e038fd7`, `d639c72`) share the ECO sign-off, check and bench-failure
+recipes between the two ECOs without changing the commands they run; `make
+eco-bench-release`, `make eco2-bench-release` and a short `make
+eco2-project-checks` passed on the shared form in a working folder. The commands, after
 the release's layouts (`make finish top-finish`), were `make eco2-layout
 THREADS=4`, `make eco-signoff-lane THREADS=4 SIGNOFF_JOBS=14
 SIGNOFF_FLAGS=--record`, `make eco2-signoff-top` with `SIGNOFF_JOBS=8`,
