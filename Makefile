@@ -432,7 +432,7 @@ include flow/cells.mk
 include flow/units.mk
 include flow/handoff.mk
 include flow/eco.mk
-include flow/eco2.mk
+include flow/eco_top.mk
 
 # the committed source points match what the generator gives on the final layouts
 sources-current: power-sources
