@@ -237,7 +237,7 @@ model-tests:
 	python3 -m pytest -q -p no:cacheprovider model
 
 # ci: each bench compiles for minutes on one core, so the benches run beside each other and the layout steps
-CI_BENCH := signoff-lane-sources signoff-top-sources model-tests eco-sources-lane eco2-sources-top eco2-model-tests
+CI_BENCH := signoff-lane-sources signoff-top-sources model-tests eco-sources-lane eco3-sources-top eco3-model-tests
 CI_FLOW := $(LANE)/5_global.odb check-bad-inputs equiv signoff-lane-early signoff-top-early \
   check-floorplan check-floorplan-bad budget-table-current budget-table-current-bad
 CI_LOGS := $(BUILD_ROOT)/flow/ci
@@ -249,7 +249,7 @@ ci_steps = for step in $(1); do \
 
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
-	@$(MAKE) --no-print-directory eco-sources eco2-sources > $(CI_LOGS)/eco-sources.log 2>&1 || { cat $(CI_LOGS)/eco-sources.log; exit 1; }
+	@$(MAKE) --no-print-directory eco-sources eco3-sources > $(CI_LOGS)/eco-sources.log 2>&1 || { cat $(CI_LOGS)/eco-sources.log; exit 1; }
 	@for step in $(CI_BENCH); do \
 	  { $(call ci_steps,$$step); } > $(CI_LOGS)/$$step.txt & \
 	done; \
