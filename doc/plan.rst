@@ -226,19 +226,21 @@ The up bus reads one bank of a lane at two consecutive edges at most within a
 slot. A gather reads each lane of its active pair at every edge, alternating
 an index row and a data row (banks ``x + i``, ``d + i``, ``x + i + 1``, ...),
 a slide down by an odd ``k`` reads group ``k + 1`` at ``S`` and ``S + 1``,
-and a mask row read between two data rows of a slide or a store can lie in
-the bank of either. Two data rows that a lane reads two edges apart lie in
-different banks, and so do the two mask rows of a lane. Where two
-permute-class commands meet, the last two reads of the first and the first
-two of the second can fall on one bank, four edges from ``S' - 2`` to
-``S' + 1``. From edge ``S + 2`` to ``S + 31`` of a compress's slot no bank of
-a lane is read at two consecutive edges. The compress reads each lane at
-every other edge, and a mask row is read at edge ``S + t`` in between only in
-a bank that holds neither data row that the compress reads in that lane at
-``S + t - 1`` and ``S + t + 1``, rows ``(t - 1) div 2`` and
-``(t - 1) div 2 + 1`` of ``vs1``. The sequencer registers those two banks a
-cycle ahead. The compress's first rows are due at ``S + 9``, so edge
-``S + 1`` needs no such rule.
+and a mask row read between two data rows can lie in the bank of either,
+except at beats 8 to 24 of a compress's slot (below). Two
+data rows that a lane reads two edges apart lie in different banks, and so do
+the two mask rows of a lane. Where two permute-class commands meet, the last
+two reads of the first and the first two of the second can fall on one bank,
+four edges from ``S' - 2`` to ``S' + 1``.
+
+A compress reads each lane at every other edge. A mask row of the compress
+behind it that is read at edge ``S + t`` (beat ``t``) lies between the data
+rows that the running compress reads in that lane at ``S + t - 1`` and
+``S + t + 1``, rows ``(t - 1) div 2`` and ``(t - 1) div 2 + 1`` of ``vs1``.
+At beats 8 to 24 the mask row is read only in a bank that holds neither of
+these rows, and at every other beat it takes the first free cycle of its
+lane. The sequencer registers the two banks a cycle ahead. The window is
+derived below.
 
 A row waits only while its bank is read or an older row of its bank is left,
 so it waits at most 2 cycles within a slot and at most 4 where two commands
@@ -249,29 +251,56 @@ full packed rows of a compress, whose partial last row can follow the lane's
 previous one at the next edge. Two rows of one bank and register thus fall
 due more than four edges apart, except while a compress's fill rows last. A
 compress sends a lane a row at every edge only then, because its fill rows go
-in each of the lane's cycles without a packed row, so they end by
-``S + 24``. No row is lost, for these reasons.
+in each of the lane's cycles without a packed row from ``S + 9`` on, so they
+end by ``S + 24``. After its last fill row a lane takes only packed rows, and
+it takes 16 rows in all, so the last of three rows that fall due at
+consecutive edges of one lane is due by ``S + 24``.
 
-* While a compress's fill rows last, a row that waits for a read of its bank
-  leaves at the next edge, which is before ``S + 31`` and does not read that
-  bank. A row of its bank that falls due at that edge waits once behind it
-  and leaves at the edge after, because the reads of a lane two edges apart
-  lie in different banks. Two rows of one bank never stay at one edge.
-* Where two commands meet, the first command's last row in a lane falls due
-  at ``S' + 8`` at the latest and the next command's first row at ``S' + 9``
-  at the earliest. For both to stay at one edge, their bank must be read from
-  the older one's due edge on, which in a run of two edges at most is from
-  ``S' + 8`` to ``S' + 9``. A compress reads no bank so. Any other command
-  reads the bank no longer and sends that lane no row at ``S' + 10``, so the
-  older row leaves there and the younger one is alone when the lane's next
-  row falls due.
+Two rows of one bank therefore fall due within the wait of the first only in
+two places: where two commands meet, since the first command's last row in a
+lane falls due at ``S + 8`` at the latest and the next command's first row at
+``S + 9`` at the earliest, and while a compress's fill rows reach a lane at
+every edge. Where two commands meet, both rows stay at one edge only if their
+bank is read from the older one's due edge on, which in a run of two edges
+at most is from ``S + 8`` to ``S + 9``. A command other than a compress then
+reads the bank no longer and sends that lane no row at ``S + 10``, so the
+older row leaves there and the younger one is alone when the lane's next row
+falls due. A compress reads one bank at two consecutive edges only where a
+mask row of the compress behind it is read at ``S + t`` in the bank of a
+data row beside it, and this can cause a loss in two ways.
 
-Away from the meeting of two commands a row waits at most 1 cycle in
-compresses, with or without the mask reads of the compress behind, and in
-slides without them, and at most 2 in gathers and in slides whose free
-cycles carry a compress's mask reads. One report at most is pending. The
-lane's comment on its report check still speaks of rows every other cycle,
-and it is left as it is so that the lane's layout stands.
+* The data read at ``S + t - 1`` and the mask read at ``S + t`` take one
+  bank. A row of that bank due at ``S + t - 1`` and another due at ``S + t``
+  both stay at ``S + t``, and a row due at ``S + t + 1`` is lost. The older
+  row cannot be due earlier and still wait, because its bank would then be
+  taken by mask reads at ``S + t - 2`` and ``S + t``, and a lane's two mask
+  rows lie in different banks. The three rows fall due at consecutive edges
+  from ``S + 8`` (where two commands meet) to ``S + 24``, so this can happen
+  at beats 9 to 23.
+* The mask read at ``S + t`` and the data read at ``S + t + 1`` take one
+  bank. A row of that bank due at ``S + t`` and another due at ``S + t + 1``
+  both stay at ``S + t + 1``, and a row due at ``S + t + 2`` is lost. A row
+  of that bank due earlier leaves by ``S + t - 1``, where the lane reads the
+  other data row. The three rows again fall due at consecutive edges from
+  ``S + 8`` to ``S + 24``, so this can happen at beats 8 to 22.
+
+The rule is thus needed at beats 8 to 23, and it is applied up to beat 24,
+the last edge at which a fill row can fall due. At beats 2 to 7 the only rows
+due are the previous command's, which reach a lane at most every other edge
+with rows of one bank more than four edges apart. A row of it held from
+``S + 7`` by a mask read at ``S + 7`` and a data read at ``S + 8`` leaves at
+``S + 9``, because beat 9 keeps the mask read out of the bank read at
+``S + 8``, and the compress's first row of that bank then stays alone. From
+beat 25 on either way needs three rows at consecutive edges of one lane
+ending after ``S + 24``, and there are none, since after its last fill row a
+lane takes only packed rows.
+
+Away from the meeting of two commands a row waits at most 1 cycle in slides
+and compresses whose free cycles carry no mask reads, and at most 2 in
+gathers and wherever a compress's mask reads take the free cycles. One
+report at most is pending. The lane's comment on its report check still
+speaks of rows every other cycle, and it is left as it is so that the lane's
+layout stands.
 
 Permute slots
 -------------
@@ -374,9 +403,9 @@ Compress
 
 A compress reads its mask rows in free up-bus slots of their own lanes before
 its first data group, during the previous permute-class command where it
-leaves any, a row a lane a cycle, lower local rows first. While a compress
-holds the slot, a mask row also keeps out of the banks that it reads beside
-that cycle (Up bus and down bus). Mask row ``r`` is
+leaves any, a row a lane a cycle, lower local rows first. At beats 8 to 24
+of a compress's slot, a mask row also keeps out of the banks that the
+compress reads beside that cycle (Up bus and down bus). Mask row ``r`` is
 row ``r`` of ``vs2`` and lies in lane ``r mod 4``. One mask row covers four
 data groups at byte width, eight at 16-bit, sixteen at 32-bit and all 32 at
 64-bit, so rows 0 to 7, 0 to 3, 0 and 1, or 0 alone are read.
