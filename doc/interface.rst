@@ -327,17 +327,18 @@ The fill rows of a compress (the rows past the packed elements) are zero. A
 compress reads its mask rows before its first data group, in up-bus slots that
 the previous permute-class command leaves free, a row a lane a cycle in the
 lanes that the slot leaves free, lower local rows first. While another
-compress holds the slot, a mask row read at that one's edge ``S + t``, from
-``t`` = 2 on, lies in neither bank of the two data rows that it reads in the
-lane at ``S + t - 1`` and ``S + t + 1``. A compress's slot starts at
+compress holds the slot, a mask row read at that one's edge ``S + t``, for
+``t`` from 8 to 24, lies in neither bank of the two data rows that it reads
+in the lane at ``S + t - 1`` and ``S + t + 1``. A compress's slot starts at
 the later of the usual start, edge ``F + 3`` and edge ``L + 1``, where ``F``
 is the read edge of mask row 0 and ``L`` that of its last mask row. On an
 idle block that is ``A + 7`` for every width. Queued right behind a slide, a
 store or a compress of any width, a compress reads its mask in the free
-cycles of that slot and starts at ``S + 32``. A compress accepted so late in
-a running compress's slot that its mask reads begin at ``S + 25`` or later
-can find a mask row held by the bank rule above, and then starts up to 3
-cycles after ``S + 32``. It begins once the command
+cycles of that slot and starts at ``S + 32``. Accepted in cycle ``S + d`` of
+a running compress's slot, it still starts at ``S + 32`` up to ``d`` = 24, at
+``S + 33`` for ``d`` = 25 with 8-bit elements (``S + 32`` at other widths),
+and at ``S + 34`` for ``d`` = 26 and 27, in every bank of its mask. Its mask
+fetch begins once the command
 before the running one, if any, has written its last row. On an idle block
 that can be before the running slot starts, and in a chain of three it is
 about ``S + 12``. A gather leaves lane pair 0 free only
