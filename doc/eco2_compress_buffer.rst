@@ -4,8 +4,9 @@ ECO 2: compress down-bus buffer
 ECO 2 changes one rule of the spine's sequencer: while a compress holds the
 permute slot, the mask rows of the compress behind it are read only in banks
 that the running compress does not read in the same lane at the edges before
-and after. The crossbar, the check-bit generators, the lane partition and
-every slot start are those of release 1.3.
+and after. The rule applies at beats 8 to 24 of the running compress's slot.
+The crossbar, the check-bit generators, the lane partition and every slot
+start are those of release 1.3.
 
 A compress sends each lane a row at every edge while its fill rows last, and
 the compress behind it reads its mask in the free up-bus cycles of that slot.
@@ -25,16 +26,18 @@ stays in its buffer (*Bistort-VRF interface*, section Lane partition ports).
 The spine must therefore never send a lane a row at an edge at which both
 buffered rows stay, in any order of permute-class commands, element widths,
 masks and bank alignments. *Bistort-VRF plan*, section Up bus and down bus,
-derives from the up-bus and down-bus edge tables that the rule below is
-enough: from edge ``S + 2`` to ``S + 31`` of a compress's slot no bank of a
-lane is read at two consecutive edges, and outside a compress's fill rows no
-lane receives two rows of one bank within the wait of the first.
+derives from the up-bus and down-bus edge tables where the rule below is
+needed. A mask read and a data read of one bank at consecutive edges can
+make a lane lose a row only where three rows fall due at consecutive edges
+of that lane, which happens from ``S + 8``, where two commands meet, to
+``S + 24``, the last edge at which a fill row can fall due. At every other
+beat a mask row takes the first free cycle of its lane.
 
 ========================  =======================================================
 item                      value
 ========================  =======================================================
 reader held back          mask fetch of the waiting compress (``fetch[k]``)
-held while                a compress holds the slot, beats 2 to 31
+held while                a compress holds the slot, beats 8 to 24
 held when                 the mask row's bank (``vs2 + local row``) is the bank of
                           data row ``(t - 1) div 2`` or ``(t - 1) div 2 + 1`` of
                           the running compress's ``vs1``
@@ -56,7 +59,7 @@ signal            bits   content
 ================  =====  ==========================================================
 ``beside_q``      4      register: one bit per bank, set for the two banks that the
                          running compress reads around the current beat, zero
-                         outside beats 2 to 31 of a compress's slot
+                         outside beats 8 to 24 of a compress's slot
 ``mask_bank``     4 x 4  bank of each lane's next mask row, one-hot
 ``mask_beside``   4      the lane's next mask row lies in a bank of ``beside_q``;
                          the lane's fetch waits for its next free cycle
@@ -73,12 +76,13 @@ mask row follows its first in the next bank, which the rule also checks. Each
 mask row waits at most two free cycles of its lane, so a compress queued right
 behind a compress still reads its whole mask in that slot and starts 32
 cycles after it. The slot starts of the interface's table, the permute and
-operand latencies and the 16-cycle operand stream are unchanged for commands
-issued back to back. A compress accepted so late in a running compress's slot
-that its mask reads begin at ``S + 25`` or later can have a mask row held and
-start up to 3 cycles after ``S + 32`` (the design review, section ECO 2
-review, finding 1). At beat 31 the rule also holds the bank of row 16 of
-``vs1``, which the running compress does not read, at the cost of a cycle.
+operand latencies and the 16-cycle operand stream are unchanged. A compress
+accepted late in a running compress's slot starts as it would without the
+rule (*Bistort-VRF interface*, section Permute timing), because a mask row
+held at beat 24 or before is still read in time. A compress accepted in the
+cycle after a compress on an idle block reads its mask before beat 8, in the
+first free cycle of each lane, so the release of its mask register does not
+depend on the bank of the mask.
 
 =====================================================  ===================  ===================
 figure (testbench on the ECO 1 and ECO 2 sources)      ECO 1                ECO 2
