@@ -930,8 +930,9 @@ four commands of every kind, loads and stores with gaps, and compresses
 accepted late in a running slot. Without the rule the model loses rows (44 of
 3,000 random triples); with it no case loses a row, a row waits at most 2
 cycles within a slot and 3 where two commands meet (the plan's bound is 4),
-and at most one report is pending. All four findings are minor, and none
-changes the RTL.
+and at most one report is pending. All four findings are minor. Findings 3
+and 4 changed the documents only. Findings 1 and 2 were fixed by ECO 3, a
+later change to the RTL that applies the rule at beats 8 to 24 only.
 
 .. list-table::
    :header-rows: 1
@@ -953,18 +954,20 @@ changes the RTL.
        ``S + 24`` starts at ``S + 35``. A fetch that starts by ``S + 24``,
        which every back-to-back chain does, still gives ``S + 32``.
      - minor
-     - No change to the RTL. The interface states the late start with its
-       bound. Ending the rule at beat 24, after the last fill row, gave no
-       loss and no late start in the reviewer's model, and is left for a
-       later change.
-     - document (the bench's chains are back to back and keep 32)
+     - ECO 3 applies the rule at beats 8 to 24 only, ending it after the
+       last fill row. A compress accepted late then starts as it would
+       without the rule, at ``S + 32`` in both cases above.
+     - the ECO 3 test of a compress accepted 21 to 24 cycles into a running
+       compress's slot, at every width and mask bank, which must start at
+       ``S + 32``
    * - 2
      - At beat 31 the rule holds the bank of row 16 of ``vs1``, which no
        read of the running compress takes, so a mask row in that bank waits
        a cycle for nothing. No row is lost, and the wait adds to finding 1.
      - minor
-     - The ECO document says so. It is left with finding 1.
-     - document
+     - ECO 3 ends the rule at beat 24, so no bank is held at beat 31.
+     - the ECO 3 late-compress test, which a deliberate fault that extends
+       the rule to beat 31 must fail
    * - 3
      - The plan gave a wait of at most 1 cycle in slides. A slide up by 1
        with ``vd`` and ``vs1`` in bank 0 and a byte compress behind it with
