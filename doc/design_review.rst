@@ -932,7 +932,7 @@ accepted late in a running slot. Without the rule the model loses rows (44 of
 cycles within a slot and 3 where two commands meet (the plan's bound is 4),
 and at most one report is pending. All four findings are minor. Findings 3
 and 4 changed the documents only. Findings 1 and 2 were fixed by ECO 3, a
-later change to the RTL that applies the rule at beats 8 to 24 only.
+later change to the RTL that applies the rule at beats 8 to 23 only.
 
 .. list-table::
    :header-rows: 1
@@ -954,8 +954,8 @@ later change to the RTL that applies the rule at beats 8 to 24 only.
        ``S + 24`` starts at ``S + 35``. A fetch that starts by ``S + 24``,
        which every back-to-back chain does, still gives ``S + 32``.
      - minor
-     - ECO 3 applies the rule at beats 8 to 24 only, ending it after the
-       last fill row. A compress accepted late then starts as it would
+     - ECO 3 applies the rule at beats 8 to 23 only, where the plan's
+       derivation needs it. A compress accepted late then starts as it would
        without the rule, at ``S + 32`` in both cases above.
      - the ECO 3 test of a compress accepted 21 to 24 cycles into a running
        compress's slot, at every width and mask bank, which must start at
@@ -965,7 +965,7 @@ later change to the RTL that applies the rule at beats 8 to 24 only.
        read of the running compress takes, so a mask row in that bank waits
        a cycle for nothing. No row is lost, and the wait adds to finding 1.
      - minor
-     - ECO 3 ends the rule at beat 24, so no bank is held at beat 31.
+     - ECO 3 ends the rule at beat 23, so no bank is held at beat 31.
      - the ECO 3 late-compress test, which a deliberate fault that extends
        the rule to beat 31 must fail
    * - 3

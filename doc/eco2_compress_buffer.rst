@@ -4,7 +4,7 @@ ECO 2: compress down-bus buffer
 ECO 2 changes one rule of the spine's sequencer: while a compress holds the
 permute slot, the mask rows of the compress behind it are read only in banks
 that the running compress does not read in the same lane at the edges before
-and after. The rule applies at beats 8 to 24 of the running compress's slot.
+and after. The rule applies at beats 8 to 23 of the running compress's slot.
 The crossbar, the check-bit generators, the lane partition and every slot
 start are those of release 1.3.
 
@@ -30,14 +30,16 @@ derives from the up-bus and down-bus edge tables where the rule below is
 needed. A mask read and a data read of one bank at consecutive edges can
 make a lane lose a row only where three rows fall due at consecutive edges
 of that lane, which happens from ``S + 8``, where two commands meet, to
-``S + 24``, the last edge at which a fill row can fall due. At every other
-beat a mask row takes the first free cycle of its lane.
+``S + 24``, the last edge at which three rows of the running compress can
+fall due at consecutive edges of a lane, so the mask read beside them lies
+at beats 8 to 23. At every other beat a mask row takes the first free cycle
+of its lane.
 
 ========================  =======================================================
 item                      value
 ========================  =======================================================
 reader held back          mask fetch of the waiting compress (``fetch[k]``)
-held while                a compress holds the slot, beats 8 to 24
+held while                a compress holds the slot, beats 8 to 23
 held when                 the mask row's bank (``vs2 + local row``) is the bank of
                           data row ``(t - 1) div 2`` or ``(t - 1) div 2 + 1`` of
                           the running compress's ``vs1``
@@ -59,7 +61,7 @@ signal            bits   content
 ================  =====  ==========================================================
 ``beside_q``      4      register: one bit per bank, set for the two banks that the
                          running compress reads around the current beat, zero
-                         outside beats 8 to 24 of a compress's slot
+                         outside beats 8 to 23 of a compress's slot
 ``mask_bank``     4 x 4  bank of each lane's next mask row, one-hot
 ``mask_beside``   4      the lane's next mask row lies in a bank of ``beside_q``;
                          the lane's fetch waits for its next free cycle
@@ -79,7 +81,7 @@ cycles after it. The slot starts of the interface's table, the permute and
 operand latencies and the 16-cycle operand stream are unchanged. A compress
 accepted late in a running compress's slot starts as it would without the
 rule (*Bistort-VRF interface*, section Permute timing), because a mask row
-held at beat 24 or before is still read in time. A compress accepted in the
+held at beat 23 or before is still read in time. A compress accepted in the
 cycle after a compress on an idle block reads its mask before beat 8, in the
 first free cycle of each lane, so the release of its mask register does not
 depend on the bank of the mask.

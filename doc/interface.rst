@@ -328,7 +328,7 @@ compress reads its mask rows before its first data group, in up-bus slots that
 the previous permute-class command leaves free, a row a lane a cycle in the
 lanes that the slot leaves free, lower local rows first. While another
 compress holds the slot, a mask row read at that one's edge ``S + t``, for
-``t`` from 8 to 24, lies in neither bank of the two data rows that it reads
+``t`` from 8 to 23, lies in neither bank of the two data rows that it reads
 in the lane at ``S + t - 1`` and ``S + t + 1``. A compress's slot starts at
 the later of the usual start, edge ``F + 3`` and edge ``L + 1``, where ``F``
 is the read edge of mask row 0 and ``L`` that of its last mask row. On an

@@ -227,7 +227,7 @@ slot. A gather reads each lane of its active pair at every edge, alternating
 an index row and a data row (banks ``x + i``, ``d + i``, ``x + i + 1``, ...),
 a slide down by an odd ``k`` reads group ``k + 1`` at ``S`` and ``S + 1``,
 and a mask row read between two data rows can lie in the bank of either,
-except at beats 8 to 24 of a compress's slot (below). Two
+except at beats 8 to 23 of a compress's slot (below). Two
 data rows that a lane reads two edges apart lie in different banks, and so do
 the two mask rows of a lane. Where two permute-class commands meet, the last
 two reads of the first and the first two of the second can fall on one bank,
@@ -237,7 +237,7 @@ A compress reads each lane at every other edge. A mask row of the compress
 behind it that is read at edge ``S + t`` (beat ``t``) lies between the data
 rows that the running compress reads in that lane at ``S + t - 1`` and
 ``S + t + 1``, rows ``(t - 1) div 2`` and ``(t - 1) div 2 + 1`` of ``vs1``.
-At beats 8 to 24 the mask row is read only in a bank that holds neither of
+At beats 8 to 23 the mask row is read only in a bank that holds neither of
 these rows, and at every other beat it takes the first free cycle of its
 lane. The sequencer registers the two banks a cycle ahead. The window is
 derived below.
@@ -284,14 +284,14 @@ data row beside it, and this can cause a loss in two ways.
   other data row. The three rows again fall due at consecutive edges from
   ``S + 8`` to ``S + 24``, so this can happen at beats 8 to 22.
 
-The rule is thus needed at beats 8 to 23, and it is applied up to beat 24,
-the last edge at which a fill row can fall due. At beats 2 to 7 the only rows
+The rule is thus needed at beats 8 to 23, and it is applied there and
+nowhere else. At beats 2 to 7 the only rows
 due are the previous command's, which reach a lane at most every other edge
 with rows of one bank more than four edges apart. A row of it held from
 ``S + 7`` by a mask read at ``S + 7`` and a data read at ``S + 8`` leaves at
 ``S + 9``, because beat 9 keeps the mask read out of the bank read at
 ``S + 8``, and the compress's first row of that bank then stays alone. From
-beat 25 on either way needs three rows at consecutive edges of one lane
+beat 24 on either way needs three rows at consecutive edges of one lane
 ending after ``S + 24``, and there are none, since after its last fill row a
 lane takes only packed rows.
 
@@ -403,7 +403,7 @@ Compress
 
 A compress reads its mask rows in free up-bus slots of their own lanes before
 its first data group, during the previous permute-class command where it
-leaves any, a row a lane a cycle, lower local rows first. At beats 8 to 24
+leaves any, a row a lane a cycle, lower local rows first. At beats 8 to 23
 of a compress's slot, a mask row also keeps out of the banks that the
 compress reads beside that cycle (Up bus and down bus). Mask row ``r`` is
 row ``r`` of ``vs2`` and lies in lane ``r mod 4``. One mask row covers four
