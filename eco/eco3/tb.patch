@@ -6,7 +6,7 @@
  
 +  // Mask reads of a compress accepted while a compress reading vs1 holds the slot from `slot`.
 +  // Each mask row takes the first cycle of its lane that the running compress leaves free, and
-+  // at beats 8 to 24 only a cycle whose neighbours do not read the row's bank in that lane. A
++  // at beats 8 to 23 only a cycle whose neighbours do not read the row's bank in that lane. A
 +  // compress waiting behind the running one fetches only from beat 1.
 +  task automatic mask_schedule(int slot, int vs1, int accepted, int vs2, int eew, output int edges [8],
 +                               output int start);
@@ -23,7 +23,7 @@
 +      do begin
 +        beat = at - slot;
 +        taken = beat >= 0 && beat < 32 && beat % 2 == n % 4 / 2;
-+        if (beat >= 8 && beat <= 24)
++        if (beat >= 8 && beat <= 23)
 +          taken |= row_bank == (vs1 + (beat - 1) / 2) % 4 || row_bank == (vs1 + (beat + 1) / 2) % 4;
 +        if (taken) at++;
 +      end while (taken);
