@@ -5,10 +5,10 @@
  SLIDE_UP_EARLY = "odd"
  
 -# from beat 2 of a compress's slot, a mask row is not read in a bank that the
-+# at beats 8 to 24 of a compress's slot, a mask row is not read in a bank that the
++# at beats 8 to 23 of a compress's slot, a mask row is not read in a bank that the
  # compress reads in the same lane at the edge before or after
  MASK_BESIDE_COMPRESS = True
-+MASK_BESIDE_BEATS = (8, 24)
++MASK_BESIDE_BEATS = (8, 23)
  
  Read = namedtuple("Read", "edge lane reg local owner what")
  Row = namedtuple("Row", "lane bank edge owner group")
