@@ -136,10 +136,10 @@ eco_signoff_run = mkdir -p $(1) && { signoff run $(2) -j $(SIGNOFF_JOBS) $(SIGNO
 eco_signoff_steps = status=0; for step in $(1); do $(MAKE) --no-print-directory $$step || status=1; done; \
   $(MAKE) --no-print-directory $(2) > $(3)/project.log 2>&1 || status=1; cat $(3)/project.txt; exit $$status
 
-eco-signoff-lane:
+eco-signoff-lane: $(ECO_SRC)/applied
 	@$(call eco_signoff_run,$(ECO_SIGNOFF_LOGS),signoff/vrf_lane_$(ECO_NAME).toml,vrf_lane)
 
-eco-signoff-top:
+eco-signoff-top: $(ECO_SRC)/applied
 	@$(call eco_signoff_run,$(ECO_SIGNOFF_LOGS),signoff/vrf_top_$(ECO_NAME).toml,vrf_top)
 
 eco-signoff:

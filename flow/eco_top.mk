@@ -69,7 +69,7 @@ $(1)_PROJECT_CHECKS := $$(ECO_PROJECT_CHECKS) cell-classes cell-classes-bad
 $(1)-project-checks:
 	@$$(call eco_checks,$$($(1)_SIGNOFF_LOGS),$(1)-bench-release,$$($(1)_PROJECT_CHECKS),$$($(1)_make))
 
-$(1)-signoff-top:
+$(1)-signoff-top: $$($(1)_SRC)/applied
 	@test -s $$(ECO_LANE_RUN)/report.json || { echo "no sign-off report of the ECO lane in $$(ECO_LANE_RUN)"; exit 1; }
 	@$$(call eco_signoff_run,$$($(1)_SIGNOFF_LOGS),signoff/vrf_top_$(1).toml,vrf_top)
 
