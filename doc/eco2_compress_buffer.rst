@@ -136,9 +136,56 @@ rule removed (``eco2_fetch_beside_ignored.patch``) and the rule without the
 bank that the compress reads in the cycle after
 (``eco2_fetch_beside_before_only.patch``).
 
+ECO 3's testbench patch adds the bank-rule cases, which run at the end of
+``+test=random`` after the down-bus cases and alone with ``+test=bank_rule``
+(``+bank_rule_figures`` prints each case's start and mask reads). A compress
+``X`` (v40 from v16, bank 0) runs with its width and mask in turn, and a
+compress ``Y`` (v41 from v17, mask v48 to v51, one in each bank) is accepted
+at ``S + d`` for ``d`` from -6 to 27, at every width and every bank of its
+mask, 544 cases in all. The testbench checks the acceptance cycle, the slot
+start (a read of v41 gives its first operand at the start + 45) and the edge
+of every mask read against its own schedule of the rule: each mask row takes
+the first free cycle of its lane, except at beats 8 to 23 beside a data row
+of its bank, and a compress queued right behind another fetches from beat 1.
+Then ``Y`` follows ``X`` in the next cycle, with a read that writes ``Y``'s
+mask register. At 8 and 16 bits its first operand must come at the same cycle
+for every bank of the mask, 5 cycles after ``Y``'s last mask read. At 32 and
+64 bits the writer's first operand reads meet ``X``'s first data reads in
+their banks, so only the mask reads are checked there.
+
+================================================  ===========================  ===========================
+figure (bank-rule cases, run r45)                 ECO 2's window, model        ECO 3 sources, testbench
+================================================  ===========================  ===========================
+late compress start, ``d`` = 21                   ``S + 33`` at 8 bits         ``S + 32``
+``d`` = 22 and 23                                 ``S + 34``                   ``S + 32``
+``d`` = 24 to 27                                  ``S + 35``                   ``S + 32`` at 24, ``S + 33``
+                                                                               at 25 with 8 bits, ``S + 34``
+                                                                               at 26 and 27
+mask writer's first operand, 8-bit and 16-bit     not modelled                 ``S + 9`` and ``S + 7`` in
+                                                                               every bank
+================================================  ===========================  ===========================
+
+The starts are the worst over the four banks of the mask. The ECO 3 column
+equals the model's figures with no rule at all, which are release 1.3's. The
+model fetches a queued compress's mask before the running slot starts, which
+the sequencer does not, so it gives no figure for the mask writer.
+
+On the ECO 2 sources ``+test=random +seed=1`` fails at the first late
+compress whose mask read is held (``make eco3-bench-release``). On the ECO 3
+sources every run passes. Three deliberate faults in ``tests/cases/`` fail
+the bench: the rule removed (``eco3_fetch_beside_ignored.patch``, at the
+lane's full-buffer check in the down-bus cases), the rule from beat 2
+(``eco3_beside_from_beat_2.patch``, at a mask read of a queued compress) and
+the rule to beat 31 (``eco3_beside_to_beat_31.patch``, at a mask read of a
+late compress).
+
 The reference model's schedule applies the same rule to its mask reads. Its
 tests check that the two triples behind a gather and a load have no down-bus
 violation with the rule and do without it, and that 200 random triples of
 the form above have none, with every slot start the same with and without
-the rule. Every pair and triple of the testbench's case files keeps its slot
-gaps, so the case files are unchanged.
+the rule. With ECO 3's window, 150 random chains of three to five
+permute-class commands, accepted back to back or after gaps of up to 40
+cycles and with masks that earlier commands of the chain write, lose no row,
+and a compress accepted at ``S + d`` for ``d`` from 0 to 27 starts as it
+would with no rule. Every pair and triple of the testbench's case files
+keeps its slot gaps, so the case files are unchanged.
