@@ -22,15 +22,16 @@ netlist, Liberty and SPEF, and the block's GDS, netlists, Liberty and SPEF,
 which hold the lane, are the ECO's. In release 1.3 chain 16 of each lane
 holds 288 flops (284 before), with its inversion unchanged.
 
-Release 1.4 is release 1.3 with ECO 2, which changes only the spine's
-sequencer (*ECO 2: compress down-bus buffer*). The lane is ECO 1's routed
-lane, and the top is laid out again from the patched sources by the
+Release 1.5 is release 1.3 with ECO 2 and ECO 3, which change only the
+spine's sequencer (*ECO 2: compress down-bus buffer*). The lane is ECO 1's
+routed lane, and the top is laid out again from the patched sources by the
 release's flow on the same floorplan, power grid and pin placement. ``make
-eco2-handoff`` writes its views into ``build/eco2/handoff/`` with the same
-names. Both LEF views, every pin, the outline and the constraints are release
+eco3-handoff`` writes its views into ``build/eco3/handoff/`` with the same
+names (``make eco2-handoff`` gives release 1.4's in ``build/eco2/handoff/``).
+Both LEF views, every pin, the outline and the constraints are release
 1.2's. The top's own layout, its scan chains (see Scan) and every view that
 holds the top are new. The figures below are release 1.2's unless they name
-a run of release 1.3 or 1.4.
+a run of a later release.
 
 Every input is timed as driven by ``BUFx4_ASAP7_75t_L`` and every output as
 loading 5 fF, in both modes. Port budgets count from the mean clock arrival
@@ -98,18 +99,18 @@ clock pin, about 34 ps later at SS.
 clock     corner  block registers (ps)        added in the hand-   run
                   earliest, mean, latest      off SDC (ps)
 ========  ======  ==========================  ===================  ====
-core_clk  SS      310.9, 356.0, 399.5         388.4                r44
-core_clk  TT      242.0, 275.7, 312.7         291.1                r44
-core_clk  FF      202.3, 230.3, 264.5         236.3                r44
-ring_clk  SS      176.2, 194.5, 215.0         226.9                r44
-ring_clk  TT      137.5, 150.8, 165.0         168.3                r44
-ring_clk  FF      114.9, 125.8, 138.1         134.6                r44
+core_clk  SS      317.7, 364.2, 410.1         397.6                r45
+core_clk  TT      247.9, 282.9, 320.1         299.6                r45
+core_clk  FF      207.3, 236.7, 271.3         243.9                r45
+ring_clk  SS      175.3, 193.2, 213.4         223.2                r45
+ring_clk  TT      136.5, 149.5, 164.6         166.8                r45
+ring_clk  FF      114.0, 124.6, 136.3         134.7                r45
 ========  ======  ==========================  ===================  ====
 
-The table gives release 1.4 (the ECO 2 top on the ECO lane). Flat timing of
+The table gives release 1.5 (the ECO 3 top on the ECO lane). Flat timing of
 release 1.2 with the driver and sign-off's parasitics gave a core_clk skew of
-92.9 ps at SS across both levels (run r39), against 100 ps, and release 1.4's
-register insertion at SS spans 88.6 ps against release 1.2's 89.6 ps.
+92.9 ps at SS across both levels (run r39), against 100 ps, and release 1.5's
+register insertion at SS spans 92.4 ps against release 1.2's 89.6 ps.
 
 Power
 -----
@@ -132,18 +133,18 @@ The points are those of the top's sign-off configuration, which
 ``flow/power_sources.py`` made from the final DEF of run r36 and gives again
 from run r39's (``make sources-current``).
 
-The table gives release 1.4's power at SS (0.63 V, 100 C) on the
-testbench's sustained workload in run r44, and the current that it draws in
+The table gives release 1.5's power at SS (0.63 V, 100 C) on the
+testbench's sustained workload in run r45, and the current that it draws in
 each rail. The top counts each lane copy at the power of the lane's own
 sign-off run, so the spine draws the rest.
 
 =========  ==========  =========  ====================================================
 part       power (mW)  rail (mA)  source in each level's sign-off run
 =========  ==========  =========  ====================================================
-block      225.4       358        top: ``report.json`` (``power_mw``), and the total
+block      225.5       358        top: ``report.json`` (``power_mw``), and the total
                                   power and supply in ``ir/VDD.log`` and ``ir/VSS.log``
 each lane  52.8        84         lane: ``report.json`` (``power_mw``)
-spine      14.3        23         top: ``power_mw`` less ``macro_power_mw`` (211.1 mW,
+spine      14.4        23         top: ``power_mw`` less ``macro_power_mw`` (211.1 mW,
                                   the four lanes)
 =========  ==========  =========  ====================================================
 
@@ -163,9 +164,9 @@ both levels  3.0%   2.44%            2.63%
 ===========  =====  ===============  ===============
 
 The drops are the worst case of each level's ``ir/VDD.log`` and
-``ir/VSS.log`` at SS in run r44, on release 1.4's layouts (the ECO lane and
-the ECO 2 top). Release 1.3's top gives the same drops to within 0.01 mV in
-the same run.
+``ir/VSS.log`` at SS in run r45, on release 1.5's layouts (the ECO lane and
+the ECO 3 top). Release 1.3's and 1.4's tops gave the same drops to within
+0.1 mV in run r44.
 
 Resets
 ------
@@ -230,11 +231,11 @@ the read data registers, so the address and write logic in front of them and
 the ECC logic behind them are covered by the chains (*Bistort-VRF interface*,
 section Test mode).
 
-The table is generated from the chain trace of release 1.4's routed
-netlists in run r44, in which every chain shifted a pattern through in
+The table is generated from the chain trace of release 1.5's routed
+netlists in run r45, in which every chain shifted a pattern through in
 gate-level simulation without a failure. Against release 1.2, chain 16 of
 each lane holds 288 flops (284, ECO 1), and the top's core_clk chains hold
-10,549 flops (10,545, ECO 2), stitched again by location in its new layout.
+10,549 flops (10,545, ECO 2), stitched again by location in each new layout.
 
 .. include:: scan_chains.rst
 

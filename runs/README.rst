@@ -116,6 +116,10 @@ r44    releases 1.3 and 1.4: the    ECO sign-off,     +6.5      0        +4.8 FF
        ECO lane, the ECO 2 top      hand-off views    +28.1     0        +4.2 FF                         ECO 2 top OPEN;
        laid out again, make                                                                            both hand-offs
        eco2 and both hand-offs                                                                         valid
+r45    release 1.5: the ECO lane,   ECO sign-off,     +6.5      0        +4.8 FF   n/a          0      lane ECO PASS,
+       the ECO 3 top laid out       hand-off views    +28.6     0        +4.3 FF                         ECO 3 top OPEN;
+       again, make eco3 and its                                                                        hand-off valid
+       hand-off
 =====  ===========================  ================  ========  =======  ========  ===========  =====  ==============
 
 Records of the runs that decided something:
@@ -173,3 +177,5 @@ Records of the runs that decided something:
 * ``r44_eco2.rst``: ECO 2 with the top laid out again (release 1.4), release
   1.3's sign-off and hand-off again, and the static IR drop at SS, with
   excerpts in ``excerpts/r44_*.txt``
+* ``r45_eco3.rst``: ECO 3, the bank rule kept to beats 8 to 23, with the top
+  laid out again (release 1.5), with excerpts in ``excerpts/r45_*.txt``

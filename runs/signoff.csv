@@ -249,3 +249,53 @@ vrf_top_eco2,setup_slack_ns,0.028142
 vrf_top_eco2,synth_cells,39726
 vrf_top_eco2,timed_endpoints,50364
 vrf_top_eco2,wire_length_um,522180
+vrf_top_eco3,bench_operand_latency_cycles,5
+vrf_top_eco3,bench_operand_register_cycles,16
+vrf_top_eco3,bench_permute_dependent_latency_cycles,9
+vrf_top_eco3,bench_permute_fill_latency_cycles,28
+vrf_top_eco3,bench_permute_latency_cycles,10
+vrf_top_eco3,bench_permute_latency_cycles_compress,10
+vrf_top_eco3,bench_permute_latency_cycles_gather,10
+vrf_top_eco3,bench_permute_latency_cycles_slide_down,10
+vrf_top_eco3,bench_permute_latency_cycles_slide_down_offset0_even,9
+vrf_top_eco3,bench_permute_latency_cycles_slide_down_offset0_odd,10
+vrf_top_eco3,bench_permute_latency_cycles_slide_down_offset15_even,9
+vrf_top_eco3,bench_permute_latency_cycles_slide_down_offset15_odd,10
+vrf_top_eco3,bench_permute_latency_cycles_slide_down_offset16_even,9
+vrf_top_eco3,bench_permute_latency_cycles_slide_down_offset16_odd,10
+vrf_top_eco3,bench_permute_latency_cycles_slide_down_offset31_even,9
+vrf_top_eco3,bench_permute_latency_cycles_slide_down_offset31_odd,9
+vrf_top_eco3,bench_permute_latency_cycles_slide_up,10
+vrf_top_eco3,bench_permute_latency_cycles_slide_up_offset0_even,9
+vrf_top_eco3,bench_permute_latency_cycles_slide_up_offset0_odd,8
+vrf_top_eco3,bench_permute_latency_cycles_slide_up_offset15_even,9
+vrf_top_eco3,bench_permute_latency_cycles_slide_up_offset15_odd,8
+vrf_top_eco3,bench_permute_latency_cycles_slide_up_offset16_even,10
+vrf_top_eco3,bench_permute_latency_cycles_slide_up_offset16_odd,9
+vrf_top_eco3,bench_permute_latency_cycles_slide_up_offset31_even,10
+vrf_top_eco3,bench_permute_latency_cycles_slide_up_offset31_odd,9
+vrf_top_eco3,bench_permute_register_cycles,35
+vrf_top_eco3,bench_permute_register_cycles_compress,35
+vrf_top_eco3,bench_permute_register_cycles_compress_after_gather_16,35
+vrf_top_eco3,bench_permute_register_cycles_compress_after_gather_32,35
+vrf_top_eco3,bench_permute_register_cycles_compress_after_gather_64,35
+vrf_top_eco3,bench_permute_register_cycles_compress_after_gather_8,35
+vrf_top_eco3,bench_permute_register_cycles_compress_not_after_gather,32
+vrf_top_eco3,bench_permute_register_cycles_gather,32
+vrf_top_eco3,bench_permute_register_cycles_pairs,35
+vrf_top_eco3,bench_permute_register_cycles_slide,32
+vrf_top_eco3,bench_permute_register_cycles_triples,35
+vrf_top_eco3,bench_permute_slide_chain_cycles,32
+vrf_top_eco3,cell_area_um2,8213.69
+vrf_top_eco3,core_area_um2,107273
+vrf_top_eco3,die_area_um2,110146
+vrf_top_eco3,excepted_endpoints,1032
+vrf_top_eco3,exceptions,18
+vrf_top_eco3,hold_slack_ns,0.004259
+vrf_top_eco3,max_delays_ns,14.909
+vrf_top_eco3,period_ns,0.909
+vrf_top_eco3,power_mw,225.509
+vrf_top_eco3,setup_slack_ns,0.028634
+vrf_top_eco3,synth_cells,39836
+vrf_top_eco3,timed_endpoints,50364
+vrf_top_eco3,wire_length_um,530462

@@ -10,23 +10,81 @@ gathers, compresses, loads and stores. The four lanes are one hardened
 partition (`vrf_lane`) placed in four orientations around the spine
 (`vrf_top`).
 
-<img src="doc/images/vrf_top_eco2.png" width="480" alt="routed vrf_top of release 1.4: four lanes around the spine">
+<img src="doc/images/vrf_top_eco3.png" width="480" alt="routed vrf_top of release 1.5: four lanes around the spine">
 
-Release 1.4 is release 1.2 with two late changes. ECO 1 gives each lane's
+Release 1.5 is release 1.2 with three late changes. ECO 1 gives each lane's
 `LAST_CORRECTED` and `LAST_UNCORRECTABLE` records an overflow bit and clears
 them on a ring read ([doc/eco1_error_records.rst](doc/eco1_error_records.rst)),
 as a scripted ECO on release 1.2's routed lane. ECO 2 keeps the mask fetch of
 a waiting compress out of the banks that a running compress reads beside it,
-so that no lane's down-bus buffer overflows
-([doc/eco2_compress_buffer.rst](doc/eco2_compress_buffer.rst)). It changes
-the spine's sequencer only, and the top is laid out again on ECO 1's lane by
-the release's flow. Run r44 built releases 1.3 and 1.4 from one build folder
-that began empty. The ECO lane is signed off (SIGNOFF PASS, 30 checks
-passed). The block is not signed off: the ECO 2 top ends in SIGNOFF OPEN on
-release 1.2's two rows in [signoff/pending](signoff/pending), a compress
+so that no lane's down-bus buffer overflows, and ECO 3 holds that rule only at
+beats 8 to 23 of the running compress's slot, where a row can be at risk, so
+that every slot start of release 1.3 holds again
+([doc/eco2_compress_buffer.rst](doc/eco2_compress_buffer.rst)). ECO 2 and
+ECO 3 change the spine's sequencer only, and the top is laid out again on
+ECO 1's lane by the release's flow. Run r45 built release 1.5 from one build
+folder that began empty. The ECO lane is signed off (SIGNOFF PASS, 30 checks
+passed). The block is not signed off: the ECO 3 top ends in SIGNOFF OPEN (29
+checks passed) on release 1.2's two rows in [signoff/pending](signoff/pending), a compress
 right behind a gather at 35 cycles against the specification's 32 (a listed
 miss after three attempts) and the port-buffer tool row. Every project check
 passes. The RTL is frozen (see RTL freeze).
+
+## Release 1.5
+
+Release 1.5 is release 1.4 with ECO 3, built by run r45 in one build folder
+that began empty on a clean checkout of `21bb0ab` and moved to later commits
+as the ECO's files landed, each stage redone only where its inputs' content
+changed ([runs/r45_eco3.rst](runs/r45_eco3.rst)). The layouts and checks
+were built at commits `21bb0ab` (release 1.2's layouts and the ECO lane)
+and `ca73e20` (the ECO 3 top), and the top's verdict sign-off, the project's
+checks and the hand-off ran at `5a76e6a`. The top's first sign-off, at
+`ab2e340`, read ECO 2's testbench, which had been applied with the layout,
+and is not the verdict; from `2f0de61` on every ECO sign-off target applies
+the patched sources first. The commands, after the release's layouts (`make
+finish top-finish`), were `make eco-layout
+THREADS=4`, `make eco-signoff-lane THREADS=4 SIGNOFF_JOBS=12
+SIGNOFF_FLAGS=--record`, `make eco3-top THREADS=4`, `make eco3-signoff-top`
+with `SIGNOFF_JOBS=10` (the verdict as `signoff run
+signoff/vrf_top_eco3.toml -j 10 --record` into its own folder), `make
+eco3-project-checks` and `make eco3-handoff THREADS=4`, which wrote the hand-off views into `build/eco3/handoff/` and
+read each back. `make eco3` runs the first four in one call.
+
+ECO 2's bank rule held the waiting compress's mask fetch at beats 2 to 31 of
+a running compress's slot, which delayed a compress accepted 21 or more
+cycles into that slot by up to 3 cycles and the release of the mask register
+of a compress queued right behind one by up to 8 cycles. The plan's derivation
+(section Up bus and down bus) shows that a mask read beside a data row of its
+bank can lose a row only at beats 8 to 23, and ECO 3 applies the rule there
+and nowhere else. The RTL, testbench and model changes are patches in
+`eco/eco3/`, which `make eco3-sources` applies after ECO 1's and ECO 2's to
+copies in `build/eco3/src/`, and the top is laid out again on ECO 1's lane
+by the release's own rules, as for ECO 2 (`flow/eco_top.mk`, which holds the
+rules of both). The ECO 3 top has its own sign-off configuration
+(`signoff/vrf_top_eco3.toml`) with the same locked limits, the same
+`[frozen]` table and three planted faults. The lane is ECO 1's and is signed
+off under ECO 1's configuration.
+
+| target | specification or ECO goal | measured | run |
+|---|---|---|---|
+| ECO lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | r45 |
+| ECO 3 top sign-off | SIGNOFF OPEN on release 1.2's two rows, or better | SIGNOFF OPEN, 29 checks passed; open: goals (permute cycles, listed), electrical (port buffers, tool row, tried again with sign-off 1.6d) | r45 |
+| top frozen items | ports, pins, pin order, outline as release 1.2's | all four unchanged | r45 |
+| late compress start | `S + 32` for a compress accepted 21 to 24 cycles into a running compress's slot, at every width and mask bank | `S + 32` in all 64 cases, and every start and mask read of the 544 bank-rule cases (`d` from -6 to 27) as the bench's schedule gives; release 1.3's `S + 33` and `S + 34` at `d` = 25 to 27 come back; on ECO 2's RTL the bench fails (`make eco3-bench-release`) | r45 |
+| mask writer behind a compress | release independent of the mask's bank | first operand at `S + 9` (8-bit) and `S + 7` (16-bit) in every bank | r45 |
+| down-bus buffer | no row sent to a full buffer, every destination written | ECO 2's directed and random triples pass, and the lane's buffer check never fires | r45 |
+| ECO 3 faults | rule removed, rule from beat 2, rule to beat 31: each fails the bench | all three fail the bench: the lane's buffer check, a queued compress's mask read, a late compress's mask read | r45 |
+| slot starts, latencies | as release 1.3 | every bench figure unchanged (permute register cycles 35 for a compress right behind a gather, 32 otherwise; permute latency 10; operand latency 5; 16 operand register cycles) | r45 |
+| core clock, lane | 909 ps | setup +6.5 ps at SS, hold +4.8 ps at FF (sign-off) | r45 |
+| core clock, top | 909 ps | setup +28.6 ps at SS, hold +4.3 ps at FF (sign-off; release 1.4: +28.1, +4.2) | r45 |
+| flat timing, both levels | no violation, boundary paths within the lane budget table | setup +28.4 ps at SS, hold +16.1 ps at SS and +4.3 ps at FF; every boundary path within the lane budget table | r45 |
+| static IR drop at SS | at most 3% (1.0% lane, 2.0% top) | lane VDD 0.88%, VSS 0.89%; top VDD 1.56%, VSS 1.74%; both levels 2.44% and 2.63% | r45 |
+| top's own cells | synthesis may hold 1.5 times the limit's 36,000 | 39,836 synthesized, 43,500 placed, 53,262 routed (release 1.4: 39,726, 43,602, 52,981) | r45 |
+| all cells | requirement's estimate 114,000 as placed | 129,268 placed, 161,206 routed | r45 |
+| scan | every chain shifts, at most 350 flops | lane 20 chains of 202 to 288 flops, top 112 chains of 134 to 341, none failed | r45 |
+| control outputs after reset | none unknown | 0 of 12 at the lane, 0 of 28 at the top | r45 |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | top 29 of 30, 20 of 20 (survivor 25, the proved `rot_valid[47]`); lane 29 of 30, 19 of 20; top lines 99.93%, branches 99.80% (the crossbar's unreachable op default), lane 100% and 100% | r45 |
+| hand-off | every view written and read back | 48 files in `build/eco3/handoff/`, each read back (flat netlist 161,242 instances), and each read-back check failed on its bad input | r45 |
 
 ## Release 1.4
 
@@ -54,9 +112,12 @@ and the RTL, testbench and model changes are patches in `eco/eco2/`, which
 `make eco2-sources` applies after ECO 1's to copies in `build/eco2/src/`.
 The top is not changed on its routed database. It is laid out again by the
 release's own top rules and settings, on release 1.2's floorplan, grid and
-pin placement and on ECO 1's lane (`flow/eco2.mk`), because the new sequencer
+pin placement and on ECO 1's lane, because the new sequencer
 registers and their logic sit in the middle of the spine's densest logic and
-the top's whole flow runs in 14 minutes. ECO 1's top steps (the top copied
+the top's whole flow runs in 14 minutes. These rules stood in `flow/eco2.mk`
+at the commits that built release 1.4, and from `d9f7b75` on they are the
+eco2 instance of `flow/eco_top.mk`, which prints the same commands (`make
+-n`). ECO 1's top steps (the top copied
 from release 1.2, `make eco-top-unchanged`, `make eco-top-layout`) are not
 part of release 1.4; they stay in `flow/eco.mk` for release 1.3 and run at
 this same commit. The ECO 2 top has its own sign-off configuration
@@ -65,8 +126,9 @@ that holds ports, pins, pin order and outline to release 1.2's, and two
 planted faults. The lane is signed off under ECO 1's configuration, since it
 is ECO 1's lane. The ECO document was reviewed after the RTL patch by a
 reviewer with no part in it (the design review, section ECO 2 review): no
-lost row in about 626,000 modelled cases, and four minor findings, none of
-which changes the RTL.
+lost row in about 626,000 modelled cases, and four minor findings. Findings 1
+and 2, a late compress start and a needless hold at beat 31, are fixed by ECO
+3 in release 1.5.
 
 | target | specification or ECO goal | measured | run |
 |---|---|---|---|
@@ -75,7 +137,7 @@ which changes the RTL.
 | top frozen items | ports, pins, pin order, outline as release 1.2's | all four unchanged | r44 |
 | down-bus buffer | no row sent to a full buffer, every destination written | the testbench's five directed triples and 128 random triples pass, and the lane's buffer check never fires; they fail on ECO 1's RTL (`make eco2-bench-release`) | r44 |
 | ECO 2 faults | bank rule removed, rule without the bank read after: each fails the bench | both fail the bench at the lane's buffer check | r44 |
-| slot starts, latencies | as before ECO 2 | every bench figure and every pair and triple gap unchanged; a compress accepted 22 or more cycles into a running compress's slot can start up to 3 cycles after `S + 32` (the design review, section ECO 2 review, finding 1) | r44 |
+| slot starts, latencies | as before ECO 2 | every bench figure and every pair and triple gap unchanged; a compress accepted 21 or more cycles into a running compress's slot can start up to 3 cycles after `S + 32` (the design review, section ECO 2 review, finding 1; fixed in release 1.5) | r44 |
 | core clock, lane | 909 ps | setup +6.5 ps at SS, hold +4.8 ps at FF (sign-off) | r44 |
 | core clock, top | 909 ps | setup +28.1 ps at SS, hold +4.2 ps at FF (sign-off; release 1.2: +47.0, +4.1) | r44 |
 | flat timing, both levels | no violation, boundary paths within the lane budget table | setup +6.7 ps at SS (`scan_out[1]`), hold +8.2 ps at SS and +4.2 ps at FF; every boundary path within the lane budget table | r44 |
@@ -117,7 +179,7 @@ locked limits, a `[frozen]` table on release 1.2's layout and its own goals.
 | target | specification or ECO goal | measured | run |
 |---|---|---|---|
 | ECO lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | r43, r44 |
-| ECO top sign-off | SIGNOFF OPEN on release 1.2's two rows, or better | SIGNOFF OPEN, 28 passed; open: release 1.2's two rows and the frozen tool rows (tried again with sign-off 1.6d in r44, the same stop) | r43, r44 |
+| ECO top sign-off | SIGNOFF OPEN on release 1.2's two rows, or better | SIGNOFF OPEN, 28 passed; open: release 1.2's two rows and the frozen tool rows (tried again with sign-off 1.6d in r44 and, alone, in r45, the same stop) | r43, r44 |
 | lane frozen items | ports, pins, pin order, outline unchanged | all four unchanged | r43 |
 | lane cells moved | 0 | 0 | r43 |
 | lane cells added, removed | at most 64, 16 (ECO document, Gate-level change) | 43, 16; 2 resized by the timing eco | r43 |
@@ -285,7 +347,7 @@ in [runs/](runs/README.rst).
 | scan chain length | at most 350 flops | at most 341 | r39 |
 | scan shift, every chain | each chain shifts a pattern through | lane 20 chains, top 112 chains, none failed | r39 |
 | control outputs after reset | none unknown in four-state simulation | none of 12 (lane) and 28 (top) | r39 |
-| static IR drop | at most 3% (1.0% lane, 2.0% top) at SS | measured at TT (0.70 V), not at the specification's corner: lane VDD 0.72%, VSS 0.80%; top VDD 1.28%, VSS 1.42%; both levels 2.00% and 2.22%. At SS the release lane gives 0.88% and 0.89% (r44); release 1.4's figures are in its table | r39, r44 |
+| static IR drop | at most 3% (1.0% lane, 2.0% top) at SS | measured at TT (0.70 V), not at the specification's corner: lane VDD 0.72%, VSS 0.80%; top VDD 1.28%, VSS 1.42%; both levels 2.00% and 2.22%. At SS the release lane gives 0.88% and 0.89% (r44); the later releases' figures are in their tables | r39, r44 |
 | routing layers | lane M1 to M6, top to M7 | 0 router violations at both levels, routing and drc checks pass | r39 |
 | testbench mutants | 26 of 30, 14 of 20 in control logic | top 29, 20 (r36: 28, whose survivor 1 the new last-lane check kills in r37); lane 29, 19; each survivor answered by a proof (`make -C formal`) | r39 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | r39 |
@@ -301,7 +363,8 @@ in [runs/](runs/README.rst).
 * [doc/design_review.rst](doc/design_review.rst): the review findings and
   their fixes.
 * [doc/eco1_error_records.rst](doc/eco1_error_records.rst) and
-  [doc/eco2_compress_buffer.rst](doc/eco2_compress_buffer.rst): the two ECOs.
+  [doc/eco2_compress_buffer.rst](doc/eco2_compress_buffer.rst): the ECOs,
+  the second of which also gives ECO 3's window of the bank rule.
 * [runs/](runs/README.rst): the table of runs and their records.
 
 ## Building and testing
@@ -330,9 +393,12 @@ the integration notes is what its generator gives from the constraints.
 | `make eco-handoff` | after `make eco`, the ECO build's hand-off views into `build/eco1/handoff/`, made and read back as the release's |
 | `make eco-sources`, `make eco-synth` | the patched copies of the sources in `build/eco1/src/` and their synthesis with the release's settings |
 | `make eco-picture` | the ECO lane with its new cells marked, into `doc/images/vrf_lane_eco1.png` |
-| `make eco2` | after `make finish top-finish`, ECO 2: the ECO lane (`make eco-lane`), the patched sources on top of ECO 1's (`make eco2-sources`), the top laid out again on the ECO lane (`make eco2-top`, 14 minutes in run r44), `signoff` on the ECO lane and the ECO 2 top and the project's checks on them (`make eco2-project-checks`) |
+| `make eco3` | after `make finish top-finish`, release 1.5: the ECO lane (`make eco-lane`), the patched sources with ECO 3's patches after ECO 1's and ECO 2's (`make eco3-sources`), the top laid out again on the ECO lane (`make eco3-top`, 20 minutes in run r45), `signoff` on the ECO lane and the ECO 3 top and the project's checks on them (`make eco3-project-checks`) |
+| `make eco3-handoff` | after `make eco3`, release 1.5's hand-off views into `build/eco3/handoff/`, made and read back as the release's (10 minutes in run r45) |
+| `make eco3-picture` | the ECO 3 top's layout picture, into `doc/images/vrf_top_eco3.png` |
+| `make eco2` | after `make finish top-finish`, release 1.4's ECO 2: the ECO lane (`make eco-lane`), the patched sources on top of ECO 1's (`make eco2-sources`), the top laid out again on the ECO lane (`make eco2-top`, 14 minutes in run r44), `signoff` on the ECO lane and the ECO 2 top and the project's checks on them (`make eco2-project-checks`) |
 | `make eco2-handoff` | after `make eco2`, release 1.4's hand-off views into `build/eco2/handoff/`, made and read back as the release's (7 minutes in run r44) |
-| `make eco-signoff-lane`, `make eco-signoff-top`, `make eco2-signoff-top` | one level's ECO sign-off alone |
+| `make eco-signoff-lane`, `make eco-signoff-top`, `make eco2-signoff-top`, `make eco3-signoff-top` | one level's ECO sign-off alone |
 | `make eco2-picture` | the ECO 2 top's layout picture, into `doc/images/vrf_top_eco2.png` |
 | `make -C formal` | the proofs that each surviving mutant changes no value the block uses, and their bad inputs, each of which must fail (about 12 minutes, outside CI and `make signoff`) |
 | `make unit-cells` | the top's own cells by unit in a synthesized netlist, flat and with each unit synthesized alone, for the plan's size derivation |
@@ -356,10 +422,13 @@ the ECO's testbench fails on release 1.2's RTL (`make eco-bench-release`) and
 that the patch derivation fails on its bad inputs (`make eco-patch-bad`).
 For ECO 2 they check that its testbench fails on ECO 1's RTL at the lane's
 down-bus buffer check (`make eco2-bench-release`), and the cell classes run
-on the ECO 2 top. CI applies both ECOs' patches and runs ECO 1's lane
-testbench and ECO 2's top testbench with coverage and the patched model's
-tests. ECO 1's top testbench and `make eco-top-unchanged` belong to release
-1.3 and are outside CI.
+on the ECO 2 top. For ECO 3 they check that its testbench fails on ECO 2's
+RTL at a late compress's slot start or mask read (`make eco3-bench-release`),
+and the cell classes run on the ECO 3 top. CI applies all three ECOs'
+patches and runs ECO 1's lane testbench and ECO 3's top testbench with
+coverage and the patched model's tests. ECO 1's and ECO 2's top testbenches
+and `make eco-top-unchanged` belong to releases 1.3 and 1.4 and are outside
+CI.
 
 The project needs the installed sign-off command `signoff` (its `signoff
 help` describes the checks), the ASAP7 platform of the open flow under
@@ -447,34 +516,33 @@ figures and causes.
   "frozen.start is the final layout itself" on the ECO top, whose DEF is
   release 1.2's byte for byte as ECO 1 requires, so the frozen check and its
   figures cells added, removed, moved and nets rerouted are not measured
-  there (tried again with sign-off 1.6d in run r44). `make eco-top-layout`
+  there (tried again with sign-off 1.6d in runs r44 and r45). `make eco-top-layout`
   stands in: the DEF equals release 1.2's by digest and the lane's abstract
   is unchanged, so all four are 0. Release 1.4's top is a new layout, and
-  its frozen check passes.
-* ECO 2, late compress start (the design review, section ECO 2 review,
-  findings 1 and 2): a compress accepted so late in a running compress's
-  slot that its mask reads begin at `S + 25` or later can have a mask row
-  held by the bank rule and start up to 3 cycles after `S + 32`, and at beat
-  31 the rule holds the bank of a row that the running compress does not
-  read. Back-to-back chains keep every slot start. Ending the rule at beat
-  24, after the last fill row, removed both in the reviewer's model and is
-  not made in release 1.4.
-* ECO 2's bank rule rests on the plan's hand derivation (section Up bus and
-  down bus), the lane's buffer assertion in every bench run, the model's
-  schedule checks and the reviewer's model. No formal proof covers it, and
-  `make -C formal`, whose proofs read the crossbar and the lane's staging,
-  was not run again. `make equiv-sequencer` compares release 1.2's sequencer
-  with its earlier form and does not apply to ECO 2, which changes the
-  sequencer's behaviour.
+  its frozen check passes, as does release 1.5's.
+* The bank rule (ECO 2, with ECO 3's window of beats 8 to 23) rests on the
+  plan's hand derivation (section Up bus and down bus), the lane's buffer
+  assertion in every bench run, the bench's own schedule of every mask read
+  in its bank-rule cases, the model's schedule checks and, for ECO 2's
+  window, the reviewer's model. No formal proof covers it, and `make -C
+  formal`, whose proofs read the crossbar and the lane's staging, was not
+  run again. `make equiv-sequencer` compares release 1.2's sequencer with
+  its earlier form and does not apply to ECO 2 or ECO 3, which change the
+  sequencer's behaviour. The window's two ends rest on the derivation alone:
+  no random or modelled case loses a row with the window narrowed to beats 9
+  to 23 or 8 to 22 (run r45), so no test shows that either end is needed.
 * ECO 2's mutants: of 17 edits of the new logic made by hand, 3 survive the
   testbench (the rule applied outside a compress's slot, the rule applied in
   the cycle after the slot, no rule on a lane's second mask row, which
   follows its first into the next bank that the rule already checks).
   Sign-off's own draw in run r44 took none of them (29 of 30, 20 of 20, the
-  survivor the proved `rot_valid[47]`).
-* ECO 2's cases run at the end of `+test=random`, which now takes about
-  23,600 cycles against 2,741, because the testbench already holds the
-  twelve runs that sign-off allows.
+  survivor the proved `rot_valid[47]`), nor did run r45's, and they were not
+  tried again on ECO 3's testbench. ECO 3's window moved by one beat at
+  either end (beats 7 or 9 to 23, 8 to 22 or 24) fails the bank-rule cases
+  at a mask read off the bench's schedule (run r45).
+* ECO 2's and ECO 3's cases run at the end of `+test=random`, which now
+  takes 91,756 cycles against 2,741 in release 1.2, because the testbench
+  already holds the twelve runs that sign-off allows.
 * Coverage exclusion: the sign-off command matches an exclusion's text
   against a point's source line with its spaces stripped, and the
   crossbar's unreachable op default reads `default: begin` as the 64-bit
